@@ -1,0 +1,506 @@
+Clatskanie-TSB specification
+============================
+
+The tile store commit engine (``tsb_top``) takes tile store rows from the
+matrix unit, translates their addresses through the core's DTLB, holds them as
+64-byte lines in eight line-interleaved bank partitions (``tsb_bank``), and
+writes them to the L2 in program order once the core has committed the tile.
+While lines are buffered it answers store-to-load forwarding queries from the
+LSU and snoops from the L2. The engine runs on ``clk`` at 0.9375 ns
+(1.0667 GHz, one sixth of DDR5-6400). Its configuration and error counters sit
+on a register ring clocked by ``ring_clk`` at 10 ns, asynchronous to ``clk``.
+
+Every port and register is listed in the interface description
+(Clatskanie-TSB interface, all sections). This document gives the behaviour,
+the pipelines and the physical plan.
+
+Terms and widths
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - definition
+   * - VA, PA
+     - 48 bits each; pages are 4 KB, so VA[11:0] equals PA[11:0]
+   * - line address
+     - address bits [47:6] of a 64-byte line
+   * - word
+     - 4 bytes; a line holds 16 words, word ``w`` at byte offset ``4w``
+   * - bank index
+     - (A[8:6] + A[11:9]) mod 8 of a line address A; it uses page-offset bits
+       only, so it is known from the VA before translation
+   * - CAM tag
+     - PA[47:9] (39 bits); with the bank index it identifies the line, because
+       PA[8:6] = (bank - PA[11:9]) mod 8
+   * - tile tag
+     - 5 bits; the core allocates tags in increasing order modulo 32 and holds
+       at most 16 live at once
+   * - ENTRIES
+     - line entries per bank, set in ``tsb_pkg`` (64; 32 to 64 allowed)
+   * - live tile
+     - a tag from its descriptor until its drained report, or until the flush
+       acknowledgement that removes it
+
+Tile age uses the modular difference of tags. An uncommitted tile ``t`` is at
+or before tag ``q`` exactly when (q - t) mod 32 is below 16. A committed tile
+counts as older than every query. Because at most 16 tiles are live, every
+pair of live tags is ordered by this rule, including a pair that lies exactly
+16 apart.
+
+Normal operation
+----------------
+
+Descriptors
+~~~~~~~~~~~
+
+The LSU sends a descriptor when a tile store issues: its tag, base VA, stride
+(a signed 32-bit byte count), the number of rows (1 to 16) and the row width in
+words (1 to 16). Base and stride are multiples of 4 bytes. Row ``i`` starts at
+VA = base + i x stride and covers ``width`` words. The descriptor table keeps
+one entry per tag. A descriptor for a tag that is still live is a protocol
+error: it is dropped and counted in ``ERR_PROTOCOL``.
+
+Rows
+~~~~
+
+Rows arrive on the matrix-unit link in program order, tile by tile and row by
+row, at most one per cycle, each with its tag, row index and 512 bits of data
+(word ``w`` of the row in bits [32w+31:32w]). The link is credit based. The
+input queue holds 6 rows. After its reset ends, and once ``mx_ready`` is high,
+the engine returns its 6 initial credits, one per cycle. It returns one credit
+for every row that leaves the queue, whether the row is written or dropped. The
+credit loop is 4 cycles (credit register, the matrix unit's register, its row
+register, the engine's queue write), so 6 entries give one row per cycle with
+2 rows to spare.
+
+A row waits at the head of the queue until its tile's descriptor is present. A
+row whose index is not below the tile's row count is dropped and counted in
+``ERR_PROTOCOL``.
+
+The row rotator computes the row's VA, rotates the data by VA[5:2] so that
+each word lands at its line offset, and splits the row into at most two parts:
+the words that fall in line L = VA[47:6] and those that wrap into line L+1. The
+two lines always lie in different banks. Each part either merges into its
+bank's youngest line or allocates the next entry of that bank.
+
+A part merges only if the bank's youngest line has the same line address and
+the same tile tag, which TSO requires. Otherwise it allocates. A line therefore
+belongs to exactly one tile, back-to-back tiles of 64-byte-aligned rows give one
+line per row, and unaligned tiles give 17 lines for 16 rows, so they run at
+16/17 of a row per cycle. Merge decisions use a copy of each bank's youngest
+line (line VA and tag) kept in the top. That copy is cleared by a flush and by
+``tlb_inval``, after which the next part to the bank allocates. Two entries of
+one tile can then hold the same line. They drain in order, and a forwarding
+query reports the younger one with ``multi`` set.
+
+The row path stalls at the rotator when a bank that needs a new entry has none
+free, when the order queue has fewer than two free slots, or when a page that
+the row needs has no slot and no slot is free. A stalled row reserves nothing.
+A row whose two lines lie in different pages takes two cycles in the rotator,
+one for each part.
+
+Translation
+~~~~~~~~~~~
+
+The translation sequencer keeps 8 page slots. A slot is free, pending (a DTLB
+request is outstanding) or translated (it holds PA[47:12] and a fault flag).
+A row part looks up its VA[47:12] among the slots that are pending or
+translated and not stale.
+
+- On a translated slot the part carries the PA and fault to its bank.
+- On a pending slot the part carries the slot number, and its entry waits.
+- With no slot, the part takes a free slot, or else the translated slot that
+  was filled longest ago, and the sequencer sends one DTLB request for it. The
+  slot records the requesting tile. With no free or translated slot the row
+  stalls.
+
+Each response is broadcast to every bank and to every row still in the
+rotator as (slot, PA[47:12], fault). Every entry and row waiting on that slot
+takes it. A translated slot can be replaced at any time, because no entry or
+row waits on it once its response has been broadcast.
+
+``tlb_inval`` makes every translated slot free and every pending slot stale.
+A stale slot still broadcasts its response to the entries that wait on it, but
+no later row uses it. Rows that looked up a slot before the edge that samples
+``tlb_inval`` keep what they found.
+
+Bank entries
+~~~~~~~~~~~~
+
+Each bank holds ENTRIES lines as a circular buffer in allocation order. The
+line data sits in a 64 x 528 store (512 data bits and 16 even parity bits, one
+per word) built from nineteen ``fakeram7_64x28`` macros behind one SRAM
+wrapper. The macros are single-port and have no write mask, so a merge writes
+the whole line from a 528-bit merge register that holds the bank's youngest
+line.
+
+In flops each entry keeps a valid bit, its CAM tag (PA[47:12] and PA[11:9]),
+16 word enables, its tile tag, its slot number and its state. The states are
+waiting (for its slot's response), translated, faulted, committed and drained.
+The CAM has two compare ports, one for forwarding and one for snoops. An entry
+matches a compare when it is valid, translated, committed or drained (not
+waiting and not faulted), and its CAM tag is equal.
+
+Done, commit and flush
+~~~~~~~~~~~~~~~~~~~~~~
+
+A tile is done when every row has been written to its bank (word enables,
+entry state and SRAM line updated) and every line of the tile holds its PA.
+Acceptance alone never counts. The engine then reports the tile on
+``lsu_done_*`` with a fault flag, once per tile, in no particular order among
+tiles that become done together. The core retires the tile store only after
+that report and then sends a commit for the tag. A commit of a tile that is not
+done, is faulted or is not live is ignored and counted in ``ERR_PROTOCOL``.
+The core commits tiles in program order.
+
+A flush names a tag and discards that tile and every younger live tile that is
+not committed. Their rows in the input queue and the rotator, their entries (a
+suffix of every bank buffer and of the order queue), their descriptors and the
+pending slots that they requested are removed. A pending slot whose requesting
+tile survives is kept, because that tile is the oldest user of the slot. A
+cancelled slot turns stale and is freed when its response returns, and that
+response is not broadcast. Once nothing of a flushed tile remains, the engine
+pulses ``lsu_flush_ack``. The matrix unit must stop sending rows of flushed
+tiles before the flush, and the core reuses a flushed tag only after the
+acknowledgement. The LSU sends no flush while another is unacknowledged. A
+flush that names no live uncommitted tile is acknowledged with no effect.
+
+Drain and acknowledgement
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The order queue holds the bank index of every buffered line in program order
+(8 x ENTRIES slots, two pushes per cycle). The line at its drain pointer drains
+when its tile is committed, its bank's read slot is free, an L2 credit is
+available and draining is enabled (``CTRL.drain_enable``). Only one line drains
+per cycle, in order. A line is a full write when all 16 word enables are set
+and a masked write otherwise. A line whose parity check fails is written with
+``l2_wr_poison`` set and counted in ``ERR_PARITY``.
+
+A drained line stays in its bank, in state drained, until the L2 acknowledges
+its write. ``l2_ack`` pulses once for each write, in the order of the writes,
+once the write is ordered in the L2 and stale copies in the cores are
+invalidated. Until then the line still matches forwarding queries and snoops,
+so a load can never miss a line that has left the buffer but has not reached
+the L2. On the acknowledgement the oldest entry of that bank is freed. A freed
+entry is not written again before every forwarding read that selected it has
+read it (the top counts the freed entry as available two cycles after the
+bank frees it).
+
+When every line of a committed tile has been acknowledged, the engine reports
+the tile on ``lsu_drained_*``, in program order, and its tag is no longer live.
+Younger scalar stores and fences in the core must wait for that report, since
+only then is the tile globally visible. The core may then reuse the tag.
+
+Forwarding
+~~~~~~~~~~
+
+A query carries a line PA and, when ``lsu_query_older`` is set, the tag of the
+youngest tile store older than the load. Without it, only committed tiles are
+older than the load. The response is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - when
+     - data
+   * - retry (2)
+     - a flush is in progress, or some live uncommitted tile at or before the
+       query tag is not done
+     - none
+   * - hit (1)
+     - the bank of the line holds a matching entry older than the load
+     - the youngest such entry's line and word enables, and ``multi`` when an
+       older matching entry also exists
+   * - miss (0)
+     - otherwise
+     - none
+
+Queries are answered in the order they were accepted. A query is issued to its
+bank only in a cycle whose read slot in that bank is free. Otherwise it waits
+at the head of the query queue and is checked and compared again when it
+issues. Only such contention stretches the latency beyond 6 cycles. A query
+never waits between its compare and its read.
+
+Snoops
+~~~~~~
+
+A snoop carries a line PA. The response is hit when the bank of the line holds
+a matching entry of any tile, and it is returned at a fixed latency of 4
+cycles. The engine takes one snoop per cycle.
+
+Throughput
+~~~~~~~~~~
+
+The engine accepts one row and drains one line per cycle on back-to-back tiles
+of 64-byte-aligned rows, and on strides of 512 B to 2 KB, because the bank index
+moves consecutive lines to different banks. A stride that is a multiple of 4 KB
+keeps every line in one bank. That single-port SRAM must then take a write and
+a drain for each line, so such tiles run at half rate. The testbench measures
+both figures.
+
+Bank port scheduling
+--------------------
+
+The top schedules every SRAM access of every bank, so a bank never arbitrates
+and each access returns at a fixed latency. For each bank the priority is write,
+then drain read, then forwarding read, all decided for the macro edge M in the
+cycle that ends at edge M-2. A write is known from the rotator's first stage.
+A drain whose slot is taken by a write is not issued that cycle, and the next
+line waits behind it, so two drains never meet at the drain mux. A stream whose
+consecutive lines change bank settles after at most two lost cycles into a phase
+with no conflict.
+
+Pipelines
+---------
+
+Latency counts the clock edges from the edge that samples a request at the port
+to the edge that samples its response at the port.
+
+Forwarding, 6 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - work in the cycle before
+   * - 0
+     - top query queue
+     - LSU input delay of 420 ps
+   * - 1
+     - bank query register
+     - done check, slot check and issue; spine to the bank
+   * - 2
+     - SRAM address register
+     - CAM compare and youngest-older select
+   * - 3
+     - macro samples the address
+     - address fan-out to 19 macros
+   * - 4
+     - bank read register
+     - access and gather of 528 bits, parity check
+   * - 5
+     - LSU output register
+     - partition output, spine, 8:1 return mux
+   * - 6
+     - LSU samples the data
+     - LSU output delay of 420 ps
+
+Drain: head select with slot and credit check (0), bank drain register (1),
+macro access (2), bank read register (3), L2 output register after the drain mux
+(4). Row write: input queue head (0), VA, page lookup and bank (1), rotation,
+merge decision and slot allocation (2), bank input register (3), merge, parity
+and macro write (4). Snoop: input register (0), bank snoop register (1), CAM
+compare to hit register (2), output register (3), sampled by the L2 at 4.
+Translation: response sampled (0), broadcast register (1), bank broadcast
+register (2), entries updated (3).
+
+A row counts as written at the edge of its macro write. Done is set no earlier
+than the edge after that, so a query that passes the done check compares after
+the row's entry and line are in place. A query that arrives in any cycle after
+the last row of a tile is accepted, with the bank full or not, either gets
+retry or sees the row.
+
+Budgets at the slow corner with 5% OCV: 937.5 ps less 28 ps of uncertainty
+leaves 909.5 ps, about 865 ps after the derate. The CAM cycle holds
+clock-to-Q (about 100 ps), the query fan-out (80 ps), the 39-bit compare
+(150 ps), the select over 64 entries (350 ps) and setup (35 ps), which leaves
+about 150 ps for wires. The SRAM view is typical only and is timed with a 10%
+derate. The read stage is budgeted with 320 ps of access, which leaves about
+500 ps for gather wiring. The return stage (bank read register to LSU output
+register) has about 100 um in the partition, up to 230 um of spine and the 8:1
+mux. Figures that rest on the SRAM view are estimates.
+
+Resets
+------
+
+``rst_n`` (core domain) and ``ring_rst_n`` (ring domain) are active low and
+asynchronous. Each is synchronized inside its own domain by a two-flop reset
+synchronizer, and the domain resets synchronously from it. Clock-gate enables
+are forced on during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n`` alone
+     - 64 cycles of ``clk`` and 6 cycles of ``ring_clk``
+     - empties the buffer, the queues, the slots and the descriptor table,
+       clears the L2 credit count to 0, sets configuration registers and
+       counters to their reset values. The ring node answers every access
+       with an error until the reset ends.
+   * - ``ring_rst_n`` alone
+     - 4 cycles of ``ring_clk`` and 8 cycles of ``clk``
+     - clears the ring node. Configuration and counters are unchanged. An
+       access in flight at the reset may or may not take effect and gets no
+       response.
+   * - both
+     - the longer of the two
+     - both effects
+
+The core-domain reset ends at the third rising edge of ``clk`` after ``rst_n``
+rises, give or take one edge of synchronizer uncertainty. No port accepts a
+transfer while the logic behind it is in reset. ``l2_ready``, ``lsu_ready`` and
+``lsu_query_ready`` are low during a core reset and rise when it ends. The L2
+grants credits, sends snoops and sends acknowledgements only while ``l2_ready``
+is high. When ``l2_ready`` rises the L2 grants its credits again, and it never
+acknowledges a write that it received before. The LSU sends descriptors,
+commits and flushes only while ``lsu_ready`` is high. Initial matrix credits
+are returned only once ``mx_ready`` is high, so a matrix unit that leaves reset
+later than the engine loses none.
+
+The 64-cycle minimum of ``rst_n`` covers the ring node: the core reset must
+reach the ring domain through its synchronizer (up to 3 ring cycles), the ring
+node must drop its request, and the request must be seen low in the core domain
+before the core reset ends.
+
+Ring registers
+--------------
+
+The ring passes packets from node to node on ``ring_clk``. A node takes
+a request whose node number equals ``ring_in_node`` and whose response bit is
+clear, performs it in the core domain through a request and acknowledge
+handshake with two-flop synchronizers, and sends the response in its place. All
+other packets pass with one cycle of delay. While the node waits for the core
+domain it sends idle cycles. The ring master keeps at most one packet on the
+ring. The register map is in the interface description.
+
+Clocks, test and power
+----------------------
+
+The core clock tree feeds the eight partitions' clock pins at the middle of
+their spine edges and the top's registers, balanced against the partitions'
+insertion delay from their timing views. ``ring_clk`` reaches only the ring
+node. In mode ``shift`` every clock runs at 10 ns with ``scan_en`` high. Scan
+is full, with ASAP7 scan flops swapped in after the floorplan and chains
+stitched by location: 4 chains in each bank and the top's own chains per clock
+domain (4 in the core domain, 1 in the ring domain), 37 chains in all on
+``scan_in[36:0]`` and ``scan_out[36:0]``. Clock gates are integrated clock-gate
+cells behind the project's wrapper, with the test enable driven by ``scan_en``.
+``scan_mode`` makes each reset synchronizer pass its reset input straight
+through, so that resets are controlled from the port during test.
+
+For IR analysis each macro counts 0.4 mW at one access per cycle. The static
+drop limit of 3% per rail is shared as 1.0% in a partition and 2.0% at the top.
+
+Units
+-----
+
+The top is split into two groups of units. The row path (``tsb_row_path``)
+holds the row input queue, the descriptor table with the done, commit, flush
+and drained logic, the row rotator and the translation sequencer. The return
+path holds the order queue, the bank port scheduler, the drain return, the
+forwarding return, the snoop unit and the ring node. ``tsb_top`` joins them
+with the eight ``tsb_bank`` instances ``u_bank0`` to ``u_bank7``, the reset
+synchronizers and the clock gates. SRAMs, clock gates and synchronizers are
+always instantiated through the project's wrappers (``tsb_sram_64x528``,
+``tsb_clock_gate``, ``tsb_sync2``, ``tsb_reset_sync``).
+
+Row path boundary
+~~~~~~~~~~~~~~~~~
+
+Besides the matrix, LSU control and DTLB ports of the top, ``tsb_row_path``
+has these signals. Timing is given for the cycle that ends at edge E.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - meaning
+   * - ``bank_wr_valid``, ``bank_wr_alloc``
+     - out
+     - 8, 8
+     - per bank, from the rotator's second-stage register
+   * - ``bank_wr_mask``, ``bank_wr_offset``
+     - out
+     - 8 x 16, 8 x 3
+     - per bank
+   * - ``wr_data``, ``wr_tile``, ``wr_slot``, ``wr_translated``,
+       ``wr_fault``, ``wr_ppn``
+     - out
+     - 512, 5, 3, 1, 1, 36
+     - shared by the two parts of a row (one rotated word vector, one page)
+   * - ``xlate_valid``, ``xlate_slot``, ``xlate_ppn``, ``xlate_fault``
+     - out
+     - 1, 3, 36, 1
+     - translation broadcast register
+   * - ``commit_valid``, ``commit_tile``, ``flush_valid``, ``flush_tile``
+     - out
+     - 1, 5, 1, 5
+     - broadcasts to the banks
+   * - ``bank_flush_done``, ``bank_flush_count``
+     - in
+     - 8, 8 x 7
+     - from the banks
+   * - ``sched_wr_banks``
+     - out
+     - 8
+     - combinational: banks written by the row that moves from the first
+       to the second rotator stage in this cycle, whose macro write is at
+       E+2
+   * - ``oq_push``, ``oq_push_bank0``, ``oq_push_bank1``
+     - out
+     - 2, 3, 3
+     - order-queue pushes of new lines, in line order, registered
+   * - ``oq_space_ok``
+     - in
+     - 1
+     - the order queue has at least two free slots
+   * - ``bank_freed``
+     - in
+     - 8
+     - pulse: bank b freed its oldest entry at least two cycles ago
+   * - ``ack_valid``
+     - in
+     - 1
+     - pulse: the L2 acknowledged the oldest drained line
+   * - ``commit_lines_valid``, ``commit_lines``
+     - out
+     - 1, 6
+     - a tile was committed with this many lines
+   * - ``flush_oq_valid``, ``flush_oq_count``
+     - out
+     - 1, 10
+     - remove this many slots from the order-queue tail
+   * - ``flush_busy``
+     - out
+     - 1
+     - a flush is in progress
+   * - ``tile_live``, ``tile_committed``, ``tile_done``
+     - out
+     - 32, 32, 32
+     - per tag, registered
+   * - ``live_count``
+     - out
+     - 5
+     - live tiles
+   * - ``ev_fault``, ``ev_protocol``, ``ev_flush``
+     - out
+     - 1
+     - counter events
+
+The flush sequence is: stop taking rows from the queue, let the rows in the
+rotator reach their banks, broadcast the flush, take each bank's count, roll
+back the occupancy counters and the order queue, drop the flushed descriptors,
+rows and slots, clear the youngest-line copies, and acknowledge.
+
+Return path
+~~~~~~~~~~~
+
+The scheduler decides, in the cycle that ends at edge E, the drain and the
+query whose macro access is at E+2, after the writes in ``sched_wr_banks``.
+The drain head register (E) drives the bank's ``drain_valid``. The query leaves
+the query queue in the same cycle and is registered in the bank's query
+register at E. Both returns follow their requests through shift registers of
+(valid, bank, status), so the drain mux and the forwarding mux are selected
+from registers. The order queue keeps three pointers: acknowledgement, drain
+and tail. An ``l2_ack`` reads the bank at the acknowledgement pointer, sends
+``free_valid`` to it and ``ack_valid`` to the row path. The drainable line
+count grows by ``commit_lines`` and falls by one for each drain.
