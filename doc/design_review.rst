@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviews that had only the
+requirements and the plan, and a second set of cases was found later by
+reading the plan against the requirements. Each row gives the failing case,
+its severity, the fix that the specification now carries (or the reason for
+none), and the testbench run or flow run that covers it. Bench runs are named
+by their ``+test=`` argument (Clatskanie-TSB verification plan).
+
+Findings of the plan's review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A stride-512 or 4 KB stream fills a bank. A query matches the head
+       entry and waits in the SRAM address register behind drains and
+       writes. The drain frees the entry, a younger row reuses it, and the
+       waiting read returns the younger line.
+     - serious
+     - The top schedules every bank access. A query is issued only when its
+       read slot is free, waits ahead of the CAM otherwise and compares
+       again. A freed entry counts as available only two cycles after the
+       bank frees it, so it is never rewritten before a read that selected
+       it.
+     - ``forwarding`` (same-bank stream, queries to the head line and to
+       lines being drained); bank pipeline model
+   * - The last row of a tile is accepted at edge a and the tile is done at
+       a+1. A query at a+1 passes the done check and compares before the row
+       reaches the bank at a+3, so the load reads stale memory.
+     - serious
+     - A row counts as written at its macro write, and done is set no
+       earlier than the edge after it. A line counts only once it holds its
+       PA.
+     - ``forwarding`` (a query in every cycle after the last row, bank full
+       and not full); bank pipeline model
+   * - One DTLB request per page, but the PA went to one entry. Lines 1 to
+       15 of a one-page tile never get a PA, and a late response after a
+       flush writes an old page into a reused entry.
+     - serious
+     - 8 page slots, each entry records its slot, responses are broadcast as
+       (slot, PA[47:12], fault), later lines take the PA with their write, a
+       flush cancels slots, and a row stalls while no slot is free.
+     - ``translation`` (page crossings, DTLB latency above 8 cycles),
+       ``flush`` (flush with requests outstanding); message model
+   * - Drain D1 loses its slot to a write, and D2, already sent a cycle
+       later, reaches the drain mux in the same cycle.
+     - serious
+     - Arbitration is in the top, which knows each write three edges ahead.
+       Banks run at a fixed latency, and a drain that loses its slot holds
+       the next line behind it.
+     - ``conflicts`` (unaligned stride-64 streams in every phase, L2 order
+       checked)
+   * - A 4 KB row pitch keeps every line in one bank, which must take a
+       write and a drain per line.
+     - serious
+     - Bank index (PA[8:6] + PA[11:9]) mod 8 spreads 512 B to 2 KB strides.
+       Multiples of 4 KB run at half rate, which the specification states.
+     - ``strides`` (512 B and 2 KB at full rate, 4 KB at the measured half
+       rate)
+   * - The planned forwarding path had seven stages.
+     - serious
+     - The top return register is removed, and latency counts from sampling
+       edge to sampling edge, which gives 6.
+     - ``workload`` (forwarding figure); placed timing of the return stage
+   * - The L2 is not reset with the core. A core reset set the credit count
+       back to its initial value while the L2 still held credits, and snoops
+       were taken during reset.
+     - serious
+     - The credit count resets to 0 and ``l2_ready`` is low during a core
+       reset. The L2 grants credits, snoops and acknowledges only while it
+       is high.
+     - ``reset_core`` (core reset with credits outstanding and snoops
+       arriving, then traffic and a snoop in the first cycle after)
+   * - Scan flops and CAM gates leave too little area per remaining cell at
+       110 x 85 um partitions.
+     - serious
+     - Cells planned at about 4,600 um2, partitions at about 10,100 um2, die
+       about 502 x 251 um. The floorplan is derived again from the first
+       synthesis.
+     - first synthesis area per level; the floorplan check on the placed
+       partition
+   * - The kit's SRAM view charges 1.345 pJ per clock edge, about 7.5 times
+       the 0.4 mW that IR analysis must use.
+     - moderate
+     - The run-time Liberty carries no macro power, and the sign-off
+       configuration adds 0.4 mW per instance.
+     - kit set-up script; partition power report and IR run
+   * - Queries that lose the port were not counted in any figure.
+     - minor
+     - The forwarding figure covers queries that met no contention, and the
+       largest contended latency is printed beside it.
+     - ``workload``
+
+Cases found later
+-----------------
+
+These cases change the plan's interfaces. The specification carries each fix,
+and the same review applies to them as to the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A drained line leaves the buffer before the L2 has ordered it. A
+       younger load queries in that window, misses, and reads the old value
+       from its cache.
+     - serious
+     - The L2 acknowledges each write in order (``l2_ack``). A drained entry
+       stays in its bank, still matching queries and snoops, until its
+       acknowledgement frees it.
+     - ``forwarding`` (query to a line drained but not acknowledged);
+       message model
+   * - The LSU never learns that a committed tile is globally visible, so a
+       younger scalar store or fence can pass it.
+     - serious
+     - The engine reports each committed tile on ``lsu_drained_*`` once all
+       its lines are acknowledged. Younger scalar stores and fences wait for
+       it. Tags stay live until that report.
+     - ``workload``, ``flush`` (drained reports in order, tag reuse only
+       after them); message model
+   * - A translated page slot has no end of life, and the OS can remap its
+       page. Holding slots until their tile is done deadlocks a 16-row tile
+       at a 4 KB stride.
+     - serious
+     - A translated slot can be replaced at any time, since no entry waits
+       on it. ``tlb_inval`` frees translated slots, makes pending ones
+       stale, and clears the youngest-line copies.
+     - ``translation`` (``tlb_inval`` between rows of one page, 4 KB stride
+       with 16 rows); message model
+   * - A flush cancels a pending slot that an older surviving tile also
+       waits on, and that tile is never done.
+     - serious
+     - Each pending slot records its requesting tile, which is its oldest
+       user. Only a flush of that tile cancels the slot.
+     - ``flush`` (flush of a tile that shares a pending slot with an older
+       survivor); message model
+   * - Forwarding compares 17 tags, and the sign of (entry - query) orders
+       tiles 16 apart wrongly.
+     - serious
+     - One rule for the top and the banks: an uncommitted tile is at or
+       before the query tag exactly when (query - tile) mod 32 is below 16.
+       With tags live until their drained report, at most 16 are live.
+     - ``forwarding`` (tag distance 16)
+   * - Matrix credits returned while the matrix unit is still in reset are
+       lost.
+     - serious
+     - The matrix unit drives ``mx_ready``, and the engine returns its
+       initial credits only once it is high.
+     - ``credits`` (``mx_ready`` rising late)
