@@ -1,0 +1,118 @@
+// Flush sequence
+module tsb_flush_control
+  import tsb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic lsu_flush_valid,
+  input  logic [TILE_BITS-1:0] lsu_flush_tag,
+  output logic lsu_flush_ack,
+
+  input  logic pipeline_empty,
+  input  logic [BANKS-1:0] bank_flush_done,
+  input  logic [BANKS-1:0][ENTRY_BITS:0] bank_flush_count,
+
+  output logic flush_busy,
+  output logic flush_start,
+  output logic [TILE_BITS-1:0] flush_tag,
+  output logic flush_valid,
+  output logic [TILE_BITS-1:0] flush_tile,
+  output logic copies_clear,
+  output logic flush_oq_valid,
+  output logic [OQ_BITS:0] flush_oq_count,
+  output logic ev_flush
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    START,
+    SETTLE,
+    BANKS_WAIT
+  } state_t;
+
+  state_t state;
+
+  // Add up the entries that the banks removed
+  logic [OQ_BITS:0] arriving_count;
+  logic [OQ_BITS:0] removed_count;
+  logic [BANKS-1:0] banks_seen;
+  logic banks_complete;
+
+  always_comb begin
+    arriving_count = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_flush_done[b]) begin
+        arriving_count = arriving_count + (OQ_BITS+1)'(bank_flush_count[b]);
+      end
+    end
+  end
+
+  assign banks_complete = (state == BANKS_WAIT) & ((banks_seen | bank_flush_done) == '1);
+
+  // Step through the flush
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      flush_busy <= 1'b0;
+      flush_valid <= 1'b0;
+      lsu_flush_ack <= 1'b0;
+      flush_oq_valid <= 1'b0;
+      ev_flush <= 1'b0;
+      banks_seen <= '0;
+      removed_count <= '0;
+    end else begin
+      flush_valid <= 1'b0;
+      lsu_flush_ack <= 1'b0;
+      flush_oq_valid <= 1'b0;
+      ev_flush <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (lsu_flush_valid) begin
+            state <= START;
+            flush_busy <= 1'b1;
+          end
+        end
+        START: begin
+          state <= SETTLE;
+          ev_flush <= 1'b1;
+        end
+        SETTLE: begin
+          // Broadcast only once the rows in the rotator have left its
+          // second stage, so the banks hold every entry of the tiles.
+          if (pipeline_empty) begin
+            state <= BANKS_WAIT;
+            flush_valid <= 1'b1;
+            banks_seen <= '0;
+            removed_count <= '0;
+          end
+        end
+        BANKS_WAIT: begin
+          banks_seen <= banks_seen | bank_flush_done;
+          removed_count <= removed_count + arriving_count;
+          if (banks_complete) begin
+            state <= IDLE;
+            flush_busy <= 1'b0;
+            lsu_flush_ack <= 1'b1;
+            flush_oq_valid <= 1'b1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      flush_tag <= lsu_flush_tag;
+    end
+    flush_oq_count <= removed_count + arriving_count;
+  end
+
+  assign flush_start = state == START;
+  assign flush_tile = flush_tag;
+  assign copies_clear = flush_valid;
+
+endmodule

@@ -1,0 +1,96 @@
+// Order queue
+module tsb_order_queue
+  import tsb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic [1:0] push,
+  input  logic [BANK_BITS-1:0] push_bank0,
+  input  logic [BANK_BITS-1:0] push_bank1,
+  input  logic flush_valid,
+  input  logic [OQ_BITS:0] flush_count,
+
+  input  logic drain_advance,
+  input  logic ack_advance,
+  output logic [BANK_BITS-1:0] drain_bank,
+  output logic [BANK_BITS-1:0] ack_bank,
+
+  output logic [OQ_BITS:0] occupancy,
+  output logic space_ok
+);
+
+  localparam int HALF_SLOTS = OQ_SLOTS / 2;
+  localparam int HALF_BITS = OQ_BITS - 1;
+
+  // Adjacent slots sit in different halves, so that the two pushes of a
+  // cycle take one write port in each.
+  logic [BANK_BITS-1:0] even_slots [HALF_SLOTS];
+  logic [BANK_BITS-1:0] odd_slots [HALF_SLOTS];
+
+  logic [OQ_BITS-1:0] tail;
+  logic [OQ_BITS-1:0] drain_pointer;
+  logic [OQ_BITS-1:0] ack_pointer;
+
+  // Order the pushes
+  logic [1:0] push_count;
+  logic [BANK_BITS-1:0] first_bank;
+  logic [BANK_BITS-1:0] second_bank;
+
+  assign push_count = {1'b0, push[0]} + {1'b0, push[1]};
+  assign first_bank = push[0] ? push_bank0 : push_bank1;
+  assign second_bank = push_bank1;
+
+  // Map the two pushes onto the halves
+  logic [HALF_BITS-1:0] even_write_index;
+  logic [HALF_BITS-1:0] odd_write_index;
+  logic even_write;
+  logic odd_write;
+  logic [BANK_BITS-1:0] even_write_bank;
+  logic [BANK_BITS-1:0] odd_write_bank;
+
+  assign even_write_index = tail[OQ_BITS-1:1] + HALF_BITS'(tail[0]);
+  assign odd_write_index = tail[OQ_BITS-1:1];
+  assign even_write = tail[0] ? push_count[1] : (push_count != 2'd0);
+  assign odd_write = tail[0] ? (push_count != 2'd0) : push_count[1];
+  assign even_write_bank = tail[0] ? second_bank : first_bank;
+  assign odd_write_bank = tail[0] ? first_bank : second_bank;
+
+  always_ff @(posedge clk) begin
+    if (even_write) begin
+      even_slots[even_write_index] <= even_write_bank;
+    end
+    if (odd_write) begin
+      odd_slots[odd_write_index] <= odd_write_bank;
+    end
+  end
+
+  // Read the slots at the drain and acknowledgement pointers. Both reads
+  // start from registers, so the late drain decision only moves the pointer.
+  assign drain_bank = drain_pointer[0] ? odd_slots[drain_pointer[OQ_BITS-1:1]] : even_slots[drain_pointer[OQ_BITS-1:1]];
+  assign ack_bank = ack_pointer[0] ? odd_slots[ack_pointer[OQ_BITS-1:1]] : even_slots[ack_pointer[OQ_BITS-1:1]];
+
+  // Move the pointers
+  logic [OQ_BITS:0] occupancy_next;
+
+  assign occupancy_next = occupancy + (OQ_BITS+1)'(push_count) - (OQ_BITS+1)'(ack_advance) - (flush_valid ? flush_count : '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail <= '0;
+      drain_pointer <= '0;
+      ack_pointer <= '0;
+      occupancy <= '0;
+      space_ok <= 1'b0;
+    end else begin
+      tail <= tail + OQ_BITS'(push_count) - (flush_valid ? flush_count[OQ_BITS-1:0] : '0);
+      drain_pointer <= drain_pointer + OQ_BITS'(drain_advance);
+      ack_pointer <= ack_pointer + OQ_BITS'(ack_advance);
+      occupancy <= occupancy_next;
+      // Keep four slots in hand, because the row path decides on this flag
+      // a cycle before its pushes arrive and two rows can be on their way.
+      space_ok <= occupancy_next <= (OQ_BITS+1)'(OQ_SLOTS - 4);
+    end
+  end
+
+endmodule

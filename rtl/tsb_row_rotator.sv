@@ -1,0 +1,352 @@
+// Row rotator
+module tsb_row_rotator
+  import tsb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic head_valid,
+  input  logic [TILE_BITS-1:0] head_tag,
+  input  logic [3:0] head_index,
+  input  logic [LINE_BITS-1:0] head_data,
+  output logic head_pop,
+  output logic row_error,
+
+  input  logic head_found,
+  input  logic [3:0] head_entry,
+  input  logic [VA_BITS-1:2] head_base,
+  input  logic [31:2] head_stride,
+  input  logic [3:0] head_rows,
+  input  logic [3:0] head_words,
+
+  output logic [PPN_BITS-1:0] lookup_vpn,
+  output logic [TILE_BITS-1:0] lookup_tile,
+  output logic lookup_take,
+  input  logic lookup_stall,
+  input  logic [SLOT_BITS-1:0] lookup_slot,
+  input  logic lookup_translated,
+  input  logic lookup_fault,
+  input  logic [PPN_BITS-1:0] lookup_ppn,
+  input  logic tlb_inval,
+
+  input  logic flush_busy,
+  input  logic flush_start,
+  input  logic [TILE_BITS-1:0] flush_tag,
+  input  logic copies_clear,
+  output logic pipeline_empty,
+
+  input  logic oq_space_ok,
+  output logic [1:0] oq_push,
+  output logic [BANK_BITS-1:0] oq_push_bank0,
+  output logic [BANK_BITS-1:0] oq_push_bank1,
+  input  logic [BANKS-1:0] bank_freed,
+  input  logic [BANKS-1:0] bank_flush_done,
+  input  logic [BANKS-1:0][ENTRY_BITS:0] bank_flush_count,
+
+  output logic [BANKS-1:0] sched_wr_banks,
+  output logic [BANKS-1:0] bank_wr_valid,
+  output logic [BANKS-1:0] bank_wr_alloc,
+  output logic [BANKS-1:0][LINE_WORDS-1:0] bank_wr_mask,
+  output logic [BANKS-1:0][BANK_BITS-1:0] bank_wr_offset,
+  output logic [LINE_BITS-1:0] wr_data,
+  output logic [TILE_BITS-1:0] wr_tile,
+  output logic [SLOT_BITS-1:0] wr_slot,
+  output logic wr_translated,
+  output logic wr_fault,
+  output logic [PPN_BITS-1:0] wr_ppn,
+
+  output logic book_valid,
+  output logic [3:0] book_entry,
+  output logic [TILE_BITS-1:0] book_tag,
+  output logic [1:0] book_lines,
+  output logic book_wait,
+  output logic [SLOT_BITS-1:0] book_slot,
+  output logic book_fault,
+  output logic book_row_done
+);
+
+  localparam int WORD_BITS = $clog2(LINE_WORDS);
+  localparam int VA_WORD_BITS = VA_BITS - 2;
+  localparam int PRODUCT_BITS = 34;
+
+  // First stage
+  logic s1_valid;
+  logic [3:0] s1_entry;
+  logic [TILE_BITS-1:0] s1_tag;
+  logic [LINE_ADDR_BITS-1:0] s1_line;
+  logic [WORD_BITS-1:0] s1_first_word;
+  logic [WORD_BITS-1:0] s1_words;
+  logic [BANK_BITS-1:0] s1_bank0;
+  logic [BANK_BITS-1:0] s1_bank1;
+  logic s1_wraps;
+  logic s1_split;
+  logic s1_second;
+  logic [LINE_BITS-1:0] s1_data;
+
+  // Compute the head row's address
+  logic signed [PRODUCT_BITS-1:0] product;
+  logic [VA_WORD_BITS-1:0] head_va;
+  logic [5:0] head_page_line;
+  logic [5:0] head_next_page_line;
+  logic [WORD_BITS:0] head_last_word;
+
+  assign product = $signed({1'b0, head_index}) * $signed(head_stride);
+  assign head_va = head_base + {{(VA_WORD_BITS-PRODUCT_BITS){product[PRODUCT_BITS-1]}}, product};
+  assign head_page_line = head_va[9:4];
+  assign head_next_page_line = head_page_line + 6'd1;
+  assign head_last_word = {1'b0, head_va[3:0]} + {1'b0, head_words};
+
+  // Take the head into the first stage
+  logic move;
+  logic last_part;
+  logic drop;
+  logic head_ready;
+  logic head_bad;
+  logic head_take;
+
+  assign head_ready = head_valid & head_found & ~flush_busy;
+  assign head_bad = head_ready & (head_index > head_rows);
+  assign head_take = head_ready & ~head_bad & (~s1_valid | (move & last_part));
+  assign head_pop = head_take | head_bad;
+  assign row_error = head_bad;
+
+  logic s1_data_clk;
+
+  tsb_clock_gate u_s1_gate (
+    .clk(clk),
+    .enable(head_take | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(s1_data_clk)
+  );
+
+  always_ff @(posedge s1_data_clk) begin
+    s1_data <= head_data;
+    s1_entry <= head_entry;
+    s1_tag <= head_tag;
+    s1_first_word <= head_va[3:0];
+    s1_words <= head_words;
+    s1_wraps <= head_last_word[WORD_BITS];
+  end
+
+  // The second part of a row that crosses into the next page moves on its
+  // own, from the same first-stage register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_second <= 1'b0;
+    end else begin
+      if (head_take) begin
+        s1_valid <= 1'b1;
+        s1_second <= 1'b0;
+      end else if ((move & last_part) | drop) begin
+        s1_valid <= 1'b0;
+      end else if (move) begin
+        s1_second <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_take) begin
+      s1_line <= head_va[VA_WORD_BITS-1:4];
+      s1_bank0 <= head_page_line[2:0] + head_page_line[5:3];
+      s1_bank1 <= head_next_page_line[2:0] + head_next_page_line[5:3];
+      s1_split <= head_last_word[WORD_BITS] & (head_page_line == 6'h3f);
+    end else if (move & ~last_part) begin
+      s1_line <= s1_line + 1'b1;
+      s1_bank0 <= s1_bank1;
+    end
+  end
+
+  // Lay out the parts of the first-stage row
+  logic both_parts;
+  logic [2:0] part0_offset;
+  logic [2:0] part1_offset;
+  logic [LINE_WORDS-1:0] low_mask;
+  logic [LINE_WORDS-1:0] high_mask;
+  logic [LINE_WORDS-1:0] wrap_mask;
+  logic [LINE_WORDS-1:0] part0_mask;
+  logic [LINE_WORDS-1:0] part1_mask;
+  logic [WORD_BITS-1:0] last_word;
+
+  assign both_parts = s1_wraps & ~s1_split;
+  assign last_part = ~s1_split | s1_second;
+  assign part0_offset = s1_line[5:3];
+  assign part1_offset = s1_line[5:3] + 3'(s1_line[2:0] == 3'h7);
+  assign last_word = s1_first_word + s1_words;
+  assign low_mask = '1 << s1_first_word;
+  assign high_mask = '1 >> (WORD_BITS'(LINE_WORDS - 1) - last_word);
+  assign wrap_mask = s1_wraps ? high_mask : '0;
+  assign part0_mask = s1_second ? wrap_mask : (low_mask & (s1_wraps ? '1 : high_mask));
+  assign part1_mask = wrap_mask;
+
+  // Compare with each bank's youngest line. Bank b only holds lines whose
+  // bits [2:0] follow from b and bits [5:3], so those bits are not kept.
+  logic [BANKS-1:0] copy_valid;
+  logic [PPN_BITS-1:0] copy_page [BANKS];
+  logic [2:0] copy_offset [BANKS];
+  logic [TILE_BITS-1:0] copy_tile [BANKS];
+  logic [BANKS-1:0] copy_same;
+  logic [BANKS-1:0] copy_part0;
+  logic [BANKS-1:0] copy_part1;
+  logic [BANKS-1:0] bank0_select;
+  logic [BANKS-1:0] bank1_select;
+  logic merge0;
+  logic merge1;
+  logic allocate0;
+  logic allocate1;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      copy_same[b] = copy_valid[b] & (copy_page[b] == s1_line[LINE_ADDR_BITS-1:6]) & (copy_tile[b] == s1_tag);
+      copy_part0[b] = copy_same[b] & (copy_offset[b] == part0_offset);
+      copy_part1[b] = copy_same[b] & (copy_offset[b] == part1_offset);
+    end
+  end
+
+  assign bank0_select = BANKS'(1) << s1_bank0;
+  assign bank1_select = both_parts ? (BANKS'(1) << s1_bank1) : '0;
+  assign merge0 = |(copy_part0 & bank0_select);
+  assign merge1 = |(copy_part1 & bank1_select);
+  assign allocate0 = ~merge0;
+  assign allocate1 = both_parts & ~merge1;
+
+  // Decide whether the row moves to the second stage
+  logic [BANKS-1:0] bank_full;
+  logic full_stall;
+  logic stall;
+  logic [TILE_BITS-1:0] flush_age;
+
+  assign full_stall = (allocate0 & |(bank_full & bank0_select)) | (allocate1 & |(bank_full & bank1_select));
+  assign stall = ~oq_space_ok | full_stall | lookup_stall;
+  assign flush_age = s1_tag - flush_tag;
+
+  // Drop a first-stage row of a flushed tile rather than let it wait for an
+  // entry, because a bank full of the flushed tiles' own lines frees none
+  // until the flush is done.
+  assign drop = s1_valid & flush_start & ~flush_age[TILE_BITS-1];
+  assign move = s1_valid & ~drop & ~stall;
+  assign sched_wr_banks = move ? (bank0_select | bank1_select) : '0;
+
+  assign lookup_vpn = s1_line[LINE_ADDR_BITS-1:6];
+  assign lookup_tile = s1_tag;
+  assign lookup_take = move;
+
+  // Track each bank's youngest line
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_valid <= '0;
+    end else if (copies_clear | tlb_inval) begin
+      copy_valid <= '0;
+    end else if (move) begin
+      copy_valid <= copy_valid | bank0_select | bank1_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (move & bank0_select[b]) begin
+        copy_page[b] <= s1_line[LINE_ADDR_BITS-1:6];
+        copy_offset[b] <= part0_offset;
+        copy_tile[b] <= s1_tag;
+      end else if (move & bank1_select[b]) begin
+        copy_page[b] <= s1_line[LINE_ADDR_BITS-1:6];
+        copy_offset[b] <= part1_offset;
+        copy_tile[b] <= s1_tag;
+      end
+    end
+  end
+
+  // Count allocated entries per bank
+  logic [ENTRY_BITS:0] occupancy [BANKS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < BANKS; b++) begin
+        occupancy[b] <= '0;
+      end
+      bank_full <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        logic [ENTRY_BITS:0] next;
+        logic added;
+        added = move & ((allocate0 & bank0_select[b]) | (allocate1 & bank1_select[b]));
+        next = occupancy[b] + (ENTRY_BITS+1)'(added) - (ENTRY_BITS+1)'(bank_freed[b]);
+        if (bank_flush_done[b]) begin
+          next = next - bank_flush_count[b];
+        end
+        occupancy[b] <= next;
+        bank_full[b] <= next == (ENTRY_BITS+1)'(ENTRIES);
+      end
+    end
+  end
+
+  // Rotate the row so that each word lands at its line offset
+  logic [LINE_BITS-1:0] rotate_stage [WORD_BITS+1];
+  logic [LINE_BITS-1:0] rotated;
+
+  assign rotate_stage[0] = s1_data;
+
+  for (genvar k = 0; k < WORD_BITS; k++) begin : g_rotate
+    localparam int SHIFT = 32 * (1 << k);
+
+    assign rotate_stage[k+1] = s1_first_word[k] ? {rotate_stage[k][LINE_BITS-1-SHIFT:0], rotate_stage[k][LINE_BITS-1:LINE_BITS-SHIFT]} : rotate_stage[k];
+  end
+
+  assign rotated = rotate_stage[WORD_BITS];
+
+  // Load the second stage, which drives the bank write ports
+  logic s2_clk;
+
+  tsb_clock_gate u_s2_gate (
+    .clk(clk),
+    .enable(move | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(s2_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_wr_valid <= '0;
+      oq_push <= '0;
+      book_valid <= 1'b0;
+    end else begin
+      bank_wr_valid <= move ? (bank0_select | bank1_select) : '0;
+      oq_push <= move ? {allocate1, allocate0} : 2'b00;
+      book_valid <= move;
+    end
+  end
+
+  always_ff @(posedge s2_clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank0_select[b]) begin
+        bank_wr_alloc[b] <= allocate0;
+        bank_wr_mask[b] <= part0_mask;
+        bank_wr_offset[b] <= part0_offset;
+      end else begin
+        bank_wr_alloc[b] <= allocate1;
+        bank_wr_mask[b] <= part1_mask;
+        bank_wr_offset[b] <= part1_offset;
+      end
+    end
+    wr_data <= rotated;
+    wr_tile <= s1_tag;
+    wr_slot <= lookup_slot;
+    wr_translated <= lookup_translated;
+    wr_fault <= lookup_fault;
+    wr_ppn <= lookup_ppn;
+    oq_push_bank0 <= s1_bank0;
+    oq_push_bank1 <= s1_bank1;
+    book_entry <= s1_entry;
+    book_tag <= s1_tag;
+    book_lines <= 2'(allocate0) + 2'(allocate1);
+    book_wait <= ~lookup_translated;
+    book_slot <= lookup_slot;
+    book_fault <= lookup_translated & lookup_fault;
+    book_row_done <= last_part;
+  end
+
+  assign pipeline_empty = ~s1_valid & ~(|bank_wr_valid);
+
+endmodule
