@@ -133,8 +133,9 @@ Each bank holds ENTRIES lines as a circular buffer in allocation order. The
 line data sits in a 64 x 528 store (512 data bits and 16 even parity bits, one
 per word) built from nineteen ``fakeram7_64x28`` macros behind one SRAM
 wrapper. The macros are single-port and have no write mask, so a merge writes
-the whole line from a 528-bit merge register that holds the bank's youngest
-line.
+the whole line from a 512-bit merge register that holds the bank's youngest
+line. Parity is computed for all 16 words on every write and checked on every
+read before the read register, so neither register holds parity bits.
 
 In flops each entry keeps a valid bit, its CAM tag (PA[47:12] and PA[11:9]),
 16 word enables, its tile tag, its slot number and its state. The states are
@@ -152,7 +153,8 @@ Acceptance alone never counts. The engine then reports the tile on
 ``lsu_done_*`` with a fault flag, once per tile, in no particular order among
 tiles that become done together. The core retires the tile store only after
 that report and then sends a commit for the tag. A commit of a tile that is not
-done, is faulted or is not live is ignored and counted in ``ERR_PROTOCOL``.
+done, is faulted, is already committed or is not live is ignored and counted
+in ``ERR_PROTOCOL``. So is a descriptor that arrives while 16 tiles are live.
 The core commits tiles in program order.
 
 A flush names a tag and discards that tile and every younger live tile that is
@@ -219,7 +221,8 @@ older than the load. The response is:
      - none
 
 Queries are answered in the order they were accepted. A query is issued to its
-bank only in a cycle whose read slot in that bank is free. Otherwise it waits
+bank only in a cycle whose read slot in that bank is free, and it holds that
+slot whether it hits or misses. Otherwise it waits
 at the head of the query queue and is checked and compared again when it
 issues. Only such contention stretches the latency beyond 6 cycles. A query
 never waits between its compare and its read.
@@ -343,7 +346,9 @@ are forced on during reset.
      - the longer of the two
      - both effects
 
-The core-domain reset ends at the third rising edge of ``clk`` after ``rst_n``
+Each bank registers its reset once more at its boundary, so a bank enters and
+leaves reset one edge after the top. The top's outputs to the banks are idle
+during reset, so nothing is lost. The core-domain reset ends at the third rising edge of ``clk`` after ``rst_n``
 rises, give or take one edge of synchronizer uncertainty. No port accepts a
 transfer while the logic behind it is in reset. ``l2_ready``, ``lsu_ready`` and
 ``lsu_query_ready`` are low during a core reset and rise when it ends. The L2
@@ -486,8 +491,9 @@ has these signals. Timing is given for the cycle that ends at edge E.
      - 1
      - counter events
 
-The flush sequence is: stop taking rows from the queue, let the rows in the
-rotator reach their banks, broadcast the flush, take each bank's count, roll
+The flush sequence is: stop taking rows from the queue, drop a first-stage
+row of a flushed tile (it could wait for ever on a bank full of flushed
+entries), let the other rows in the rotator reach their banks, broadcast the flush, take each bank's count, roll
 back the occupancy counters and the order queue, drop the flushed descriptors,
 rows and slots, clear the youngest-line copies, and acknowledge.
 
