@@ -1,0 +1,401 @@
+Clatskanie-TSB floorplan
+========================
+
+The engine is laid out as eight copies of one hardened bank partition
+(``tsb_bank``) in two rows of four, with the top level's own logic in a spine
+between the rows. The matrix unit enters on the west edge, the L2 on the east
+edge, the LSU and DTLB on the south edge and the register ring on the north
+edge. Every bank has all its signal pins on the edge that faces the spine, so
+the south row is placed unturned (R0) and the north row mirrored about the x
+axis (MX). Partitions route on M1 to M6, the top on M1 to M7, and M8 and M9
+carry only power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 517.536 x 258.660 um
+   * - bank partition
+     - 121.824 x 89.100 um (330 rows)
+   * - spine
+     - 68.040 um high (252 rows)
+   * - channel between banks
+     - 6.048 um
+   * - edge margin, east and west
+     - 6.048 um
+   * - edge margin, north and south
+     - 6.210 um (23 rows)
+
+The flow scripts in ``flow/`` build each level from its synthesized netlist.
+You run ``make floorplan`` and ``make place`` for both levels, ``make
+abstract`` for the bank views that the top reads, and ``make
+check-floorplan`` to hold both placed levels to the targets below. A stage is
+redone only when the content of its inputs changes. The tools that run each
+step are listed in ``tools/README.rst``.
+
+Sizes
+-----
+
+The sizes come from the first synthesis. The bank netlist holds 31,570 cells
+and 19 macros, and its cells cover 4,549 um2 in their layout views. The scan
+swap replaces each of the 6,373 flops by a scan flop that is 0.0729 um2
+larger, which adds 465 um2. With 36 um2 of taps and 1,668 um2 of macros
+(19 x 14.63 x 6.0 um), the partition holds 6,717 um2. At the specification's
+62% utilization a bank therefore needs 10,834 um2.
+
+The die is a 2:1 rectangle with the long side east-west. With four banks of
+width w and three channels across, and two banks of height h and the spine s
+up the side, the 2:1 ratio ties the three sizes together:
+
+.. math::
+
+   4w + 30.24 = 2\,(2h + s + 12.42) \quad\Rightarrow\quad w = h + s/2 - 1.35
+
+The spine height s is therefore the one free choice, and it is set by the
+buses that run east and west in it. At the first placement of the top, 2,900
+to 3,200 nets cross a vertical line through the middle of the spine: the
+512-bit write bus from the row rotator, the partial sums of the drain and
+forwarding return multiplexers, two banks' read buses, and control. M2, M4
+and M6 give the spine about 56 horizontal tracks per micrometre once rails
+and straps are taken out. A spine of 252 rows (68.04 um) puts the middle at
+76 to 84% of its tracks, and global routing of the placed top left no gcell
+edge short of tracks. An estimate that assumed return chains along the spine
+gave about 1,800 wires. The return multiplexers collect all eight read buses
+in one place, which is why the count is higher.
+
+With s = 68.04 um, h is rounded to 330 rows (89.10 um) and w to 282 steps of
+0.432 um (121.824 um), which gives 10,854 um2 and 61.9% utilization. The
+0.432 um step is a whole number of sites and of M3 and M5 tracks, and the
+channels and east and west margins are 14 such steps. Every bank origin is
+then on the top's M3 and M5 tracks, so each bank pin lies on a top track.
+The north and south margins are 23 rows, so the top's rows run on the same
+row grid as the die.
+
+The placed bank is at 64.2% (cells, taps and macros over the partition), and
+the check allows 61 to 67%. The top's spine rows are 20% full after
+synthesis and 37% after placement, because the spine height follows the
+buses rather than the cells.
+
+Bank partition
+--------------
+
+The line store is nineteen ``fakeram7_64x28`` macros, each holding 28
+consecutive bits of the 528-bit entry in the order of its instance name. The
+macros stand in two columns against the west and east edges, starting at the
+south edge: the first ten in the west column and the other nine in the east
+column, lowest bits to the north. The west column is mirrored (MY) and the
+east column unturned (R0), so that the pins of both, which are all on one
+edge of the macro on M4, face the logic between the columns. Macros are
+stacked every 6.21 um (23 rows), which leaves a column 61.89 um high and
+27 um of full-width rows above it for the input and output registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - keep-out
+     - size
+     - reason
+   * - beside a macro
+     - 2.0 um
+     - room for the macro pin wires and their hold buffers
+   * - above and below a macro
+     - 1.0 um
+     - removes the short rows between stacked macros
+
+The columns sit flush with the partition edges, so no row beside a macro is
+shorter than 14 um, and taps stand every 25 um in every row. The CAM, the
+select logic and the read and merge registers are placed between the columns
+by the placer, which pulls the register bits of each macro toward that
+macro's pins.
+
+Bank pins
+~~~~~~~~~
+
+All 1,315 signal pins are on the north edge (the spine edge before
+mirroring), alternately on M5 and M3, and spread evenly along the edge but for
+1 um at each corner. They are ordered bit by bit along the line. Each data
+bit of the write bus (``wr_data``) stands beside the same bit of the read bus
+(``rd_data``), and each word's mask bits (``wr_mask``, ``rd_mask``) come
+before the word's first bit. Bits 0 to 279, which the west column holds, fill
+the west part of the edge, and bits 280 to 511 the east part. The control,
+CAM and translation pins lie between the two parts in name order, with
+``clk`` at the middle of the edge. Pins keep clear of the M5 supply straps.
+
+Top level
+---------
+
+The banks are placed by index, column by column: bank 2c in the south row
+and bank 2c+1 in the north row of column c. The return multiplexers reduce
+the banks in index order, and each of their first gates takes two or three
+banks of neighbouring index. With this order each such gate reads banks within one or two
+columns, which halved the read bus wires that cross the middle of the spine
+and cleared the spine's routing overflow at the first placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - stretch
+     - layers
+   * - ``mx_*``
+     - west
+     - the spine's height
+     - M4, M6
+   * - ``l2_*``
+     - east
+     - the spine's height
+     - M4, M6
+   * - ``tlb_*``, ``lsu_*`` but queries and forwarding
+     - south
+     - over the west bank column
+     - M7
+   * - ``lsu_query_*``, ``lsu_fwd_*``
+     - south
+     - two bank widths at the middle
+     - M7
+   * - ``ring_*``, clocks, resets and scan
+     - north
+     - one bank width at the middle, ``clk`` at the centre
+     - M7
+
+The DTLB and LSU control pins stand over the west column because the row
+input, descriptor table and translation sequencer are at the west end of the
+spine. South and north pins are on M7, the only layer on which the top can
+cross a bank.
+
+A third of the M7 tracks over the whole die is reserved for the core's L2 and
+mesh buses. The reservation is a routing blockage of 50 tracks in every 150
+(3.17 um every 9.6 um), full height, which is 54 strips and 33.1% of the die
+width. Pins and supply vias stay between the strips.
+
+Rows in the channels and along the bank edges are removed, so top cells are
+placed only in the spine, at least 0.54 um from a bank.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - width
+     - pitch of a VDD and VSS pair
+     - use
+   * - bank and spine
+     - M1, M2
+     - 0.018 um
+     - every row
+     - rails
+   * - bank and spine
+     - M5
+     - 0.12 um
+     - 5.4 um
+     - straps, joined to the macros' M4 bars
+   * - bank and spine
+     - M6
+     - 0.288 um
+     - 10.8 um
+     - straps, the bank's supply pins
+   * - top
+     - M8
+     - 1.6 um
+     - 10.8 um
+     - straps midway between M6 straps
+   * - top
+     - M9
+     - 1.6 um
+     - 9.6 um
+     - straps between the reserved M7 strips, the top's supply pins
+
+The top joins the banks' M6 pins and its own M6 straps to M9 by stacked vias
+of two cut columns, which keep each M7 landing pad to about 0.6 um. M8 lies
+midway between M6 straps so that these stacks pass it. The stacks and the M8
+to M9 vias use a cut pitch of 0.114 um. The north row's M6 straps must land
+on the south row's tracks for this. The bank's first M6 strap is therefore at
+2.97 um, chosen so that the bank height plus the spine height less twice that
+offset is a whole number of M6 pitches. The top reads the offset from the
+bank's abstract, and its floorplan stops if this does not hold.
+
+IR drop
+~~~~~~~
+
+The specification's 3% static drop is split as 1.0% (7 mV at 0.7 V) in a
+bank and 2.0% (14 mV) at the top. The estimate below uses the power that
+static analysis of the placed design gives at the typical corner with an
+input activity of 0.2, which is higher than the sustained workload's, because
+a bank takes one write and one drain in eight on average.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - power
+     - current density
+   * - bank, logic
+     - 43.7 mW
+     -
+   * - bank, macros at 0.4 mW
+     - 7.6 mW
+     -
+   * - bank
+     - 51.3 mW
+     - 6.75 uA/um2
+   * - top logic
+     - 74 mW
+     -
+   * - die
+     - 484 mW
+     - 5.16 uA/um2
+
+In a bank, each VDD rail pair (M1 and M2 together, 27.9 ohm/um) serves
+0.54 um of height and runs 5.4 um between M5 straps. Each M2 to M5 via stack
+has three, two and two cuts (20 ohm). Each M5 strap (3.86 ohm/um) runs
+10.8 um between M6 straps and each M5 to M6 via has two cuts (5.9 ohm).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - current
+     - drop
+   * - rails between M5 straps
+     - 3.7 uA/um
+     - 0.37 mV
+   * - M2 to M5 stack
+     - 20 uA
+     - 0.40 mV
+   * - M5 between M6 straps
+     - 36.5 uA/um
+     - 2.05 mV
+   * - M5 to M6 via
+     - 394 uA
+     - 2.32 mV
+   * - bank, total
+     -
+     - 5.1 mV (0.73%)
+
+At the top, the bumps are taken as a checkerboard with the VDD bumps and the
+VSS bumps each 50 um apart, each a 16 um pad whose M9 straps are the sources.
+A numerical solution of the M8 and M9 mesh (2.7 and 2.4 ohm per square for
+one net) gives the mesh drop. Each M9 to M6 stack has six cuts on V6 and V7
+and four on V8 (4.3 ohm) and carries the current of 9.6 x 10.8 um of bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - current
+     - drop
+   * - M8 and M9 mesh between bumps
+     -
+     - 3.9 mV
+   * - M9 to M6 stack
+     - 0.70 mA
+     - 3.0 mV
+   * - bank M6 between stacks
+     - 73 uA/um
+     - 1.1 mV
+   * - top, total
+     -
+     - 8.0 mV (1.1%)
+
+Sign-off of the top must feed the grid at these bump sites. With the VDD
+bumps every 50 um from (33.8, 29.3) um and the VSS bumps 25 um east of them,
+each net has 50 bumps on the die.
+
+Static analysis of the placed bank at the same activity gives an average
+drop of 0.36%, and a worst drop of 3.1% at the adders that count the entries
+removed by a flush. Those adders switch only on a flush, so the vectorless
+activity overstates them, and sign-off, which uses the workload's activity,
+decides.
+
+Placement
+---------
+
+Both levels are placed at the real clock with the mission-mode SDC, on the
+slow corner with 5% OCV and the specification's uncertainty, after the scan
+swap and with the clock gates in place. The steps are timing-driven global
+placement, repair of slew, load and fanout, setup repair, and legalization.
+The scan enable's case analysis is lifted during the repair of slew and load,
+so that its net gets a buffer tree. The top is placed with eight copies of
+the placed bank's abstract, whose timing views are written one corner a
+session without the SDC's driving cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells placed
+     - utilization
+     - WNS
+     - TNS
+     - SLVT share
+   * - ``tsb_bank``
+     - 33,846
+     - 64.2%
+     - +72 ps
+     - 0
+     - 1.9%
+   * - ``tsb_top``
+     - 70,420
+     - 37% of the spine
+     - +15 ps
+     - 0
+     - 18.5%
+
+The clock is ideal with a 30 ps transition, and hold is not yet timed. The
+top's figures rest on the bank's views from placement, whose clock latency
+is ideal, and on the SRAM's typical view, so they are estimates.
+
+Checks
+------
+
+``make check-floorplan`` reads each placed level's DEF and the flow's settings
+and fails on any of the following. It also runs on a small placed bank in
+``tests/cases/floorplan_bad``, which must fail with the reasons listed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - level
+     - rule
+   * - utilization
+     - bank
+     - cells, taps and macros fill 61 to 67% of the partition
+   * - macro columns
+     - bank
+     - ten macros MY against the west edge, nine R0 against the east edge
+   * - keep-outs
+     - both
+     - no cell within the macro or bank keep-out of the flow's settings
+   * - pin sides
+     - both
+     - bank pins on the north edge on M3 or M5, and each top interface on
+       its edge
+   * - channels
+     - top
+     - no channel or edge margin wider than 10 um
+   * - bank rows
+     - top
+     - four banks R0 in the south row and four MX in the north row
+   * - routing layers
+     - both
+     - the flow's top signal layer and the supply pin layer are the
+       specification's, and no signal pin lies above it
+   * - reserved M7
+     - top
+     - full-height M7 blockages at one pitch, over a third of the width
+       within one point
+   * - taps
+     - both
+     - every cell within 30 um of a tap in its row
+   * - scan
+     - both
+     - no plain flop left, and every scan flop's enable fed from ``scan_en``
+       through buffers alone
+

@@ -1,0 +1,66 @@
+# Top level settings
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/design.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/pins.tcl
+
+set design tsb_top
+set_thread_count $::env(THREADS)
+
+# Libraries, with the placed bank's abstract
+set vt_list {L SL}
+set macro_masters {fakeram7_64x28}
+set bank_master tsb_bank
+set block_lefs [list $::env(BLOCKS)/$bank_master.lef]
+set block_libs [dict create]
+foreach corner {SS TT FF} {
+  dict set block_libs $corner [list $::env(BLOCKS)/${bank_master}_$corner.lib]
+}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
+
+# Outline: margins and channels of 14 x 0.432 um keep bank pins on the top's tracks,
+# and the margins of 23 rows keep the rows on the die's row grid
+set site asap7sc7p5t
+set edge_margin_x 6.048
+set edge_margin_y 6.21
+set channel 6.048
+set spine_rows 252
+set bank_columns 4
+
+# Keep-outs around the banks, in whole rows against the spine
+set bank_halo_x $channel
+set bank_halo_y 0.54
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Supply grid: spine straps on the banks' M6 tracks, M8 midway between M6 straps so
+# that the M6 to M9 via stacks pass it, M9 pairs between the reserved M7 strips, and
+# stacks of two cut columns to spare M7 tracks
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 10.8
+set m8_width 1.6
+set m8_pitch 10.8
+set m9_width 1.6
+set m9_spacing 1.1
+set stack_columns 2
+
+# Reserved M7: a third of the tracks, in strips of 50 tracks every 150
+set reserve_layer M7
+set reserve_tracks 50
+set reserve_period 150
+
+# Pins and routing
+set side_pin_layers {M4 M6}
+set edge_pin_layers {M7}
+set signal_layers M2-M7
+set clock_layers M4-M7
+set clock_wire_layer M5
+
+# Placement
+set place_density 0.70
