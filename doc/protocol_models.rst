@@ -1,0 +1,390 @@
+Protocol models
+===============
+
+The ordering and replay rules of the tile store commit engine are checked by
+two Murphi models in ``model/``. The message model (``tsb_messages.m``) follows
+every message between the engine and the matrix unit, the LSU, the DTLB and the
+L2, one event at a time. The pipeline model (``tsb_bank_pipeline.m``) follows
+the row, translation, drain and forwarding pipelines and the bank port
+scheduler edge by edge, with every register that the Clatskanie-TSB
+specification (sections Bank port scheduling and Pipelines) names. Both are
+explicit-state models at the smallest size at which requests collide, and both
+must pass before the ordering units of the RTL are trusted.
+
+Running the models
+------------------
+
+``make model`` runs ``model/run_models.sh``, which you can also run by hand.
+The script needs the Debian package ``rumur`` and a C compiler. For each model
+it generates the verifier, compiles it with ``-std=c11 -O2 -mcx16``, runs it
+with 2 threads and a limit of 300 s, and prints one line per model with the
+state count. It exits non-zero when a model reports an error, when a run
+reaches the time limit, or when a tool is missing. The work files and logs go
+to ``build/murphi/``.
+
+``model/run_models.sh --planted NAME`` sets one planted fault in a copy of its
+model and expects the model to fail. It prints the failed property, writes the
+counterexample to ``build/murphi/MODEL_NAME/counterexample.txt`` and exits with
+0 only when the fault was caught. ``--list`` prints the planted faults. Note
+that the verifier searches with two threads, so the length of a
+counterexample can differ by a few steps from run to run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted fault
+     - model
+     - what it changes
+   * - ``flush_cancels_all``
+     - messages
+     - a flush cancels every pending slot, not only those of flushed tiles
+   * - ``copy_kept_at_commit``
+     - messages
+     - the youngest-line copy is cleared only by a flush and ``tlb_inval``
+   * - ``drained_stops_matching``
+     - messages
+     - a drained line stops matching queries and snoops before its
+       acknowledgement
+   * - ``early_done``
+     - pipeline
+     - a row counts as written when it enters the rotator
+   * - ``drain_ignores_write``
+     - pipeline
+     - the scheduler issues a drain without checking the write in that slot
+   * - ``stage_one_misses_broadcast``
+     - pipeline
+     - rows in the rotator do not compare against the translation broadcast
+   * - ``slot_table_at_response``
+     - pipeline
+     - the slot table turns translated at the edge that samples the DTLB
+       response instead of with the broadcast register
+
+Results
+-------
+
+Measured with ``model/run_models.sh`` on the 15-core build machine, 2 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - result
+     - states
+     - rules fired
+     - check time
+   * - ``tsb_messages``
+     - pass, with the three liveness properties
+     - 2,859,694
+     - 28,732,070
+     - 143 s
+   * - ``tsb_bank_pipeline``
+     - pass
+     - 2,715,757
+     - 15,037,184
+     - 115 s
+
+Every planted fault was caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted fault
+     - failed property
+     - states to the failure
+   * - ``flush_cancels_all``
+     - cancelled slot dropped a surviving tile's translation
+     - 686
+   * - ``copy_kept_at_commit``
+     - merge into an empty bank
+     - 784,869
+   * - ``drained_stops_matching``
+     - miss while the L2 holds an older value
+     - 15,123
+   * - ``early_done``
+     - miss while the L2 holds an older value
+     - 193
+   * - ``drain_ignores_write``
+     - two SRAM accesses on one edge
+     - 3,599
+   * - ``stage_one_misses_broadcast``
+     - a waiting row or entry has its request outstanding (invariant)
+     - 155
+   * - ``slot_table_at_response``
+     - row captured another page's translation
+     - 357
+
+Message model
+-------------
+
+The core issues tiles in program order and sends each descriptor with the
+issue. The matrix unit sends the rows of issued tiles in order, one per credit,
+after ``mx_ready`` rises and the engine returns its initial credits. The engine
+takes the row at the head of its input queue, looks up both pages of the row,
+writes each part into its bank by merge or allocation, pushes new lines to the
+order queue and returns the credit. DTLB responses arrive in any order and may
+carry a fault, and ``tlb_inval`` may arrive in any state. The engine reports a
+tile done once all rows are written and every line holds its PA. The core
+commits the oldest done tile without a fault, or flushes any uncommitted tile
+with no other flush outstanding. A flush is taken at once and completed by a
+later step, so drains, acknowledgements, DTLB responses, commits of surviving
+tiles and queries can fall in between. The L2 grants credits, takes writes and
+acknowledges them in order. A drained report retires the oldest committed tile
+once every one of its lines is acknowledged, and the core may then reuse its
+tag.
+
+Every possible forwarding query and snoop is checked in every state, against a
+reference that holds the memory after each committed tile and the values of
+the live tiles in program order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - model
+     - engine
+   * - tile tags, live tiles
+     - 3, 2 (age rule (q - t) mod 3 below 2)
+     - 32, 16 (age rule (q - t) mod 32 below 16)
+   * - lines and banks
+     - 2 lines, line b in bank b and page b
+     - 8 banks
+   * - entries per bank
+     - 2
+     - 64
+   * - page slots
+     - 2
+     - 8
+   * - input queue, matrix credits
+     - 1
+     - 6
+   * - L2 credits
+     - 1
+     - set by the L2
+   * - rows per tile
+     - 1 or 2, each on line A or wrapping from A into B
+     - 1 to 16
+
+The model checks these properties:
+
+- Ownership: a part merges only into its own tile's youngest line, which is
+  neither committed nor drained. When a tag is issued again, no entry, queued
+  row or uncancelled slot of its earlier use remains. Every entry belongs to a
+  live tile, and a flush reaches only uncommitted entries, which form a suffix
+  of every bank, of the order queue and of the input queue.
+- Data: a query that is not answered with retry gets the youngest value that
+  an older tile stored, either as a hit or, on a miss, from the L2. A snoop
+  hits every line that is on its way to the L2. The L2 holds the committed
+  value of every line that has no committed line buffered.
+- Order: lines reach the L2 in program order, tile by tile and within a tile
+  in allocation order. Acknowledgements free the entry that was written.
+  Drained reports come in program order and only after every line of the
+  tile is acknowledged. The flush set that the engine derives from the age
+  rule equals the suffix of the program.
+- Credits: matrix and L2 credits are conserved, and no row or write arrives
+  without one.
+- Progress: from every state, a state can be reached in which every committed
+  tile has drained, every flush is acknowledged and no entry waits for a
+  translation (Rumur liveness). A cancelled slot's response is dropped only
+  when no entry waits on that slot.
+
+The message model leaves out word enables and ``multi``, parity and poison,
+``CTRL.drain_enable``, the register ring, resets, and rows that break the
+rules (a row index beyond the tile, a descriptor for a live tag, a commit that
+is not allowed). A page keeps its mapping across ``tlb_inval``, so the model
+checks that translations are never lost but not which of two mappings a row
+gets. A row on line B alone is left out, and the input queue holds one row,
+because with either the run exceeded 5 minutes. The DTLB request port is
+always ready.
+
+Pipeline model
+--------------
+
+The pipeline model makes one step per clock edge. The inputs of an edge are a
+row or none, a query or none, a DTLB response, a commit of the oldest done tile
+and an L2 acknowledgement, in every combination. Every register is computed
+from the values before the edge. The model keeps the rotator's two stages, the
+bank input registers, the youngest-line copies, the top's free-entry counts
+with the free pulse delay, the page slot, the response, broadcast and bank
+broadcast registers, the commit and bank commit registers, the order queue
+with its drainable count, the drain head and bank drain registers, the query
+queue, bank query register and SRAM address register, the macro output and
+bank read registers, and each bank's entries in a circular buffer with their
+macro contents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - model
+   * - tile tags, live tiles
+     - 3, 2
+   * - banks, entries per bank
+     - 2, 2
+   * - page slots
+     - 1, shared by two pages, so that a translated slot is replaced often
+   * - rows per tile
+     - 1 or 2, one part each
+   * - query queue
+     - 1 query, to bank 0
+
+The model checks that:
+
+- at most one access (write, drain read or forwarding read) reaches a bank's
+  macros on any edge, and at most one drain result reaches the drain mux;
+- a forwarding read returns the value that its compare selected as the
+  youngest older store, so no entry is rewritten between compare and read and
+  no tile is done before its rows are in the bank;
+- a miss is answered only when the L2 already holds the youngest older value;
+- lines reach the L2 in program order;
+- every waiting row (rotator stages and bank input registers) and every
+  waiting entry has its DTLB request or its response still in flight, and a
+  row or entry takes only its own page's translation;
+- a drainable line loses at most two cycles to writes in its bank.
+
+The pipeline model leaves out flushes, ``tlb_inval``, faults, snoops, parity,
+the register ring and L2 credits. Queries go to bank 0 only and the query
+queue holds one query, because queries to both banks made the run exceed 5
+minutes. Retry is answered when the query leaves the queue. The LSU and L2
+output registers are left out because they only delay a result. The model has
+no liveness property, because the liveness pass did not finish within the
+limit. Drain progress rests on the two-cycle starvation bound and on the
+message model.
+
+Rules for the specification
+---------------------------
+
+These rules were found by the models or had to be decided to write them. Each
+should go into the specification.
+
+1. A commit clears every youngest-line copy that names the committed tile.
+   The specification clears the copies only on a flush and ``tlb_inval``,
+   which is a fault (see below).
+2. The core allocates each tag after the youngest live tag, and after a flush
+   acknowledgement it continues from the flushed tag. The live tags then lie
+   within 16 consecutive tags, which the age rule needs. The specification's
+   statement that two live tags exactly 16 apart are ordered by the rule is
+   wrong, because (q - t) mod 32 is then 16 both ways and neither tag is at or
+   before the other.
+3. The rotator looks up both pages of a row before either part moves. A part
+   that needs a slot never takes the translated slot that the other part of
+   the same row found, and when the row cannot get a slot for each part it
+   stalls whole.
+4. A flush cancels every pending or stale slot whose requesting tile it
+   removes.
+5. The engine reports no done for a tile that a flush in progress removes.
+6. Faulted lines never match a query, so a load younger than a faulted tile
+   can miss on a line that the tile wrote. The core flushes such a load with
+   the faulted tile, and the models do not check its answer.
+7. The LSU sets ``lsu_query_older`` only while the named tile is live.
+   Otherwise it clears the bit, because every older tile store has drained.
+8. A slot turns translated, and so may be replaced, at the edge that loads the
+   broadcast register, not at the edge that samples the DTLB response.
+9. Rows in both rotator stages, a stalled row in stage 1 included, compare
+   their slot with the broadcast register in every cycle. The bank applies its
+   broadcast register to its existing entries only. A row that is already in
+   a bank input register when the broadcast register is loaded is written
+   before the bank broadcast register updates the entries, so this covers
+   every row.
+10. A row that found no slot when it entered stage 1 looks the slot table up
+    again as it leaves stage 1, because its first lookup did not see the slot
+    that the row ahead of it allocated on the same edge.
+11. The drainable line count takes a commit at the edge that samples the
+    commit, so the scheduler can first decide a drain in the next cycle. The
+    drain then reads the macros at the third edge after the commit, one edge
+    after the bank has marked the lines committed (commit register, bank
+    commit register, entries updated). A scheduler that drains in the cycle of
+    the commit reads an entry that is still translated.
+12. Done is set at the edge after the last macro write of the tile, or after
+    the translation update of its last line, whichever is later. The model
+    passes with this rule and fails when a row counts as written on
+    acceptance.
+13. The two-cycle delay before a freed entry counts as free is not needed for
+    forwarding. The pipeline model also passes with no delay (1,913,761
+    states), because a freed entry is written no earlier than three edges
+    after its free and a query reads its entry on the edge after its compare.
+    The delay can stay as margin.
+14. A drainable line loses at most two cycles to writes. A limit of one cycle
+    fails in the model.
+15. ENTRIES must hold the lines that one tile can place in a bank (16).
+    Otherwise the oldest uncommitted tile can fill a bank with its own lines
+    and stall for ever. The models respect this with 2 entries and at most 2
+    rows per tile.
+
+Fault in the specification
+--------------------------
+
+The youngest-line copy in the top keeps the line address and tag of each
+bank's youngest line and is cleared only by a flush and ``tlb_inval``. Once
+that line drains and is freed, the copy still names it. When the tag comes
+round again and its first row to that bank writes the same line, the row
+merges into an entry that no longer exists, so its data never reaches the L2.
+
+The ``copy_kept_at_commit`` trace (32 steps) shows it with three tags. Tile 0
+has one row that wraps from line A into line B, so the copy of bank 1 names
+tile 0. Tile 1 writes line A. Both tiles commit, their three lines drain and
+are acknowledged, and tile 0 reports drained. Tile 2 writes line A, which
+moves the copy of bank 0, and tile 1 reports drained. Tag 0 is then issued
+again for a row that wraps from A into B. Its part on line B finds the old copy
+of bank 1, with line B and tag 0, and merges into bank 1, which is empty.
+
+The proposed fix is rule 1: a commit clears every youngest-line copy that names
+the committed tile. A committed tile receives no more rows, so no merge is
+lost. With the fix the message model passes.
+
+Testbench cases
+---------------
+
+Each counterexample becomes one testbench case. Every case checks the L2
+writes and the forwarding answers against the reference model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - order of events
+     - expected outcome
+   * - flush keeps a survivor's slot
+     - Tile A's row needs page P while the DTLB holds back the response.
+       Tile B follows on another page. Flush B while A's request is
+       outstanding, then let the DTLB answer A's slot.
+     - ``lsu_flush_ack`` for B. A's lines take the PA, A is reported done,
+       commits and drains.
+   * - reused tag on an old line
+     - Tile T writes line X in bank b and is the last tile to write bank b. T
+       commits, drains and is reported drained. Run tiles on other banks until
+       tag T comes round, then send tag T with a row to line X again.
+     - The row allocates a new entry and line X reaches the L2 with the new
+       data.
+   * - drained line before its acknowledgement
+     - A committed tile writes line X. Hold back ``l2_ack`` after the write
+       leaves, and send a query to X with ``lsu_query_older`` low and a snoop
+       to X.
+     - Query hit with the tile's data and snoop hit until ``l2_ack``, then a
+       miss.
+   * - query after the last row
+     - A tile of two rows on a page whose DTLB response is late. Send a query
+       that names the tile in every cycle from the cycle after its last row is
+       accepted, with the bank full and not full.
+     - Retry until the tile is done, then a hit with the last row's data.
+       Never a miss.
+   * - drain against a write
+     - Commit a tile whose next line is in bank b in the cycle in which a row
+       of the next tile to bank b leaves the rotator's first stage. Repeat in
+       each phase of an unaligned stride-64 stream.
+     - At most one macro access per edge in bank b (assertion at the SRAM
+       wrapper), the line reaches the L2 intact and in order, and it waits at
+       most two cycles.
+   * - broadcast while a row waits in the rotator
+     - Two rows of one tile on one page. Sweep the DTLB latency over 1 to 8
+       cycles and the gap between the rows over 0 to 8 cycles, with the bank
+       full for some of the cycles so that the second row stalls in the first
+       stage.
+     - Every line is translated, the tile is done, and it drains.
+   * - slot replaced after its response
+     - Keep every slot but one pending. The free slot's DTLB response arrives
+       and, in the next cycle, a row of another page takes that slot.
+     - The row's lines are written to the L2 at their own page's PA.
+   * - drain just after the commit
+     - Commit a done tile whose line is at the drain pointer, with an L2
+       credit ready, and send a query to the line in the same cycle.
+     - The line drains with its data, and the query hits with it.
