@@ -45,9 +45,9 @@ Terms and widths
 
 Tile age uses the modular difference of tags. An uncommitted tile ``t`` is at
 or before tag ``q`` exactly when (q - t) mod 32 is below 16. A committed tile
-counts as older than every query. Because at most 16 tiles are live, every
-pair of live tags is ordered by this rule, including a pair that lies exactly
-16 apart.
+counts as older than every query. Because the core allocates each tag after the
+youngest live one and at most 16 are live, two live tags lie at most 15
+apart, and every pair is ordered by this rule.
 
 Normal operation
 ----------------
@@ -91,7 +91,10 @@ belongs to exactly one tile, back-to-back tiles of 64-byte-aligned rows give one
 line per row, and unaligned tiles give 17 lines for 16 rows, so they run at
 16/17 of a row per cycle. Merge decisions use a copy of each bank's youngest
 line (line VA and tag) kept in the top. That copy is cleared by a flush and by
-``tlb_inval``, after which the next part to the bank allocates. Two entries of
+``tlb_inval``, and a commit clears every copy that names the committed tile,
+after which the next part to the bank allocates. Without the commit rule a
+copy could outlive its freed entry, and a later tile that reuses the tag would
+merge into it. Two entries of
 one tile can then hold the same line. They drain in order, and a forwarding
 query reports the younger one with ``multi`` set.
 

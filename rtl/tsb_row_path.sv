@@ -225,6 +225,8 @@ module tsb_row_path
     .flush_start(flush_start),
     .flush_tag(flush_tag),
     .copies_clear(copies_clear),
+    .commit_valid(commit_valid),
+    .commit_tile(commit_tile),
     .pipeline_empty(pipeline_empty),
     .oq_space_ok(oq_space_ok),
     .oq_push(oq_push),

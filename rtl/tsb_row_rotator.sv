@@ -34,6 +34,8 @@ module tsb_row_rotator
   input  logic flush_start,
   input  logic [TILE_BITS-1:0] flush_tag,
   input  logic copies_clear,
+  input  logic commit_valid,
+  input  logic [TILE_BITS-1:0] commit_tile,
   output logic pipeline_empty,
 
   input  logic oq_space_ok,
@@ -233,6 +235,17 @@ module tsb_row_rotator
   assign lookup_tile = s1_tag;
   assign lookup_take = move;
 
+  // Drop copies of committed tiles, because their entries drain and are
+  // freed while the copy would still name them, and a later tile that reuses
+  // the tag would merge into a freed entry.
+  logic [BANKS-1:0] copy_committed;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      copy_committed[b] = commit_valid & (copy_tile[b] == commit_tile);
+    end
+  end
+
   // Track each bank's youngest line
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -240,7 +253,9 @@ module tsb_row_rotator
     end else if (copies_clear | tlb_inval) begin
       copy_valid <= '0;
     end else if (move) begin
-      copy_valid <= copy_valid | bank0_select | bank1_select;
+      copy_valid <= (copy_valid & ~copy_committed) | bank0_select | bank1_select;
+    end else begin
+      copy_valid <= copy_valid & ~copy_committed;
     end
   end
 
