@@ -1,0 +1,185 @@
+# Clatskanie-TSB build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+# Thread budget of every tool
+THREADS := 4
+export THREADS
+
+PYTHON := /usr/bin/python3
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+KIT := $(CURDIR)/build/kit/asap7
+export KIT
+
+# Cells kept out of synthesis and repair to ease congestion, as the kit's platform does
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7*
+
+include tools/tools.mk
+
+# Content hash of files and settings: a stage is redone when this changes, whatever the dates
+stage_hash = $(firstword $(shell { sha256sum $(1) 2>&1; echo '$(2)'; } | sha256sum))
+
+# Source files named in a design file
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# Run-time kit
+KIT_INPUTS := flow/kit/make_platform.tcl sim/fakeram7_64x28.sv
+KIT_SOURCE := $(shell cd $(FLOW_HOME)/platforms/asap7 2>/dev/null && find . -type f -printf '%p %s\n' | sort | sha256sum)
+KIT_HASH := $(call stage_hash,$(KIT_INPUTS),$(FLOW_HOME) $(KIT_SOURCE))
+KIT_STAMP := build/kit/stamp.$(KIT_HASH)
+
+$(KIT_STAMP):
+	rm -f build/kit/stamp.*
+	tclsh flow/kit/make_platform.tcl --out $(KIT)
+	touch $@
+
+# Bank synthesis, alone
+BANK_SYNTH_DIR := build/tsb_bank/synth
+BANK_NETLIST := $(BANK_SYNTH_DIR)/tsb_bank.v
+BANK_SDC := constraints/tsb_bank.func.sdc
+BANK_SYNTH_INPUTS := designs/tsb_bank.json $(call design_files,designs/tsb_bank.json) $(BANK_SDC) tools/synth.tcl tools/tools.mk
+BANK_SYNTH_HASH := $(call stage_hash,$(BANK_SYNTH_INPUTS),$(KIT_HASH) $(DONT_USE_CELLS))
+BANK_SYNTH_STAMP := $(BANK_SYNTH_DIR)/stamp.$(BANK_SYNTH_HASH)
+
+$(BANK_SYNTH_STAMP): | $(KIT_STAMP)
+	rm -rf $(BANK_SYNTH_DIR)
+	mkdir -p $(BANK_SYNTH_DIR)
+	$(SYNTH) -design designs/tsb_bank.json -kit $(KIT) -sdc $(BANK_SDC) -out $(BANK_SYNTH_DIR) -dont_use '$(DONT_USE_CELLS)' 2>&1 | tee $(BANK_SYNTH_DIR)/synth.log
+	touch $@
+
+# Top synthesis, with the hardened bank as a black box
+TOP_SYNTH_DIR := build/tsb_top/synth
+TOP_NETLIST := $(TOP_SYNTH_DIR)/tsb_top.v
+TOP_SDC := constraints/tsb_top.func.sdc
+TOP_SYNTH_INPUTS := design.json $(call design_files,design.json) $(TOP_SDC) tools/synth.tcl tools/tools.mk
+TOP_SYNTH_HASH := $(call stage_hash,$(TOP_SYNTH_INPUTS),$(KIT_HASH) $(DONT_USE_CELLS))
+TOP_SYNTH_STAMP := $(TOP_SYNTH_DIR)/stamp.$(TOP_SYNTH_HASH)
+
+$(TOP_SYNTH_STAMP): | $(KIT_STAMP)
+	rm -rf $(TOP_SYNTH_DIR)
+	mkdir -p $(TOP_SYNTH_DIR)
+	$(SYNTH) -design design.json -kit $(KIT) -sdc $(TOP_SDC) -out $(TOP_SYNTH_DIR) -dont_use '$(DONT_USE_CELLS)' -blackbox tsb_bank 2>&1 | tee $(TOP_SYNTH_DIR)/synth.log
+	touch $@
+
+# Floorplan, power grid and placement of each level, and the floorplan check
+-include flow/flow.mk
+
+# Placed databases for the early checks; each level falls back to its netlist until it is placed
+BANK_PLACED_DEF ?= build/tsb_bank/place.def
+TOP_PLACED_DEF ?= build/tsb_top/place.def
+early_input = $(if $(wildcard $(1)),$(1),$(2))
+
+# Netlists proved against the RTL, the synthesized ones until the flow names later ones
+BANK_LAST_NETLIST ?= $(BANK_NETLIST)
+TOP_LAST_NETLIST ?= $(TOP_NETLIST)
+
+.PHONY: help kit synth-bank synth-top bench model early early-bank early-top equiv equiv-bank equiv-top checks signoff signoff-bank signoff-top function ci versions
+
+help:
+	@echo "targets: kit synth-bank synth-top place-bank place-top bench model early equiv checks function signoff ci versions"
+
+kit: $(KIT_STAMP)
+
+synth-bank: $(BANK_SYNTH_STAMP)
+	@cat $(BANK_SYNTH_DIR)/summary.txt
+
+synth-top: $(TOP_SYNTH_STAMP)
+	@cat $(TOP_SYNTH_DIR)/summary.txt
+
+# Bench in Verilator, every run that design.json lists
+BENCH_DIR := build/bench
+BENCH_TOP := $(shell $(PYTHON) -c 'import json; print((json.load(open("design.json"))["bench"] or {}).get("top", ""))')
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join((json.load(open("design.json"))["bench"] or {}).get("files", [])))')
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print("\n".join(a.replace(" ", ",") for a in (json.load(open("design.json"))["bench"] or {}).get("plusargs", [])))')
+BENCH_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_MODELS := sim/fakeram7_64x28.sv sim/ICGx1_ASAP7_75t_L.sv
+
+bench:
+	@test -n "$(BENCH_TOP)" || { echo "bench: design.json names no bench"; exit 1; }
+	mkdir -p $(BENCH_DIR)
+	verilator --cc --main --exe --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module $(BENCH_TOP) \
+	  --x-initial unique --x-assign unique --output-groups $(THREADS) --output-split-cfuncs 1000 \
+	  -Mdir $(BENCH_DIR)/obj --prefix Vbench -o bench $(BENCH_MODELS) $(call design_files,design.json) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+	$(MAKE) -s -C $(BENCH_DIR)/obj -f Vbench.mk -j $(THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > $(BENCH_DIR)/compile.log 2>&1 \
+	  || { tail -20 $(BENCH_DIR)/compile.log; exit 1; }
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/$${run//[+=]/}.log; \
+	  $(BENCH_DIR)/obj/bench +verilator+seed+1 $${run//,/ } +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "bench: $$run passed"; \
+	  else \
+	    echo "bench: $$run FAILED, see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# Protocol models
+model:
+	bash model/run_models.sh
+
+# Constraints and taps at every level, on the placed DEF or else the netlist
+early: early-bank early-top
+
+early-bank: $(BANK_SYNTH_STAMP)
+	signoff run signoff/tsb_bank.toml -j $(THREADS) --early $(call early_input,$(BANK_PLACED_DEF),$(BANK_NETLIST)) --out build/signoff/tsb_bank.early
+
+early-top: $(TOP_SYNTH_STAMP)
+	signoff run signoff/tsb_top.toml -j $(THREADS) --early $(call early_input,$(TOP_PLACED_DEF),$(TOP_NETLIST)) --out build/signoff/tsb_top.early
+
+# Equivalence of each level's last netlist with its RTL
+equiv: equiv-bank equiv-top
+
+equiv-bank: $(BANK_SYNTH_STAMP)
+	$(EQUIV) designs/tsb_bank.json $(KIT) $(BANK_LAST_NETLIST) $(BANK_SYNTH_DIR)/stages build/tsb_bank/equiv
+
+equiv-top: $(TOP_SYNTH_STAMP)
+	$(EQUIV) design.json $(KIT) $(TOP_LAST_NETLIST) $(TOP_SYNTH_DIR)/stages build/tsb_top/equiv tsb_bank
+
+# Withdrawn SRAM and floorplan targets
+checks: $(KIT_STAMP) $(BANK_SYNTH_STAMP) $(TOP_SYNTH_STAMP)
+	scripts/check_no_64x256.sh
+	tests/cases/no_64x256/run.sh
+	@test -n "$(FLOORPLAN_CHECK)" || { echo "checks: no floorplan check is defined"; exit 1; }
+	$(FLOORPLAN_CHECK)
+
+# Lock, design and bench of the top
+function:
+	signoff run signoff/tsb_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/tsb_top.function
+
+# Whole sign-off, bank first because the top reads its run
+signoff: signoff-bank signoff-top
+
+signoff-bank:
+	signoff run signoff/tsb_bank.toml -j $(THREADS)
+
+signoff-top: signoff-bank
+	signoff run signoff/tsb_top.toml -j $(THREADS)
+
+# Every CI step, counted
+# Layout runs as far as each level goes so far: the bank through its final stage, the top through placement
+CI_LAYOUT ?= final-bank place-top
+CI_STEPS := function kit synth-bank synth-top $(CI_LAYOUT) early-bank early-top equiv-bank equiv-top checks
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed in $$((SECONDS - start)) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED in $$((SECONDS - start)) s"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+versions:
+	@$(TOOL_VERSIONS)
