@@ -1,0 +1,1428 @@
+// Top-level testbench
+`timescale 1ns/1ps
+module tsb_tb;
+
+  import tsb_pkg::*;
+  import tsb_ref_model::*;
+  import tsb_tb_pkg::*;
+
+  localparam logic [5:0] NODE = 6'd9;
+  localparam int CORE_RESET_CYCLES = 64;
+  localparam int CORE_RESET_RING_CYCLES = 6;
+  localparam int RING_RESET_CYCLES = 4;
+  localparam int RING_RESET_CORE_CYCLES = 8;
+  localparam longint unsigned FIRST_PAGE = 36'h00001_0000;
+
+  logic clk;
+  logic rst_n;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  core_in_t core_in;
+  core_out_t core_out;
+  ring_packet_t ring_in;
+  ring_packet_t ring_out;
+  real period_ns;
+  string test_name;
+  int seed;
+  int watchdog_cycles;
+  int ring_cycle;
+  tsb_env env;
+
+  // Engine outputs
+  logic mx_credit;
+  logic lsu_ready;
+  logic lsu_flush_ack;
+  logic lsu_done_valid;
+  logic [TILE_BITS-1:0] lsu_done_tag;
+  logic lsu_done_fault;
+  logic lsu_drained_valid;
+  logic [TILE_BITS-1:0] lsu_drained_tag;
+  logic lsu_query_ready;
+  logic lsu_fwd_valid;
+  logic [1:0] lsu_fwd_status;
+  logic [LINE_BITS-1:0] lsu_fwd_data;
+  logic [LINE_WORDS-1:0] lsu_fwd_mask;
+  logic lsu_fwd_multi;
+  logic lsu_fwd_poison;
+  logic tlb_req_valid;
+  logic [SLOT_BITS-1:0] tlb_req_slot;
+  logic [PPN_BITS-1:0] tlb_req_vpn;
+  logic l2_ready;
+  logic l2_wr_valid;
+  logic [LINE_ADDR_BITS-1:0] l2_wr_line;
+  logic [LINE_BITS-1:0] l2_wr_data;
+  logic [LINE_WORDS-1:0] l2_wr_mask;
+  logic l2_wr_full;
+  logic l2_wr_poison;
+  logic l2_snoop_resp_valid;
+  logic l2_snoop_resp_hit;
+  logic ring_out_valid;
+  logic ring_out_write;
+  logic ring_out_resp;
+  logic ring_out_error;
+  logic [5:0] ring_out_id;
+  logic [3:0] ring_out_addr;
+  logic [31:0] ring_out_data;
+
+  tsb_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in('0),
+    .scan_out(scan_out),
+    .mx_row_valid(core_in.mx_row_valid),
+    .mx_row_tag(core_in.mx_row_tag),
+    .mx_row_index(core_in.mx_row_index),
+    .mx_row_data(core_in.mx_row_data),
+    .mx_credit(mx_credit),
+    .mx_ready(core_in.mx_ready),
+    .lsu_ready(lsu_ready),
+    .lsu_desc_valid(core_in.lsu_desc_valid),
+    .lsu_desc_tag(core_in.lsu_desc_tag),
+    .lsu_desc_base(core_in.lsu_desc_base),
+    .lsu_desc_stride(core_in.lsu_desc_stride),
+    .lsu_desc_rows(core_in.lsu_desc_rows),
+    .lsu_desc_words(core_in.lsu_desc_words),
+    .lsu_commit_valid(core_in.lsu_commit_valid),
+    .lsu_commit_tag(core_in.lsu_commit_tag),
+    .lsu_flush_valid(core_in.lsu_flush_valid),
+    .lsu_flush_tag(core_in.lsu_flush_tag),
+    .lsu_flush_ack(lsu_flush_ack),
+    .lsu_done_valid(lsu_done_valid),
+    .lsu_done_tag(lsu_done_tag),
+    .lsu_done_fault(lsu_done_fault),
+    .lsu_drained_valid(lsu_drained_valid),
+    .lsu_drained_tag(lsu_drained_tag),
+    .lsu_query_valid(core_in.lsu_query_valid),
+    .lsu_query_ready(lsu_query_ready),
+    .lsu_query_line(core_in.lsu_query_line),
+    .lsu_query_older(core_in.lsu_query_older),
+    .lsu_query_tag(core_in.lsu_query_tag),
+    .lsu_fwd_valid(lsu_fwd_valid),
+    .lsu_fwd_status(lsu_fwd_status),
+    .lsu_fwd_data(lsu_fwd_data),
+    .lsu_fwd_mask(lsu_fwd_mask),
+    .lsu_fwd_multi(lsu_fwd_multi),
+    .lsu_fwd_poison(lsu_fwd_poison),
+    .tlb_req_valid(tlb_req_valid),
+    .tlb_req_ready(core_in.tlb_req_ready),
+    .tlb_req_slot(tlb_req_slot),
+    .tlb_req_vpn(tlb_req_vpn),
+    .tlb_resp_valid(core_in.tlb_resp_valid),
+    .tlb_resp_slot(core_in.tlb_resp_slot),
+    .tlb_resp_ppn(core_in.tlb_resp_ppn),
+    .tlb_resp_fault(core_in.tlb_resp_fault),
+    .tlb_inval(core_in.tlb_inval),
+    .l2_ready(l2_ready),
+    .l2_wr_valid(l2_wr_valid),
+    .l2_wr_line(l2_wr_line),
+    .l2_wr_data(l2_wr_data),
+    .l2_wr_mask(l2_wr_mask),
+    .l2_wr_full(l2_wr_full),
+    .l2_wr_poison(l2_wr_poison),
+    .l2_credit(core_in.l2_credit),
+    .l2_ack(core_in.l2_ack),
+    .l2_snoop_valid(core_in.l2_snoop_valid),
+    .l2_snoop_line(core_in.l2_snoop_line),
+    .l2_snoop_resp_valid(l2_snoop_resp_valid),
+    .l2_snoop_resp_hit(l2_snoop_resp_hit),
+    .ring_in_valid(ring_in.valid),
+    .ring_in_write(ring_in.write),
+    .ring_in_resp(ring_in.resp),
+    .ring_in_error(ring_in.error),
+    .ring_in_id(ring_in.id),
+    .ring_in_addr(ring_in.addr),
+    .ring_in_data(ring_in.data),
+    .ring_in_node(NODE),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_write(ring_out_write),
+    .ring_out_resp(ring_out_resp),
+    .ring_out_error(ring_out_error),
+    .ring_out_id(ring_out_id),
+    .ring_out_addr(ring_out_addr),
+    .ring_out_data(ring_out_data)
+  );
+
+  // Gather the outputs
+  always_comb begin
+    core_out.mx_credit = mx_credit;
+    core_out.lsu_ready = lsu_ready;
+    core_out.lsu_flush_ack = lsu_flush_ack;
+    core_out.lsu_done_valid = lsu_done_valid;
+    core_out.lsu_done_tag = lsu_done_tag;
+    core_out.lsu_done_fault = lsu_done_fault;
+    core_out.lsu_drained_valid = lsu_drained_valid;
+    core_out.lsu_drained_tag = lsu_drained_tag;
+    core_out.lsu_query_ready = lsu_query_ready;
+    core_out.lsu_fwd_valid = lsu_fwd_valid;
+    core_out.lsu_fwd_status = lsu_fwd_status;
+    core_out.lsu_fwd_data = lsu_fwd_data;
+    core_out.lsu_fwd_mask = lsu_fwd_mask;
+    core_out.lsu_fwd_multi = lsu_fwd_multi;
+    core_out.lsu_fwd_poison = lsu_fwd_poison;
+    core_out.tlb_req_valid = tlb_req_valid;
+    core_out.tlb_req_slot = tlb_req_slot;
+    core_out.tlb_req_vpn = tlb_req_vpn;
+    core_out.l2_ready = l2_ready;
+    core_out.l2_wr_valid = l2_wr_valid;
+    core_out.l2_wr_line = l2_wr_line;
+    core_out.l2_wr_data = l2_wr_data;
+    core_out.l2_wr_mask = l2_wr_mask;
+    core_out.l2_wr_full = l2_wr_full;
+    core_out.l2_wr_poison = l2_wr_poison;
+    core_out.l2_snoop_resp_valid = l2_snoop_resp_valid;
+    core_out.l2_snoop_resp_hit = l2_snoop_resp_hit;
+    ring_out.valid = ring_out_valid;
+    ring_out.write = ring_out_write;
+    ring_out.resp = ring_out_resp;
+    ring_out.error = ring_out_error;
+    ring_out.id = ring_out_id;
+    ring_out.addr = ring_out_addr;
+    ring_out.data = ring_out_data;
+  end
+
+  // Core clock at the period that the run is given
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.9375;
+    end
+    clk = 0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Ring clock, asynchronous to the core clock
+  initial begin
+    ring_clk = 0;
+    ring_cycle = 0;
+    #3.3;
+    forever begin
+      #5.0;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // Sample outputs at the edge, drive inputs at the falling edge
+  always @(posedge clk) begin
+    if (env != null) begin
+      env.core_edge(core_out);
+    end
+  end
+
+  always @(negedge clk) begin
+    if (env != null) begin
+      core_in = env.core_drive({lsu_ready, lsu_query_ready, l2_ready});
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    if (env != null) begin
+      env.ring.sample(ring_out);
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (env != null) begin
+      if (env.ring.in_reset && env.prestart) begin
+        ring_in = ring_packet_t'({env.rng.next(), env.rng.next()});
+      end else begin
+        ring_in = env.ring.drive();
+      end
+    end
+  end
+
+  // Steps of the test sequences, between an edge and the next falling edge
+  task automatic step(int cycles = 1);
+    repeat (cycles) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      if (env.errors() >= env.error_limit) begin
+        finish_run();
+      end
+      if (env.cycle > watchdog_cycles) begin
+        $display("ERROR cycle %0d: watchdog expired in test %s", env.cycle, test_name);
+        env.error_count++;
+        finish_run();
+      end
+      if (env.cycle % 1000 == 0) begin
+        $display("cycle %0d: rows %0d, lines %0d, queries %0d, snoops %0d, errors %0d",
+                 env.cycle, env.rows_total, env.lines_total, env.lsu.responses, env.l2.snoop_responses, env.errors());
+      end
+    end
+  endtask
+
+  task automatic step_ring(int cycles = 1);
+    int target;
+    target = ring_cycle + cycles;
+    while (ring_cycle < target) begin
+      step(1);
+    end
+  endtask
+
+  task automatic wait_quiet(int limit, string label);
+    int start;
+    start = env.cycle;
+    while (!env.quiet()) begin
+      step(1);
+      if (env.cycle - start > limit) begin
+        env.fail($sformatf("%s did not drain within %0d cycles (%0d lines expected, %0d unacknowledged, %0d tiles held)",
+                 label, limit, env.model.expected.size(), env.model.unacknowledged.size(), env.lsu.tiles.size()));
+        finish_run();
+      end
+    end
+    step(4);
+    $display("cycle %0d: %s done, %0d rows, %0d lines", env.cycle, label, env.rows_total, env.lines_total);
+  endtask
+
+  // Core reset of at least the specification's length, inputs random while it lasts
+  task automatic core_reset(int cycles, bit garbage, int mx_ready_delay);
+    int ring_start;
+    @(negedge clk);
+    rst_n = 0;
+    env.garbage_in_reset = garbage;
+    env.begin_core_reset();
+    ring_start = ring_cycle;
+    step(1);
+    while (env.cycle - env.reset_started < cycles || ring_cycle - ring_start < CORE_RESET_RING_CYCLES) begin
+      step(1);
+    end
+    @(negedge clk);
+    rst_n = 1;
+    env.end_core_reset(mx_ready_delay);
+    while (!env.core_running()) begin
+      step(1);
+    end
+  endtask
+
+  // Ring reset of at least the specification's length
+  task automatic ring_reset(int cycles);
+    int core_start;
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    env.ring.enter_reset();
+    core_start = env.cycle;
+    step_ring(cycles);
+    while (env.cycle - core_start < RING_RESET_CORE_CYCLES) begin
+      step(1);
+    end
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+
+    // The ring domain leaves reset by its third edge, give or take one
+    step_ring(4);
+    @(negedge ring_clk);
+    env.ring.leave_reset();
+  endtask
+
+  // Both resets together for the longer of the two lengths
+  task automatic both_reset(bit garbage);
+    int ring_start;
+    @(negedge clk);
+    rst_n = 0;
+    ring_rst_n = 0;
+    env.ring.enter_reset();
+    env.garbage_in_reset = garbage;
+    env.begin_core_reset();
+    ring_start = ring_cycle;
+    step(1);
+    while (env.cycle - env.reset_started < CORE_RESET_CYCLES || ring_cycle - ring_start < CORE_RESET_RING_CYCLES) begin
+      step(1);
+    end
+    @(negedge clk);
+    rst_n = 1;
+    ring_rst_n = 1;
+    env.end_core_reset(0);
+    while (!env.core_running()) begin
+      step(1);
+    end
+    step_ring(4);
+    @(negedge ring_clk);
+    env.ring.leave_reset();
+  endtask
+
+  // Ring access, waiting for its response
+  task automatic ring_access(bit write, int number, logic [31:0] data, output ring_packet_t result);
+    ring_packet_t packet;
+    int start;
+    packet = '0;
+    packet.write = write;
+    packet.id = NODE;
+    packet.addr = 4'(number);
+    packet.data = data;
+    env.ring.done = 0;
+    env.ring.requests.push_back(packet);
+    start = env.cycle;
+    while (!env.ring.done) begin
+      step(1);
+      if (env.cycle - start > 4000) begin
+        env.fail($sformatf("ring access to register %0d never completed", number));
+        finish_run();
+      end
+    end
+    result = env.ring.result;
+  endtask
+
+  task automatic ring_write(int number, logic [31:0] data);
+    ring_packet_t result;
+
+    // Enabling the drain can act before the response comes back
+    if (number == REG_CTRL && data[1]) begin
+      env.model.write_register(number, data, env.cycle);
+    end
+    ring_access(1, number, data, result);
+    if (result.error) begin
+      env.fail($sformatf("write of register %0d gave an error response", number));
+    end
+    env.model.write_register(number, data, env.cycle);
+    $display("cycle %0d: register %0d written with %h", env.cycle, number, data);
+  endtask
+
+  task automatic ring_check(int number);
+    ring_packet_t result;
+    ring_access(0, number, 0, result);
+    env.model.check_register(number, result.error, result.data);
+  endtask
+
+  // Access in the first ring cycle after a reset; the ring domain may still see the core reset for a few cycles
+  task automatic first_ring_access(bit after_core_reset);
+    ring_packet_t result;
+    ring_access(0, REG_CTRL, 0, result);
+    if (result.error && !after_core_reset) begin
+      env.fail("first ring access after the ring reset gave an error");
+    end
+    if (!result.error && result.data != env.model.ctrl) begin
+      env.fail($sformatf("first ring access after a reset read CTRL %h, expected %h", result.data, env.model.ctrl));
+    end
+    if (result.error) begin
+      env.ring_errors_after_reset++;
+      ring_check(REG_CTRL);
+    end
+  endtask
+
+  task automatic check_registers(string label);
+    for (int number = 0; number < 16; number++) begin
+      ring_check(number);
+    end
+    $display("cycle %0d: registers checked after %s", env.cycle, label);
+  endtask
+
+  // Tile shapes
+  function automatic address_t page_base(int page);
+    return {36'(FIRST_PAGE + longint'(page)), 12'h000};
+  endfunction
+
+  function automatic bench_tile tile_at(address_t base, int stride, int rows, int words);
+    bench_tile tile;
+    tile = new(base, stride, rows, words);
+    return tile;
+  endfunction
+
+  function automatic bench_tile aligned_tile(int pages, int stride);
+    bench_tile tile;
+    tile = new(page_base(env.rng.range(0, pages - 1)) + address_t'(64 * env.rng.range(0, 47)), stride, 16, 16);
+    return tile;
+  endfunction
+
+  function automatic bench_tile unaligned_tile(int pages);
+    bench_tile tile;
+    int offset;
+    offset = 4 * env.rng.range(1, 15) + 64 * env.rng.range(0, 40);
+    tile = new(page_base(env.rng.range(0, pages - 1)) + address_t'(offset), 64, 16, 16);
+    return tile;
+  endfunction
+
+  function automatic bench_tile random_tile(int pages);
+    bench_tile tile;
+    int strides[14];
+    int stride;
+    address_t base;
+    strides = '{0, 4, 8, 12, 32, 60, 64, 68, -64, -4, 128, 1000, 4100, -4096};
+    stride = strides[env.rng.range(0, 13)];
+    if (env.rng.chance(30)) begin
+      base = page_base(env.rng.range(0, pages - 1)) + address_t'(4096 - 4 * env.rng.range(1, 40));
+    end else begin
+      base = page_base(env.rng.range(0, pages - 1)) + address_t'(4 * env.rng.range(0, 1023));
+    end
+    if (stride < 0) begin
+      base = base + address_t'(16 * 4096);
+    end
+    tile = new(base, stride, env.rng.range(1, 16), env.rng.range(1, 16));
+    return tile;
+  endfunction
+
+  function automatic line_addr_t pa_line(address_t va);
+    return {env.model.translate(va[47:12]), va[11:6]};
+  endfunction
+
+  function automatic void add(bench_tile tile);
+    env.lsu.backlog.push_back(tile);
+  endfunction
+
+  // Throughput over a window of cycles
+  task automatic measure(int cycles, output int rows_per_kcycle, output int lines_per_kcycle, output int drained_per_kcycle);
+    int rows;
+    int lines;
+    int drained;
+    rows = env.rows_total;
+    lines = env.lines_total;
+    drained = env.drained_rows;
+    step(cycles);
+    rows_per_kcycle = (env.rows_total - rows) * 1000 / cycles;
+    lines_per_kcycle = (env.lines_total - lines) * 1000 / cycles;
+    drained_per_kcycle = (env.drained_rows - drained) * 1000 / cycles;
+  endtask
+
+  task automatic wait_rows(int count);
+    int start;
+    start = env.cycle;
+    while (env.rows_total < count) begin
+      step(1);
+      if (env.cycle - start > 20000) begin
+        env.fail($sformatf("only %0d of %0d rows were taken", env.rows_total, count));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Reset from time zero and wait until the engine takes traffic
+  task automatic start_engine();
+    both_reset(0);
+    $display("cycle %0d: engine out of reset", env.cycle);
+  endtask
+
+  function automatic void traffic(int query_percent, int snoop_percent);
+    env.lsu.query_percent = query_percent;
+    env.l2.snoop_percent = snoop_percent;
+  endfunction
+
+  // Sustained workload of aligned tiles with queries and snoops
+  task automatic test_workload();
+    int rows_rate;
+    int lines_rate;
+    int drained_rate;
+    int strides[5];
+    strides = '{64, 64, 64, 128, 512};
+    env.l2.credit_count = 32;
+    env.l2.ack_min = 12;
+    env.l2.ack_max = 24;
+    env.dtlb.latency_min = 2;
+    env.dtlb.latency_max = 5;
+    start_engine();
+    traffic(35, 30);
+    for (int i = 0; i < 190; i++) begin
+      if ($test$plusargs("random_bases")) begin
+        add(aligned_tile(32, 64));
+      end else begin
+        add(tile_at(page_base(0) + address_t'(1024 * i), 64, 16, 16));
+      end
+    end
+    wait_rows(300);
+    measure(2000, rows_rate, lines_rate, drained_rate);
+    traffic(0, 0);
+    wait_quiet(4000, "workload");
+    $display("FIGURE rows_per_kcycle %0d", rows_rate);
+    $display("FIGURE lines_per_kcycle %0d", lines_rate);
+    $display("FIGURE forward_cycles %0d", env.lsu.uncontended_max);
+    $display("FIGURE forward_contended_cycles %0d", env.lsu.contended_max);
+    $display("queries without contention %0d, with contention %0d", env.lsu.uncontended_count, env.lsu.contended_count);
+    if (rows_rate < 1000 || lines_rate < 1000) begin
+      env.fail($sformatf("sustained rate %0d rows and %0d lines per 1000 cycles, below one per cycle", rows_rate, lines_rate));
+    end
+    if (env.lsu.uncontended_count < 20) begin
+      env.fail($sformatf("only %0d queries met no contention", env.lsu.uncontended_count));
+    end
+    $display("FIGURE cycles %0d", env.cycle);
+  endtask
+
+  // Unaligned rows at 17 lines per 16 rows, then merges of every shape
+  task automatic test_unaligned();
+    int rows_rate;
+    int lines_rate;
+    int drained_rate;
+    env.l2.credit_count = 32;
+    start_engine();
+    traffic(20, 20);
+    for (int i = 0; i < 100; i++) begin
+      add(tile_at(page_base(0) + address_t'(1024 * i + 20), 64, 16, 16));
+    end
+    wait_rows(200);
+    measure(1200, rows_rate, lines_rate, drained_rate);
+    $display("FIGURE unaligned_rows_per_kcycle %0d", rows_rate);
+    $display("FIGURE unaligned_lines_per_kcycle %0d", lines_rate);
+    $display("FIGURE unaligned_drained_rows_per_kcycle %0d", drained_rate);
+    if (lines_rate < 1000 * 17 / 19) begin
+      env.fail($sformatf("unaligned tiles drained %0d lines per 1000 cycles, below 17 in 19", lines_rate));
+    end
+    wait_quiet(4000, "unaligned stream");
+
+    traffic(40, 30);
+    env.dtlb.latency_max = 12;
+    for (int i = 0; i < 140; i++) begin
+      add(random_tile(24));
+    end
+    wait_quiet(8000, "merges");
+    $display("merges %0d, hits %0d, multi %0d, misses %0d, retries %0d", env.model.stat_merges, env.model.stat_hits,
+             env.model.stat_multi, env.model.stat_misses, env.model.stat_retries);
+    if (env.model.stat_multi == 0 || env.model.stat_merges < 500) begin
+      env.fail("merge run saw no multi hit or too few merges");
+    end
+  endtask
+
+  // Row pitches of 512 B and 2 KB at full rate, 4 KB at half rate
+  task automatic stride_phase(int stride, string name, int window, int min_rate, int max_rate, bit one_bank);
+    int rows_rate;
+    int lines_rate;
+    int drained_rate;
+    int start_rows;
+    bench_tile tile;
+    start_rows = env.rows_total;
+    for (int i = 0; i < 60; i++) begin
+      if (one_bank) begin
+        tile = new(page_base(16 * (i % 8)) + address_t'(64 * 5), stride, 16, 16);
+      end else begin
+        tile = new(page_base(0) + address_t'(16 * stride * i), stride, 16, 16);
+      end
+      add(tile);
+    end
+    wait_rows(start_rows + 400);
+    measure(window, rows_rate, lines_rate, drained_rate);
+    $display("FIGURE %s_rows_per_kcycle %0d", name, rows_rate);
+    $display("FIGURE %s_lines_per_kcycle %0d", name, lines_rate);
+    if (rows_rate < min_rate || lines_rate < min_rate || rows_rate > max_rate || lines_rate > max_rate) begin
+      env.fail($sformatf("stride %0d ran %0d rows and %0d lines per 1000 cycles, expected %0d to %0d", stride, rows_rate,
+               lines_rate, min_rate, max_rate));
+    end
+    wait_quiet(6000, name);
+  endtask
+
+  task automatic test_stride();
+    env.l2.credit_count = 32;
+    env.dtlb.latency_min = 2;
+    env.dtlb.latency_max = 4;
+    start_engine();
+    traffic(10, 10);
+    stride_phase(512, "stride512", 400, 1000, 1000, 0);
+    stride_phase(2048, "stride2k", 400, 1000, 1000, 0);
+    stride_phase(4096, "stride4k", 600, 450, 520, 1);
+    $display("FIGURE stride_forward_contended_cycles %0d", env.lsu.contended_max);
+
+    // Tiles at random bases change the bank phase at every tile boundary
+    begin
+      int rows_rate;
+      int lines_rate;
+      int drained_rate;
+      int start_rows;
+      start_rows = env.rows_total;
+      for (int i = 0; i < 80; i++) begin
+        add(aligned_tile(32, 64));
+      end
+      wait_rows(start_rows + 300);
+      measure(800, rows_rate, lines_rate, drained_rate);
+      $display("FIGURE random_base_rows_per_kcycle %0d", rows_rate);
+      $display("FIGURE random_base_lines_per_kcycle %0d", lines_rate);
+      wait_quiet(4000, "random bases");
+    end
+  endtask
+
+  // Unaligned stride-64 streams whose drains start in every phase of the writes
+  task automatic test_conflict();
+    bench_tile tile;
+    env.l2.credit_count = 32;
+    start_engine();
+    traffic(15, 15);
+    for (int phase = 0; phase < 16; phase++) begin
+      env.lsu.commit_delay = phase;
+      for (int i = 0; i < 4; i++) begin
+        tile = new(page_base(phase) + address_t'(64 * (phase % 8) + 4 * (1 + phase % 15) + 1024 * i), 64, 16, 16);
+        add(tile);
+      end
+      wait_quiet(2000, $sformatf("conflict phase %0d", phase));
+    end
+    env.lsu.commit_delay = 0;
+    $display("FIGURE conflict_phases 16");
+  endtask
+
+  // Forwarding against drains, full banks, unacknowledged lines and the tag distance 16
+  task automatic test_forward();
+    bench_tile tile;
+    bench_tile held[$];
+    tag_t oldest;
+    int blocked;
+    int hits;
+    int start;
+    env.l2.credit_count = 2;
+    env.l2.credit_latency = 4;
+    env.l2.ack_min = 25;
+    env.l2.ack_max = 40;
+    start_engine();
+
+    // Same-bank stream with queries to the head line and to lines being drained
+    traffic(100, 50);
+    env.lsu.weight_recent = 30;
+    env.lsu.weight_head = 40;
+    env.lsu.weight_unacked = 25;
+    for (int i = 0; i < 24; i++) begin
+      tile = new(page_base(16 * (i % 4)) + address_t'(64 * 5), 4096, 16, 16);
+      add(tile);
+    end
+    wait_quiet(12000, "same-bank stream");
+    $display("same-bank stream: hits %0d, misses %0d, retries %0d, contended %0d", env.model.stat_hits,
+             env.model.stat_misses, env.model.stat_retries, env.lsu.contended_count);
+    env.l2.credit_count = 32;
+    for (int c = 0; c < 30; c++) begin
+      env.l2.credit_due.push_back(env.cycle);
+    end
+    env.l2.ack_min = 8;
+    env.l2.ack_max = 16;
+
+    // A query in every cycle after the last row of a tile, bank not full
+    traffic(0, 20);
+    for (int i = 0; i < 6; i++) begin
+      tile = new(page_base(i) + address_t'(64 * i), 64, 16, 16);
+      tile.commit_hold = 1;
+      add(tile);
+      while (!tile.allocated || tile.rows_sent < 15) begin
+        step(1);
+      end
+      env.lsu.query_targets = '{pa_line(tile.row_address(15))};
+      env.lsu.query_target_tag = tile.tag;
+      env.lsu.query_target_older = 1;
+      env.lsu.query_percent = 100;
+      step(40);
+      env.lsu.query_percent = 0;
+      env.lsu.query_targets.delete();
+      env.lsu.query_target_tag = -1;
+      step(8);
+      tile.commit_hold = 0;
+      wait_quiet(2000, $sformatf("last-row queries %0d", i));
+    end
+
+    // The same with the bank full of committed lines that cannot drain
+    ring_write(REG_CTRL, 32'h1);
+    for (int i = 0; i < 4; i++) begin
+      tile = new(page_base(40 + 16 * i) + address_t'(64 * 3), 4096, 16, 16);
+      add(tile);
+    end
+    start = env.cycle;
+    while (env.model.committed_order.size() < 4) begin
+      step(1);
+      if (env.cycle - start > 3000) begin
+        env.fail("bank did not fill with four committed tiles");
+        finish_run();
+      end
+    end
+    tile = new(page_base(100) + address_t'(64 * 3), 64, 1, 16);
+    tile.commit_hold = 1;
+    add(tile);
+    while (!tile.allocated || tile.rows_sent < 1) begin
+      step(1);
+    end
+    env.lsu.query_targets = '{pa_line(tile.base)};
+    env.lsu.query_target_tag = tile.tag;
+    env.lsu.query_percent = 100;
+    blocked = env.model.stat_blocked_retries;
+    step(150);
+    if (env.model.stat_blocked_retries - blocked < 140) begin
+      env.fail($sformatf("only %0d queries met the blocked row while the bank was full", env.model.stat_blocked_retries - blocked));
+    end
+    hits = env.model.stat_hits;
+    ring_write(REG_CTRL, 32'h3);
+    while (!tile.done_seen) begin
+      step(1);
+      if (env.cycle - start > 8000) begin
+        env.fail("row behind a full bank was never done");
+        finish_run();
+      end
+    end
+    step(60);
+    if (env.model.stat_hits - hits < 30) begin
+      env.fail("queries did not see the row once the bank had space");
+    end
+    env.lsu.query_percent = 0;
+    env.lsu.query_targets.delete();
+    env.lsu.query_target_tag = -1;
+    tile.commit_hold = 0;
+    wait_quiet(4000, "full-bank queries");
+    $display("full bank: %0d queries retried on the blocked row", env.model.stat_blocked_retries - blocked);
+
+    // Lines that have drained but are not yet acknowledged
+    env.l2.ack_min = 150;
+    env.l2.ack_max = 160;
+    tile = new(page_base(7) + address_t'(64 * 9), 64, 16, 16);
+    add(tile);
+    start = env.cycle;
+    while (env.model.unacknowledged.size() < 16) begin
+      step(1);
+      if (env.cycle - start > 2000) begin
+        env.fail("tile did not drain");
+        finish_run();
+      end
+    end
+    hits = env.model.stat_unacked_hits;
+    for (int i = 0; i < 16; i++) begin
+      env.lsu.query_targets.push_back(env.model.unacknowledged[i].pa_line);
+      env.l2.snoop_targets.push_back(env.model.unacknowledged[i].pa_line);
+    end
+    env.lsu.query_target_tag = -1;
+    env.lsu.query_older_percent = 0;
+    env.lsu.query_percent = 100;
+    env.l2.snoop_percent = 100;
+    step(60);
+    env.lsu.query_percent = 0;
+    env.l2.snoop_percent = 0;
+    env.lsu.query_targets.delete();
+    env.l2.snoop_targets.delete();
+    env.lsu.query_older_percent = 70;
+    if (env.model.stat_unacked_hits - hits < 40) begin
+      env.fail($sformatf("only %0d hits on drained, unacknowledged lines", env.model.stat_unacked_hits - hits));
+    end
+    $display("FIGURE forward_unacked_hits %0d", env.model.stat_unacked_hits - hits);
+    wait_quiet(4000, "unacknowledged lines");
+    env.l2.ack_min = 8;
+    env.l2.ack_max = 16;
+
+    // Sixteen live tiles younger than the query tag, none done
+    tile = new(page_base(8), 64, 1, 16);
+    add(tile);
+    wait_quiet(2000, "tag distance set-up");
+    oldest = tile.tag;
+    for (int i = 0; i < 16; i++) begin
+      tile = new(page_base(9) + address_t'(128 * i), 64, 2, 16);
+      tile.row_limit = 1;
+      held.push_back(tile);
+      add(tile);
+    end
+    while (env.lsu.live_count() < 16 || held[0].rows_sent < 1) begin
+      step(1);
+    end
+    step(20);
+    env.lsu.query_targets = '{pa_line(held[0].base)};
+    env.lsu.query_target_older = 1;
+    foreach (held[i]) begin
+      if (tag_t'(held[i].tag - oldest) == 5'd16) begin
+        $display("cycle %0d: tags %0d and %0d lie 16 apart", env.cycle, oldest, held[i].tag);
+      end
+    end
+    env.lsu.query_target_tag = oldest;
+    env.lsu.query_percent = 100;
+    hits = env.model.stat_retries;
+    step(30);
+    if (env.model.stat_retries != hits) begin
+      env.fail("queries older than 16 live tiles were retried");
+    end
+    env.lsu.query_target_tag = oldest + 5'd16;
+    step(30);
+    if (env.model.stat_retries - hits < 20) begin
+      env.fail("queries younger than 16 tiles that are not done were not retried");
+    end
+    env.lsu.query_percent = 0;
+    env.lsu.query_targets.delete();
+    env.lsu.query_target_tag = -1;
+    foreach (held[i]) begin
+      held[i].row_limit = 16;
+    end
+    wait_quiet(4000, "tag distance 16");
+  endtask
+
+  // Page crossings, slow and reordered translations, faults and invalidations
+  task automatic test_translate();
+    bench_tile tile;
+    int inval_count;
+    env.l2.credit_count = 16;
+    env.dtlb.latency_min = 9;
+    env.dtlb.latency_max = 24;
+    env.dtlb.ready_percent = 70;
+    env.model.set_fault(FIRST_PAGE + 5, 1);
+    env.model.set_fault(FIRST_PAGE + 14, 1);
+    start_engine();
+    traffic(30, 30);
+    for (int i = 0; i < 70; i++) begin
+      int choice;
+      choice = env.rng.range(0, 3);
+      if (choice == 0) begin
+        tile = new(page_base(env.rng.range(0, 19)) + address_t'(4096 - 64 * env.rng.range(1, 8) + 4 * env.rng.range(0, 15)),
+                   64, env.rng.range(4, 16), 16);
+      end else if (choice == 1) begin
+        tile = new(page_base(env.rng.range(0, 19)) + address_t'(4 * env.rng.range(0, 1023)), 4096 + 64, env.rng.range(2, 16), 16);
+      end else if (choice == 2) begin
+        tile = new(page_base(env.rng.range(0, 19)) + address_t'(4 * env.rng.range(0, 1023)), 2048 + 4, env.rng.range(2, 16),
+                   env.rng.range(1, 16));
+      end else begin
+        tile = random_tile(20);
+      end
+      add(tile);
+    end
+
+    // Invalidations in mid-traffic, some beside a response
+    inval_count = 0;
+    while (env.lsu.backlog.size() > 0 || env.rows_total < 400) begin
+      step(150);
+      env.dtlb.inval_request = 1;
+      env.dtlb.inval_with_response = (inval_count % 2 == 1);
+      inval_count++;
+    end
+    wait_quiet(12000, "translation traffic");
+
+    // Move pages to new frames, then invalidate
+    for (int page = 0; page < 4; page++) begin
+      env.model.remap(FIRST_PAGE + page);
+    end
+    env.dtlb.inval_request = 1;
+    step(6);
+    for (int i = 0; i < 12; i++) begin
+      tile = new(page_base(i % 4) + address_t'(4 * env.rng.range(0, 1000)), 64, 8, 16);
+      add(tile);
+    end
+    wait_quiet(6000, "remapped pages");
+    $display("DTLB requests %0d, largest outstanding %0d, invalidations %0d", env.dtlb.requests, env.dtlb.max_outstanding,
+             env.dtlb.invals);
+    if (env.dtlb.max_outstanding < 4 || env.dtlb.invals < 3) begin
+      env.fail("translation run kept too few requests outstanding or sent too few invalidations");
+    end
+    check_registers("translation traffic");
+  endtask
+
+  // Flushes at any point, shared and cancelled slots, commit beside flush, tag reuse
+  task automatic test_flush();
+    bench_tile tile;
+    bench_tile younger;
+    int start;
+    env.l2.credit_count = 24;
+    env.dtlb.latency_min = 4;
+    env.dtlb.latency_max = 30;
+    start_engine();
+
+    // Random flushes in mixed traffic
+    traffic(30, 20);
+    env.lsu.flush_percent = 2;
+    for (int i = 0; i < 120; i++) begin
+      if (i % 3 == 0) begin
+        add(unaligned_tile(16));
+      end else if (i % 3 == 1) begin
+        add(random_tile(16));
+      end else begin
+        add(aligned_tile(16, 64));
+      end
+      if (i % 20 == 0) begin
+        env.lsu.commit_delay = env.rng.range(0, 20);
+      end
+    end
+    wait_quiet(20000, "random flushes");
+    env.lsu.flush_percent = 0;
+    env.lsu.commit_delay = 0;
+    $display("flushes sent %0d", env.lsu.flushes_sent);
+
+    // Flush a tile that waits on a slot an older tile requested
+    env.dtlb.latency_min = 60;
+    env.dtlb.latency_max = 60;
+    tile = new(page_base(30) + address_t'(64), 64, 1, 16);
+    younger = new(page_base(30) + address_t'(1024), 64, 2, 16);
+    add(tile);
+    add(younger);
+    while (!younger.allocated || younger.rows_sent < 2) begin
+      step(1);
+    end
+    step(6);
+    env.lsu.flush_request = younger.tag;
+    wait_quiet(1000, "shared slot flush");
+
+    // Flush the tile that requested a slot, then use the page again
+    tile = new(page_base(31) + address_t'(64), 64, 2, 16);
+    add(tile);
+    while (!tile.allocated || tile.rows_sent < 2) begin
+      step(1);
+    end
+    step(6);
+    env.lsu.flush_request = tile.tag;
+    step(20);
+    env.dtlb.latency_min = 3;
+    env.dtlb.latency_max = 8;
+    tile = new(page_base(31) + address_t'(2048), 64, 4, 16);
+    add(tile);
+    wait_quiet(1000, "cancelled slot");
+
+    // Commit of a surviving tile in the cycle of a flush
+    tile = new(page_base(32), 64, 4, 16);
+    tile.commit_hold = 1;
+    younger = new(page_base(33), 64, 4, 16);
+    add(tile);
+    add(younger);
+    while (!tile.done_seen || !younger.allocated || younger.rows_sent < 2) begin
+      step(1);
+    end
+    env.lsu.flush_request = younger.tag;
+    step(1);
+    tile.commit_hold = 0;
+    wait_quiet(1000, "commit beside flush");
+
+    // Flushes that name no live uncommitted tile
+    env.lsu.flush_request = env.lsu.next_tag + 5'd20;
+    wait_quiet(500, "empty flush");
+
+    // Protocol errors: a descriptor for a live tag, a row past the count, a commit of a free tag
+    tile = new(page_base(34), 64, 3, 16);
+    tile.extra_row = 1;
+    tile.commit_hold = 1;
+    add(tile);
+    while (!tile.allocated || !tile.desc_sent) begin
+      step(1);
+    end
+    env.lsu.inject_duplicate = 1;
+    step(4);
+    env.lsu.inject_bad_commit = 1;
+    while (!tile.done_seen) begin
+      step(1);
+    end
+    step(10);
+    tile.commit_hold = 0;
+    wait_quiet(1000, "protocol errors");
+    if (env.model.protocol_errors != 3) begin
+      env.fail($sformatf("model counted %0d protocol errors of the 3 sent", env.model.protocol_errors));
+    end
+
+    // A tag used again after 32 tiles, for the same line in a bank untouched since
+    tile = new(page_base(35) + address_t'(64 * 2), 64, 1, 4);
+    add(tile);
+    wait_quiet(500, "tag reuse set-up");
+    for (int i = 0; i < 31; i++) begin
+      bench_tile other;
+      other = new(page_base(36 + i), 64, 1, 16);
+      if (bank_of(other.base[47:6]) == bank_of(tile.base[47:6])) begin
+        other.base = other.base + 48'd64;
+      end
+      add(other);
+    end
+    wait_quiet(3000, "31 tiles");
+    younger = new(tile.base + 48'd16, 64, 1, 4);
+    add(younger);
+    wait_quiet(500, "tag reuse");
+    if (younger.tag != tile.tag) begin
+      env.fail($sformatf("tag reuse check used tags %0d and %0d", tile.tag, younger.tag));
+    end
+    check_registers("flushes");
+  endtask
+
+  // Credit starvation on both links, late mx_ready and disabled draining
+  task automatic test_credit();
+    bench_tile tile;
+    int lines;
+    int rows;
+    int start;
+    env.l2.credit_count = 1;
+    env.l2.credit_latency = 12;
+    start_engine();
+    traffic(20, 20);
+
+    // One L2 credit at a time
+    for (int i = 0; i < 8; i++) begin
+      add(aligned_tile(8, 64));
+    end
+    wait_quiet(4000, "single credit");
+    env.l2.credit_latency = 3;
+    for (int c = 0; c < 31; c++) begin
+      env.l2.credit_due.push_back(env.cycle);
+    end
+    env.l2.credit_count = 32;
+
+    // No L2 credit while the buffer fills and the matrix link stops
+    env.l2.credit_hold = 1;
+    for (int i = 0; i < 40; i++) begin
+      add(aligned_tile(64, 64));
+    end
+    step(1);
+    lines = env.lines_total + env.l2.granted - env.l2.writes;
+    rows = env.rows_total;
+    step(1500);
+    if (env.lines_total > lines) begin
+      env.fail($sformatf("%0d lines drained beyond the credits granted", env.lines_total - lines));
+    end
+    if (env.rows_total - rows > OQ_SLOTS + 2 * MX_CREDITS) begin
+      env.fail($sformatf("%0d rows taken with no L2 credit, more than the buffer holds", env.rows_total - rows));
+    end
+    $display("cycle %0d: %0d rows held without L2 credit", env.cycle, env.rows_total - rows);
+    env.l2.credit_hold = 0;
+    wait_quiet(6000, "L2 starvation");
+
+    // mx_ready rises 150 cycles after the core reset
+    core_reset(CORE_RESET_CYCLES, 0, 150);
+    for (int i = 0; i < 4; i++) begin
+      add(aligned_tile(8, 64));
+    end
+    step(120);
+    if (env.matrix.credits_since_reset != 0) begin
+      env.fail("matrix credits returned before mx_ready rose");
+    end
+    wait_quiet(3000, "late mx_ready");
+
+    // Draining disabled: lines stay buffered and STATUS counts them
+    ring_write(REG_CTRL, 32'h1);
+    ring_check(REG_CTRL);
+    for (int i = 0; i < 6; i++) begin
+      add(aligned_tile(8, 64));
+    end
+    start = env.cycle;
+    while (env.model.committed_order.size() < 6) begin
+      step(1);
+      if (env.cycle - start > 3000) begin
+        env.fail("tiles were not committed with draining disabled");
+        finish_run();
+      end
+    end
+    traffic(0, 0);
+    step(100);
+    ring_check(REG_STATUS);
+    ring_write(REG_CTRL, 32'h3);
+
+    // STATUS with lines drained but not acknowledged
+    env.l2.ack_min = 600;
+    env.l2.ack_max = 600;
+    start = env.cycle;
+    while (env.model.expected.size() > 0) begin
+      step(1);
+    end
+    step(20);
+    ring_check(REG_STATUS);
+    env.l2.ack_min = 8;
+    env.l2.ack_max = 20;
+    wait_quiet(3000, "disabled draining");
+    check_registers("credit starvation");
+  endtask
+
+  // Every register across the clock crossing, counters and parity injection
+  task automatic test_ring();
+    ring_packet_t result;
+    ring_packet_t packet;
+    bench_tile tile;
+    bench_tile poisoned[$];
+    start_engine();
+    check_registers("reset");
+    ring_write(REG_CTRL, 32'h1);
+    ring_check(REG_CTRL);
+    ring_write(REG_CTRL, 32'h3);
+    ring_check(REG_CTRL);
+
+    // Packets for other nodes and responses pass in one cycle
+    packet = '0;
+    packet.id = NODE + 6'd1;
+    packet.addr = 4'd2;
+    packet.data = 32'hcafe_0001;
+    env.ring.requests.push_back(packet);
+    packet.id = NODE;
+    packet.resp = 1;
+    packet.data = 32'hcafe_0002;
+    env.ring.requests.push_back(packet);
+    packet.resp = 0;
+    packet.write = 1;
+    packet.id = 6'd63;
+    env.ring.requests.push_back(packet);
+    while (env.ring.requests.size() > 0 || env.ring.busy) begin
+      step(1);
+    end
+
+    // Counter events: faults, flushes, retries and protocol errors
+    env.model.set_fault(FIRST_PAGE + 3, 1);
+    env.dtlb.latency_max = 12;
+    traffic(40, 20);
+    for (int i = 0; i < 20; i++) begin
+      add(i % 2 ? unaligned_tile(6) : aligned_tile(6, 64));
+    end
+    step(200);
+    env.lsu.flush_percent = 3;
+    step(200);
+    env.lsu.flush_percent = 0;
+    env.lsu.inject_bad_commit = 1;
+    wait_quiet(6000, "counter traffic");
+    check_registers("counter traffic");
+    for (int number = REG_ERR_PARITY; number <= REG_RETRIES; number++) begin
+      ring_write(number, 32'h1234_5678);
+    end
+    check_registers("counter clear");
+    env.model.set_fault(FIRST_PAGE + 3, 0);
+
+    // Lines written with inverted parity are poisoned where they are read
+    traffic(0, 0);
+    ring_write(REG_CTRL, 32'h7);
+    for (int i = 0; i < 2; i++) begin
+      tile = new(page_base(4) + address_t'(1024 * i), 64, 8, 16);
+      tile.commit_hold = 1;
+      poisoned.push_back(tile);
+      add(tile);
+    end
+    while (!poisoned[1].done_seen) begin
+      step(1);
+    end
+    ring_write(REG_CTRL, 32'h3);
+    env.lsu.query_targets = '{pa_line(poisoned[0].base)};
+    env.lsu.query_target_tag = poisoned[1].tag;
+    env.lsu.query_percent = 50;
+    step(40);
+    env.lsu.query_percent = 0;
+    env.lsu.query_targets.delete();
+    env.lsu.query_target_tag = -1;
+    foreach (poisoned[i]) begin
+      poisoned[i].commit_hold = 0;
+    end
+    wait_quiet(2000, "poisoned lines");
+    if (env.model.parity_errors < 16) begin
+      env.fail($sformatf("only %0d poisoned reads", env.model.parity_errors));
+    end
+    check_registers("parity injection");
+
+    // With the check off, injected lines drain clean
+    ring_write(REG_CTRL, 32'h6);
+    tile = new(page_base(5), 64, 8, 16);
+    tile.commit_hold = 1;
+    add(tile);
+    while (!tile.done_seen) begin
+      step(1);
+    end
+    ring_write(REG_CTRL, 32'h2);
+    tile.commit_hold = 0;
+    wait_quiet(2000, "parity check off");
+    ring_write(REG_CTRL, 32'h3);
+    check_registers("parity check off");
+
+    // Core reset held long: the ring node answers with an error
+    fork
+      core_reset(600, 0, 0);
+      begin
+        step_ring(12);
+        ring_access(0, REG_CTRL, 0, result);
+        if (!result.error) begin
+          env.fail("ring read during the core reset gave no error");
+        end
+        ring_access(1, REG_CTRL, 32'h1, result);
+        if (!result.error) begin
+          env.fail("ring write during the core reset gave no error");
+        end
+      end
+    join
+    step_ring(6);
+    check_registers("ring access in a core reset");
+  endtask
+
+  // Random traffic of every kind, for resets to cut into
+  function automatic void mixed_traffic(int tiles);
+    for (int i = 0; i < tiles; i++) begin
+      case (env.rng.range(0, 2))
+        0: add(aligned_tile(12, 64));
+        1: add(unaligned_tile(12));
+        default: add(random_tile(12));
+      endcase
+    end
+  endfunction
+
+  task automatic drop_program();
+    env.lsu.backlog.delete();
+  endtask
+
+  // Each reset alone and together, from a random state, and in each cycle of a ring transfer
+  task automatic test_reset();
+    ring_packet_t result;
+    ring_packet_t packet;
+    bench_tile tile;
+    env.l2.credit_count = 12;
+    env.dtlb.latency_max = 15;
+
+    // Random inputs before any reset, then both resets
+    if (!$test$plusargs("quiet_start")) begin
+      rst_n = 1;
+      ring_rst_n = 1;
+      env.prestart = 1;
+      step(100);
+    end
+    both_reset(0);
+    $display("cycle %0d: out of reset from a random start", env.cycle);
+    check_registers("random start");
+
+    // Core reset in mid-traffic with credits, snoops and ring accesses outstanding
+    traffic(30, 40);
+    mixed_traffic(40);
+    step(400);
+    env.ring.requests.push_back('{valid: 0, write: 0, resp: 0, error: 0, id: NODE, addr: 4'(REG_RETRIES), data: 0});
+    drop_program();
+    tile = new(page_base(2) + address_t'(4), 64, 3, 16);
+    add(tile);
+    env.lsu.query_percent = 100;
+    env.l2.snoop_percent = 100;
+    core_reset(CORE_RESET_CYCLES, 1, 0);
+    if (!tile.desc_sent || tile.desc_time != env.cycle) begin
+      env.fail("descriptor not taken in the first cycle after the core reset");
+    end
+    if (env.lsu.pending.size() == 0 || env.lsu.pending[0].query.sampled != env.cycle) begin
+      env.fail("query not taken in the first cycle after the core reset");
+    end
+    if (env.l2.snoop_times.size() == 0 || env.l2.snoop_times[0] != env.cycle) begin
+      env.fail("snoop not taken in the first cycle after the core reset");
+    end
+    $display("cycle %0d: descriptor, query and snoop taken in the first cycle after the core reset", env.cycle);
+    traffic(30, 30);
+    mixed_traffic(30);
+    wait_quiet(8000, "core reset in traffic");
+    check_registers("core reset");
+
+    // Ring reset in mid-traffic with an access in flight, then an access in its first cycle
+    mixed_traffic(30);
+    step(200);
+    ring_write(REG_CTRL, 32'h3);
+    env.ring.requests.push_back('{valid: 0, write: 0, resp: 0, error: 0, id: NODE, addr: 4'(REG_ID), data: 0});
+    step_ring(2);
+    ring_reset(RING_RESET_CYCLES);
+    first_ring_access(0);
+    wait_quiet(8000, "ring reset in traffic");
+    check_registers("ring reset");
+
+    // Both resets together in mid-traffic
+    mixed_traffic(30);
+    step(300);
+    drop_program();
+    both_reset(1);
+    first_ring_access(1);
+    mixed_traffic(20);
+    wait_quiet(8000, "both resets");
+    check_registers("both resets");
+
+    // Each reset in each cycle of a ring transfer
+    for (int offset = 0; offset < 12; offset++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        packet = '0;
+        packet.id = NODE;
+        packet.write = offset % 2;
+        packet.addr = (offset % 2) ? 4'(REG_CTRL) : 4'(REG_RETRIES);
+        packet.data = 32'h3;
+        add(aligned_tile(4, 64));
+        env.ring.requests.push_back(packet);
+        while (!env.ring.busy) begin
+          step(1);
+        end
+        step_ring(offset);
+        step(offset % 10);
+        drop_program();
+        case (kind)
+          0: core_reset(CORE_RESET_CYCLES, 1, 0);
+          1: ring_reset(RING_RESET_CYCLES);
+          default: both_reset(1);
+        endcase
+        while (env.ring.busy) begin
+          step(1);
+        end
+        first_ring_access(kind != 1);
+        wait_quiet(3000, $sformatf("reset %0d at ring cycle %0d of a transfer", kind, offset));
+      end
+    end
+    check_registers("resets in ring transfers");
+    $display("core resets %0d, first ring accesses answered with an error %0d", env.reset_count, env.ring_errors_after_reset);
+  endtask
+
+  // Random mix of every traffic kind
+  task automatic test_random();
+    env.l2.credit_count = env.rng.range(2, 32);
+    env.l2.credit_latency = env.rng.range(1, 10);
+    start_engine();
+    for (int phase = 0; phase < 6; phase++) begin
+      env.l2.ack_min = env.rng.range(1, 40);
+      env.l2.ack_max = env.l2.ack_min + env.rng.range(0, 40);
+      env.dtlb.latency_min = env.rng.range(1, 10);
+      env.dtlb.latency_max = env.dtlb.latency_min + env.rng.range(0, 25);
+      env.dtlb.ready_percent = env.rng.range(40, 100);
+      env.matrix.gap_percent = env.rng.range(0, 30);
+      env.lsu.commit_delay = env.rng.range(0, 12);
+      env.lsu.flush_percent = env.rng.range(0, 2);
+      env.lsu.max_live = env.rng.range(2, 16);
+      traffic(env.rng.range(0, 60), env.rng.range(0, 60));
+      mixed_traffic(45);
+      for (int i = 0; i < 4; i++) begin
+        step(env.rng.range(50, 200));
+        if (env.rng.chance(50)) begin
+          env.dtlb.inval_request = 1;
+        end
+      end
+      if (phase == 3) begin
+        step(100);
+        drop_program();
+        core_reset(CORE_RESET_CYCLES + env.rng.range(0, 20), 1, env.rng.range(0, 30));
+        mixed_traffic(20);
+      end
+      env.lsu.flush_percent = 0;
+      wait_quiet(12000, $sformatf("random phase %0d", phase));
+    end
+    check_registers("random traffic");
+  endtask
+
+  // End of run: nothing left behind, memory images agree, verdict last
+  task automatic finish_run();
+    int compared;
+    compared = 0;
+    traffic(0, 0);
+    env.lsu.query_targets.delete();
+    repeat (FWD_STARVATION) begin
+      if (env.lsu.pending.size() == 0 && !env.lsu.query_valid && env.l2.snoop_times.size() == 0) begin
+        break;
+      end
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+    if (env.lsu.pending.size() != 0 || env.l2.snoop_times.size() != 0) begin
+      env.fail($sformatf("%0d queries and %0d snoops never answered", env.lsu.pending.size(), env.l2.snoop_times.size()));
+    end
+    foreach (env.l2.memory[line]) begin
+      if (!env.model.memory.exists(line) || env.model.memory[line] !== env.l2.memory[line]) begin
+        env.fail($sformatf("L2 memory image of line %h differs from the model", line));
+        break;
+      end
+      compared++;
+    end
+    $display("summary: %0d cycles, %0d rows, %0d lines, %0d lines in memory, %0d queries (%0d hit, %0d miss, %0d retry), %0d snoops (%0d hit)",
+             env.cycle, env.rows_total, env.lines_total, compared, env.lsu.responses, env.model.stat_hits,
+             env.model.stat_misses, env.model.stat_retries, env.model.stat_snoops, env.model.stat_snoop_hits);
+    if (env.errors() > 0) begin
+      $display("BENCH FAIL: %0d errors in test %s", env.errors(), test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    rst_n = 0;
+    ring_rst_n = 0;
+    core_in = '0;
+    ring_in = '0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    watchdog_cycles = 60000;
+    env = new(longint'(seed), NODE);
+    $display("test %s, seed %0d, clock period %0.4f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "unaligned": test_unaligned();
+      "stride": test_stride();
+      "conflict": test_conflict();
+      "forward": test_forward();
+      "translate": test_translate();
+      "flush": test_flush();
+      "credit": test_credit();
+      "ring": test_ring();
+      "reset": test_reset();
+      "random": test_random();
+      default: begin
+        $display("ERROR: unknown test %s", test_name);
+        env.error_count++;
+      end
+    endcase
+    wait_quiet(20000, "end of test");
+    finish_run();
+  end
+
+endmodule
