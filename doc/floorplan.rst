@@ -31,7 +31,9 @@ carry only power.
 The flow scripts in ``flow/`` build each level from its synthesized netlist.
 You run ``make floorplan`` and ``make place`` for both levels, ``make
 abstract`` for the bank views that the top reads, and ``make
-check-floorplan`` to hold both placed levels to the targets below. A stage is
+check-floorplan`` to hold both placed levels to the targets below. The
+stages after placement are described under Scan chains, clock trees and
+routing. A stage is
 redone only when the content of its inputs changes. The tools that run each
 step are listed in ``tools/README.rst``.
 
@@ -89,7 +91,10 @@ column, lowest bits to the north. The west column is mirrored (MY) and the
 east column unturned (R0), so that the pins of both, which are all on one
 edge of the macro on M4, face the logic between the columns. Macros are
 stacked every 6.21 um (23 rows), which leaves a column 61.89 um high and
-27 um of full-width rows above it for the input and output registers.
+27 um of full-width rows above it for the input and output registers. Each
+macro is lifted by less than one M4 pitch (0.048 um) from its slot, so that
+its M4 pins lie on the partition's M4 tracks, which the router needs to reach
+them.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +127,9 @@ before the word's first bit. Bits 0 to 279, which the west column holds, fill
 the west part of the edge, and bits 280 to 511 the east part. The control,
 CAM and translation pins lie between the two parts in name order, with
 ``clk`` at the middle of the edge. Pins keep clear of the M5 supply straps.
+Every pin reaches 0.192 um (four M4 pitches) into the partition. At the
+least length that M3 allows, the top's router found no via onto the M3 pins
+of the mirrored north row.
 
 Top level
 ---------
@@ -319,7 +327,8 @@ Placement
 Both levels are placed at the real clock with the mission-mode SDC, on the
 slow corner with 5% OCV and the specification's uncertainty, after the scan
 swap and with the clock gates in place. The steps are timing-driven global
-placement, repair of slew, load and fanout, setup repair, and legalization.
+placement, a kept buffer on every input port that meets logic directly,
+repair of slew, load and fanout, setup repair, and legalization.
 The scan enable's case analysis is lifted during the repair of slew and load,
 so that its net gets a buffer tree. The top is placed with eight copies of
 the placed bank's abstract, whose timing views are written one corner a
@@ -399,3 +408,80 @@ and fails on any of the following. It also runs on a small placed bank in
      - no plain flop left, and every scan flop's enable fed from ``scan_en``
        through buffers alone
 
+Scan chains, clock trees and routing
+------------------------------------
+
+After placement each level runs these stages, each of which saves a database
+and a DEF in ``build/LEVEL``: ``scan``, ``cts``, ``grt`` (global route),
+``route`` (detailed route), ``eco`` and ``final``. You run ``make
+final-bank`` and ``make final-top``, ``make abstract`` for the bank views
+from the finished bank, and ``make gds`` for the streamed GDS of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - clock
+     - flops
+   * - 4 in each bank
+     - ``scan_in[4b+3:4b]``, ``scan_out[4b+3:4b]``
+     - ``clk``
+     - 1,593 or 1,594
+   * - 4 in the top
+     - ``scan_in[35:32]``, ``scan_out[35:32]``
+     - ``clk``
+     - 2,760 or 2,761
+   * - 1 in the top
+     - ``scan_in[36]``, ``scan_out[36]``
+     - ``ring_clk``
+     - 63
+
+The scan flops of each clock domain are split into one strip of the level for
+each chain, from west to east. A chain runs down the west half of its strip
+and up the east half, so that both of its ends lie at the north edge, where
+the scan ports are. The clock tree stage orders each chain again by leaf of
+the tree, so that most links join two flops on one clock net. No chain ends on
+the first stage of a synchronizer. Every scan flop has only an inverted
+output, so a chain of odd length inverts its data. The chain lists are written
+to ``build/LEVEL/scan_chains.txt``. ``make scan-check`` shifts a random
+pattern through every chain of both routed netlists in the simulator and
+fails on a chain that is broken or whose length differs from its list. It
+also plants a broken and a miscounted chain in a copy of the bank, which must
+fail.
+
+The bank's tree is built for its registers with the SRAM clock pins taken off
+the clock net, and each SRAM clock pin is then hung on the leaf of the
+register tree nearest to it. A tree of its own would clock the SRAMs well
+ahead of the registers and cost hold buffers on every macro input. Clock
+wires are estimated on M5, and the tree is bounded to 25 ps of skew and 60 ps
+of slew at the slow corner. After the tree the constraints are read again, so
+that the port budgets count from the built tree, and setup and hold are
+repaired with the slow and fast corners loaded. Hold repair runs with the scan
+enable free, so that the shift paths are padded too. The top's tree feeds
+the eight bank clock pins and the top's registers, and balances each bank pin
+against the insertion delay of the bank's timing view (about 250 ps at the
+slow corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - routing layers
+     - note
+   * - ``tsb_bank``
+     - M1 to M6
+     - M1 for pin access only, 20% of each layer held back at global route
+   * - ``tsb_top``
+     - M1 to M7
+     - M7 under the reserved strips, no layer held back
+
+Global routing stops the stage on any overflow. Detailed routing reports the
+router's DRC count, antennas and opens, and the routed timing on extracted
+wires. The ``eco`` stage repairs what the extracted wires still miss and
+routes the changes again, and does nothing when timing is met. The ``final``
+stage adds fillers, writes the netlist, SPEF and database, and the GDS is
+streamed from its DEF with the kit's layer map, with the routed bank's GDS
+for the top's eight copies. The kit has no SRAM layout, so each SRAM keeps
+its abstract in the GDS. The bank's timing views are written from the
+finished bank, one corner a session, from the SDC without its driving cells.

@@ -3,7 +3,8 @@
 THREADS ?= 4
 KIT ?= build/kit/asap7
 OPENROAD ?= openroad
-FLOW_COMMON := $(wildcard flow/common/*.tcl)
+FLOW_COMMON := $(addprefix flow/common/,design.tcl scan.tcl pins.tcl report.tcl)
+STAGE_COMMON := $(FLOW_COMMON) $(addprefix flow/common/,clock_tree.tcl route.tcl)
 
 BANK := build/tsb_bank
 BANK_NETLIST ?= $(BANK)/synth/tsb_bank.v
@@ -23,7 +24,7 @@ floorplan-top: $(TOP)/floorplan.odb
 place-bank: $(BANK)/place.odb
 place-top: $(TOP)/place.odb
 abstract: $(BANK_VIEWS)
-pictures: runs/tsb_bank_place.png runs/tsb_top_place.png
+pictures: runs/tsb_bank_place.png runs/tsb_top_place.png runs/tsb_bank_route.png runs/tsb_top_route.png
 
 # A stage key holds the hashes of the stage's inputs, the files given here included, and
 # is rewritten only when they change, so a stage reruns on new content and never on a
@@ -45,7 +46,7 @@ endef
 BANK_ENV = KIT=$(KIT) BUILD=$(BANK) SDC=$(BANK_SDC)
 
 $(BANK)/floorplan.key: layout-force $(KIT_STAMP) $(BANK_SYNTH_STAMP) $(BANK_SDC) $(FLOW_COMMON) \
-    flow/tsb_bank/setup.tcl flow/tsb_bank/floorplan.tcl flow/tsb_bank/eco.tcl
+    flow/tsb_bank/setup.tcl flow/tsb_bank/floorplan.tcl
 	$(call stage_key,$(BANK_NETLIST))
 
 $(BANK)/floorplan.odb $(BANK)/floorplan.def &: $(BANK)/floorplan.key
@@ -59,8 +60,8 @@ $(BANK)/place.odb $(BANK)/place.def &: $(BANK)/place.key
 	$(call run_stage,tsb_bank,place,$(BANK_ENV))
 
 # Bank abstract, one session per corner so that each view holds its own corner alone
-$(BANK_ABSTRACT)/abstract.key: layout-force $(BANK)/place.def $(BANK_SDC) $(FLOW_COMMON) \
-    flow/tsb_bank/setup.tcl flow/tsb_bank/clock.tcl flow/tsb_bank/abstract.tcl
+$(BANK_ABSTRACT)/abstract.key: layout-force $(BANK)/final.def $(BANK_SDC) $(FLOW_COMMON) \
+    flow/tsb_bank/setup.tcl flow/tsb_bank/abstract.tcl
 	$(stage_key)
 
 $(BANK_VIEWS) &: $(BANK_ABSTRACT)/abstract.key
@@ -74,7 +75,7 @@ $(BANK_VIEWS) &: $(BANK_ABSTRACT)/abstract.key
 TOP_ENV = KIT=$(KIT) BUILD=$(TOP) SDC=$(TOP_SDC) BLOCKS=$(BANK_ABSTRACT)
 
 $(TOP)/floorplan.key: layout-force $(KIT_STAMP) $(TOP_SYNTH_STAMP) $(TOP_SDC) $(BANK_VIEWS) $(FLOW_COMMON) \
-    flow/tsb_top/setup.tcl flow/tsb_top/floorplan.tcl flow/tsb_top/eco.tcl
+    flow/tsb_top/setup.tcl flow/tsb_top/floorplan.tcl
 	$(call stage_key,$(TOP_NETLIST))
 
 $(TOP)/floorplan.odb $(TOP)/floorplan.def &: $(TOP)/floorplan.key
@@ -87,13 +88,73 @@ $(TOP)/place.key: layout-force $(TOP)/floorplan.def $(TOP_SDC) $(BANK_VIEWS) $(F
 $(TOP)/place.odb $(TOP)/place.def &: $(TOP)/place.key
 	$(call run_stage,tsb_top,place,$(TOP_ENV))
 
-# Pictures of the placed levels
+# Stages after placement, each from the one before: level, stage, previous stage, folder,
+# environment, further inputs
+define layout_stage
+$(4)/$(2).key: layout-force $(4)/$(3).def $$($(1)_SDC) $$(STAGE_COMMON) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(6)
+	$$(stage_key)
+
+$(4)/$(2).odb $(4)/$(2).def &: $(4)/$(2).key
+	$$(call run_stage,$(1),$(2),$$($(5)))
+endef
+
+tsb_bank_SDC := $(BANK_SDC)
+tsb_top_SDC := $(TOP_SDC)
+$(eval $(call layout_stage,tsb_bank,scan,place,$(BANK),BANK_ENV))
+$(eval $(call layout_stage,tsb_bank,cts,scan,$(BANK),BANK_ENV))
+$(eval $(call layout_stage,tsb_bank,grt,cts,$(BANK),BANK_ENV))
+$(eval $(call layout_stage,tsb_bank,route,grt,$(BANK),BANK_ENV))
+$(eval $(call layout_stage,tsb_bank,eco,route,$(BANK),BANK_ENV))
+$(eval $(call layout_stage,tsb_bank,final,eco,$(BANK),BANK_ENV))
+$(eval $(call layout_stage,tsb_top,scan,place,$(TOP),TOP_ENV,$(BANK_VIEWS)))
+$(eval $(call layout_stage,tsb_top,cts,scan,$(TOP),TOP_ENV,$(BANK_VIEWS)))
+$(eval $(call layout_stage,tsb_top,grt,cts,$(TOP),TOP_ENV,$(BANK_VIEWS)))
+$(eval $(call layout_stage,tsb_top,route,grt,$(TOP),TOP_ENV,$(BANK_VIEWS)))
+$(eval $(call layout_stage,tsb_top,eco,route,$(TOP),TOP_ENV,$(BANK_VIEWS)))
+$(eval $(call layout_stage,tsb_top,final,eco,$(TOP),TOP_ENV,$(BANK_VIEWS)))
+
+.PHONY: route route-bank route-top final final-bank final-top
+route: route-bank route-top
+final: final-bank final-top
+route-bank: $(BANK)/route.odb
+route-top: $(TOP)/route.odb
+final-bank: $(BANK)/final.odb
+final-top: $(TOP)/final.odb
+
+# GDS of each routed level, streamed with the kit's layer map. The kit has no SRAM layout, so
+# the macros keep their abstract, and the top takes the routed bank's GDS for its eight copies.
+KLAYOUT ?= klayout
+KIT_LEFS = $(addprefix $(abspath $(KIT))/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x28.lef)
+KIT_GDS = $(addprefix $(KIT)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+stream_gds = $(KLAYOUT) -zz -r flow/common/gds.py -rd tech_file=$(KIT)/KLayout/asap7.lyt \
+  -rd lef_files="$(KIT_LEFS) $(2)" -rd def_file=$(1) -rd cell_files="$(KIT_GDS) $(3)" -rd out_file=$@ \
+  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }; grep "^gds:" $(@D)/gds.log
+
+.PHONY: gds
+gds: $(BANK)/final.gds $(TOP)/final.gds
+
+$(BANK)/final.gds: $(BANK)/final.def flow/common/gds.py
+	@echo "layout: tsb_bank gds"
+	@$(call stream_gds,$<)
+
+$(TOP)/final.gds: $(TOP)/final.def $(BANK)/final.gds $(BANK_ABSTRACT)/tsb_bank.lef flow/common/gds.py
+	@echo "layout: tsb_top gds"
+	@$(call stream_gds,$<,$(abspath $(BANK_ABSTRACT)/tsb_bank.lef),$(BANK)/final.gds)
+
+# Pictures of the placed and routed levels
+draw_picture = QT_QPA_PLATFORM=offscreen KIT=$(KIT) DEF=$< PNG=$(abspath $@) WIDTH=$(if $(filter tsb_top,$*),2400,1600) \
+  BLOCK_LEFS=$(if $(filter tsb_top,$*),$(BANK_ABSTRACT)/tsb_bank.lef) \
+  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/common/picture.tcl > build/$*/picture.log 2>&1 \
+  || { tail -20 build/$*/picture.log; exit 1; }
+
 runs/%_place.png: build/%/place.def $(BANK_ABSTRACT)/tsb_bank.lef flow/common/picture.tcl
-	@echo "layout: picture of $*"
-	@QT_QPA_PLATFORM=offscreen KIT=$(KIT) DEF=$< PNG=$(abspath $@) WIDTH=$(if $(filter tsb_top,$*),2400,1600) \
-	  BLOCK_LEFS=$(if $(filter tsb_top,$*),$(BANK_ABSTRACT)/tsb_bank.lef) \
-	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/common/picture.tcl > build/$*/picture.log 2>&1 \
-	  || { tail -20 build/$*/picture.log; exit 1; }
+	@echo "layout: picture of $* placed"
+	@$(draw_picture)
+
+runs/%_route.png: build/%/final.def $(BANK_ABSTRACT)/tsb_bank.lef flow/common/picture.tcl
+	@echo "layout: picture of $* routed"
+	@$(draw_picture)
 
 # Floorplan and scan targets on both placed levels, and the bad case that must fail
 FLOORPLAN_CHECK = $(MAKE) --no-print-directory check-floorplan
@@ -112,3 +173,13 @@ check-floorplan: $(BANK)/place.def $(TOP)/place.def $(BANK_ABSTRACT)/tsb_bank.le
 	    echo "check-floorplan: the bad case did not report: $$expected"; exit 1; }; \
 	done < $(BAD_CASE)/expected.txt
 	@echo "check-floorplan: the bad case failed as expected"
+
+# Scan shift through every chain of both routed levels, and the planted faults that must fail
+.PHONY: scan-check
+scan-check: $(BANK)/final.v $(TOP)/final.v
+	tclsh scripts/scan_shift.tcl tsb_bank $(BANK)/scan_shift $(SIM)
+	tclsh scripts/scan_shift.tcl tsb_top $(TOP)/scan_shift $(SIM)
+	tests/cases/scan_broken/run.sh $(SIM)
+
+$(BANK)/final.v: $(BANK)/final.odb
+$(TOP)/final.v: $(TOP)/final.odb

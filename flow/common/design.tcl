@@ -1,7 +1,7 @@
 # Design read and stage save
 
-# Read the technology, cell and macro views of one corner
-proc read_libraries {corner} {
+# Read the technology, cell, macro and block layouts
+proc read_views {} {
   set kit $::env(KIT)
   read_lef $kit/lef/asap7_tech_1x_201209.lef
   foreach vt $::vt_list {
@@ -13,20 +13,42 @@ proc read_libraries {corner} {
   foreach lef $::block_lefs {
     read_lef $lef
   }
+}
 
+# Liberty files of one corner: cells, macros and blocks
+proc liberty_files {corner} {
+  set kit $::env(KIT)
+  set files {}
   foreach vt $::vt_list {
     set vt_tag [string map {L LVT R RVT SL SLVT} $vt]
     foreach lib [lsort [glob $kit/lib/NLDM/asap7sc7p5t_*_${vt_tag}_${corner}_nldm_*]] {
       if {![string match *FAKE* $lib]} {
-        read_liberty $lib
+        lappend files $lib
       }
     }
   }
   foreach macro $::macro_masters {
-    read_liberty $kit/lib/NLDM/$macro.lib
+    lappend files $kit/lib/NLDM/$macro.lib
   }
-  foreach lib [dict get $::block_libs $corner] {
+  return [concat $files [dict get $::block_libs $corner]]
+}
+
+# Read the views of one corner
+proc read_libraries {corner} {
+  read_views
+  foreach lib [liberty_files $corner] {
     read_liberty $lib
+  }
+}
+
+# Read the views of several corners, so that repairs see them all
+proc read_corners {corners} {
+  read_views
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [liberty_files $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -62,9 +84,13 @@ proc keep_supply_pins {layer_name} {
   }
 }
 
-# Open a saved stage at the slow corner
-proc open_stage {stage} {
-  read_libraries SS
+# Open a saved stage at the slow corner, or at each corner given
+proc open_stage {stage {corners SS}} {
+  if {[llength $corners] == 1} {
+    read_libraries $corners
+  } else {
+    read_corners $corners
+  }
   read_db $::env(BUILD)/$stage.odb
   read_sdc $::env(SDC)
   set_layout_rules
@@ -75,4 +101,30 @@ proc save_stage {stage} {
   write_db $::env(BUILD)/$stage.odb
   write_def $::env(BUILD)/$stage.def
   puts "saved $stage to $::env(BUILD)"
+}
+
+# Put a buffer between each input port and its loads where a load is not a buffer, and
+# keep it, so that every port that switches meets a buffer first
+proc buffer_bare_inputs {buffer_cell skipped} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach term [$block getBTerms] {
+    if {[$term getIoType] ne "INPUT" || [$term getSigType] in {POWER GROUND} || [$term getName] in $skipped} {
+      continue
+    }
+    set net [$term getNet]
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell \
+        -buffer_name port_buffer -net_name port_net]
+      set_dont_touch $buffer
+      incr count
+    }
+  }
+  puts "port buffers: $count inputs buffered"
 }

@@ -35,8 +35,9 @@ proc blocked_spans {layer_name vertical} {
   return $spans
 }
 
-# Place ports in the given order along one edge, spread evenly from begin to end (um)
-proc place_edge_pins {ports edge layers begin end} {
+# Place ports in the given order along one edge, spread evenly from begin to end (um). A
+# length (um) above zero sets how far each pin reaches in from the edge.
+proc place_edge_pins {ports edge layers begin end {length 0}} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$tech getDbUnitsPerMicron]
@@ -95,7 +96,12 @@ proc place_edge_pins {ports edge layers begin end} {
       east  { set location [list [expr {[$die xMax] / double($dbu)}] $along] }
       west  { set location [list [expr {[$die xMin] / double($dbu)}] $along] }
     }
-    place_pin -pin_name $port -layer $layer_name -location $location -force_to_die_boundary
+    set size {}
+    if {$length > 0} {
+      set width [expr {[[$tech findLayer $layer_name] getWidth] / double($dbu)}]
+      set size [list -pin_size [expr {$vertical ? [list $width $length] : [list $length $width]}]]
+    }
+    place_pin -pin_name $port -layer $layer_name -location $location -force_to_die_boundary {*}$size
     incr index
   }
   puts "pins: [llength $ports] on the $edge edge from $begin to $end um on $layers"

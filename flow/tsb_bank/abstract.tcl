@@ -16,13 +16,13 @@ foreach line [split [read $sdc_in] \n] {
 close $sdc_in
 close $sdc_out
 
-# Read the placed bank at this corner alone
+# Read the finished bank at this corner alone, with its tree and extracted wires
 read_libraries $corner
-read_db $::env(BUILD)/place.odb
+read_db $::env(BUILD)/final.odb
+set ::clock_tree_built 1
 read_sdc $folder/view_$corner.sdc
 set_layout_rules
-source [file join [file dirname [info script]] clock.tcl]
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(KIT)/rcx_patterns.rules
 
 # Timing view of this corner
 write_timing_model -library_name ${design}_$corner -cell_name $design $folder/${design}_$corner.lib

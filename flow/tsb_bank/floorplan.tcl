@@ -30,6 +30,13 @@ puts "macros: [llength $macros], $west_count in the west column"
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set macro_master [[$block findInst [lindex $macros 0]] getMaster]
 set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
+
+# Shift each macro up by less than one M4 pitch so that its pins, which are on M4 at the
+# macro's own pitch, lie on the block's M4 tracks. The router reaches no pin off a track.
+set pin_layer [[[ord::get_db] getTech] findLayer M4]
+lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] track_origin track_count track_step
+set pin_box [lindex [[lindex [[$macro_master findMTerm clk] getMPins] 0] getGeometry] 0]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set index 0
 foreach name $macros {
   if {$index < $west_count} {
@@ -41,14 +48,16 @@ foreach name $macros {
     set x [expr {$bank_width - $macro_width}]
     set orientation R0
   }
-  place_macro -macro_name $name -location [list $x [expr {$slot * $macro_pitch}]] \
+  set base [expr {round($slot * $macro_pitch * $dbu)}]
+  set y [expr {($base + ($track_origin - $base - $pin_y) % $track_step) / double($dbu)}]
+  place_macro -macro_name $name -location [list $x $y] \
     -orientation $orientation -exact
   [$block findInst $name] setPlacementStatus FIRM
   incr index
 }
 
-# Swap in the scan flops
-source [file join [file dirname [info script]] eco.tcl]
+# Swap in the scan flops on the scan enable
+swap_scan_flops scan_en
 
 # Cut rows around the macros and place taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -109,6 +118,6 @@ set control_pins [lsort -dictionary $control_pins]
 set middle [expr {[llength $control_pins] / 2}]
 set control_pins [linsert $control_pins $middle clk]
 place_edge_pins [concat $west_pins $control_pins $east_pins] north $pin_layers \
-  $pin_margin [expr {$bank_width - $pin_margin}]
+  $pin_margin [expr {$bank_width - $pin_margin}] $pin_length
 
 save_stage floorplan

@@ -42,9 +42,38 @@ set m6_offset 2.97
 # Pins and routing
 set pin_layers {M5 M3}
 set pin_margin 1.0
+
+# Pins reach four M4 pitches in from the edge. The least M3 pin is shorter than one pitch,
+# and in the mirrored north row the top's router then finds no via onto it.
+set pin_length 0.192
 set signal_layers M2-M6
 set clock_layers M4-M6
 set clock_wire_layer M5
 
-# Placement
+# Placement, with the buffer that meets each bare input port
+set port_buffer BUFx4_ASAP7_75t_L
 set place_density 0.70
+
+# Scan chains, four on the core clock, stitched along bands of eight rows
+set scan_domains [list [chain_ports clk 0 4]]
+set scan_band 2.16
+
+# Clock tree and the repairs after it, in picoseconds
+set repair_corners {SS FF}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew 25
+set clock_slew 60
+set hold_margin 5
+
+# Routing: M1 for pin access only, and the global router's share of each layer held back
+set bottom_layer M1
+set top_layer M6
+set routing_adjustment 0.2
+
+# Routed ECO aims, in picoseconds
+set eco_setup_margin 0
+set eco_hold_margin 0
+
+# Finish
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set shift_sdc constraints/tsb_bank.shift.sdc

@@ -79,8 +79,8 @@ while {$m9_offset < 0} {
   set m9_offset [expr {$m9_offset + $m9_pitch}]
 }
 
-# Swap in the scan flops
-source [file join [file dirname [info script]] eco.tcl]
+# Swap in the scan flops on the scan enable
+swap_scan_flops scan_en
 
 # Cut rows in the channels and along the banks, and place taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -8,6 +8,9 @@ source [file join [file dirname [info script]] clock.tcl]
 # Timing-driven global placement at the real clock
 global_placement -timing_driven -density $place_density
 
+# Buffer every input that meets logic directly
+buffer_bare_inputs $port_buffer {clk ring_clk}
+
 # Repair slew, load and fanout. The scan enable's case analysis is lifted meanwhile,
 # because repair leaves a net held constant unbuffered and the enable needs a tree.
 estimate_parasitics -placement

@@ -62,5 +62,31 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set clock_wire_layer M5
 
-# Placement
+# Placement, with the buffer that meets each bare input port
+set port_buffer BUFx4_ASAP7_75t_L
 set place_density 0.70
+
+# Scan chains of the top's own flops, four on the core clock and one on the ring clock. The
+# banks' chains pass through the top on chains 0 to 31.
+set scan_domains [list [chain_ports clk 32 4] [chain_ports ring_clk 36 1]]
+set scan_band 2.16
+
+# Clock tree and the repairs after it, in picoseconds
+set repair_corners {SS FF}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew 25
+set clock_slew 60
+set hold_margin 5
+
+# Routing: M1 for pin access only, and M7 above the banks. The spine's buses need every
+# track that the router counts, so no layer is held back at global route.
+set bottom_layer M1
+set top_layer M7
+
+# Routed ECO aims, in picoseconds
+set eco_setup_margin 0
+set eco_hold_margin 0
+
+# Finish
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set shift_sdc constraints/tsb_top.shift.sdc
