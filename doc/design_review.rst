@@ -158,3 +158,25 @@ and the same review applies to them as to the plan.
      - The matrix unit drives ``mx_ready``, and the engine returns its
        initial credits only once it is high.
      - ``credits`` (``mx_ready`` rising late)
+
+Open findings
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A 2 KB or 4 KB stride keeps one or two banks busy in every slot with
+       writes and drains. A query to such a bank never finds a free read
+       slot and waits as long as the stream lasts (1,805 cycles measured).
+     - moderate
+     - Not fixed yet. Letting a query that has waited 7 cycles take the
+       drain's slot bounds the wait, but it cost 4% of the drain rate in the
+       2 KB stride run (960 lines per 1,000 cycles), which the throughput
+       rule of the specification does not allow for. The specification
+       must first state how forwarding contention may slow the drain.
+     - ``stride`` (``FIGURE stride_forward_contended_cycles``)
