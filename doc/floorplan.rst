@@ -16,11 +16,11 @@ carry only power.
    * - item
      - size
    * - die
-     - 517.536 x 258.660 um
+     - 559.008 x 279.450 um
    * - bank partition
-     - 121.824 x 89.100 um (330 rows)
+     - 132.192 x 82.080 um (304 rows)
    * - spine
-     - 68.040 um high (252 rows)
+     - 102.870 um high (381 rows)
    * - channel between banks
      - 6.048 um
    * - edge margin, east and west
@@ -61,24 +61,33 @@ to 3,200 nets cross a vertical line through the middle of the spine: the
 512-bit write bus from the row rotator, the partial sums of the drain and
 forwarding return multiplexers, two banks' read buses, and control. M2, M4
 and M6 give the spine about 56 horizontal tracks per micrometre once rails
-and straps are taken out. A spine of 252 rows (68.04 um) puts the middle at
-76 to 84% of its tracks, and global routing of the placed top left no gcell
-edge short of tracks. An estimate that assumed return chains along the spine
-gave about 1,800 wires. The return multiplexers collect all eight read buses
-in one place, which is why the count is higher.
+and straps are taken out. The return multiplexers collect all eight read
+buses in one place, which is why the count is higher than an estimate with
+return chains along the spine (about 1,800 wires).
 
-With s = 68.04 um, h is rounded to 330 rows (89.10 um) and w to 282 steps of
-0.432 um (121.824 um), which gives 10,854 um2 and 61.9% utilization. The
-0.432 um step is a whole number of sites and of M3 and M5 tracks, and the
-channels and east and west margins are 14 such steps. Every bank origin is
-then on the top's M3 and M5 tracks, so each bank pin lies on a top track.
-The north and south margins are 23 rows, so the top's rows run on the same
-row grid as the die.
+A first spine of 252 rows (68.04 um) put the middle at 76 to 84% of its
+tracks. That was enough for the placed top, but setup repair then added
+about 22,000 buffers along the spine, and the bank pin edges carry 1,315
+pins of each bank. Global routing stopped with 3,781 tracks over along the
+south edge of the spine. The spine must therefore have room for the
+repaired buses and for the pin edges, not only for the placed nets. A spine
+of 381 rows (102.87 um) puts the same nets at 50 to 56% of its tracks,
+and each bank edge grows from 121.8 to 132.2 um, so that the pins of one bank
+stand 0.10 um apart in place of 0.09 um. With this spine the top's global
+route left 2 gcell edges short of tracks.
 
-The placed bank is at 64.2% (cells, taps and macros over the partition), and
-the check allows 61 to 67%. The top's spine rows are 20% full after
-synthesis and 37% after placement, because the spine height follows the
-buses rather than the cells.
+With s = 102.87 um, h is rounded to 304 rows (82.08 um) and w to 306 steps
+of 0.432 um (132.192 um), which gives 10,850 um2 and 61.9% utilization at the
+synthesized size. The 0.432 um step is a whole number of sites and of M3 and
+M5 tracks, and the channels and east and west margins are 14 such steps.
+Every bank origin is then on the top's M3 and M5 tracks, so each bank pin
+lies on a top track. The north and south margins are 23 rows, so the top's
+rows run on the same row grid as the die. The die is then 559.008 x
+279.450 um, within 0.1% of 2:1.
+
+The placed bank is at 64.8% (cells, taps and macros over the partition), and
+the check allows 61 to 67%. The top's spine rows are 21% full after
+placement, because the spine height follows the buses rather than the cells.
 
 Bank partition
 --------------
@@ -91,7 +100,7 @@ column, lowest bits to the north. The west column is mirrored (MY) and the
 east column unturned (R0), so that the pins of both, which are all on one
 edge of the macro on M4, face the logic between the columns. Macros are
 stacked every 6.21 um (23 rows), which leaves a column 61.89 um high and
-27 um of full-width rows above it for the input and output registers. Each
+20.19 um of full-width rows above it for the input and output registers. Each
 macro is lifted by less than one M4 pitch (0.048 um) from its slot, so that
 its M4 pins lie on the partition's M4 tracks, which the router needs to reach
 them.
@@ -224,7 +233,7 @@ of two cut columns, which keep each M7 landing pad to about 0.6 um. M8 lies
 midway between M6 straps so that these stacks pass it. The stacks and the M8
 to M9 vias use a cut pitch of 0.114 um. The north row's M6 straps must land
 on the south row's tracks for this. The bank's first M6 strap is therefore at
-2.97 um, chosen so that the bank height plus the spine height less twice that
+6.075 um, chosen so that the bank height plus the spine height less twice that
 offset is a whole number of M6 pitches. The top reads the offset from the
 bank's abstract, and its floorplan stops if this does not hold.
 
@@ -257,7 +266,7 @@ a bank takes one write and one drain in eight on average.
      -
    * - die
      - 484 mW
-     - 5.16 uA/um2
+     - 4.43 uA/um2
 
 In a bank, each VDD rail pair (M1 and M2 together, 27.9 ohm/um) serves
 0.54 um of height and runs 5.4 um between M5 straps. Each M2 to M5 via stack
@@ -289,7 +298,9 @@ has three, two and two cuts (20 ohm). Each M5 strap (3.86 ohm/um) runs
 At the top, the bumps are taken as a checkerboard with the VDD bumps and the
 VSS bumps each 50 um apart, each a 16 um pad whose M9 straps are the sources.
 A numerical solution of the M8 and M9 mesh (2.7 and 2.4 ohm per square for
-one net) gives the mesh drop. Each M9 to M6 stack has six cuts on V6 and V7
+one net) gives the mesh drop. That solution was made for the first outline,
+at 5.16 uA/um2, and bounds the drop of the present die, whose density is
+lower. Each M9 to M6 stack has six cuts on V6 and V7
 and four on V8 (4.3 ohm) and carries the current of 9.6 x 10.8 um of bank.
 
 .. list-table::
@@ -313,7 +324,7 @@ and four on V8 (4.3 ohm) and carries the current of 9.6 x 10.8 um of bank.
 
 Sign-off of the top must feed the grid at these bump sites. With the VDD
 bumps every 50 um from (33.8, 29.3) um and the VSS bumps 25 um east of them,
-each net has 50 bumps on the die.
+the die holds 55 VDD bumps and 50 VSS bumps.
 
 Static analysis of the placed bank at the same activity gives an average
 drop of 0.36%, and a worst drop of 3.1% at the adders that count the entries
@@ -344,17 +355,17 @@ session without the SDC's driving cells.
      - TNS
      - SLVT share
    * - ``tsb_bank``
-     - 33,846
-     - 64.2%
-     - +72 ps
+     - 34,521
+     - 64.8%
+     - +73.5 ps
      - 0
-     - 1.9%
+     - 1.8%
    * - ``tsb_top``
-     - 70,420
-     - 37% of the spine
-     - +15 ps
-     - 0
-     - 18.5%
+     - 74,814
+     - 21% of the spine
+     - -10.6 ps
+     - -13.1 ps
+     - 23.3%
 
 The clock is ideal with a 30 ps transition, and hold is not yet timed. The
 top's figures rest on the bank's views from placement, whose clock latency
@@ -451,16 +462,22 @@ also plants a broken and a miscounted chain in a copy of the bank, which must
 fail.
 
 The bank's tree is built for its registers with the SRAM clock pins taken off
-the clock net, and each SRAM clock pin is then hung on the leaf of the
-register tree nearest to it. A tree of its own would clock the SRAMs well
-ahead of the registers and cost hold buffers on every macro input. Clock
-wires are estimated on M5, and the tree is bounded to 25 ps of skew and 60 ps
-of slew at the slow corner. After the tree the constraints are read again, so
-that the port budgets count from the built tree, and setup and hold are
-repaired with the slow and fast corners loaded. Hold repair runs with the scan
-enable free, so that the shift paths are padded too. The top's tree feeds
+the clock net. Each SRAM clock pin then gets a buffer of its own beside it,
+fed from the input net of the nearest leaf buffer of the ungated ``clk``
+tree, so that the SRAM is clocked as deep in the tree as the registers that
+feed it. A gated leaf must never clock an SRAM, because the SRAM would then
+stop whenever that register is not enabled. The clock tree and final stages
+fail if an SRAM clock pin is reached through anything but buffers and
+inverters. Clock wires are estimated on M5, and the tree is bounded to 25 ps
+of skew and 54 ps of slew at the slow corner, which leaves room for the
+routed wires under the 60 ps limit. After the tree the constraints are read
+again, so that the port budgets count from the built tree, and setup and
+hold are repaired with the slow and fast corners loaded. Hold repair runs
+with the scan enable free, so that the shift paths are padded too, and may
+use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which every other
+repair leaves out. The top's tree feeds
 the eight bank clock pins and the top's registers, and balances each bank pin
-against the insertion delay of the bank's timing view (about 250 ps at the
+against the insertion delay of the bank's timing view (about 170 ps at the
 slow corner).
 
 .. list-table::
@@ -476,11 +493,18 @@ slow corner).
      - M1 to M7
      - M7 under the reserved strips, no layer held back
 
-Global routing stops the stage on any overflow. Detailed routing reports the
+Global routing stops the stage where its own passes leave overflow. Edges
+that the incremental route after repair leaves short of tracks are reported
+as a warning, and detailed routing must then find their way. Detailed
+routing reports the
 router's DRC count, antennas and opens, and the routed timing on extracted
 wires. The ``eco`` stage repairs what the extracted wires still miss and
 routes the changes again, and does nothing when timing is met. The ``final``
-stage adds fillers, writes the netlist, SPEF and database, and the GDS is
+stage adds fillers, reads the slew at every pin of the clock trees (buffers,
+inverters, clock gates and clock pins) at SS, TT and FF in both modes, and
+stops before saving if one is over 60 ps at TT. The slews are written to
+``build/LEVEL/final.clock_slew_MODE_CORNER.rpt``. It then writes the netlist,
+SPEF and database, and the GDS is
 streamed from its DEF with the kit's layer map, with the routed bank's GDS
 for the top's eight copies. The kit has no SRAM layout, so each SRAM keeps
 its abstract in the GDS. The bank's timing views are written from the

@@ -3,7 +3,7 @@
 THREADS ?= 4
 KIT ?= build/kit/asap7
 OPENROAD ?= openroad
-FLOW_COMMON := $(addprefix flow/common/,design.tcl scan.tcl pins.tcl report.tcl)
+FLOW_COMMON := $(addprefix flow/common/,design.tcl scan.tcl pins.tcl report.tcl stages.tcl)
 STAGE_COMMON := $(FLOW_COMMON) $(addprefix flow/common/,clock_tree.tcl route.tcl)
 
 BANK := build/tsb_bank

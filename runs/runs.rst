@@ -152,3 +152,103 @@ without the banks. Figures that rest on the SRAM's typical view are estimates.
      - 41,153
      - 9,613
      - 66,177
+   * - 005 A
+     - ``tsb_bank``
+     - fill and GDS, old outline, SRAMs on the ungated tree, sign-off slack
+     - +78.6 (sign-off)
+     - 0
+     - +3.2 (sign-off)
+     - not read
+     - 0
+     - 7,184 (clock tree)
+     - 36,024
+   * - 005 B
+     - ``tsb_bank``
+     - fill and GDS, 132.192 x 82.08 um, sign-off slack
+     - +79.3 (sign-off)
+     - 0
+     - +2.2 (sign-off)
+     - not read
+     - 0
+     - 7,168
+     - 35,788
+   * - 005
+     - ``tsb_bank``
+     - clock tree, built for 54 ps
+     - +36.9
+     - 0
+     - +7.5
+     - not routed
+     - not routed
+     - 7,195
+     - 36,004
+   * - 005
+     - ``tsb_bank``
+     - global route
+     - +33.6
+     - 0
+     - +0.4
+     - 6 edges over the adjusted capacity, none short
+     - not routed
+     - 7,184
+     - 35,857
+   * - 005
+     - ``tsb_bank``
+     - detailed route
+     - +61.5
+     - 0
+     - +3.6
+     - as at global route
+     - 0
+     - 7,184
+     - 35,857
+   * - 005
+     - ``tsb_bank``
+     - fill and GDS, sign-off slack
+     - +70.7 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - as above
+     - 0
+     - 7,184
+     - 35,857
+   * - 005
+     - ``tsb_top``
+     - placement
+     - -10.6
+     - -13.1
+     - not timed
+     - not routed
+     - not routed
+     - 11,599
+     - 74,814
+   * - 005
+     - ``tsb_top``
+     - scan chains
+     - -276.7
+     - -971.4
+     - not timed
+     - not routed
+     - not routed
+     - 11,599
+     - 74,813
+   * - 005
+     - ``tsb_top``
+     - clock tree
+     - -49.3
+     - -682.4
+     - +7.6
+     - not routed
+     - not routed
+     - 10,476
+     - 71,748
+   * - 005
+     - ``tsb_top``
+     - global route
+     - -349.5
+     - -50,694.1
+     - -38.4
+     - 2 tracks, 2 edges short
+     - not routed
+     - 10,096
+     - 71,751

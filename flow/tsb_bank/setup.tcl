@@ -17,8 +17,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 
 # Outline, a whole number of rows and of 0.432 um (site, M3 and M5 pitches)
 set site asap7sc7p5t
-set bank_width 121.824
-set bank_height 89.1
+set bank_width 132.192
+set bank_height 82.08
 
 # Macro columns
 set macro_pitch 6.21
@@ -37,7 +37,7 @@ set m5_width 0.12
 set m5_pitch 5.4
 set m6_width 0.288
 set m6_pitch 10.8
-set m6_offset 2.97
+set m6_offset 6.075
 
 # Pins and routing
 set pin_layers {M5 M3}
@@ -61,9 +61,16 @@ set scan_band 2.16
 # Clock tree and the repairs after it, in picoseconds
 set repair_corners {SS FF}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set clock_skew 25
-set clock_slew 60
+set clock_slew 54
 set hold_margin 5
+
+# Delay cells for hold repair, which the blanket ban on weak cells otherwise keeps out
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Clock slew limit at the typical corner, checked on the finished layout
+set clock_slew_limit 60
 
 # Routing: M1 for pin access only, and the global router's share of each layer held back
 set bottom_layer M1

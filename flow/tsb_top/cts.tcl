@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/report.tcl
 source $flow_dir/common/clock_tree.tcl
+source $flow_dir/common/stages.tcl
 
 open_stage scan $repair_corners
 set_wire_rc -clock -layer $clock_wire_layer
@@ -9,21 +10,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Build one tree for the top's registers and the eight banks' clock pins. The tree builder
 # balances each bank pin against the insertion delay that the bank's timing view gives.
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_skew -max_slew $clock_slew
-
-# Order each chain again by leaf of the tree, so that few links cross between leaves
-stitch_scan_chains $scan_domains $scan_band $::env(BUILD)/scan_chains.txt 1
-
-# Read the constraints again, so that the port budgets count from the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_wire_rc -clock -layer $clock_wire_layer
-
-repair_after_tree $hold_margin
-detailed_placement
-check_placement
-estimate_parasitics -placement
-
-report_tree cts
+finish_clock_tree
 
 # Report the clock arrival at each bank's pin, beside the latency of the registers
 foreach pin [get_pins u_bank*/clk] {

@@ -25,7 +25,7 @@ set site asap7sc7p5t
 set edge_margin_x 6.048
 set edge_margin_y 6.21
 set channel 6.048
-set spine_rows 252
+set spine_rows 381
 set bank_columns 4
 
 # Keep-outs around the banks, in whole rows against the spine
@@ -78,10 +78,17 @@ set clock_skew 25
 set clock_slew 60
 set hold_margin 5
 
+# Delay cells for hold repair, which the blanket ban on weak cells otherwise keeps out
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Clock slew limit at the typical corner, checked on the finished layout
+set clock_slew_limit 60
+
 # Routing: M1 for pin access only, and M7 above the banks. The spine's buses need every
 # track that the router counts, so no layer is held back at global route.
 set bottom_layer M1
 set top_layer M7
+set routing_adjustment 0
 
 # Routed ECO aims, in picoseconds
 set eco_setup_margin 0
