@@ -476,13 +476,13 @@ module tsb_bank
   assign parity_error = rd_poison;
 
   // Check the schedule kept by the top
-  one_macro_access: assert property (@(posedge clk) disable iff (!reset_n)
+  one_macro_access: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     $onehot0({wr_valid_q, drain_valid_q, sram_forward}));
 
-  one_read_result: assert property (@(posedge clk) disable iff (!reset_n)
+  one_read_result: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(drain_valid_q && address_valid_q));
 
-  no_write_during_flush: assert property (@(posedge clk) disable iff (!reset_n)
+  no_write_during_flush: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     wr_valid_q |-> !(flush_valid_q || flush_pending_q || flush_done));
 
 endmodule

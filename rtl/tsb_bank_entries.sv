@@ -191,16 +191,16 @@ module tsb_bank_entries
   assign drain_tag = tag_array[drain_index];
 
   // Check the order of the buffer
-  drain_reads_committed: assert property (@(posedge clk) disable iff (!reset_n)
+  drain_reads_committed: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     drain_valid |-> valid_bits[drain_index] && committed_bits[drain_index]);
 
-  free_takes_drained: assert property (@(posedge clk) disable iff (!reset_n)
+  free_takes_drained: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     free_valid |-> valid_bits[oldest] && drained_bits[oldest]);
 
-  allocate_takes_free_entry: assert property (@(posedge clk) disable iff (!reset_n)
+  allocate_takes_free_entry: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     write_alloc |-> !valid_bits[tail]);
 
-  merge_takes_live_entry: assert property (@(posedge clk) disable iff (!reset_n)
+  merge_takes_live_entry: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     write_merge |-> valid_bits[youngest]);
 
 endmodule

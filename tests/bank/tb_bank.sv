@@ -590,9 +590,10 @@ module tb_bank;
     if (errors == 0 && checks > 0) begin
       $display("%0d passed, 0 failed", checks);
       $finish;
+    end else begin
+      $display("%0d passed, %0d failed", checks - errors, errors);
+      $fatal(1, "bank unit test failed");
     end
-    $display("%0d passed, %0d failed", checks - errors, errors);
-    $fatal(1, "bank unit test failed");
   end
 
   // Stop a run that hangs
