@@ -29,7 +29,7 @@ Findings of the plan's review
        again. A freed entry counts as available only two cycles after the
        bank frees it, so it is never rewritten before a read that selected
        it.
-     - ``forwarding`` (same-bank stream, queries to the head line and to
+     - ``forward`` (same-bank stream, queries to the head line and to
        lines being drained); bank pipeline model
    * - The last row of a tile is accepted at edge a and the tile is done at
        a+1. A query at a+1 passes the done check and compares before the row
@@ -38,7 +38,7 @@ Findings of the plan's review
      - A row counts as written at its macro write, and done is set no
        earlier than the edge after it. A line counts only once it holds its
        PA.
-     - ``forwarding`` (a query in every cycle after the last row, bank full
+     - ``forward`` (a query in every cycle after the last row, bank full
        and not full); bank pipeline model
    * - One DTLB request per page, but the PA went to one entry. Lines 1 to
        15 of a one-page tile never get a PA, and a late response after a
@@ -47,7 +47,7 @@ Findings of the plan's review
      - 8 page slots, each entry records its slot, responses are broadcast as
        (slot, PA[47:12], fault), later lines take the PA with their write, a
        flush cancels slots, and a row stalls while no slot is free.
-     - ``translation`` (page crossings, DTLB latency above 8 cycles),
+     - ``translate`` (page crossings, DTLB latency above 8 cycles),
        ``flush`` (flush with requests outstanding); message model
    * - Drain D1 loses its slot to a write, and D2, already sent a cycle
        later, reaches the drain mux in the same cycle.
@@ -55,14 +55,14 @@ Findings of the plan's review
      - Arbitration is in the top, which knows each write three edges ahead.
        Banks run at a fixed latency, and a drain that loses its slot holds
        the next line behind it.
-     - ``conflicts`` (unaligned stride-64 streams in every phase, L2 order
+     - ``conflict`` (unaligned stride-64 streams in every phase, L2 order
        checked)
    * - A 4 KB row pitch keeps every line in one bank, which must take a
        write and a drain per line.
      - serious
      - Bank index (PA[8:6] + PA[11:9]) mod 8 spreads 512 B to 2 KB strides.
        Multiples of 4 KB run at half rate, which the specification states.
-     - ``strides`` (512 B and 2 KB at full rate, 4 KB at the measured half
+     - ``stride`` (512 B and 2 KB at full rate, 4 KB at the measured half
        rate)
    * - The planned forwarding path had seven stages.
      - serious
@@ -76,7 +76,7 @@ Findings of the plan's review
      - The credit count resets to 0 and ``l2_ready`` is low during a core
        reset. The L2 grants credits, snoops and acknowledges only while it
        is high.
-     - ``reset_core`` (core reset with credits outstanding and snoops
+     - ``reset`` (core reset with credits outstanding and snoops
        arriving, then traffic and a snoop in the first cycle after)
    * - Scan flops and CAM gates leave too little area per remaining cell at
        110 x 85 um partitions.
@@ -119,7 +119,7 @@ and the same review applies to them as to the plan.
      - The L2 acknowledges each write in order (``l2_ack``). A drained entry
        stays in its bank, still matching queries and snoops, until its
        acknowledgement frees it.
-     - ``forwarding`` (query to a line drained but not acknowledged);
+     - ``forward`` (query to a line drained but not acknowledged);
        message model
    * - The LSU never learns that a committed tile is globally visible, so a
        younger scalar store or fence can pass it.
@@ -136,7 +136,7 @@ and the same review applies to them as to the plan.
      - A translated slot can be replaced at any time, since no entry waits
        on it. ``tlb_inval`` frees translated slots, makes pending ones
        stale, and clears the youngest-line copies.
-     - ``translation`` (``tlb_inval`` between rows of one page, 4 KB stride
+     - ``translate`` (``tlb_inval`` between rows of one page, 4 KB stride
        with 16 rows); message model
    * - A flush cancels a pending slot that an older surviving tile also
        waits on, and that tile is never done.
@@ -151,13 +151,13 @@ and the same review applies to them as to the plan.
      - One rule for the top and the banks: an uncommitted tile is at or
        before the query tag exactly when (query - tile) mod 32 is below 16.
        With tags live until their drained report, at most 16 are live.
-     - ``forwarding`` (tag distance 16)
+     - ``forward`` (tag distance 16)
    * - Matrix credits returned while the matrix unit is still in reset are
        lost.
      - serious
      - The matrix unit drives ``mx_ready``, and the engine returns its
        initial credits only once it is high.
-     - ``credits`` (``mx_ready`` rising late)
+     - ``credit`` (``mx_ready`` rising late)
 
 Open findings
 -------------

@@ -655,7 +655,7 @@ package tsb_ref_model;
       int free_times[$];
       earliest = entry.parts[0].row_time + ROW_TO_WRITE;
       older = 0;
-      foreach (bank_entries[entry.bank][i]) begin
+      for (int i = 0; i < bank_entries[entry.bank].size(); i++) begin
         line_entry other;
         other = bank_entries[entry.bank][i];
         if (other == entry) begin
@@ -1065,7 +1065,7 @@ package tsb_ref_model;
 
       // Eligible entries of the line at the compare edge
       if (by_line.exists(query.line)) begin
-        foreach (by_line[query.line][i]) begin
+        for (int i = 0; i < by_line[query.line].size(); i++) begin
           line_entry entry;
           int present;
           int older;
@@ -1153,7 +1153,7 @@ package tsb_ref_model;
       hit_certain = 0;
       hit_possible = 0;
       if (by_line.exists(line)) begin
-        foreach (by_line[line][i]) begin
+        for (int i = 0; i < by_line[line].size(); i++) begin
           int present;
           present = presence(by_line[line][i], compare);
           if (present == 2) begin
@@ -1207,7 +1207,7 @@ package tsb_ref_model;
           bit reachable;
           reachable = 0;
           foreach (tile.lines[i]) begin
-            foreach (bank_entries[tile.lines[i].bank][j]) begin
+            for (int j = 0; j < bank_entries[tile.lines[i].bank].size(); j++) begin
               if (bank_entries[tile.lines[i].bank][j] == tile.lines[i]) begin
                 reachable = 1;
               end
@@ -1232,7 +1232,7 @@ package tsb_ref_model;
       count = 0;
       unresolved = 0;
       for (int b = 0; b < BANKS; b++) begin
-        foreach (bank_entries[b][i]) begin
+        for (int i = 0; i < bank_entries[b].size(); i++) begin
           line_entry entry;
           entry = bank_entries[b][i];
           if (entry.ack_time == NEVER && !entry.flushed) begin

@@ -29,6 +29,9 @@ module tsb_tb;
   int ring_cycle;
   tsb_env env;
 
+  // Arguments of a constructor are computed beforehand, because the simulator can lose a function's result there
+  address_t tile_base;
+
   // Engine outputs
   logic mx_credit;
   logic lsu_ready;
@@ -208,30 +211,45 @@ module tsb_tb;
     end
   end
 
-  // Sample outputs at the edge, drive inputs at the falling edge
+  // Sample outputs at the edge and drive inputs at the falling edge. An edge at time zero comes from the
+  // clocks' first assignment in four-state simulation, so it is skipped.
   always @(posedge clk) begin
-    if (env != null) begin
+    if (env != null && $realtime > 0) begin
       env.core_edge(core_out);
     end
   end
 
+  core_out_t between_edges;
+
   always @(negedge clk) begin
-    if (env != null) begin
+    if (env != null && $realtime > 0) begin
+      between_edges = core_out;
       core_in = env.core_drive({lsu_ready, lsu_query_ready, l2_ready});
+    end
+  end
+
+  // Report outputs that change at the edge itself
+  always @(posedge clk) begin
+    if (env != null && env.trace && $realtime > 0 && core_out !== between_edges) begin
+      $display("trace %0d: outputs sampled at the edge differ from those between edges", env.cycle);
     end
   end
 
   always @(posedge ring_clk) begin
     ring_cycle++;
-    if (env != null) begin
+    if (env != null && $realtime > 0) begin
       env.ring.sample(ring_out);
     end
   end
 
   always @(negedge ring_clk) begin
-    if (env != null) begin
+    if (env != null && $realtime > 0) begin
       if (env.ring.in_reset && env.prestart) begin
-        ring_in = ring_packet_t'({env.rng.next(), env.rng.next()});
+        logic [31:0] high;
+        logic [31:0] low;
+        high = env.ring_rng.next();
+        low = env.ring_rng.next();
+        ring_in = ring_packet_t'({high, low});
       end else begin
         ring_in = env.ring.drive();
       end
@@ -248,6 +266,7 @@ module tsb_tb;
       end
       if (env.cycle > watchdog_cycles) begin
         $display("ERROR cycle %0d: watchdog expired in test %s", env.cycle, test_name);
+        env.describe();
         env.error_count++;
         finish_run();
       end
@@ -256,6 +275,17 @@ module tsb_tb;
                  env.cycle, env.rows_total, env.lines_total, env.lsu.responses, env.l2.snoop_responses, env.errors());
       end
     end
+  endtask
+
+  // Change reset state a little after a falling edge, where the drive blocks have already run
+  task automatic after_falling_edge();
+    @(negedge clk);
+    #(period_ns / 8.0);
+  endtask
+
+  task automatic after_ring_falling_edge();
+    @(negedge ring_clk);
+    #1.0;
   endtask
 
   task automatic step_ring(int cycles = 1);
@@ -274,6 +304,7 @@ module tsb_tb;
       if (env.cycle - start > limit) begin
         env.fail($sformatf("%s did not drain within %0d cycles (%0d lines expected, %0d unacknowledged, %0d tiles held)",
                  label, limit, env.model.expected.size(), env.model.unacknowledged.size(), env.lsu.tiles.size()));
+        env.describe();
         finish_run();
       end
     end
@@ -284,7 +315,7 @@ module tsb_tb;
   // Core reset of at least the specification's length, inputs random while it lasts
   task automatic core_reset(int cycles, bit garbage, int mx_ready_delay);
     int ring_start;
-    @(negedge clk);
+    after_falling_edge();
     rst_n = 0;
     env.garbage_in_reset = garbage;
     env.begin_core_reset();
@@ -293,7 +324,7 @@ module tsb_tb;
     while (env.cycle - env.reset_started < cycles || ring_cycle - ring_start < CORE_RESET_RING_CYCLES) begin
       step(1);
     end
-    @(negedge clk);
+    after_falling_edge();
     rst_n = 1;
     env.end_core_reset(mx_ready_delay);
     while (!env.core_running()) begin
@@ -304,7 +335,7 @@ module tsb_tb;
   // Ring reset of at least the specification's length
   task automatic ring_reset(int cycles);
     int core_start;
-    @(negedge ring_clk);
+    after_ring_falling_edge();
     ring_rst_n = 0;
     env.ring.enter_reset();
     core_start = env.cycle;
@@ -312,19 +343,19 @@ module tsb_tb;
     while (env.cycle - core_start < RING_RESET_CORE_CYCLES) begin
       step(1);
     end
-    @(negedge ring_clk);
+    after_ring_falling_edge();
     ring_rst_n = 1;
 
     // The ring domain leaves reset by its third edge, give or take one
     step_ring(4);
-    @(negedge ring_clk);
+    after_ring_falling_edge();
     env.ring.leave_reset();
   endtask
 
   // Both resets together for the longer of the two lengths
   task automatic both_reset(bit garbage);
     int ring_start;
-    @(negedge clk);
+    after_falling_edge();
     rst_n = 0;
     ring_rst_n = 0;
     env.ring.enter_reset();
@@ -335,7 +366,7 @@ module tsb_tb;
     while (env.cycle - env.reset_started < CORE_RESET_CYCLES || ring_cycle - ring_start < CORE_RESET_RING_CYCLES) begin
       step(1);
     end
-    @(negedge clk);
+    after_falling_edge();
     rst_n = 1;
     ring_rst_n = 1;
     env.end_core_reset(0);
@@ -343,7 +374,7 @@ module tsb_tb;
       step(1);
     end
     step_ring(4);
-    @(negedge ring_clk);
+    after_ring_falling_edge();
     env.ring.leave_reset();
   endtask
 
@@ -413,7 +444,13 @@ module tsb_tb;
     $display("cycle %0d: registers checked after %s", env.cycle, label);
   endtask
 
-  // Tile shapes
+  // Tile shapes, with every draw a statement of its own so that simulators agree on the order
+  function automatic int draw(int low, int high);
+    int value;
+    value = env.rng.range(low, high);
+    return value;
+  endfunction
+
   function automatic address_t page_base(int page);
     return {36'(FIRST_PAGE + longint'(page)), 12'h000};
   endfunction
@@ -426,15 +463,25 @@ module tsb_tb;
 
   function automatic bench_tile aligned_tile(int pages, int stride);
     bench_tile tile;
-    tile = new(page_base(env.rng.range(0, pages - 1)) + address_t'(64 * env.rng.range(0, 47)), stride, 16, 16);
+    int page;
+    int line;
+    page = draw(0, pages - 1);
+    line = draw(0, 47);
+    tile_base = page_base(page) + address_t'(64 * line);
+    tile = new(tile_base, stride, 16, 16);
     return tile;
   endfunction
 
   function automatic bench_tile unaligned_tile(int pages);
     bench_tile tile;
     int offset;
-    offset = 4 * env.rng.range(1, 15) + 64 * env.rng.range(0, 40);
-    tile = new(page_base(env.rng.range(0, pages - 1)) + address_t'(offset), 64, 16, 16);
+    int page;
+    int line;
+    offset = draw(1, 15);
+    line = draw(0, 40);
+    page = draw(0, pages - 1);
+    tile_base = page_base(page) + address_t'(4 * offset + 64 * line);
+    tile = new(tile_base, 64, 16, 16);
     return tile;
   endfunction
 
@@ -443,17 +490,29 @@ module tsb_tb;
     int strides[14];
     int stride;
     address_t base;
+    int choice;
+    int page;
+    int near_end;
+    int word;
+    int rows;
+    int words;
     strides = '{0, 4, 8, 12, 32, 60, 64, 68, -64, -4, 128, 1000, 4100, -4096};
-    stride = strides[env.rng.range(0, 13)];
-    if (env.rng.chance(30)) begin
-      base = page_base(env.rng.range(0, pages - 1)) + address_t'(4096 - 4 * env.rng.range(1, 40));
+    choice = draw(0, 13);
+    stride = strides[choice];
+    near_end = draw(0, 99);
+    page = draw(0, pages - 1);
+    word = draw(0, 1023);
+    rows = draw(1, 16);
+    words = draw(1, 16);
+    if (near_end < 30) begin
+      base = page_base(page) + address_t'(4096 - 4 * (1 + word % 40));
     end else begin
-      base = page_base(env.rng.range(0, pages - 1)) + address_t'(4 * env.rng.range(0, 1023));
+      base = page_base(page) + address_t'(4 * word);
     end
     if (stride < 0) begin
       base = base + address_t'(16 * 4096);
     end
-    tile = new(base, stride, env.rng.range(1, 16), env.rng.range(1, 16));
+    tile = new(base, stride, rows, words);
     return tile;
   endfunction
 
@@ -585,9 +644,11 @@ module tsb_tb;
     start_rows = env.rows_total;
     for (int i = 0; i < 60; i++) begin
       if (one_bank) begin
-        tile = new(page_base(16 * (i % 8)) + address_t'(64 * 5), stride, 16, 16);
+        tile_base = page_base(16 * (i % 8)) + address_t'(64 * 5);
+        tile = new(tile_base, stride, 16, 16);
       end else begin
-        tile = new(page_base(0) + address_t'(16 * stride * i), stride, 16, 16);
+        tile_base = page_base(0) + address_t'(16 * stride * i);
+        tile = new(tile_base, stride, 16, 16);
       end
       add(tile);
     end
@@ -640,7 +701,8 @@ module tsb_tb;
     for (int phase = 0; phase < 16; phase++) begin
       env.lsu.commit_delay = phase;
       for (int i = 0; i < 4; i++) begin
-        tile = new(page_base(phase) + address_t'(64 * (phase % 8) + 4 * (1 + phase % 15) + 1024 * i), 64, 16, 16);
+        tile_base = page_base(phase) + address_t'(64 * (phase % 8) + 4 * (1 + phase % 15) + 1024 * i);
+        tile = new(tile_base, 64, 16, 16);
         add(tile);
       end
       wait_quiet(2000, $sformatf("conflict phase %0d", phase));
@@ -669,7 +731,8 @@ module tsb_tb;
     env.lsu.weight_head = 40;
     env.lsu.weight_unacked = 25;
     for (int i = 0; i < 24; i++) begin
-      tile = new(page_base(16 * (i % 4)) + address_t'(64 * 5), 4096, 16, 16);
+      tile_base = page_base(16 * (i % 4)) + address_t'(64 * 5);
+      tile = new(tile_base, 4096, 16, 16);
       add(tile);
     end
     wait_quiet(12000, "same-bank stream");
@@ -685,7 +748,8 @@ module tsb_tb;
     // A query in every cycle after the last row of a tile, bank not full
     traffic(0, 20);
     for (int i = 0; i < 6; i++) begin
-      tile = new(page_base(i) + address_t'(64 * i), 64, 16, 16);
+      tile_base = page_base(i) + address_t'(64 * i);
+      tile = new(tile_base, 64, 16, 16);
       tile.commit_hold = 1;
       add(tile);
       while (!tile.allocated || tile.rows_sent < 15) begin
@@ -707,7 +771,8 @@ module tsb_tb;
     // The same with the bank full of committed lines that cannot drain
     ring_write(REG_CTRL, 32'h1);
     for (int i = 0; i < 4; i++) begin
-      tile = new(page_base(40 + 16 * i) + address_t'(64 * 3), 4096, 16, 16);
+      tile_base = page_base(40 + 16 * i) + address_t'(64 * 3);
+      tile = new(tile_base, 4096, 16, 16);
       add(tile);
     end
     start = env.cycle;
@@ -718,7 +783,8 @@ module tsb_tb;
         finish_run();
       end
     end
-    tile = new(page_base(100) + address_t'(64 * 3), 64, 1, 16);
+    tile_base = page_base(100) + address_t'(64 * 3);
+    tile = new(tile_base, 64, 1, 16);
     tile.commit_hold = 1;
     add(tile);
     while (!tile.allocated || tile.rows_sent < 1) begin
@@ -755,7 +821,8 @@ module tsb_tb;
     // Lines that have drained but are not yet acknowledged
     env.l2.ack_min = 150;
     env.l2.ack_max = 160;
-    tile = new(page_base(7) + address_t'(64 * 9), 64, 16, 16);
+    tile_base = page_base(7) + address_t'(64 * 9);
+    tile = new(tile_base, 64, 16, 16);
     add(tile);
     start = env.cycle;
     while (env.model.unacknowledged.size() < 16) begin
@@ -789,12 +856,14 @@ module tsb_tb;
     env.l2.ack_max = 16;
 
     // Sixteen live tiles younger than the query tag, none done
-    tile = new(page_base(8), 64, 1, 16);
+    tile_base = page_base(8);
+    tile = new(tile_base, 64, 1, 16);
     add(tile);
     wait_quiet(2000, "tag distance set-up");
     oldest = tile.tag;
     for (int i = 0; i < 16; i++) begin
-      tile = new(page_base(9) + address_t'(128 * i), 64, 2, 16);
+      tile_base = page_base(9) + address_t'(128 * i);
+      tile = new(tile_base, 64, 2, 16);
       tile.row_limit = 1;
       held.push_back(tile);
       add(tile);
@@ -845,15 +914,26 @@ module tsb_tb;
     traffic(30, 30);
     for (int i = 0; i < 70; i++) begin
       int choice;
-      choice = env.rng.range(0, 3);
+      int page;
+      int lines_back;
+      int word;
+      int rows;
+      int words;
+      choice = draw(0, 3);
+      page = draw(0, 19);
+      lines_back = draw(1, 8);
+      word = draw(0, 1023);
+      rows = draw(2, 16);
+      words = draw(1, 16);
       if (choice == 0) begin
-        tile = new(page_base(env.rng.range(0, 19)) + address_t'(4096 - 64 * env.rng.range(1, 8) + 4 * env.rng.range(0, 15)),
-                   64, env.rng.range(4, 16), 16);
+        tile_base = page_base(page) + address_t'(4096 - 64 * lines_back + 4 * (word % 16));
+        tile = new(tile_base, 64, rows, 16);
       end else if (choice == 1) begin
-        tile = new(page_base(env.rng.range(0, 19)) + address_t'(4 * env.rng.range(0, 1023)), 4096 + 64, env.rng.range(2, 16), 16);
+        tile_base = page_base(page) + address_t'(4 * word);
+        tile = new(tile_base, 4096 + 64, rows, 16);
       end else if (choice == 2) begin
-        tile = new(page_base(env.rng.range(0, 19)) + address_t'(4 * env.rng.range(0, 1023)), 2048 + 4, env.rng.range(2, 16),
-                   env.rng.range(1, 16));
+        tile_base = page_base(page) + address_t'(4 * word);
+        tile = new(tile_base, 2048 + 4, rows, words);
       end else begin
         tile = random_tile(20);
       end
@@ -862,13 +942,23 @@ module tsb_tb;
 
     // Invalidations in mid-traffic, some beside a response
     inval_count = 0;
-    while (env.lsu.backlog.size() > 0 || env.rows_total < 400) begin
+    while (env.lsu.backlog.size() > 0 || inval_count < 3) begin
       step(150);
       env.dtlb.inval_request = 1;
       env.dtlb.inval_with_response = (inval_count % 2 == 1);
       inval_count++;
     end
     wait_quiet(12000, "translation traffic");
+
+    // Sixteen pages per tile through eight slots, with slow translations
+    for (int i = 0; i < 3; i++) begin
+      int word;
+      word = draw(0, 1000);
+      tile_base = page_base(64 + 16 * i) + address_t'(4 * word);
+      tile = new(tile_base, 4096, 16, 16);
+      add(tile);
+    end
+    wait_quiet(6000, "4 KB stride");
 
     // Move pages to new frames, then invalidate
     for (int page = 0; page < 4; page++) begin
@@ -877,7 +967,10 @@ module tsb_tb;
     env.dtlb.inval_request = 1;
     step(6);
     for (int i = 0; i < 12; i++) begin
-      tile = new(page_base(i % 4) + address_t'(4 * env.rng.range(0, 1000)), 64, 8, 16);
+      int word;
+      word = draw(0, 1000);
+      tile_base = page_base(i % 4) + address_t'(4 * word);
+      tile = new(tile_base, 64, 8, 16);
       add(tile);
     end
     wait_quiet(6000, "remapped pages");
@@ -911,7 +1004,7 @@ module tsb_tb;
         add(aligned_tile(16, 64));
       end
       if (i % 20 == 0) begin
-        env.lsu.commit_delay = env.rng.range(0, 20);
+        env.lsu.commit_delay = draw(0, 20);
       end
     end
     wait_quiet(20000, "random flushes");
@@ -922,8 +1015,10 @@ module tsb_tb;
     // Flush a tile that waits on a slot an older tile requested
     env.dtlb.latency_min = 60;
     env.dtlb.latency_max = 60;
-    tile = new(page_base(30) + address_t'(64), 64, 1, 16);
-    younger = new(page_base(30) + address_t'(1024), 64, 2, 16);
+    tile_base = page_base(30) + address_t'(64);
+    tile = new(tile_base, 64, 1, 16);
+    tile_base = page_base(30) + address_t'(1024);
+    younger = new(tile_base, 64, 2, 16);
     add(tile);
     add(younger);
     while (!younger.allocated || younger.rows_sent < 2) begin
@@ -934,7 +1029,8 @@ module tsb_tb;
     wait_quiet(1000, "shared slot flush");
 
     // Flush the tile that requested a slot, then use the page again
-    tile = new(page_base(31) + address_t'(64), 64, 2, 16);
+    tile_base = page_base(31) + address_t'(64);
+    tile = new(tile_base, 64, 2, 16);
     add(tile);
     while (!tile.allocated || tile.rows_sent < 2) begin
       step(1);
@@ -944,14 +1040,17 @@ module tsb_tb;
     step(20);
     env.dtlb.latency_min = 3;
     env.dtlb.latency_max = 8;
-    tile = new(page_base(31) + address_t'(2048), 64, 4, 16);
+    tile_base = page_base(31) + address_t'(2048);
+    tile = new(tile_base, 64, 4, 16);
     add(tile);
     wait_quiet(1000, "cancelled slot");
 
     // Commit of a surviving tile in the cycle of a flush
-    tile = new(page_base(32), 64, 4, 16);
+    tile_base = page_base(32);
+    tile = new(tile_base, 64, 4, 16);
     tile.commit_hold = 1;
-    younger = new(page_base(33), 64, 4, 16);
+    tile_base = page_base(33);
+    younger = new(tile_base, 64, 4, 16);
     add(tile);
     add(younger);
     while (!tile.done_seen || !younger.allocated || younger.rows_sent < 2) begin
@@ -967,7 +1066,8 @@ module tsb_tb;
     wait_quiet(500, "empty flush");
 
     // Protocol errors: a descriptor for a live tag, a row past the count, a commit of a free tag
-    tile = new(page_base(34), 64, 3, 16);
+    tile_base = page_base(34);
+    tile = new(tile_base, 64, 3, 16);
     tile.extra_row = 1;
     tile.commit_hold = 1;
     add(tile);
@@ -988,19 +1088,22 @@ module tsb_tb;
     end
 
     // A tag used again after 32 tiles, for the same line in a bank untouched since
-    tile = new(page_base(35) + address_t'(64 * 2), 64, 1, 4);
+    tile_base = page_base(35) + address_t'(64 * 2);
+    tile = new(tile_base, 64, 1, 4);
     add(tile);
     wait_quiet(500, "tag reuse set-up");
     for (int i = 0; i < 31; i++) begin
       bench_tile other;
-      other = new(page_base(36 + i), 64, 1, 16);
+      tile_base = page_base(36 + i);
+      other = new(tile_base, 64, 1, 16);
       if (bank_of(other.base[47:6]) == bank_of(tile.base[47:6])) begin
         other.base = other.base + 48'd64;
       end
       add(other);
     end
     wait_quiet(3000, "31 tiles");
-    younger = new(tile.base + 48'd16, 64, 1, 4);
+    tile_base = tile.base + 48'd16;
+    younger = new(tile_base, 64, 1, 4);
     add(younger);
     wait_quiet(500, "tag reuse");
     if (younger.tag != tile.tag) begin
@@ -1150,7 +1253,8 @@ module tsb_tb;
     traffic(0, 0);
     ring_write(REG_CTRL, 32'h7);
     for (int i = 0; i < 2; i++) begin
-      tile = new(page_base(4) + address_t'(1024 * i), 64, 8, 16);
+      tile_base = page_base(4) + address_t'(1024 * i);
+      tile = new(tile_base, 64, 8, 16);
       tile.commit_hold = 1;
       poisoned.push_back(tile);
       add(tile);
@@ -1177,7 +1281,8 @@ module tsb_tb;
 
     // With the check off, injected lines drain clean
     ring_write(REG_CTRL, 32'h6);
-    tile = new(page_base(5), 64, 8, 16);
+    tile_base = page_base(5);
+    tile = new(tile_base, 64, 8, 16);
     tile.commit_hold = 1;
     add(tile);
     while (!tile.done_seen) begin
@@ -1211,7 +1316,9 @@ module tsb_tb;
   // Random traffic of every kind, for resets to cut into
   function automatic void mixed_traffic(int tiles);
     for (int i = 0; i < tiles; i++) begin
-      case (env.rng.range(0, 2))
+      int kind;
+      kind = draw(0, 2);
+      case (kind)
         0: add(aligned_tile(12, 64));
         1: add(unaligned_tile(12));
         default: add(random_tile(12));
@@ -1232,12 +1339,10 @@ module tsb_tb;
     env.dtlb.latency_max = 15;
 
     // Random inputs before any reset, then both resets
-    if (!$test$plusargs("quiet_start")) begin
-      rst_n = 1;
-      ring_rst_n = 1;
-      env.prestart = 1;
-      step(100);
-    end
+    rst_n = 1;
+    ring_rst_n = 1;
+    env.prestart = 1;
+    step(100);
     both_reset(0);
     $display("cycle %0d: out of reset from a random start", env.cycle);
     check_registers("random start");
@@ -1248,7 +1353,8 @@ module tsb_tb;
     step(400);
     env.ring.requests.push_back('{valid: 0, write: 0, resp: 0, error: 0, id: NODE, addr: 4'(REG_RETRIES), data: 0});
     drop_program();
-    tile = new(page_base(2) + address_t'(4), 64, 3, 16);
+    tile_base = page_base(2) + address_t'(4);
+    tile = new(tile_base, 64, 3, 16);
     add(tile);
     env.lsu.query_percent = 100;
     env.l2.snoop_percent = 100;
@@ -1323,31 +1429,43 @@ module tsb_tb;
 
   // Random mix of every traffic kind
   task automatic test_random();
-    env.l2.credit_count = env.rng.range(2, 32);
-    env.l2.credit_latency = env.rng.range(1, 10);
+    int queries;
+    int snoops;
+    int wait_cycles;
+    int extra;
+    env.l2.credit_count = draw(2, 32);
+    env.l2.credit_latency = draw(1, 10);
     start_engine();
     for (int phase = 0; phase < 6; phase++) begin
-      env.l2.ack_min = env.rng.range(1, 40);
-      env.l2.ack_max = env.l2.ack_min + env.rng.range(0, 40);
-      env.dtlb.latency_min = env.rng.range(1, 10);
-      env.dtlb.latency_max = env.dtlb.latency_min + env.rng.range(0, 25);
-      env.dtlb.ready_percent = env.rng.range(40, 100);
-      env.matrix.gap_percent = env.rng.range(0, 30);
-      env.lsu.commit_delay = env.rng.range(0, 12);
-      env.lsu.flush_percent = env.rng.range(0, 2);
-      env.lsu.max_live = env.rng.range(2, 16);
-      traffic(env.rng.range(0, 60), env.rng.range(0, 60));
+      env.l2.ack_min = draw(1, 40);
+      extra = draw(0, 40);
+      env.l2.ack_max = env.l2.ack_min + extra;
+      env.dtlb.latency_min = draw(1, 10);
+      extra = draw(0, 25);
+      env.dtlb.latency_max = env.dtlb.latency_min + extra;
+      env.dtlb.ready_percent = draw(40, 100);
+      env.matrix.gap_percent = draw(0, 30);
+      env.lsu.commit_delay = draw(0, 12);
+      env.lsu.flush_percent = draw(0, 2);
+      env.lsu.max_live = draw(2, 16);
+      queries = draw(0, 60);
+      snoops = draw(0, 60);
+      traffic(queries, snoops);
       mixed_traffic(45);
       for (int i = 0; i < 4; i++) begin
-        step(env.rng.range(50, 200));
-        if (env.rng.chance(50)) begin
+        wait_cycles = draw(50, 200);
+        step(wait_cycles);
+        extra = draw(0, 1);
+        if (extra == 1) begin
           env.dtlb.inval_request = 1;
         end
       end
       if (phase == 3) begin
         step(100);
         drop_program();
-        core_reset(CORE_RESET_CYCLES + env.rng.range(0, 20), 1, env.rng.range(0, 30));
+        wait_cycles = draw(0, 20);
+        extra = draw(0, 30);
+        core_reset(CORE_RESET_CYCLES + wait_cycles, 1, extra);
         mixed_traffic(20);
       end
       env.lsu.flush_percent = 0;
@@ -1401,7 +1519,9 @@ module tsb_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    watchdog_cycles = 60000;
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) begin
+      watchdog_cycles = 60000;
+    end
     env = new(longint'(seed), NODE);
     $display("test %s, seed %0d, clock period %0.4f ns", test_name, seed, period_ns);
     case (test_name)

@@ -184,6 +184,14 @@ package tsb_tb_pkg;
     endfunction
   endclass
 
+  // Edges at which a row may write its banks: from its credit until the next row leaves the queue
+  typedef struct {
+    int banks;
+    int first;
+    int last;
+    bit open;
+  } write_window_t;
+
   // Query waiting for its response
   typedef struct {
     forward_t query;
@@ -206,6 +214,7 @@ package tsb_tb_pkg;
     line_data_t driven_data;
     int uncredited_banks[$];
     int uncredited_parts[$];
+    int uncredited_times[$];
 
     function new(tsb_env owner);
       env = owner;
@@ -223,6 +232,7 @@ package tsb_tb_pkg;
       rows_accepted = 0;
       uncredited_banks.delete();
       uncredited_parts.delete();
+      uncredited_times.delete();
     endfunction
 
     function void sample(core_out_t out);
@@ -246,7 +256,7 @@ package tsb_tb_pkg;
           env.credit_unplaced();
         end
         if (credits_since_reset > MX_CREDITS && uncredited_banks.size() > 0) begin
-          env.row_left_queue(uncredited_banks.pop_front(), uncredited_parts.pop_front());
+          env.row_left_queue(uncredited_banks.pop_front(), uncredited_parts.pop_front(), uncredited_times.pop_front());
         end
       end
     endfunction
@@ -263,6 +273,7 @@ package tsb_tb_pkg;
         banks = banks | (1 << bank_of(va[47:6] + 1));
       end
       uncredited_banks.push_back(banks);
+      uncredited_times.push_back(env.cycle);
       uncredited_parts.push_back((offset + tile.words > LINE_WORDS && va[11:6] == 6'h3f) ? 2 : 1);
       env.remember_line(va[47:6]);
       if (offset + tile.words > LINE_WORDS) begin
@@ -272,6 +283,7 @@ package tsb_tb_pkg;
 
     function void drive(ref core_in_t next);
       bench_tile tile;
+      bit gap;
       next.mx_ready = ready;
       next.mx_row_valid = 0;
       if (ready_at != NEVER && env.cycle >= ready_at) begin
@@ -281,7 +293,8 @@ package tsb_tb_pkg;
         ready = 1;
         next.mx_ready = 1;
       end
-      if (credits == 0 || !env.core_running() || env.rng.chance(gap_percent)) begin
+      gap = env.rng.chance(gap_percent);
+      if (credits == 0 || !env.core_running() || gap) begin
         return;
       end
 
@@ -397,7 +410,6 @@ package tsb_tb_pkg;
     endfunction
 
     function void reset();
-      backlog.delete();
       tiles.delete();
       next_tag = 0;
       for (int t = 0; t < TILES; t++) begin
@@ -587,6 +599,12 @@ package tsb_tb_pkg;
       flush_drive_at = env.cycle + 1;
     endfunction
 
+    function bit draw_flush();
+      bit flush;
+      flush = env.rng.chance(flush_percent);
+      return flush;
+    endfunction
+
     function bench_tile oldest_uncommitted();
       foreach (tiles[i]) begin
         if (!tiles[i].committed && !tiles[i].flushed) begin
@@ -598,6 +616,7 @@ package tsb_tb_pkg;
 
     function void drive(ref core_in_t next, input ready_view_t ready);
       bench_tile tile;
+      bit new_query;
       next.lsu_desc_valid = 0;
       next.lsu_commit_valid = 0;
       next.lsu_flush_valid = 0;
@@ -632,15 +651,17 @@ package tsb_tb_pkg;
             flush_drive_at = env.cycle + 1;
           end
           flush_request = -1;
-        end else if (flush_percent > 0 && env.rng.chance(flush_percent)) begin
+        end else if (flush_percent > 0 && draw_flush()) begin
           bench_tile choices[$];
+          int pick;
           foreach (tiles[i]) begin
             if (!tiles[i].committed && !tiles[i].flushed && tiles[i].allocated) begin
               choices.push_back(tiles[i]);
             end
           end
           if (choices.size() > 0) begin
-            start_flush(choices[env.rng.range(0, choices.size() - 1)]);
+            pick = env.rng.range(0, choices.size() - 1);
+            start_flush(choices[pick]);
           end
         end
       end
@@ -701,7 +722,8 @@ package tsb_tb_pkg;
       end
 
       // Queries hold until the engine takes them
-      if (!query_valid && ready.lsu_query_ready && env.rng.chance(query_percent)) begin
+      new_query = env.rng.chance(query_percent);
+      if (!query_valid && ready.lsu_query_ready && new_query) begin
         make_query();
       end
       next.lsu_query_valid = query_valid && ready.lsu_query_ready;
@@ -712,6 +734,11 @@ package tsb_tb_pkg;
 
     function void make_query();
       int choice;
+      int pick;
+      bit older;
+      bit youngest;
+      logic [31:0] high;
+      logic [31:0] low;
       bench_tile described[$];
       query.older = 0;
       query.tag = 0;
@@ -725,13 +752,18 @@ package tsb_tb_pkg;
       if (query_target_tag >= 0) begin
         query.older = query_target_older;
         query.tag = tag_t'(query_target_tag);
-      end else if (env.rng.chance(query_older_percent)) begin
-        if (described.size() > 0) begin
+      end else begin
+        older = env.rng.chance(query_older_percent);
+        youngest = env.rng.chance(50);
+        pick = env.rng.range(0, (described.size() > 0) ? described.size() - 1 : 0);
+        if (!older) begin
+          query.older = 0;
+        end else if (described.size() > 0) begin
           query.older = 1;
-          if (env.rng.chance(50)) begin
+          if (youngest) begin
             query.tag = described[described.size() - 1].tag;
           end else begin
-            query.tag = described[env.rng.range(0, described.size() - 1)].tag;
+            query.tag = described[pick].tag;
           end
         end else if (any_drained) begin
           query.older = 1;
@@ -741,16 +773,19 @@ package tsb_tb_pkg;
 
       // Line: a chosen target, a buffered line, a line being drained, or a cold line
       choice = env.rng.range(0, 99);
+      pick = env.rng.next() & 32'hffff;
+      high = env.rng.next();
+      low = env.rng.next();
       if (query_targets.size() > 0) begin
-        query.line = query_targets[env.rng.range(0, query_targets.size() - 1)];
+        query.line = query_targets[pick % query_targets.size()];
       end else if (choice < weight_recent && env.recent_lines.size() > 0) begin
-        query.line = env.recent_lines[env.rng.range(0, env.recent_lines.size() - 1)];
+        query.line = env.recent_lines[pick % env.recent_lines.size()];
       end else if (choice < weight_recent + weight_head && env.model.expected.size() > 0) begin
         query.line = env.model.expected[0].pa_line;
       end else if (choice < weight_recent + weight_head + weight_unacked && env.model.unacknowledged.size() > 0) begin
-        query.line = env.model.unacknowledged[env.rng.range(0, env.model.unacknowledged.size() - 1)].pa_line;
+        query.line = env.model.unacknowledged[pick % env.model.unacknowledged.size()].pa_line;
       end else begin
-        query.line = {6'h2a, 30'(env.rng.next()), 6'(env.rng.next())};
+        query.line = {6'h2a, high[29:0], low[5:0]};
       end
       query_bank = bank_of(query.line);
       query_valid = 1;
@@ -830,7 +865,8 @@ package tsb_tb_pkg;
         request.slot = out.tlb_req_slot;
         request.vpn = out.tlb_req_vpn;
         request.taken = env.cycle;
-        request.due = env.cycle + env.rng.range(latency_min, latency_max);
+        request.due = env.rng.range(latency_min, latency_max);
+        request.due += env.cycle;
         request.flush_seen = 0;
         foreach (outstanding[i]) begin
           if (outstanding[i].slot == request.slot) begin
@@ -860,6 +896,7 @@ package tsb_tb_pkg;
 
     function void drive(ref core_in_t next);
       int pick;
+      bit take;
       next.tlb_resp_valid = 0;
       next.tlb_inval = 0;
       next.tlb_req_ready = 0;
@@ -873,7 +910,8 @@ package tsb_tb_pkg;
       // Answer one due request, in any order
       pick = -1;
       foreach (outstanding[i]) begin
-        if (outstanding[i].due <= env.cycle && (pick < 0 || env.rng.chance(40))) begin
+        take = env.rng.chance(40);
+        if (outstanding[i].due <= env.cycle && (pick < 0 || take)) begin
           pick = i;
         end
       end
@@ -952,6 +990,7 @@ package tsb_tb_pkg;
     endfunction
 
     function void sample(core_out_t out);
+      int delay;
       if (credit_driven) begin
         granted++;
       end
@@ -1016,7 +1055,8 @@ package tsb_tb_pkg;
         writes_total++;
         env.lines_total++;
         credit_due.push_back(env.cycle + credit_latency);
-        last_ack_due = max2(last_ack_due + 1, env.cycle + env.rng.range(ack_min, ack_max));
+        delay = env.rng.range(ack_min, ack_max);
+        last_ack_due = max2(last_ack_due + 1, env.cycle + delay);
         ack_due.push_back(last_ack_due);
       end
 
@@ -1029,6 +1069,7 @@ package tsb_tb_pkg;
     endfunction
 
     function void drive(ref core_in_t next, input ready_view_t ready);
+      bit snoop;
       next.l2_credit = 0;
       next.l2_ack = 0;
       next.l2_snoop_valid = 0;
@@ -1054,17 +1095,24 @@ package tsb_tb_pkg;
         next.l2_ack = 1;
         ack_driven = 1;
       end
-      if (env.rng.chance(snoop_percent)) begin
+      snoop = env.rng.chance(snoop_percent);
+      if (snoop) begin
         int choice;
+        int pick;
+        logic [31:0] high;
+        logic [31:0] low;
         choice = env.rng.range(0, 99);
+        pick = env.rng.next() & 32'hffff;
+        high = env.rng.next();
+        low = env.rng.next();
         if (snoop_targets.size() > 0) begin
-          snoop_line = snoop_targets[env.rng.range(0, snoop_targets.size() - 1)];
+          snoop_line = snoop_targets[pick % snoop_targets.size()];
         end else if (choice < 55 && env.recent_lines.size() > 0) begin
-          snoop_line = env.recent_lines[env.rng.range(0, env.recent_lines.size() - 1)];
+          snoop_line = env.recent_lines[pick % env.recent_lines.size()];
         end else if (choice < 80 && env.model.unacknowledged.size() > 0) begin
-          snoop_line = env.model.unacknowledged[env.rng.range(0, env.model.unacknowledged.size() - 1)].pa_line;
+          snoop_line = env.model.unacknowledged[pick % env.model.unacknowledged.size()].pa_line;
         end else begin
-          snoop_line = {6'h2b, 30'(env.rng.next()), 6'(env.rng.next())};
+          snoop_line = {6'h2b, high[29:0], low[5:0]};
         end
         next.l2_snoop_valid = 1;
         next.l2_snoop_line = snoop_line;
@@ -1190,6 +1238,7 @@ package tsb_tb_pkg;
   class tsb_env;
     tsb_model model;
     tsb_random rng;
+    tsb_random ring_rng;
     matrix_agent matrix;
     lsu_agent lsu;
     dtlb_agent dtlb;
@@ -1215,15 +1264,17 @@ package tsb_tb_pkg;
     int inval_times[$];
     bit page_sent[page_t];
     line_addr_t recent_lines[$];
-    int write_edges[BANKS][$];
+    write_window_t write_windows[$];
     int drain_edges[BANKS][$];
     int reset_count;
+    bit trace;
     int ring_errors_after_reset;
     int mx_ready_rise;
 
     function new(longint unsigned seed, logic [5:0] node);
       model = new();
       rng = new(seed);
+      ring_rng = new(seed + 64'd1000);
       matrix = new(this);
       lsu = new(this);
       dtlb = new(this);
@@ -1246,6 +1297,7 @@ package tsb_tb_pkg;
       drained_rows = 0;
       protocol_injected = 0;
       reset_count = 0;
+      trace = $test$plusargs("trace");
       ring_errors_after_reset = 0;
       mx_ready_rise = 0;
     endfunction
@@ -1294,26 +1346,34 @@ package tsb_tb_pkg;
       return 0;
     endfunction
 
-    // Bank write of a row that left the queue, at its macro edge give or take one
-    function void row_left_queue(int banks, int parts);
-      for (int b = 0; b < BANKS; b++) begin
-        if (banks[b]) begin
-          write_edges[b].push_back(cycle + 2);
-          write_edges[b].push_back(cycle + 3);
-          if (parts > 1) begin
-            write_edges[b].push_back(cycle + 4);
-          end
-        end
+    // Bank write of a row that left the queue; a row can stall in the rotator until the next one leaves
+    // A credit can lag its row while owed credits queue up, so the window opens at the row's sample edge
+    function void row_left_queue(int banks, int parts, int sampled);
+      write_window_t window;
+      close_write_window();
+      window.banks = banks;
+      window.first = sampled + ROW_TO_WRITE - 1;
+      window.last = cycle + 4 + ((parts > 1) ? 1 : 0);
+      window.open = 1;
+      write_windows.push_back(window);
+    endfunction
+
+    function void close_write_window();
+      if (write_windows.size() > 0 && write_windows[write_windows.size() - 1].open) begin
+        write_windows[write_windows.size() - 1].open = 0;
+        write_windows[write_windows.size() - 1].last = max2(write_windows[write_windows.size() - 1].last, cycle + 3);
       end
     endfunction
 
     // Credits near mx_ready's rise may be initial or for rows, so every bank counts as written
     function void credit_unplaced();
-      for (int b = 0; b < BANKS; b++) begin
-        write_edges[b].push_back(cycle + 1);
-        write_edges[b].push_back(cycle + 3);
-        write_edges[b].push_back(cycle + 5);
-      end
+      write_window_t window;
+      close_write_window();
+      window.banks = (1 << BANKS) - 1;
+      window.first = cycle;
+      window.last = cycle + 6;
+      window.open = 1;
+      write_windows.push_back(window);
     endfunction
 
     // Drain read of a written line, at its macro edge give or take one
@@ -1323,14 +1383,14 @@ package tsb_tb_pkg;
 
     function string port_history(int bank, int sampled);
       string text;
-      text = "bank writes at";
-      foreach (write_edges[bank][i]) begin
-        if (write_edges[bank][i] >= sampled - 4 && write_edges[bank][i] <= sampled + 16) begin
-          text = {text, $sformatf(" %0d", write_edges[bank][i])};
+      text = "row writes possible in";
+      foreach (write_windows[i]) begin
+        if (write_windows[i].banks[bank] && write_windows[i].last >= sampled - 4 && write_windows[i].first <= sampled + 16) begin
+          text = {text, $sformatf(" %0d-%0d%s", write_windows[i].first, write_windows[i].last, write_windows[i].open ? "+" : "")};
         end
       end
       text = {text, ", drains at"};
-      foreach (drain_edges[bank][i]) begin
+      for (int i = 0; i < drain_edges[bank].size(); i++) begin
         if (drain_edges[bank][i] >= sampled - 4 && drain_edges[bank][i] <= sampled + 16) begin
           text = {text, $sformatf(" %0d", drain_edges[bank][i])};
         end
@@ -1339,12 +1399,13 @@ package tsb_tb_pkg;
     endfunction
 
     function bit port_busy(int bank, int edge_read);
-      foreach (write_edges[bank][i]) begin
-        if (write_edges[bank][i] >= edge_read - 1 && write_edges[bank][i] <= edge_read + 1) begin
+      foreach (write_windows[i]) begin
+        if (write_windows[i].banks[bank] && write_windows[i].first <= edge_read + 1 &&
+            (write_windows[i].open || write_windows[i].last >= edge_read - 1)) begin
           return 1;
         end
       end
-      foreach (drain_edges[bank][i]) begin
+      for (int i = 0; i < drain_edges[bank].size(); i++) begin
         if (drain_edges[bank][i] >= edge_read - 1 && drain_edges[bank][i] <= edge_read + 1) begin
           return 1;
         end
@@ -1380,6 +1441,9 @@ package tsb_tb_pkg;
         return;
       end
       check_known(out);
+      if (trace) begin
+        trace_edge(out);
+      end
       if (!out.lsu_ready || !out.l2_ready) begin
         fail("lsu_ready or l2_ready fell outside reset");
       end
@@ -1393,16 +1457,38 @@ package tsb_tb_pkg;
       end
     endfunction
 
+    // One line per transfer at this edge
+    function void trace_edge(core_out_t out);
+      string text;
+      text = "";
+      if (driven.mx_row_valid) text = {text, $sformatf(" row %0d.%0d", driven.mx_row_tag, driven.mx_row_index)};
+      if (driven.lsu_desc_valid) text = {text, $sformatf(" desc %0d:%h/%0d", driven.lsu_desc_tag, driven.lsu_desc_base, $signed(driven.lsu_desc_stride))};
+      if (driven.lsu_commit_valid) text = {text, $sformatf(" commit %0d", driven.lsu_commit_tag)};
+      if (driven.lsu_flush_valid) text = {text, $sformatf(" flush %0d", driven.lsu_flush_tag)};
+      if (driven.tlb_req_ready && out.tlb_req_valid) text = {text, $sformatf(" tlbreq %0d:%h", out.tlb_req_slot, out.tlb_req_vpn)};
+      if (driven.tlb_resp_valid) text = {text, $sformatf(" tlbresp %0d", driven.tlb_resp_slot)};
+      if (driven.tlb_inval) text = {text, " inval"};
+      if (out.mx_credit) text = {text, " credit"};
+      if (out.lsu_done_valid) text = {text, $sformatf(" done %0d/%0d", out.lsu_done_tag, out.lsu_done_fault)};
+      if (out.lsu_drained_valid) text = {text, $sformatf(" drained %0d", out.lsu_drained_tag)};
+      if (out.lsu_flush_ack) text = {text, " flushack"};
+      if (out.l2_wr_valid) text = {text, $sformatf(" write %h", out.l2_wr_line)};
+      if (out.lsu_fwd_valid) text = {text, $sformatf(" fwd %0d", out.lsu_fwd_status)};
+      if (text.len() > 0) begin
+        $display("trace %0d:%s", cycle, text);
+      end
+    endfunction
+
     function void prune_edges();
       int horizon;
       horizon = cycle - 64;
       if (lsu.pending.size() > 0 && lsu.pending[0].query.sampled - 8 < horizon) begin
         horizon = lsu.pending[0].query.sampled - 8;
       end
+      while (write_windows.size() > 1 && write_windows[0].last < horizon) begin
+        void'(write_windows.pop_front());
+      end
       for (int b = 0; b < BANKS; b++) begin
-        while (write_edges[b].size() > 0 && write_edges[b][0] < horizon) begin
-          void'(write_edges[b].pop_front());
-        end
         while (drain_edges[b].size() > 0 && drain_edges[b][0] < horizon) begin
           void'(drain_edges[b].pop_front());
         end
@@ -1462,6 +1548,13 @@ package tsb_tb_pkg;
         if (prestart || (core_reset && garbage_in_reset && cycle - reset_started >= RESET_GRACE)) begin
           next = random_inputs();
         end
+
+        // Before any reset the peers send only what needs no earlier response
+        if (prestart) begin
+          next.l2_ack = 0;
+          next.tlb_resp_valid = 0;
+          next.mx_row_valid = 0;
+        end
         next.mx_ready = 0;
         matrix.driving = 0;
         driven = next;
@@ -1478,7 +1571,9 @@ package tsb_tb_pkg;
     function core_in_t random_inputs();
       logic [$bits(core_in_t)-1:0] raw;
       for (int i = 0; i < $bits(core_in_t); i++) begin
-        raw[i] = rng.next() & 1;
+        logic [31:0] value;
+        value = rng.next();
+        raw[i] = value[0];
       end
       return core_in_t'(raw);
     endfunction
@@ -1496,8 +1591,8 @@ package tsb_tb_pkg;
     function void end_core_reset(int mx_ready_delay);
       // Model state is cleared once outputs can no longer carry old work
       model.reset(cycle);
+      write_windows.delete();
       for (int b = 0; b < BANKS; b++) begin
-        write_edges[b].delete();
         drain_edges[b].delete();
       end
       recent_lines.delete();
@@ -1505,6 +1600,25 @@ package tsb_tb_pkg;
       awaiting_ready = 1;
       release_cycle = cycle;
       matrix.ready_at = cycle + 4 + mx_ready_delay;
+    endfunction
+
+    // State of the agents, printed when a run stops early
+    function void describe();
+      $display("state at cycle %0d: matrix credits %0d, DTLB outstanding %0d, L2 credits granted %0d used %0d, acks due %0d, flush outstanding %0d",
+               cycle, matrix.credits, dtlb.outstanding.size(), l2.granted, l2.writes, l2.ack_due.size(), lsu.flush_outstanding);
+      foreach (dtlb.outstanding[i]) begin
+        $display("  DTLB slot %0d page %h taken at %0d, due %0d", dtlb.outstanding[i].slot, dtlb.outstanding[i].vpn,
+                 dtlb.outstanding[i].taken, dtlb.outstanding[i].due);
+      end
+      foreach (lsu.tiles[i]) begin
+        $display("  tile %0d: base %h stride %0d rows %0d words %0d, %0d rows sent, descriptor %0d, done %0d fault %0d, committed %0d, flushed %0d",
+                 lsu.tiles[i].tag, lsu.tiles[i].base, lsu.tiles[i].stride, lsu.tiles[i].rows, lsu.tiles[i].words, lsu.tiles[i].rows_sent,
+                 lsu.tiles[i].desc_sent, lsu.tiles[i].done_seen, lsu.tiles[i].fault, lsu.tiles[i].committed, lsu.tiles[i].flushed);
+      end
+      if (model.expected.size() > 0) begin
+        $display("  next L2 write expected: line %h of bank %0d, %0d lines expected in all", model.expected[0].pa_line,
+                 model.expected[0].bank, model.expected.size());
+      end
     endfunction
 
     // Everything sent has drained or been flushed

@@ -1,0 +1,341 @@
+Clatskanie-TSB verification plan
+================================
+
+The engine is verified at its ports by one self-checking testbench, ``tsb_tb``,
+which instantiates ``tsb_top`` as ``dut`` and plays every unit around it: the
+matrix unit, the LSU and core, the DTLB, the L2 and the register ring master.
+A reference model, the package ``tsb_ref_model``, is written from the
+Clatskanie-TSB specification and the Clatskanie-TSB interface description. It
+keeps the buffered lines and the memory image and predicts the L2 write
+stream, every forwarding and snoop response, every report and every register.
+The bench uses only ports. It drives inputs at the falling edge of their clock
+and samples outputs at the rising edge, and it judges no output before the
+first reset has acted, so the same runs serve the RTL, the synthesized netlist
+and the routed netlist.
+
+Running the bench
+-----------------
+
+The bench is built by Verilator (``--binary --timing``) with the design's
+files, the bench files ``model/tsb_ref_model.sv``, ``tb/tsb_tb_pkg.sv`` and
+``tb/tsb_tb.sv``, and the kit cell models in ``sim/``. ``make bench`` builds it
+and runs every entry of the design description's plusargs. To run one test by
+hand, give its name and the core clock period, for example::
+
+    build/bench/obj/bench +test=forward +period_ns=0.9375
+
+Each run prints its progress every 1000 cycles, a line when each phase has
+drained, its figures as ``FIGURE name value``, a summary, and ``BENCH PASS`` as
+its last line. A failed check prints ``ERROR cycle N:`` with the rule that
+failed, and the run ends with ``BENCH FAIL`` after the phase or at the
+twentieth error. A run that stops making progress ends at its watchdog (60,000
+core cycles unless ``+watchdog=N`` is given) and prints the state of every
+agent. ``+seed=N`` changes all random traffic, and ``+trace`` prints one line
+for every transfer, which you can compare between two simulators.
+
+The ring clock runs at 10 ns, and the core clock at the period given in
+``+period_ns``. Random numbers come from the bench's own generator, seeded by
+``+seed``, so a run gives the same traffic in every simulator. The runs have
+been checked to give identical transfer traces in Verilator and in the
+four-state simulator.
+
+How the bench judges the engine
+-------------------------------
+
+Agents
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - agent
+     - behaviour
+     - checks
+   * - matrix unit
+     - sends rows in program order, one per credit, only after the tile's
+       descriptor has been sent; drives ``mx_ready`` low in reset and can
+       raise it late
+     - never more than 6 credits held, no credit while ``mx_ready`` is low
+   * - LSU and core
+     - allocates tags in increasing order modulo 32 with at most 16 live,
+       sends descriptors, commits in program order after the done report,
+       flushes at chosen or random points after stopping the matrix unit,
+       rolls its tag back to the flushed tag after the acknowledgement, and
+       sends queries that hold until ``lsu_query_ready``
+     - done, drained and flush acknowledgement reports, every forwarding
+       response, forwarding latency
+   * - DTLB
+     - takes requests on a random ``tlb_req_ready``, answers after a
+       configurable latency in any order, one response per cycle, with
+       faults for chosen pages, and pulses ``tlb_inval``
+     - no request on a slot that is still outstanding, no second request for
+       a pending page without an invalidation or flush between, no request
+       for a page that no row uses
+   * - L2
+     - grants its credit count when ``l2_ready`` rises and one credit per
+       write after a latency, acknowledges writes in order after a delay,
+       sends snoops, and updates its memory image when a write arrives
+     - every write against the model, writes within the credits granted,
+       snoop responses exactly 4 cycles after the snoop
+   * - ring master
+     - sends one packet at a time on ``ring_clk``, to this node or to others
+     - responses, error responses, pass-through packets unchanged after one
+       cycle, idle outputs during a ring reset
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The model takes every transfer at the edge that samples it. It splits each
+row into its one or two line parts, merges a part into its bank's youngest
+line only when that line belongs to the same live tile, and otherwise
+allocates an entry, which gives the order of the L2 write stream. It computes
+the PA of each line from the DTLB's page table and marks lines of faulted
+pages. It keeps each entry's drain, acknowledgement and flush times.
+
+Because the ports do not show every internal edge, the model bounds each
+internal event by what the ports show and accepts any answer that a correct
+engine can give within those bounds. These bounds come from the pipelines in
+the Clatskanie-TSB specification, section Pipelines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - earliest edge
+     - latest edge
+   * - row part written to its bank
+     - row sampled + 4, and an edge after an older entry of a full bank has
+       been freed
+     - the tile's done report
+   * - tile done
+     - last row sampled + 5, and page response + 3 for every page of the tile
+     - the done report
+   * - entry committed or freed
+     - commit or ``l2_ack`` sampled + 1
+     - the same + 10
+   * - entry flushed
+     - flush sampled + 1
+     - the flush acknowledgement
+
+A forwarding response sampled at edge R is judged against the done state at
+R - 6 and the entries at R - 5, the edges of its done check and its compare.
+A retry is required when a flush is certainly in progress or an uncommitted
+tile at or before the query tag is certainly not done. It is allowed only
+when one of them may be the case. A hit must carry the data and word enables
+of the youngest entry that may match and is older than the load, with no
+younger entry certainly matching, and ``multi`` must agree with the older
+entries. A miss is wrong when any entry certainly matches. A snoop sampled at
+edge S is judged against the entries at S + 1.
+
+A flush or ``tlb_inval`` clears the youngest-line copies at an edge that the
+ports do not show. The model therefore lets a merge that falls in that window
+become an entry of its own, and it settles the choice when the L2 write of
+the line arrives. At most one such split is accepted per bank and event.
+
+Forwarding latency and contention
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Latency counts from the edge that samples the query to the edge that samples
+the response. Every response must take at least 6 cycles. A query met
+contention when its bank may have been written or drained at its read edge
+(query sampled + 3, give or take one), or when the query ahead of it had not
+yet issued. A row may write its banks from its sample edge + 3 until the next
+row leaves the queue, which the credit return shows, and a drain reads its
+bank 3 edges before its L2 write is sampled. A query without contention must
+answer in exactly 6 cycles. The workload prints the largest latency of those
+queries and, beside it, the largest latency of those that met contention.
+
+End of run
+~~~~~~~~~~
+
+At the end of every run all queries and snoops must have been answered, every
+tile must have drained or been flushed, no line may remain expected, and the
+memory image that the L2 built from the writes must equal the model's.
+
+Runs
+----
+
+Every run starts with both resets at their minimum lengths, 64 core cycles
+and 6 ring cycles. The review cases are those of the Clatskanie-TSB design
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - run
+     - what it does
+     - rules and review cases
+     - figures
+   * - ``workload``
+     - 190 back-to-back tiles of 16 aligned 64-byte rows, one contiguous
+       stream of 190 KB, with queries in 35% and snoops in 30% of cycles,
+       32 L2 credits and acknowledgements after 12 to 24 cycles; throughput
+       is measured over 2000 cycles once 300 rows are in, and the run is the
+       activity for power
+     - sustained rate, forwarding latency (review case on the 6-cycle path
+       and on contended queries), drained reports
+     - ``rows_per_kcycle``, ``lines_per_kcycle``, ``forward_cycles``,
+       ``forward_contended_cycles``, ``cycles``
+   * - ``unaligned``
+     - a contiguous stream of 100 tiles whose rows start 20 bytes into a
+       line, then 140 tiles of random width, row count, base and stride
+       (0, 4, 8, 12, 32, 60, 64, 68, -64, -4, 128, 1000, 4100 and -4096
+       bytes), which merge and overwrite words
+     - 17 lines per 16 rows, merge rule, ``multi``
+     - ``unaligned_rows_per_kcycle``, ``unaligned_lines_per_kcycle``,
+       ``unaligned_drained_rows_per_kcycle``
+   * - ``stride``
+     - 60 tiles each at row pitches of 512 B and 2 KB walked as one matrix,
+       60 tiles at 4 KB in one bank, then 80 tiles at random bases
+     - bank index and half rate at 4 KB (review case on 4 KB pitches)
+     - ``stride512_*``, ``stride2k_*``, ``stride4k_*`` (rows and lines per
+       1000 cycles), ``stride_forward_contended_cycles``,
+       ``random_base_*``
+   * - ``conflict``
+     - 16 phases of four unaligned stride-64 tiles, each phase with a
+       different commit delay (0 to 15 cycles) and start bank, so that
+       drains start in every phase of the writes
+     - L2 order under bank port conflicts (review case on drains that lose
+       their slot)
+     - ``conflict_phases``
+   * - ``forward``
+     - a same-bank 4 KB stream with 2 L2 credits and queries every cycle to
+       the head line and to lines being drained; a query in every cycle
+       after the last row of six tiles; the same with the bank full of
+       committed lines while draining is disabled; queries and snoops to 16
+       lines drained but not acknowledged; 16 live tiles younger than the
+       query tag
+     - review cases on the head line, on the last row with the bank full and
+       not full, on the unacknowledged window and on the tag distance 16
+     - ``forward_unacked_hits``
+   * - ``translate``
+     - DTLB latency 9 to 24 cycles, ready in 70% of cycles, answers out of
+       order, two faulting pages; rows across page ends, pitches of 4160 and
+       2052 bytes, three 16-row tiles at 4 KB through the 8 slots,
+       ``tlb_inval`` every 150 cycles and beside a response, then pages
+       moved to new frames and invalidated
+     - translation rules, faults and their flushes, review cases on page
+       slots and on slots with no end of life
+     - none; prints request and invalidation counts
+   * - ``flush``
+     - random flushes in mixed traffic with commit delays of 0 to 20
+       cycles; a flush of a tile that waits on a slot an older tile
+       requested; a flush of the requesting tile and a later use of its
+       page; a commit of a surviving tile in the cycle of a flush; flushes
+       of no live tile; a descriptor for a live tag, a row past the row
+       count and a commit of a free tag; a tag used again 32 tiles later on
+       the same line of an untouched bank
+     - flush rules, review case on a shared pending slot, tag reuse,
+       ``ERR_PROTOCOL`` and ``FLUSHES``
+     - none
+   * - ``credit``
+     - one L2 credit at a time; no L2 credit for 1500 cycles while 40 tiles
+       arrive; a core reset with ``mx_ready`` raised 150 cycles late;
+       draining disabled through ``CTRL`` with ``STATUS`` read while lines
+       wait, and again while they wait for acknowledgement
+     - credit rules on both links (review case on ``mx_ready``),
+       ``drain_enable``, ``STATUS``
+     - none
+   * - ``ring``
+     - every register read after reset, ``CTRL`` written and read, packets
+       for other nodes and responses passed through, counters after faults,
+       flushes, retries and a protocol error, each counter cleared by a
+       write, lines written with ``parity_inject`` read by queries and
+       drains, the same with ``parity_check`` off, and accesses during a long
+       core reset
+     - register map, counters, ``ERR_PARITY``, poison on both read paths,
+       error responses
+     - none
+   * - ``reset``
+     - random inputs with both resets high, then both resets; a core reset
+       in mid-traffic with credits, snoops and a ring access outstanding and
+       random inputs during the reset, then a descriptor, a query and a snoop
+       in the first cycle after it; a ring reset in mid-traffic with an
+       access in flight, then an access in its first cycle; both resets
+       together; each reset (core, ring, both) started in each of ring
+       cycles 0 to 11 of a ring transfer
+     - reset rules of the Clatskanie-TSB specification, section Resets;
+       review case on the L2 across a core reset
+     - none; prints reset and error counts
+   * - ``random``
+     - six phases of mixed traffic with random credits, latencies, readiness,
+       commit delays, flush rates, live-tile limits, query and snoop rates
+       and invalidations, and one core reset
+     - all rules together
+     - none
+
+Results on the RTL
+------------------
+
+These figures come from the runs on the RTL with seed 1. The rates are rows
+accepted and lines written per 1000 core cycles over the measured window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - bound
+   * - ``rows_per_kcycle``
+     - 1000
+     - one row per cycle
+   * - ``lines_per_kcycle``
+     - 1000
+     - one line per cycle
+   * - ``forward_cycles``
+     - 6 (68 queries without contention)
+     - at most 6
+   * - ``forward_contended_cycles``
+     - 9
+     - none stated
+   * - ``unaligned_lines_per_kcycle``
+     - 971
+     - at least 17 in 19 (at most two lost cycles per tile boundary)
+   * - ``unaligned_drained_rows_per_kcycle``
+     - 906
+     - none checked
+   * - ``stride512_rows_per_kcycle``, ``stride512_lines_per_kcycle``
+     - 1000, 1000
+     - one per cycle
+   * - ``stride2k_rows_per_kcycle``, ``stride2k_lines_per_kcycle``
+     - 1000, 1000
+     - one per cycle
+   * - ``stride4k_rows_per_kcycle``, ``stride4k_lines_per_kcycle``
+     - 501, 498
+     - 450 to 520
+   * - ``stride_forward_contended_cycles``
+     - 1805
+     - none stated
+   * - ``random_base_lines_per_kcycle``
+     - 980
+     - not checked
+   * - ``forward_unacked_hits``
+     - 54
+     - at least 40
+
+Note that the stream reaches one line per cycle only while the bank order of
+the lines stays in one phase. Each tile at a new base, and each tile boundary
+of an unaligned stream, moves the drain's phase against the writes, and a
+drain that meets a write loses its cycle. Unaligned tiles therefore drain
+971 lines and 906 rows per 1000 cycles rather than 16/17 of a row per cycle,
+and tiles at random bases drain 980 lines.
+
+A query to a bank that a 2 KB or 4 KB stream keeps busy with a write or a
+drain in every cycle is not issued until the stream ends, and the queries
+behind it wait too. The stride run measured 1805 cycles. The specification
+bounds only the latency without contention.
+
+What is not checked
+-------------------
+
+- Counter saturation at 0xFFFF, which takes 65,535 events.
+- The write bit and data field of the response to a ring write.
+- The exact count in ``ERR_FAULT`` and ``FLUSHES`` when a flush meets an
+  outstanding translation or names no live tile. The bench accepts any count
+  between the events that certainly count and all events.
+- Whether a ring access in the first ring cycles after a core reset ends gets
+  an error. The bench accepts an error there and requires the next access to
+  succeed.
+- The engine's internal timing beyond the bounds above, including the edge at
+  which a flush or ``tlb_inval`` clears a youngest-line copy.
