@@ -78,7 +78,7 @@ early_input = $(if $(wildcard $(1)),$(1),$(2))
 BANK_LAST_NETLIST ?= $(BANK_NETLIST)
 TOP_LAST_NETLIST ?= $(TOP_NETLIST)
 
-.PHONY: help kit synth-bank synth-top bench model early early-bank early-top equiv equiv-bank equiv-top checks signoff signoff-bank signoff-top function ci versions
+.PHONY: unit help kit synth-bank synth-top bench model early early-bank early-top equiv equiv-bank equiv-top checks signoff signoff-bank signoff-top function ci versions
 
 help:
 	@echo "targets: kit synth-bank synth-top place-bank place-top bench model early equiv checks function signoff ci versions"
@@ -149,9 +149,15 @@ checks: $(KIT_STAMP) $(BANK_SYNTH_STAMP) $(TOP_SYNTH_STAMP)
 	@test -n "$(FLOORPLAN_CHECK)" || { echo "checks: no floorplan check is defined"; exit 1; }
 	$(FLOORPLAN_CHECK)
 
-# Lock, design and bench of the top
+# Lock, design, bench and mutants of the top
 function:
-	signoff run signoff/tsb_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/tsb_top.function
+	signoff run signoff/tsb_top.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/tsb_top.function
+
+# Unit tests of the bank and the row path in the four-state simulator, and of the return path
+unit:
+	SIMULATE=$(CURDIR)/tools/simulate.sh tests/bank/run.sh
+	SIMULATE=$(CURDIR)/tools/simulate.sh tests/row_path/run.sh
+	tests/top/run.sh
 
 # Whole sign-off, bank first because the top reads its run
 signoff: signoff-bank signoff-top
@@ -165,7 +171,7 @@ signoff-top: signoff-bank
 # Every CI step, counted
 # Layout runs as far as each level goes so far: the bank through its final stage, the top through placement
 CI_LAYOUT ?= final-bank place-top
-CI_STEPS := function kit synth-bank synth-top $(CI_LAYOUT) early-bank early-top equiv-bank equiv-top checks
+CI_STEPS := function unit kit synth-bank synth-top $(CI_LAYOUT) early-bank early-top equiv-bank equiv-top checks scan-check-bank
 
 ci:
 	@passed=0; failed=0; \

@@ -175,10 +175,13 @@ check-floorplan: $(BANK)/place.def $(TOP)/place.def $(BANK_ABSTRACT)/tsb_bank.le
 	@echo "check-floorplan: the bad case failed as expected"
 
 # Scan shift through every chain of both routed levels, and the planted faults that must fail
-.PHONY: scan-check
-scan-check: $(BANK)/final.v $(TOP)/final.v
-	tclsh scripts/scan_shift.tcl tsb_bank $(BANK)/scan_shift $(SIM)
+.PHONY: scan-check scan-check-bank
+scan-check: scan-check-bank $(TOP)/final.v
 	tclsh scripts/scan_shift.tcl tsb_top $(TOP)/scan_shift $(SIM)
+
+# Shift the bank's chains, and see a planted broken chain fail
+scan-check-bank: $(BANK)/final.v
+	tclsh scripts/scan_shift.tcl tsb_bank $(BANK)/scan_shift $(SIM)
 	tests/cases/scan_broken/run.sh $(SIM)
 
 $(BANK)/final.v: $(BANK)/final.odb
