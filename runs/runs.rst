@@ -252,3 +252,13 @@ without the banks. Figures that rest on the SRAM's typical view are estimates.
      - not routed
      - 10,096
      - 71,751
+   * - 006
+     - ``tsb_bank``
+     - fill and GDS, M5 straps 0.216 um wide
+     - +56.9
+     - 0
+     - +5.3 (shift)
+     - not read
+     - 0
+     - 7,176
+     - 35,809

@@ -33,7 +33,7 @@ set tap_distance 25
 # height, modulo the pitch, so that the mirrored north row's straps land on the south
 # row's tracks at the top.
 set rail_width 0.018
-set m5_width 0.12
+set m5_width 0.216
 set m5_pitch 5.4
 set m6_width 0.288
 set m6_pitch 10.8
