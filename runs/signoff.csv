@@ -1,0 +1,32 @@
+name,figure,value
+tsb_bank,bench_conflict_phases,16
+tsb_bank,bench_cycles,3216
+tsb_bank,bench_forward_contended_cycles,9
+tsb_bank,bench_forward_cycles,6
+tsb_bank,bench_forward_unacked_hits,54
+tsb_bank,bench_lines_per_kcycle,1000
+tsb_bank,bench_random_base_lines_per_kcycle,980
+tsb_bank,bench_random_base_rows_per_kcycle,1000
+tsb_bank,bench_rows_per_kcycle,1000
+tsb_bank,bench_stride2k_lines_per_kcycle,1000
+tsb_bank,bench_stride2k_rows_per_kcycle,1000
+tsb_bank,bench_stride4k_lines_per_kcycle,498
+tsb_bank,bench_stride4k_rows_per_kcycle,501
+tsb_bank,bench_stride512_lines_per_kcycle,1000
+tsb_bank,bench_stride512_rows_per_kcycle,1000
+tsb_bank,bench_stride_forward_contended_cycles,1805
+tsb_bank,bench_unaligned_drained_rows_per_kcycle,906
+tsb_bank,bench_unaligned_lines_per_kcycle,971
+tsb_bank,bench_unaligned_rows_per_kcycle,985
+tsb_bank,cell_area_um2,5474.82
+tsb_bank,core_area_um2,10850.3
+tsb_bank,die_area_um2,10850.3
+tsb_bank,excepted_endpoints,0
+tsb_bank,exceptions,4
+tsb_bank,hold_slack_ns,0.004619
+tsb_bank,period_ns,0.9375
+tsb_bank,power_mw,18.7733
+tsb_bank,setup_slack_ns,0.066388
+tsb_bank,synth_cells,31570
+tsb_bank,timed_endpoints,28030
+tsb_bank,wire_length_um,299316
