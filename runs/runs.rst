@@ -262,3 +262,13 @@ without the banks. Figures that rest on the SRAM's typical view are estimates.
      - 0
      - 7,176
      - 35,809
+   * - 008
+     - ``tsb_top``
+     - placement, with the bank of run 006
+     - -29.7
+     - -142.1
+     - not timed
+     - not routed
+     - not routed
+     - 98,327 (banks included)
+     - 75,513
