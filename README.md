@@ -29,7 +29,7 @@ from the runs named in the table. Records of each run are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 0.9375 ns | bank +66.4 ps (sign-off); top -29.7 ps placed, -349.5 ps at global route | 007, 005, placement at 581fde9 |
+| core clock, setup at SS with 5% OCV | 0.9375 ns | bank +66.4 ps (sign-off); top -29.7 ps placed, -349.5 ps at global route | 007, 008, 005 |
 | hold at FF | no negative slack | bank +4.6 ps (sign-off); top not routed | 007 |
 | ring clock | 10 ns, asynchronous | constrained at the top; not timed on a routed top | |
 | scan shift | 100 MHz | bank +4.34 ns setup in shift (sign-off); 37 chains shift in simulation | 007, 003 |
