@@ -33,6 +33,15 @@ core cycles unless ``+watchdog=N`` is given) and prints the state of every
 agent. ``+seed=N`` changes all random traffic, and ``+trace`` prints one line
 for every transfer, which you can compare between two simulators.
 
+``scan_mode`` and ``scan_en`` are held low except in one step of the
+``reset`` run. There ``scan_mode`` is raised while the engine runs, which
+must leave it running, and ``rst_n`` is held low for the minimum length.
+The readies must fall within the reset grace and rise 1 or 2 edges after
+``rst_n`` rises, because the reset bypasses the two-flop synchronizer. The
+inputs stay idle during this reset, since the engine takes them from the
+first edge after ``rst_n`` rises. ``scan_mode`` is lowered again before any
+traffic.
+
 The ring clock runs at 10 ns, and the core clock at the period given in
 ``+period_ns``. Random numbers come from the bench's own generator, seeded by
 ``+seed``, so a run gives the same traffic in every simulator. The runs have
@@ -205,18 +214,27 @@ review.
        after the last row of six tiles; the same with the bank full of
        committed lines while draining is disabled; queries and snoops to 16
        lines drained but not acknowledged; 16 live tiles younger than the
-       query tag
+       query tag; bank 4 filled with the 64 lines of four done, uncommitted
+       tiles and each line queried with the youngest tag, which must hit
      - review cases on the head line, on the last row with the bank full and
-       not full, on the unacknowledged window and on the tag distance 16
+       not full, on the unacknowledged window and on the tag distance 16;
+       the age rule for uncommitted tiles in every entry, and the select
+       among entries at or above the tail
      - ``forward_unacked_hits``
    * - ``translate``
      - DTLB latency 9 to 24 cycles, ready in 70% of cycles, answers out of
        order, two faulting pages; rows across page ends, pitches of 4160 and
        2052 bytes, three 16-row tiles at 4 KB through the 8 slots,
        ``tlb_inval`` every 150 cycles and beside a response, then pages
-       moved to new frames and invalidated
+       moved to new frames and invalidated; eight rounds in which a 16-row
+       tile streams on one page while its response arrives, behind 0 to 7
+       slow pages (60 cycles) of an older tile, with the stream page
+       faulting in rounds 3 and 6
      - translation rules, faults and their flushes, review cases on page
-       slots and on slots with no end of life
+       slots and on slots with no end of life; a row that looks up a pending
+       slot just before its response, on each of the 8 slots; the done
+       fault flag of a tile that waits on a faulting slot and of an older
+       tile that waits on other slots
      - none; prints request and invalidation counts
    * - ``flush``
      - random flushes in mixed traffic with commit delays of 0 to 20
@@ -254,9 +272,11 @@ review.
        in the first cycle after it; a ring reset in mid-traffic with an
        access in flight, then an access in its first cycle; both resets
        together; each reset (core, ring, both) started in each of ring
-       cycles 0 to 11 of a ring transfer
+       cycles 0 to 11 of a ring transfer; a core reset of the minimum length
+       with ``scan_mode`` high, then traffic with ``scan_mode`` low
      - reset rules of the Clatskanie-TSB specification, section Resets;
-       review case on the L2 across a core reset
+       review case on the L2 across a core reset; ``scan_mode`` passes
+       ``rst_n`` straight through
      - none; prints reset and error counts
    * - ``random``
      - six phases of mixed traffic with random credits, latencies, readiness,

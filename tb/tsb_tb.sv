@@ -17,6 +17,7 @@ module tsb_tb;
   logic rst_n;
   logic ring_clk;
   logic ring_rst_n;
+  logic scan_mode;
   logic [SCAN_CHAINS-1:0] scan_out;
   core_in_t core_in;
   core_out_t core_out;
@@ -74,7 +75,7 @@ module tsb_tb;
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in('0),
     .scan_out(scan_out),
     .mx_row_valid(core_in.mx_row_valid),
@@ -898,12 +899,57 @@ module tsb_tb;
       held[i].row_limit = 16;
     end
     wait_quiet(4000, "tag distance 16");
+
+    // Fill bank 4 with done, uncommitted lines, then query every entry
+    held.delete();
+    for (int i = 0; i < 4; i++) begin
+      tile_base = page_base(120 + 16 * i) + address_t'(64 * 4);
+      tile = new(tile_base, 4096, 16, 16);
+      tile.commit_hold = 1;
+      held.push_back(tile);
+      add(tile);
+    end
+    start = env.cycle;
+    while (!held[0].done_seen || !held[1].done_seen || !held[2].done_seen || !held[3].done_seen) begin
+      step(1);
+      if (env.cycle - start > 3000) begin
+        env.fail("four tiles in bank 4 were never done");
+        finish_run();
+      end
+    end
+    step(8);
+    hits = env.model.stat_hits;
+    env.lsu.query_target_tag = held[3].tag;
+    env.lsu.query_target_older = 1;
+    env.lsu.query_percent = 100;
+    foreach (held[i]) begin
+      for (int row = 0; row < 16; row++) begin
+        env.lsu.query_targets = '{pa_line(held[i].row_address(row))};
+        if (bank_of(env.lsu.query_targets[0]) != 3'd4) begin
+          env.fail($sformatf("line %h of the full-bank check lies in bank %0d", env.lsu.query_targets[0], bank_of(env.lsu.query_targets[0])));
+        end
+        step(3);
+      end
+    end
+    env.lsu.query_percent = 0;
+    step(12);
+    env.lsu.query_targets.delete();
+    env.lsu.query_target_tag = -1;
+    $display("cycle %0d: bank 4 full of uncommitted lines, %0d hits", env.cycle, env.model.stat_hits - hits);
+    if (env.model.stat_hits - hits < 64) begin
+      env.fail($sformatf("only %0d hits on 64 done, uncommitted lines of a full bank", env.model.stat_hits - hits));
+    end
+    foreach (held[i]) begin
+      held[i].commit_hold = 0;
+    end
+    wait_quiet(4000, "full bank of uncommitted lines");
   endtask
 
   // Page crossings, slow and reordered translations, faults and invalidations
   task automatic test_translate();
     bench_tile tile;
     int inval_count;
+    logic [SLOTS-1:0] slots_used;
     env.l2.credit_count = 16;
     env.dtlb.latency_min = 9;
     env.dtlb.latency_max = 24;
@@ -978,6 +1024,49 @@ module tsb_tb;
              env.dtlb.invals);
     if (env.dtlb.max_outstanding < 4 || env.dtlb.invals < 3) begin
       env.fail("translation run kept too few requests outstanding or sent too few invalidations");
+    end
+
+    // Rows of one page stream across its response, behind slow pages that hold the lower slots
+    env.dtlb.latency_min = 6;
+    env.dtlb.latency_max = 10;
+    env.dtlb.ready_percent = 100;
+    slots_used = '0;
+    for (int round = 0; round < 8; round++) begin
+      bench_tile slow;
+      page_t stream_page;
+      bit faulting;
+      env.dtlb.inval_request = 1;
+      step(6);
+      stream_page = FIRST_PAGE + 36'(200 + 16 * round);
+      faulting = (round == 3 || round == 6);
+      env.model.set_fault(stream_page, faulting);
+      slow = null;
+      if (round > 0) begin
+        for (int page = 0; page < round; page++) begin
+          env.dtlb.page_latency[stream_page + 36'(1 + page)] = 60;
+        end
+        tile_base = page_base(201 + 16 * round) + address_t'(64 * 7);
+        slow = new(tile_base, 4096, round, 16);
+        add(slow);
+      end
+      tile_base = page_base(200 + 16 * round);
+      tile = new(tile_base, 64, 16, 16);
+      add(tile);
+      wait_quiet(3000, $sformatf("page stream behind %0d slow pages", round));
+      if (!tile.done_seen || tile.fault != faulting) begin
+        env.fail($sformatf("stream tile of round %0d reported done %0d fault %0d", round, tile.done_seen, tile.fault));
+      end
+      if (slow != null && (!slow.done_seen || slow.fault)) begin
+        env.fail($sformatf("slow tile of round %0d reported done %0d fault %0d", round, slow.done_seen, slow.fault));
+      end
+      if (env.dtlb.page_slot.exists(stream_page)) begin
+        slots_used[env.dtlb.page_slot[stream_page]] = 1;
+      end
+      env.model.set_fault(stream_page, 0);
+    end
+    $display("cycle %0d: page streams met their responses on slots %b", env.cycle, slots_used);
+    if (slots_used != '1) begin
+      env.fail($sformatf("page streams used slots %b, not all eight", slots_used));
     end
     check_registers("translation traffic");
   endtask
@@ -1332,6 +1421,7 @@ module tsb_tb;
 
   // Each reset alone and together, from a random state, and in each cycle of a ring transfer
   task automatic test_reset();
+    int ring_start;
     ring_packet_t result;
     ring_packet_t packet;
     bench_tile tile;
@@ -1424,6 +1514,43 @@ module tsb_tb;
       end
     end
     check_registers("resets in ring transfers");
+
+    // Core reset with scan_mode high, where rst_n bypasses the synchronizer
+    wait_quiet(3000, "before the scan-mode reset");
+    after_falling_edge();
+    scan_mode = 1;
+    step(8);
+    if (lsu_ready !== 1'b1 || l2_ready !== 1'b1) begin
+      env.fail("engine left running with scan_mode high and rst_n high");
+    end
+    after_falling_edge();
+    rst_n = 0;
+
+    // Keep inputs idle, since the engine leaves this reset at the first edge after rst_n rises and would take them
+    env.garbage_in_reset = 0;
+    env.begin_core_reset();
+    ring_start = ring_cycle;
+    step(1);
+    while (env.cycle - env.reset_started < CORE_RESET_CYCLES || ring_cycle - ring_start < CORE_RESET_RING_CYCLES) begin
+      step(1);
+    end
+    after_falling_edge();
+    rst_n = 1;
+    env.ready_after_min = 1;
+    env.ready_after_max = 2;
+    env.end_core_reset(0);
+    while (!env.core_running()) begin
+      step(1);
+    end
+    env.ready_after_min = 3;
+    env.ready_after_max = 5;
+    $display("cycle %0d: out of a core reset with scan_mode high", env.cycle);
+    step(4);
+    after_falling_edge();
+    scan_mode = 0;
+    mixed_traffic(10);
+    wait_quiet(4000, "scan-mode reset");
+    check_registers("scan-mode reset");
     $display("core resets %0d, first ring accesses answered with an error %0d", env.reset_count, env.ring_errors_after_reset);
   endtask
 
@@ -1511,6 +1638,7 @@ module tsb_tb;
   initial begin
     rst_n = 0;
     ring_rst_n = 0;
+    scan_mode = 0;
     core_in = '0;
     ring_in = '0;
     if (!$value$plusargs("test=%s", test_name)) begin

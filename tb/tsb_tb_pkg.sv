@@ -818,6 +818,8 @@ package tsb_tb_pkg;
     int invals;
     bit ready_driven;
     int max_outstanding;
+    int page_latency[page_t];
+    int page_slot[page_t];
 
     function new(tsb_env owner);
       env = owner;
@@ -866,6 +868,9 @@ package tsb_tb_pkg;
         request.vpn = out.tlb_req_vpn;
         request.taken = env.cycle;
         request.due = env.rng.range(latency_min, latency_max);
+        if (page_latency.exists(request.vpn)) begin
+          request.due = page_latency[request.vpn];
+        end
         request.due += env.cycle;
         request.flush_seen = 0;
         foreach (outstanding[i]) begin
@@ -880,6 +885,7 @@ package tsb_tb_pkg;
           env.fail($sformatf("DTLB request for page %h, which no row uses", request.vpn));
         end
         outstanding.push_back(request);
+        page_slot[request.vpn] = request.slot;
         requests++;
         if (outstanding.size() > max_outstanding) begin
           max_outstanding = outstanding.size();
@@ -1270,6 +1276,8 @@ package tsb_tb_pkg;
     bit trace;
     int ring_errors_after_reset;
     int mx_ready_rise;
+    int ready_after_min;
+    int ready_after_max;
 
     function new(longint unsigned seed, logic [5:0] node);
       model = new();
@@ -1300,6 +1308,8 @@ package tsb_tb_pkg;
       trace = $test$plusargs("trace");
       ring_errors_after_reset = 0;
       mx_ready_rise = 0;
+      ready_after_min = 3;
+      ready_after_max = 5;
     endfunction
 
     function void fail(string message);
@@ -1538,7 +1548,7 @@ package tsb_tb_pkg;
         if (ready !== 3'b111) begin
           fail("lsu_ready, l2_ready and lsu_query_ready did not rise together");
         end
-        if (cycle + 1 - release_cycle < 3 || cycle + 1 - release_cycle > 5) begin
+        if (cycle + 1 - release_cycle < ready_after_min || cycle + 1 - release_cycle > ready_after_max) begin
           fail($sformatf("core reset ended %0d edges after rst_n rose", cycle + 1 - release_cycle));
         end
         awaiting_ready = 0;
