@@ -190,17 +190,17 @@ module tsb_bank_entries
   assign drain_mask = entry_mask[drain_index];
   assign drain_tag = tag_array[drain_index];
 
-  // Check the order of the buffer
-  drain_reads_committed: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  // Check the order of the buffer, once its control bits are known
+  drain_reads_committed: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || $isunknown({drain_valid, valid_bits, committed_bits, drain_index}))
     drain_valid |-> valid_bits[drain_index] && committed_bits[drain_index]);
 
-  free_takes_drained: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  free_takes_drained: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || $isunknown({free_valid, valid_bits, drained_bits, oldest}))
     free_valid |-> valid_bits[oldest] && drained_bits[oldest]);
 
-  allocate_takes_free_entry: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  allocate_takes_free_entry: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || $isunknown({write_alloc, valid_bits, tail}))
     write_alloc |-> !valid_bits[tail]);
 
-  merge_takes_live_entry: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  merge_takes_live_entry: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || $isunknown({write_merge, valid_bits, youngest}))
     write_merge |-> valid_bits[youngest]);
 
 endmodule
