@@ -412,3 +412,63 @@ without the banks. Figures that rest on the SRAM's typical view are estimates.
      - 0
      - 99,005 (banks included)
      - 85,211
+   * - 015
+     - ``tsb_top``
+     - whole sign-off of run 014's layout: SIGNOFF FAIL, 28 checks passed, rule deck failed (2,034 markers in supply vias)
+     - +15.6 (sign-off)
+     - 0
+     - +3.9 (sign-off, FF)
+     - 0
+     - 2,034 markers on 314 windows
+     - 99,005 (banks included)
+     - 85,211
+   * - 016
+     - ``tsb_bank``
+     - fill and GDS, scratch: partition 136.512 x 86.400 um
+     - +73.6
+     - 0
+     - +9.6
+     - not read
+     - 0
+     - 7,207 (61.1% of the partition)
+     - 36,739
+   * - 016
+     - ``tsb_top``
+     - fill and GDS, scratch: die 576.288 x 288.090 um
+     - -35.4
+     - -447.6
+     - +9.3
+     - not read
+     - 0
+     - not read
+     - 75,811
+   * - 017
+     - ``tsb_top``
+     - detailed route, scratch: bank 132.192 x 88.560 um, spine 333 rows; stopped in the repair
+     - -72.0
+     - -1,643.1
+     - +9.4
+     - 155 edges before incremental routing
+     - 0
+     - not read
+     - 71,350
+   * - 018
+     - ``tsb_bank``
+     - fill and GDS, scratch: one row of cuts in the macro supply vias
+     - +56.9
+     - 0
+     - +8.7
+     - not read
+     - 0
+     - not read
+     - 36,519
+   * - 018
+     - ``tsb_top``
+     - fill and GDS, scratch: no wide via rule in the M6 to M9 stacks
+     - +4.1
+     - 0
+     - +9.6
+     - not read
+     - 0
+     - not read
+     - 83,730

@@ -30,3 +30,35 @@ tsb_bank,setup_slack_ns,0.066388
 tsb_bank,synth_cells,31570
 tsb_bank,timed_endpoints,28030
 tsb_bank,wire_length_um,299316
+tsb_top,bench_conflict_phases,16
+tsb_top,bench_cycles,3216
+tsb_top,bench_forward_contended_cycles,9
+tsb_top,bench_forward_cycles,6
+tsb_top,bench_forward_unacked_hits,54
+tsb_top,bench_lines_per_kcycle,1000
+tsb_top,bench_random_base_lines_per_kcycle,980
+tsb_top,bench_random_base_rows_per_kcycle,1000
+tsb_top,bench_rows_per_kcycle,1000
+tsb_top,bench_stride2k_lines_per_kcycle,1000
+tsb_top,bench_stride2k_rows_per_kcycle,1000
+tsb_top,bench_stride4k_lines_per_kcycle,498
+tsb_top,bench_stride4k_rows_per_kcycle,501
+tsb_top,bench_stride512_lines_per_kcycle,1000
+tsb_top,bench_stride512_rows_per_kcycle,1000
+tsb_top,bench_stride_forward_contended_cycles,1805
+tsb_top,bench_unaligned_drained_rows_per_kcycle,906
+tsb_top,bench_unaligned_lines_per_kcycle,971
+tsb_top,bench_unaligned_rows_per_kcycle,985
+tsb_top,cell_area_um2,12064
+tsb_top,core_area_um2,55670.2
+tsb_top,die_area_um2,156215
+tsb_top,excepted_endpoints,446
+tsb_top,exceptions,14
+tsb_top,hold_slack_ns,0.003909
+tsb_top,max_delays_ns,0.9375
+tsb_top,period_ns,0.9375
+tsb_top,power_mw,201.913
+tsb_top,setup_slack_ns,0.015631
+tsb_top,synth_cells,38602
+tsb_top,timed_endpoints,59612
+tsb_top,wire_length_um,2.17446e+06

@@ -16,29 +16,31 @@ partition (`tsb_bank`) and a top level (`tsb_top`), 152 SRAMs in all.
 Both levels are routed at full size and streamed to GDS: the bank partition
 `tsb_bank` and the top level `tsb_top` with eight copies of the bank. The bank
 is signed off: a whole `signoff run` of its routed layout gave SIGNOFF PASS on
-the current RTL (runs 011, 013 and 014). The top meets setup by
-12.0 ps and hold by 5.3 ps in the flow's own timing, with 0 router violations
-(run 014), and flat timing of both levels together meets every path between
-registers in both modes, but the top has no whole sign-off run yet: the last
-one (run 013) passed equivalence, crossings, bench, coverage, the RTL
-comparison and LVS, and was stopped when its clock port drivers were found to
-depart from the specification's, which run 014 put right. The design as a
-whole is therefore **not signed off**. The RTL is frozen at commit 7f68541,
-with later changes that the top's sign-off called for (run record 012). The open
-items stand in `signoff/pending` with their figures, and the open review
-findings in `doc/design_review.rst`.
+the current RTL (runs 011, 013 and 014). The top's whole `signoff run` (run
+015, on the layout of run 014) passed 28 checks, timing, clocks, IR drop,
+electrical, LVS, equivalence, gate-level simulation and mutants among them,
+and failed one: the layout rule deck found 2,034 markers in two rules, all in
+supply vias of the power grid (V6 spacing in the top's M6 to M9 stacks, and
+M4 pads of an even multiple of the minimum width in the bank's SRAM supply
+vias). The design as a whole is therefore **not signed off**. A scratch
+layout with both vias changed (layout 018 in run record 015) met timing in
+the flow (top +4.1 ps, bank +56.9 ps) but is not landed and has no sign-off
+run. The bank's routed utilization (66.2%) misses the 62% target; two larger
+partitions were tried (layouts 016 and 017) and missed top timing. The RTL is
+frozen at commit 7f68541, with later changes that the top's sign-off called
+for (run record 012). The open items stand in `signoff/pending` with their
+figures, and the open review findings in `doc/design_review.rst`.
 
-Figures come from run 014 (commit 116ab61 for the top's layout, the RTL and
-the flow; the bank's layout is that of run 011) and from the runs named in
-the table. Records of each run are in
-`runs/`.
+Figures come from runs 014 and 015 (commit 116ab61 for the top's layout, the
+RTL and the flow; the bank's layout is that of run 011) and from the runs
+named in the table. Records of each run are in `runs/`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 0.9375 ns | bank +66.3 ps (sign-off); top +12.0 ps (flow, three corners) | 013, 014 |
-| hold at FF | no negative slack | bank +9.4 ps (sign-off); top +5.3 ps (flow) | 013, 014 |
+| core clock, setup at SS with 5% OCV | 0.9375 ns | bank +66.3 ps (sign-off); top +15.6 ps (sign-off) | 013, 015 |
+| hold at FF | no negative slack | bank +9.4 ps (sign-off); top +3.9 ps (sign-off) | 013, 015 |
 | flat timing, both levels together | no negative slack | every path between registers met in func and shift at SS and FF; port paths to -3.9 ps of hold, judged at the top | 014 |
 | ring clock | 10 ns, asynchronous | crossings bounded to one core period and passed by the crossing check; ring tree skew 2.2 ps | 013, 014 |
 | scan shift | 100 MHz | bank +4.34 ns setup in shift (sign-off); top +3.65 ns flat; 37 chains shift on the routed netlists | 013, 014 |
@@ -48,8 +50,9 @@ the table. Records of each run are in
 | channels between partitions | at most 10 um | 6.048 um | 014 |
 | SLVT share | at most 32% of cells | bank 1.8%, top 15.2% | 014 |
 | reserved M7 | one third of the tracks | 2,958 of 8,735 tracks (33.9%), no top shape inside | 014 |
-| static IR drop | 3% per rail (1.0% bank, 2.0% top) | bank 0.641%; top not yet judged | 013 |
+| static IR drop | 3% per rail (1.0% bank, 2.0% top) | bank 0.641%, top 1.26% (sign-off) | 013, 015 |
 | 64x256 SRAM | none anywhere | none (checked in CI) | `make checks` |
+| layout rules | no violation | bank: none on the windows drawn; top: 2,034 markers in supply vias (open) | 013, 015 |
 | bank size | about 36,000 cells | 36,519 placed (31,570 synthesized) | 013 |
 | top size | about 28,000 cells | 38,610 synthesized, 85,211 placed | 014 |
 | coverage of the RTL over the bench | 90% lines and branches | top 100% and 99.45%, bank 100% and 100% | 013 |
@@ -69,8 +72,8 @@ and the routed repair, holds the routed figures to `signoff/pending`, times the
 top flat with its banks, runs early sign-off on each level, proves the routed
 netlists equal to the RTL, and shifts every scan chain and runs the reset test
 on the routed netlists. `make signoff` streams both GDS, runs the whole
-sign-off at both levels and then every project check (outside CI, about two
-hours), and `make model` runs the protocol models (needs the Debian package
+sign-off at both levels and then every project check (outside CI, about
+four hours at `-j 4`: the top's run 015 took 2 hours 41 minutes), and `make model` runs the protocol models (needs the Debian package
 `rumur`). The checks on the routed levels are listed in the verification
 plan, section Checks on the routed levels.
 
