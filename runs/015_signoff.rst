@@ -111,7 +111,20 @@ first; 017's narrower spine crowds the routes. The bank size that meets
 utilization therefore needs either a change of those paths or a floorplan
 that keeps the spine's tracks, and is left open.
 
-Layout 018 was built with the thread counts 6 (bank) and 9 (top), not the
-flow's default of 4, so CI's rebuild of it is not yet known to repeat these
-figures. Its rule deck run (``--only drc``) is recorded below if it ended
-before this record was written.
+Layout 018 was first built with the thread counts 6 (bank) and 9 (top), and
+then again with the flow's default of 4 in a new build folder that held
+only the kit and the two synthesized netlists: every stage's figures came out
+the same (top -6.3 ps after the tree, -83.7 ps at global
+route, -80.0 ps routed, +5.9 ps after the routed repair, +4.1 ps final; bank
++56.9 ps, hold +8.7 ps).
+
+``signoff run signoff/tsb_bank.toml --only drc`` on layout 018's bank::
+
+    PASS  drc          3 of 3 items passed, 587 s
+          note: the deck ran on 36 of the die's 126 windows; --seed draws others
+
+The same run on the top of layout 018 had not ended when this record was
+written. Layout 018 is not landed: with it, neither level's layout would have
+a whole sign-off run, and the bank's SIGNOFF PASS stands on run 011's layout.
+The next step is to land both via changes and run the whole sign-off at both
+levels on them.
