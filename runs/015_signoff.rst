@@ -61,10 +61,11 @@ Both rules fail only in supply vias that the grid generator makes:
   the banks' M6 pins) took the wide M6-M7 via rule, whose 288 nm cuts stand
   34 nm apart across the strap (pitch 0.322 um); the rule wants 45 nm. The
   ``-cut_pitch`` of the stack set only the pitch along the strap.
-- M4.W.3: the bank's M4-M5 vias onto the SRAMs' M4 supply bars have two rows
-  of cuts, and each leaves an M4 pad 96 nm high, four times the 24 nm minimum
-  width, which the rule forbids (an even multiple). All 247 markers lie over
-  the banks' SRAM columns. The bank's own sign-off passed its rule deck on the
+- M4.W.3: each marker is an M4 shape 96 nm high, four times the 24 nm
+  minimum width, which the rule forbids (an even multiple). All 247 lie over
+  the banks' SRAM columns. The bank's M4-M5 vias onto the SRAMs' M4 supply
+  bars have two rows of cuts, which leaves such pads, and were taken for the
+  source; layout 018 below shows that they are not the whole of it. The bank's own sign-off passed its rule deck on the
   windows that it drew, which did not fall on these pads.
 
 Scratch layouts after run 015
@@ -123,8 +124,18 @@ route, -80.0 ps routed, +5.9 ps after the routed repair, +4.1 ps final; bank
     PASS  drc          3 of 3 items passed, 587 s
           note: the deck ran on 36 of the die's 126 windows; --seed draws others
 
-The same run on the top of layout 018 had not ended when this record was
-written. Layout 018 is not landed: with it, neither level's layout would have
+The same run on the top of layout 018 (3,370 s, the same 314 windows)::
+
+    FAIL  drc          3 of 4 items passed, 3370 s
+          fail rule/M4.W.3: 247 of 'M4 vertical width may not be an even integer
+            multiple of its minimum width' at (550.26, 249.53) in tsb_top ...
+
+The V6 spacing markers are gone, so the stacks without the wide via rule cure
+that rule. The 247 M4.W.3 markers stand at the same places as in run 015, so
+the one-row macro vias did not cure them, and the diagnosis above of their
+source is not confirmed: they lie over the SRAM columns, where the deck takes
+the SRAMs, which have no layout, as their LEF pins, and their source is still
+to be found. Layout 018 is not landed: with it, neither level's layout would have
 a whole sign-off run, and the bank's SIGNOFF PASS stands on run 011's layout.
 The next step is to land both via changes and run the whole sign-off at both
 levels on them.

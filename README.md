@@ -23,9 +23,9 @@ and failed one: the layout rule deck found 2,034 markers in two rules, all in
 supply vias of the power grid (V6 spacing in the top's M6 to M9 stacks, and
 M4 pads of an even multiple of the minimum width in the bank's SRAM supply
 vias). The design as a whole is therefore **not signed off**. A scratch
-layout with both vias changed (layout 018 in run record 015) met timing in
-the flow (top +4.1 ps, bank +56.9 ps) but is not landed and has no sign-off
-run. The bank's routed utilization (66.2%) misses the 62% target; two larger
+layout (layout 018 in run record 015) cleared the V6 markers and met timing
+in the flow (top +4.1 ps, bank +56.9 ps), but left the 247 M4 markers, whose
+source is still open; it is not landed and has no whole sign-off run. The bank's routed utilization (66.2%) misses the 62% target; two larger
 partitions were tried (layouts 016 and 017) and missed top timing. The RTL is
 frozen at commit 7f68541, with later changes that the top's sign-off called
 for (run record 012). The open items stand in `signoff/pending` with their
