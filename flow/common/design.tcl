@@ -128,3 +128,62 @@ proc buffer_bare_inputs {buffer_cell skipped} {
   }
   puts "port buffers: $count inputs buffered"
 }
+
+# Cut the supply vias whose pad on a layer stands taller than one row of cuts down to one
+# row with the given enclosure. pdngen fills the whole crossing of strap and supply bar, and
+# on the macros' 96 nm M4 bars that leaves pads four minimum widths high, an even multiple
+# of the minimum, which the M4 width rule forbids.
+proc trim_bar_vias {layer_name enclosure_um} {
+  set block [ord::get_db_block]
+  set enclosure [expr {round($enclosure_um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set trimmed [dict create]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      set vias {}
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] && [$sbox getBlockVia] ne "NULL"} {
+          lappend vias $sbox
+        }
+      }
+      foreach sbox $vias {
+        set via [$sbox getBlockVia]
+        if {![$via hasParams]} {
+          continue
+        }
+        set params [$via getViaParams]
+        if {[[$params getBottomLayer] getName] ne $layer_name} {
+          continue
+        }
+        set rows [$params getNumCutRows]
+        set cut [$params getYCutSize]
+        set pad [expr {$rows * $cut + ($rows - 1) * [$params getYCutSpacing] \
+          + 2 * [$params getYBottomEnclosure]}]
+        if {$pad <= $cut + 2 * $enclosure} {
+          continue
+        }
+        set name [$via getName]
+        if {![dict exists $trimmed $name]} {
+          set top [expr {$rows * $cut + ($rows - 1) * [$params getYCutSpacing] \
+            + 2 * [$params getYTopEnclosure]}]
+          $params setNumCutRows 1
+          $params setYBottomEnclosure $enclosure
+          $params setYTopEnclosure [expr {($top - $cut) / 2}]
+          set new [odb::dbVia_create $block ${name}_trim]
+          $new setViaGenerateRule [$via getViaGenerateRule]
+          $new setViaParams $params
+          dict set trimmed $name $new
+        }
+        set point [$sbox getViaXY]
+        odb::dbSBox_create $swire [dict get $trimmed $name] [lindex $point 0] [lindex $point 1] \
+          [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+        incr count
+      }
+    }
+  }
+  puts "trimmed vias: $count on $layer_name to one row of cuts in [dict size $trimmed] kinds"
+}

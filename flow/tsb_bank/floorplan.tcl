@@ -80,11 +80,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join the macros' M4 supply bars to the M5 straps
+# Join the macros' M4 supply bars to the M5 straps. pdngen fills the whole height of a bar
+# (96 nm, four minimum widths) with the via's M4 pad, and the M4 width rule forbids an even
+# multiple of the minimum: the pads are cut to one row of cuts with 11 nm of enclosure
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
   -halo [list $macro_halo_x $macro_halo_y]
 add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
+trim_bar_vias M4 0.011
 keep_supply_pins M6
 
 # Order the pins by line bit, with the macro column split and the control pins between

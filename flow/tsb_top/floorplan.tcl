@@ -124,12 +124,14 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114 -max_columns $stack_columns
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114 -max_columns $stack_columns \
+  -dont_use_vias $wide_via_rules
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the banks' M6 pins to the M9 straps by the same stacks
 define_pdn_grid -name banks -macro -cells [list $bank_master] -voltage_domains CORE -halo 0
-add_pdn_connect -grid banks -layers {M6 M9} -cut_pitch 0.114 -max_columns $stack_columns
+add_pdn_connect -grid banks -layers {M6 M9} -cut_pitch 0.114 -max_columns $stack_columns \
+  -dont_use_vias $wide_via_rules
 pdngen -failed_via_report $::env(BUILD)/pdn_failed_vias.rpt
 keep_supply_pins M9
 

@@ -49,6 +49,9 @@ set m8_pitch 10.8
 set m9_width 1.6
 set m9_spacing 1.1
 set stack_columns 2
+# The wide M6 to M7 via rule sets its cuts 34 nm apart across the strap, where the rules
+# want 45 nm: the stacks take the plain rule's cuts on the pitch above
+set wide_via_rules {.*widePWR.*}
 
 # Reserved M7: a third of the tracks, in strips of 51 tracks every 150, because strips of 50
 # leave the last 35 tracks of the die open and fall 12 tracks short of a third
