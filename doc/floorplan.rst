@@ -230,10 +230,18 @@ Power grid
      - 9.6 um
      - straps between the reserved M7 strips, the top's supply pins
 
+Each M5 strap meets a macro's M4 supply bar with one row of V4 cuts. The
+grid generator makes the via's M4 pad as high as the bar (96 nm, four times
+the M4 minimum width), and the layout rules forbid an M4 width that is an even
+multiple of the minimum, so the bank's floorplan cuts each such pad down to
+46 nm (the cut and 11 nm of enclosure on either side).
+
 The top joins the banks' M6 pins and its own M6 straps to M9 by stacked vias
 of two cut columns, which keep each M7 landing pad to about 0.6 um. M8 lies
 midway between M6 straps so that these stacks pass it. The stacks and the M8
-to M9 vias use a cut pitch of 0.114 um. The north row's M6 straps must land
+to M9 vias use a cut pitch of 0.114 um. The stacks take the plain M6 to M7 via
+rule, because the wide rule's cuts stand 34 nm apart across the strap, where
+the rules want 45 nm. The north row's M6 straps must land
 on the south row's tracks for this. The bank's first M6 strap is therefore at
 6.075 um, chosen so that the bank height plus the spine height less twice that
 offset is a whole number of M6 pitches. The top reads the offset from the

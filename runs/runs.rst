@@ -472,3 +472,43 @@ without the banks. Figures that rest on the SRAM's typical view are estimates.
      - 0
      - not read
      - 83,730
+   * - 019
+     - ``tsb_bank``
+     - fill and GDS: macro supply vias cut to one row of cuts (46 nm M4 pads)
+     - +56.9
+     - 0
+     - +8.7
+     - not read
+     - 0
+     - 7,215 (66.2% of the partition)
+     - 36,519
+   * - 019
+     - ``tsb_top``
+     - fill and GDS: no wide via rule in the M6 to M9 stacks
+     - +4.1
+     - 0
+     - +9.6
+     - not read
+     - 0
+     - 98,975 (banks included)
+     - 83,730
+   * - 020
+     - ``tsb_bank``
+     - whole sign-off of run 019's layout: SIGNOFF PASS
+     - +66.3 (sign-off)
+     - 0
+     - +9.4 (sign-off, FF)
+     - 0
+     - 0
+     - 7,215 (66.2% of the partition)
+     - 36,519
+   * - 020
+     - ``tsb_top``
+     - whole sign-off of run 019's layout: SIGNOFF PASS
+     - +8.5 (sign-off)
+     - 0
+     - +9.1 (sign-off, FF)
+     - 0
+     - 0 on 314 windows
+     - 98,975 (banks included)
+     - 83,730

@@ -14,48 +14,45 @@ partition (`tsb_bank`) and a top level (`tsb_top`), 152 SRAMs in all.
 ## Status
 
 Both levels are routed at full size and streamed to GDS: the bank partition
-`tsb_bank` and the top level `tsb_top` with eight copies of the bank. The bank
-is signed off: a whole `signoff run` of its routed layout gave SIGNOFF PASS on
-the current RTL (runs 011, 013 and 014). The top's whole `signoff run` (run
-015, on the layout of run 014) passed 28 checks, timing, clocks, IR drop,
-electrical, LVS, equivalence, gate-level simulation and mutants among them,
-and failed one: the layout rule deck found 2,034 markers in two rules, all in
-supply vias of the power grid (V6 spacing in the top's M6 to M9 stacks, and
-M4 pads of an even multiple of the minimum width in the bank's SRAM supply
-vias). The design as a whole is therefore **not signed off**. A scratch
-layout (layout 018 in run record 015) cleared the V6 markers and met timing
-in the flow (top +4.1 ps, bank +56.9 ps), but left the 247 M4 markers, whose
-source is still open; it is not landed and has no whole sign-off run. The bank's routed utilization (66.2%) misses the 62% target; two larger
-partitions were tried (layouts 016 and 017) and missed top timing. The RTL is
-frozen at commit 7f68541, with later changes that the top's sign-off called
-for (run record 012). The open items stand in `signoff/pending` with their
-figures, and the open review findings in `doc/design_review.rst`.
+`tsb_bank` and the top level `tsb_top` with eight copies of the bank. Run 019
+rebuilt both levels with the supply vias kept within the layout rules (commit
+37b4a53), and run 020 is the whole `signoff run` of that layout at both
+levels, which gave SIGNOFF PASS at both: the bank with 27 checks passed
+and the top with 29, its layout rule deck without a marker of a judged rule
+on the windows drawn. The design is signed off by `signoff` at both levels,
+with one target that the command does not judge still open. The bank's routed utilization (66.2%) misses the 62%
+target, which `signoff` does not judge; two larger partitions were tried
+(layouts 016 and 017 in run record 015) and missed top timing, and clock
+gates inferred in synthesis brought it only to 65.1% (run record 019). The
+RTL is frozen at commit 7f68541, with later changes that the top's sign-off
+called for (run record 012). The open items stand in `signoff/pending` with
+their figures, and the open review findings in `doc/design_review.rst`.
 
-Figures come from runs 014 and 015 (commit 116ab61 for the top's layout, the
-RTL and the flow; the bank's layout is that of run 011) and from the runs
-named in the table. Records of each run are in `runs/`.
+Figures come from runs 019 and 020 (commit 37b4a53 for both layouts, the RTL
+and the flow) and from the runs named in the table. Records of each run are
+in `runs/`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 0.9375 ns | bank +66.3 ps (sign-off); top +15.6 ps (sign-off) | 013, 015 |
-| hold at FF | no negative slack | bank +9.4 ps (sign-off); top +3.9 ps (sign-off) | 013, 015 |
+| core clock, setup at SS with 5% OCV | 0.9375 ns | bank +66.3 ps (sign-off); top +8.5 ps (sign-off) | 020 |
+| hold at FF | no negative slack | bank +9.4 ps (sign-off); top +9.1 ps in func, +7.3 ps in shift (sign-off) | 020 |
 | flat timing, both levels together | no negative slack | every path between registers met in func and shift at SS and FF; port paths to -3.9 ps of hold, judged at the top | 014 |
 | ring clock | 10 ns, asynchronous | crossings bounded to one core period and passed by the crossing check; ring tree skew 2.2 ps | 013, 014 |
 | scan shift | 100 MHz | bank +4.34 ns setup in shift (sign-off); top +3.65 ns flat; 37 chains shift on the routed netlists | 013, 014 |
 | sustained tile stores | 1 row and 1 line per cycle | 1,000 rows and 1,000 lines per 1,000 cycles | bench `workload` |
 | store-to-load forwarding | at most 6 cycles without contention | 6 cycles (9 with contention) | bench `workload` |
-| utilization in partitions | 62% | 62% at floorplan, 66.2% routed (open) | 013 |
-| channels between partitions | at most 10 um | 6.048 um | 014 |
-| SLVT share | at most 32% of cells | bank 1.8%, top 15.2% | 014 |
-| reserved M7 | one third of the tracks | 2,958 of 8,735 tracks (33.9%), no top shape inside | 014 |
-| static IR drop | 3% per rail (1.0% bank, 2.0% top) | bank 0.641%, top 1.26% (sign-off) | 013, 015 |
+| utilization in partitions | 62% | 62% at floorplan, 66.2% routed (open) | 019 |
+| channels between partitions | at most 10 um | 6.048 um | 019 |
+| SLVT share | at most 32% of cells | bank 1.8%, top 15.4% | 019 |
+| reserved M7 | one third of the tracks | 2,958 of 8,735 tracks (33.9%), no top shape inside | 019 |
+| static IR drop | 3% per rail (1.0% bank, 2.0% top) | bank 0.654%, top 1.40% (sign-off) | 020 |
 | 64x256 SRAM | none anywhere | none (checked in CI) | `make checks` |
-| layout rules | no violation | bank: none on the windows drawn; top: 2,034 markers in supply vias (open) | 013, 015 |
-| bank size | about 36,000 cells | 36,519 placed (31,570 synthesized) | 013 |
-| top size | about 28,000 cells | 38,610 synthesized, 85,211 placed | 014 |
-| coverage of the RTL over the bench | 90% lines and branches | top 100% and 99.45%, bank 100% and 100% | 013 |
+| layout rules | no violation | none of a judged rule on the windows drawn: bank 36 of 126 (and three more draws of 36), top 314 of 1,568 (sign-off) | 020 |
+| bank size | about 36,000 cells | 36,519 placed (31,570 synthesized) | 020 |
+| top size | about 28,000 cells | 38,602 synthesized, 83,730 placed | 020 |
+| coverage of the RTL over the bench | 90% lines and branches | top 100% and 99.45%, bank 100% and 100% | 020 |
 
 ## Building and testing
 
@@ -73,7 +70,7 @@ top flat with its banks, runs early sign-off on each level, proves the routed
 netlists equal to the RTL, and shifts every scan chain and runs the reset test
 on the routed netlists. `make signoff` streams both GDS, runs the whole
 sign-off at both levels and then every project check (outside CI, about
-four hours at `-j 4`: the top's run 015 took 2 hours 41 minutes), and `make model` runs the protocol models (needs the Debian package
+four hours at `-j 4`: the top's run 015 took 2 hours 41 minutes at `-j 4`, and run 020 2 hours 44 minutes at `-j 8`), and `make model` runs the protocol models (needs the Debian package
 `rumur`). The checks on the routed levels are listed in the verification
 plan, section Checks on the routed levels.
 
