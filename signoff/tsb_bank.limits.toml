@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at 62% utilization: 7,183 um2 of routed cells, taps and SRAMs (run 019), with room for the row and site grid
+[[goal]]
+figure = "die_area_um2"
+max = 11700

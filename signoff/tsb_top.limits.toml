@@ -92,3 +92,8 @@ min = 1000
 [[goal]]
 figure = "bench_forward_cycles"
 max = 6
+
+# 2:1 outline with every partition at 62% utilization, 6.048 um channels and margins, and the 102.87 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 166000
