@@ -17,8 +17,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 
 # Outline, a whole number of rows and of 0.432 um (site, M3 and M5 pitches)
 set site asap7sc7p5t
-set bank_width 132.192
-set bank_height 82.08
+set bank_width 136.080
+set bank_height 85.86
 
 # Macro columns
 set macro_pitch 6.21
@@ -37,7 +37,7 @@ set m5_width 0.216
 set m5_pitch 5.4
 set m6_width 0.288
 set m6_pitch 10.8
-set m6_offset 6.075
+set m6_offset 7.965
 
 # Pins and routing
 set pin_layers {M5 M3}
