@@ -244,3 +244,22 @@ reset-x-top: $(TOP)/final.v $(BANK)/final.v
 
 $(BANK)/final.v: $(BANK)/final.odb
 $(TOP)/final.v: $(TOP)/final.odb
+
+# Bank cell area by kind at each saved stage, from the synthesized netlist to the finished layout
+CELL_AREA_STAGES := synth floorplan place cts grt route final
+
+.PHONY: cell-area
+cell-area: $(BANK)/final.odb
+	@mkdir -p build/cell_area
+	@for stage in $(CELL_AREA_STAGES); do \
+	  LEVEL=tsb_bank BUILD=$(BANK) STAGE=$$stage NETLIST=$(BANK_NETLIST) KIT=$(KIT) THREADS=1 \
+	    $(PNR) scripts/cell_area.tcl > build/cell_area/$$stage.log 2>&1 || { tail -5 build/cell_area/$$stage.log; exit 1; }; \
+	  grep -c "^cell_area: $$stage " build/cell_area/$$stage.log > /dev/null || { echo "cell-area: no figures for $$stage"; exit 1; }; \
+	done
+	@cat $(addprefix build/cell_area/,$(addsuffix .log,$(CELL_AREA_STAGES))) | awk '/^cell_area: / { \
+	    if (!($$3 in seen)) { seen[$$3] = 1; kinds[++rows] = $$3 } \
+	    if (!($$2 in known)) { known[$$2] = 1; stages[++columns] = $$2 } \
+	    area[$$3, $$2] = $$4; total[$$2] += $$4 } \
+	  END { printf "%-22s", "kind (um2)"; for (c = 1; c <= columns; c++) printf "%10s", stages[c]; print ""; \
+	    for (r = 1; r <= rows; r++) { printf "%-22s", kinds[r]; for (c = 1; c <= columns; c++) printf "%10.1f", area[kinds[r], stages[c]]; print "" } \
+	    printf "%-22s", "total"; for (c = 1; c <= columns; c++) printf "%10.1f", total[stages[c]]; print "" }' | tee build/cell_area/table.txt
