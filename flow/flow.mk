@@ -10,13 +10,16 @@ BANK := build/tsb_bank
 BANK_NETLIST ?= $(BANK)/synth/tsb_bank.v
 BANK_SDC ?= constraints/tsb_bank.func.sdc
 BANK_ABSTRACT := $(BANK)/abstract
-BANK_VIEWS := $(BANK_ABSTRACT)/tsb_bank.lef $(foreach corner,SS TT FF,$(BANK_ABSTRACT)/tsb_bank_$(corner).lib)
+VIEW_CORNERS := SS TT FF
+level_views = $(1)/abstract/$(2).lef $(foreach corner,$(VIEW_CORNERS),$(1)/abstract/$(2)_$(corner).lib)
+BANK_VIEWS := $(call level_views,$(BANK),tsb_bank)
 
 TOP := build/tsb_top
 TOP_NETLIST ?= $(TOP)/synth/tsb_top.v
 TOP_SDC ?= constraints/tsb_top.func.sdc
+TOP_VIEWS := $(call level_views,$(TOP),tsb_top)
 
-.PHONY: floorplan place floorplan-bank floorplan-top place-bank place-top abstract pictures check-floorplan layout-force
+.PHONY: floorplan place floorplan-bank floorplan-top place-bank place-top abstract abstract-top pictures check-floorplan layout-force
 floorplan: floorplan-bank floorplan-top
 place: place-bank place-top
 floorplan-bank: $(BANK)/floorplan.odb
@@ -24,6 +27,7 @@ floorplan-top: $(TOP)/floorplan.odb
 place-bank: $(BANK)/place.odb
 place-top: $(TOP)/place.odb
 abstract: $(BANK_VIEWS)
+abstract-top: $(TOP_VIEWS)
 pictures: runs/tsb_bank_place.png runs/tsb_top_place.png runs/tsb_bank_route.png runs/tsb_top_route.png
 
 # A stage key holds the hashes of the stage's inputs, the files given here included, and
@@ -58,18 +62,6 @@ $(BANK)/place.key: layout-force $(BANK)/floorplan.def $(BANK_SDC) $(FLOW_COMMON)
 
 $(BANK)/place.odb $(BANK)/place.def &: $(BANK)/place.key
 	$(call run_stage,tsb_bank,place,$(BANK_ENV))
-
-# Bank abstract, one session per corner so that each view holds its own corner alone
-$(BANK_ABSTRACT)/abstract.key: layout-force $(BANK)/final.def $(BANK_SDC) $(FLOW_COMMON) \
-    flow/tsb_bank/setup.tcl flow/tsb_bank/abstract.tcl
-	$(stage_key)
-
-$(BANK_VIEWS) &: $(BANK_ABSTRACT)/abstract.key
-	@for corner in SS TT FF; do \
-	  echo "layout: tsb_bank abstract $$corner"; \
-	  CORNER=$$corner $(BANK_ENV) THREADS=$(THREADS) $(PNR) flow/tsb_bank/abstract.tcl \
-	    > $(BANK_ABSTRACT)/abstract_$$corner.log 2>&1 || { tail -30 $(BANK_ABSTRACT)/abstract_$$corner.log; exit 1; }; \
-	done
 
 # Top level, with eight copies of the bank abstract
 TOP_ENV = KIT=$(KIT) BUILD=$(TOP) SDC=$(TOP_SDC) BLOCKS=$(BANK_ABSTRACT)
@@ -112,6 +104,24 @@ $(eval $(call layout_stage,tsb_top,grt,cts,$(TOP),TOP_ENV,$(BANK_VIEWS)))
 $(eval $(call layout_stage,tsb_top,route,grt,$(TOP),TOP_ENV,$(BANK_VIEWS)))
 $(eval $(call layout_stage,tsb_top,eco,route,$(TOP),TOP_ENV,$(BANK_VIEWS)))
 $(eval $(call layout_stage,tsb_top,final,eco,$(TOP),TOP_ENV,$(BANK_VIEWS) constraints/tsb_top.shift.sdc))
+
+# Abstract views of a finished level, one session per corner so that each view holds its own
+# corner alone: level, folder, environment, further inputs
+define abstract_views
+$(2)/abstract/abstract.key: layout-force $(2)/final.def $$($(1)_SDC) $$(FLOW_COMMON) flow/common/abstract.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/abstract.tcl $(4)
+	$$(stage_key)
+
+$$(call level_views,$(2),$(1)) &: $(2)/abstract/abstract.key
+	@for corner in $$(VIEW_CORNERS); do \
+	  echo "layout: $(1) abstract $$$$corner"; \
+	  CORNER=$$$$corner $$($(3)) THREADS=$$(THREADS) $$(PNR) flow/$(1)/abstract.tcl \
+	    > $(2)/abstract/abstract_$$$$corner.log 2>&1 || { tail -30 $(2)/abstract/abstract_$$$$corner.log; exit 1; }; \
+	done
+endef
+
+$(eval $(call abstract_views,tsb_bank,$(BANK),BANK_ENV))
+$(eval $(call abstract_views,tsb_top,$(TOP),TOP_ENV,$(BANK_VIEWS)))
 
 .PHONY: route route-bank route-top final final-bank final-top
 route: route-bank route-top

@@ -1,0 +1,5 @@
+# Top level abstract for the chip
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/abstract.tcl
+
+abstract_stage $::env(CORNER)
