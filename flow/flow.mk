@@ -252,5 +252,55 @@ reset-x-top: $(TOP)/final.v $(BANK)/final.v
 	$(RESET_X) tsb_top rtl
 	TOP_NETLIST=$(TOP)/final.v BANK_NETLIST=$(BANK)/final.v $(RESET_X) tsb_top netlist
 
-$(BANK)/final.v: $(BANK)/final.odb
-$(TOP)/final.v: $(TOP)/final.odb
+$(BANK)/final.v $(BANK)/final.spef: $(BANK)/final.odb
+$(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
+
+# Hand-off views of both routed levels, each level's files checked and listed in its manifest
+HANDOFF := build/handoff
+sdc_of_mode = $(shell $(PYTHON) -c 'import sys, tomllib; print(" ".join(next(mode["sdc"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == sys.argv[2])))' $(1) $(2))
+modes_of = $(shell $(PYTHON) -c 'import sys, tomllib; print(" ".join(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' $(1))
+
+.PHONY: handoff handoff-bank handoff-top
+handoff: handoff-bank handoff-top
+	tests/cases/handoff_incomplete/run.sh
+
+# Files of one level, each with the target that makes it: level, folder, environment, final
+# and abstract targets
+define handoff_level
+$(1)_HANDOFF_MODES := $$(call modes_of,signoff/$(1).toml)
+$(1)_HANDOFF_FILES := $(1).gds:gds $(1).odb:$(4) $(1).def:$(4) $(1).lef:$(5) \
+  $$(foreach corner,$$(VIEW_CORNERS),$(1)_$$(corner).lib:$(5)) $(1).physical.v:handoff-$(6) \
+  $(1).logical.v:handoff-$(6) $(1).spef:$(4) $$(foreach mode,$$($(1)_HANDOFF_MODES),$(1).$$(mode).sdc:handoff-$(6))
+
+$(HANDOFF)/$(1)/$(1).gds: $(2)/final.gds
+$(HANDOFF)/$(1)/$(1).odb: $(2)/final.odb
+$(HANDOFF)/$(1)/$(1).def: $(2)/final.def
+$(HANDOFF)/$(1)/$(1).spef: $(2)/final.spef
+$(HANDOFF)/$(1)/$(1).lef: $(2)/abstract/$(1).lef
+$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib: $(2)/abstract/$(1)_$(corner).lib
+)
+$(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).odb $(HANDOFF)/$(1)/$(1).def $(HANDOFF)/$(1)/$(1).spef \
+    $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib):
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# Constraints of each mode as the sign-off configuration lists them
+$(HANDOFF)/$(1)/$(1).%.sdc: signoff/$(1).toml $$(wildcard constraints/$(1).*.sdc)
+	@mkdir -p $$(@D)
+	cat $$(call sdc_of_mode,signoff/$(1).toml,$$*) > $$@
+
+# Netlists with and without the physical-only cells
+$(HANDOFF)/$(1)/$(1).physical.v $(HANDOFF)/$(1)/$(1).logical.v &: $(2)/final.odb flow/common/netlists.tcl
+	@echo "handoff: $(1) netlists"
+	@mkdir -p $(HANDOFF)/$(1)
+	@LEVEL=$(1) HANDOFF=$(HANDOFF)/$(1) $$($(3)) THREADS=$$(THREADS) $$(PNR) flow/common/netlists.tcl \
+	  > $(2)/netlists.log 2>&1 || { tail -20 $(2)/netlists.log; exit 1; }
+
+handoff-$(6): $$(foreach entry,$$($(1)_HANDOFF_FILES),$(HANDOFF)/$(1)/$$(firstword $$(subst :, ,$$(entry))))
+	@HANDOFF_FILES="$$($(1)_HANDOFF_FILES)" HANDOFF_KEYS="$$(wildcard $(2)/*.key $(2)/abstract/*.key $(7))" \
+	  HANDOFF_LOGS="$(2)/gds.log $(2)/abstract/abstract_SS.log $(2)/netlists.log" \
+	  scripts/handoff_manifest.sh $(1) $(HANDOFF)/$(1)
+endef
+
+$(eval $(call handoff_level,tsb_bank,$(BANK),BANK_ENV,final-bank,abstract,bank))
+$(eval $(call handoff_level,tsb_top,$(TOP),TOP_ENV,final-top,abstract-top,top,$(wildcard $(BANK)/*.key $(BANK_ABSTRACT)/*.key)))
