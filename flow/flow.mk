@@ -166,8 +166,9 @@ runs/%_route.png: build/%/final.def $(BANK_ABSTRACT)/tsb_bank.lef flow/common/pi
 	@echo "layout: picture of $* routed"
 	@$(draw_picture)
 
-# Floorplan and scan targets on both placed levels, and the bad case that must fail
-FLOORPLAN_CHECK = $(MAKE) --no-print-directory check-floorplan
+# Floorplan and scan targets on both placed levels and the pin orders of both routed levels,
+# each with the bad case that must fail
+FLOORPLAN_CHECK = $(MAKE) --no-print-directory check-floorplan check-pins
 CHECK_RUN = KIT=$(KIT) THREADS=$(THREADS) $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
 BAD_CASE := tests/cases/floorplan_bad
 
@@ -304,3 +305,16 @@ endef
 
 $(eval $(call handoff_level,tsb_bank,$(BANK),BANK_ENV,final-bank,abstract,bank))
 $(eval $(call handoff_level,tsb_top,$(TOP),TOP_ENV,final-top,abstract-top,top,$(wildcard $(BANK)/*.key $(BANK_ABSTRACT)/*.key)))
+
+# Pin orders of both routed levels, written into pins/ and held in the checks
+PIN_ORDER = KIT=$(KIT) THREADS=$(THREADS) $(PNR) scripts/pin_order.tcl
+.PHONY: pin-orders check-pins
+
+pin-orders: $(BANK)/final.odb $(TOP)/final.odb
+	@LEVEL=tsb_bank MODE=write ORDER=pins/tsb_bank.pins ODB=$(BANK)/final.odb $(PIN_ORDER) | grep "^pin_order:"
+	@LEVEL=tsb_top MODE=write ORDER=pins/tsb_top.pins ODB=$(TOP)/final.odb $(PIN_ORDER) | grep "^pin_order:"
+
+check-pins: $(BANK)/final.odb $(TOP)/final.odb pins/tsb_bank.pins pins/tsb_top.pins
+	@LEVEL=tsb_bank MODE=check ORDER=pins/tsb_bank.pins ODB=$(BANK)/final.odb $(PIN_ORDER) | grep -v "^\[INFO\|^read \|^generated-by"
+	@LEVEL=tsb_top MODE=check ORDER=pins/tsb_top.pins ODB=$(TOP)/final.odb $(PIN_ORDER) | grep -v "^\[INFO\|^read \|^generated-by"
+	@tests/cases/pin_order_bad/run.sh $(PNR)
