@@ -193,6 +193,37 @@ vias stay between the strips.
 Rows in the channels and along the bank edges are removed, so top cells are
 placed only in the spine, at least 0.54 um from a bank.
 
+Pin orders
+----------
+
+The floorplan scripts place the pins by query, from the port names and the
+free tracks, so the pin order that chip integration receives is read back
+from the routed layout. ``pins/tsb_bank.pins`` and ``pins/tsb_top.pins`` list
+every signal pin of each level by interface, with its edge, its layer and its
+place along the edge. Places are counted from the west end of the north and
+south edges and from the south end of the east and west edges. The files hold
+no coordinates, so a resized partition or a new top layout keeps its files
+as long as the order along each edge is kept. The interface of a pin is the
+prefix of its name (``mx``, ``l2``, ``lsu``, ``tlb`` and ``ring`` at the top,
+``wr``, ``rd``, ``fwd`` and so on in the bank), and the clock, reset and scan
+ports are listed together as ``clock_reset_test``. Supply pins are not
+listed, because the floorplan check holds them to their layer.
+
+``make check-pins``, which ``make checks`` runs, reads both routed databases
+and fails when a pin of the file is missing from the layout or a pin of the
+layout is missing from the file, when a pin stands on another edge, layer or
+interface, or when the pins of an edge stand in another order. It then plants
+faults in a copy of the bank's file (two neighbouring pins of one layer
+swapped, one pin each given another interface, layer and edge, one pin dropped
+and one added) and must see each of them reported
+(``tests/cases/pin_order_bad``).
+
+The files are written by ``scripts/pin_order.tcl``, which their first line
+names. When the layout changes, you rebuild both routed levels and run ``make
+pin-orders``, which writes both files from ``build/tsb_bank/final.odb`` and
+``build/tsb_top/final.odb``. You review the change with ``git diff pins/``
+and commit the files together with the change that moved the pins.
+
 Power grid
 ----------
 
@@ -436,7 +467,8 @@ After placement each level runs these stages, each of which saves a database
 and a DEF in ``build/LEVEL``: ``scan``, ``cts``, ``grt`` (global route),
 ``route`` (detailed route), ``eco`` and ``final``. You run ``make
 final-bank`` and ``make final-top``, ``make abstract`` for the bank views
-from the finished bank, and ``make gds`` for the streamed GDS of both levels.
+from the finished bank, ``make abstract-top`` for the top's views, and ``make
+gds`` for the streamed GDS of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -535,6 +567,10 @@ abstract command they reach 17 nm past the edge over the outer ends of the
 pins, where the top's wires must land, and the top's router then left 16,086
 shorts along the bank pin edges. Outside the edge the view keeps only the
 bank's real shapes, which are the ends of its rails and straps.
+
+The top's views are made by the same script. Its closed view leaves every
+routing blockage of the level open, so M7 is closed only between the 58
+reserved strips, which stay free for the core's buses.
 
 Global routing is followed by setup and hold repair on the global routes.
 Slew and load are not repaired again there. On the top that repair read

@@ -100,3 +100,43 @@ Clock, reset and scan ports sit where the floorplan description places them.
 The top's routing stays on M1 to M7 and leaves one third of the M7 tracks free
 over the whole outline for the core's L2 and mesh buses. M8 and M9 carry
 power.
+
+Hand-off views
+--------------
+
+You build the views for chip integration with ``make handoff``, from the
+routed databases of both levels. Each level gets a folder
+``build/handoff/LEVEL`` with the files below and a ``MANIFEST.txt``, which
+names each file and the make target that made it, the commit and whether the
+tree was clean, and every layout source that changed after the routed
+database was built. The target fails when a view is missing or empty. The pin
+orders of both levels are kept in ``pins/`` and described in the
+Clatskanie-TSB floorplan, section Pin orders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - layout with the kit's cells merged, and at the top the routed bank in
+       its eight places. The kit has no layout of ``fakeram7_64x28``, so each
+       SRAM is an empty cell that the memory's own layout must replace.
+   * - ``LEVEL.odb``, ``LEVEL.def``
+     - routed database and its DEF
+   * - ``LEVEL.lef``
+     - pins, and an obstruction over the outline on each layer in use. At the
+       top, M7 is closed only between the reserved strips.
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing views, one session a corner, from the mission-mode SDC without
+       its driving cells
+   * - ``LEVEL.physical.v``
+     - netlist with taps, fillers and supply connections
+   * - ``LEVEL.logical.v``
+     - netlist without the physical-only cells
+   * - ``LEVEL.spef``
+     - parasitics. One set of extraction rules serves every corner, so this
+       one file stands for SS, TT and FF.
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of each mode, as the sign-off reads them. They source the
+       sign-off command's ``sdc.tcl`` for the port budgets.

@@ -390,6 +390,9 @@ input under ``tests/cases`` that must fail.
      - partition utilization, plain channels, SLVT share, the reserved third
        of M7, and the skew of each clock tree against 5% of its period, with
        the insertion delays reported
+   * - ``check-pins``
+     - holds every signal pin of both routed levels to the edge, layer,
+       interface and order of its level's pin order file in ``pins/``
 
 What is not checked
 -------------------

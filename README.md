@@ -72,7 +72,11 @@ on the routed netlists. `make signoff` streams both GDS, runs the whole
 sign-off at both levels and then every project check (outside CI, about
 four hours at `-j 4`: the top's run 015 took 2 hours 41 minutes at `-j 4`, and run 020 2 hours 44 minutes at `-j 8`), and `make model` runs the protocol models (needs the Debian package
 `rumur`). The checks on the routed levels are listed in the verification
-plan, section Checks on the routed levels.
+plan, section Checks on the routed levels. `make handoff` writes the views
+for chip integration (GDS, database, DEF, LEF, Liberty at SS, TT and FF,
+netlists, SPEF and SDC) of both routed levels to `build/handoff`, as the
+integration notes describe, and the pin orders of both levels are kept in
+`pins/`.
 
 ## Documents
 
