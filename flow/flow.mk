@@ -308,13 +308,18 @@ $(eval $(call handoff_level,tsb_top,$(TOP),TOP_ENV,final-top,abstract-top,top,$(
 
 # Pin orders of both routed levels, written into pins/ and held in the checks
 PIN_ORDER = KIT=$(KIT) THREADS=$(THREADS) $(PNR) scripts/pin_order.tcl
+pin_order_levels = mkdir -p build/pins; \
+  for level in tsb_bank tsb_top; do \
+    LEVEL=$$level MODE=$(1) ORDER=pins/$$level.pins ODB=build/$$level/final.odb $(PIN_ORDER) > build/pins/$$level.$(1).log 2>&1; \
+    status=$$?; grep "^PASS\|^FAIL\|^pin_order:" build/pins/$$level.$(1).log; \
+    [ $$status -eq 0 ] || { grep -q "^FAIL" build/pins/$$level.$(1).log || tail -5 build/pins/$$level.$(1).log; exit 1; }; \
+  done
+
 .PHONY: pin-orders check-pins
 
 pin-orders: $(BANK)/final.odb $(TOP)/final.odb
-	@LEVEL=tsb_bank MODE=write ORDER=pins/tsb_bank.pins ODB=$(BANK)/final.odb $(PIN_ORDER) | grep "^pin_order:"
-	@LEVEL=tsb_top MODE=write ORDER=pins/tsb_top.pins ODB=$(TOP)/final.odb $(PIN_ORDER) | grep "^pin_order:"
+	@$(call pin_order_levels,write)
 
 check-pins: $(BANK)/final.odb $(TOP)/final.odb pins/tsb_bank.pins pins/tsb_top.pins
-	@LEVEL=tsb_bank MODE=check ORDER=pins/tsb_bank.pins ODB=$(BANK)/final.odb $(PIN_ORDER) | grep -v "^\[INFO\|^read \|^generated-by"
-	@LEVEL=tsb_top MODE=check ORDER=pins/tsb_top.pins ODB=$(TOP)/final.odb $(PIN_ORDER) | grep -v "^\[INFO\|^read \|^generated-by"
+	@$(call pin_order_levels,check)
 	@tests/cases/pin_order_bad/run.sh $(PNR)
