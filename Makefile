@@ -81,7 +81,7 @@ TOP_LAST_NETLIST ?= build/tsb_top/final.v
 .PHONY: unit help kit synth-bank synth-top bench model early early-bank early-top equiv equiv-bank equiv-top checks signoff signoff-bank signoff-top function ci versions
 
 help:
-	@echo "targets: kit synth-bank synth-top place-bank place-top bench model early equiv checks function signoff ci versions"
+	@echo "targets: kit synth-bank synth-top place-bank place-top bench model early equiv checks function signoff ci versions handoff pin-orders"
 
 kit: $(KIT_STAMP)
 
