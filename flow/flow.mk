@@ -10,13 +10,16 @@ BANK := build/tsb_bank
 BANK_NETLIST ?= $(BANK)/synth/tsb_bank.v
 BANK_SDC ?= constraints/tsb_bank.func.sdc
 BANK_ABSTRACT := $(BANK)/abstract
-BANK_VIEWS := $(BANK_ABSTRACT)/tsb_bank.lef $(foreach corner,SS TT FF,$(BANK_ABSTRACT)/tsb_bank_$(corner).lib)
+VIEW_CORNERS := SS TT FF
+level_views = $(1)/abstract/$(2).lef $(foreach corner,$(VIEW_CORNERS),$(1)/abstract/$(2)_$(corner).lib)
+BANK_VIEWS := $(call level_views,$(BANK),tsb_bank)
 
 TOP := build/tsb_top
 TOP_NETLIST ?= $(TOP)/synth/tsb_top.v
 TOP_SDC ?= constraints/tsb_top.func.sdc
+TOP_VIEWS := $(call level_views,$(TOP),tsb_top)
 
-.PHONY: floorplan place floorplan-bank floorplan-top place-bank place-top abstract pictures check-floorplan layout-force
+.PHONY: floorplan place floorplan-bank floorplan-top place-bank place-top abstract abstract-top pictures check-floorplan layout-force
 floorplan: floorplan-bank floorplan-top
 place: place-bank place-top
 floorplan-bank: $(BANK)/floorplan.odb
@@ -24,6 +27,7 @@ floorplan-top: $(TOP)/floorplan.odb
 place-bank: $(BANK)/place.odb
 place-top: $(TOP)/place.odb
 abstract: $(BANK_VIEWS)
+abstract-top: $(TOP_VIEWS)
 pictures: runs/tsb_bank_place.png runs/tsb_top_place.png runs/tsb_bank_route.png runs/tsb_top_route.png
 
 # A stage key holds the hashes of the stage's inputs, the files given here included, and
@@ -58,18 +62,6 @@ $(BANK)/place.key: layout-force $(BANK)/floorplan.def $(BANK_SDC) $(FLOW_COMMON)
 
 $(BANK)/place.odb $(BANK)/place.def &: $(BANK)/place.key
 	$(call run_stage,tsb_bank,place,$(BANK_ENV))
-
-# Bank abstract, one session per corner so that each view holds its own corner alone
-$(BANK_ABSTRACT)/abstract.key: layout-force $(BANK)/final.def $(BANK_SDC) $(FLOW_COMMON) \
-    flow/tsb_bank/setup.tcl flow/tsb_bank/abstract.tcl
-	$(stage_key)
-
-$(BANK_VIEWS) &: $(BANK_ABSTRACT)/abstract.key
-	@for corner in SS TT FF; do \
-	  echo "layout: tsb_bank abstract $$corner"; \
-	  CORNER=$$corner $(BANK_ENV) THREADS=$(THREADS) $(PNR) flow/tsb_bank/abstract.tcl \
-	    > $(BANK_ABSTRACT)/abstract_$$corner.log 2>&1 || { tail -30 $(BANK_ABSTRACT)/abstract_$$corner.log; exit 1; }; \
-	done
 
 # Top level, with eight copies of the bank abstract
 TOP_ENV = KIT=$(KIT) BUILD=$(TOP) SDC=$(TOP_SDC) BLOCKS=$(BANK_ABSTRACT)
@@ -112,6 +104,24 @@ $(eval $(call layout_stage,tsb_top,grt,cts,$(TOP),TOP_ENV,$(BANK_VIEWS)))
 $(eval $(call layout_stage,tsb_top,route,grt,$(TOP),TOP_ENV,$(BANK_VIEWS)))
 $(eval $(call layout_stage,tsb_top,eco,route,$(TOP),TOP_ENV,$(BANK_VIEWS)))
 $(eval $(call layout_stage,tsb_top,final,eco,$(TOP),TOP_ENV,$(BANK_VIEWS) constraints/tsb_top.shift.sdc))
+
+# Abstract views of a finished level, one session per corner so that each view holds its own
+# corner alone: level, folder, environment, further inputs
+define abstract_views
+$(2)/abstract/abstract.key: layout-force $(2)/final.def $$($(1)_SDC) $$(FLOW_COMMON) flow/common/abstract.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/abstract.tcl $(4)
+	$$(stage_key)
+
+$$(call level_views,$(2),$(1)) &: $(2)/abstract/abstract.key
+	@for corner in $$(VIEW_CORNERS); do \
+	  echo "layout: $(1) abstract $$$$corner"; \
+	  CORNER=$$$$corner $$($(3)) THREADS=$$(THREADS) $$(PNR) flow/$(1)/abstract.tcl \
+	    > $(2)/abstract/abstract_$$$$corner.log 2>&1 || { tail -30 $(2)/abstract/abstract_$$$$corner.log; exit 1; }; \
+	done
+endef
+
+$(eval $(call abstract_views,tsb_bank,$(BANK),BANK_ENV))
+$(eval $(call abstract_views,tsb_top,$(TOP),TOP_ENV,$(BANK_VIEWS)))
 
 .PHONY: route route-bank route-top final final-bank final-top
 route: route-bank route-top
@@ -156,8 +166,9 @@ runs/%_route.png: build/%/final.def $(BANK_ABSTRACT)/tsb_bank.lef flow/common/pi
 	@echo "layout: picture of $* routed"
 	@$(draw_picture)
 
-# Floorplan and scan targets on both placed levels, and the bad case that must fail
-FLOORPLAN_CHECK = $(MAKE) --no-print-directory check-floorplan
+# Floorplan and scan targets on both placed levels and the pin orders of both routed levels,
+# each with the bad case that must fail
+FLOORPLAN_CHECK = $(MAKE) --no-print-directory check-floorplan check-pins
 CHECK_RUN = KIT=$(KIT) THREADS=$(THREADS) $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
 BAD_CASE := tests/cases/floorplan_bad
 
@@ -263,3 +274,74 @@ cell-area: $(BANK)/final.odb
 	  END { printf "%-22s", "kind (um2)"; for (c = 1; c <= columns; c++) printf "%10s", stages[c]; print ""; \
 	    for (r = 1; r <= rows; r++) { printf "%-22s", kinds[r]; for (c = 1; c <= columns; c++) printf "%10.1f", area[kinds[r], stages[c]]; print "" } \
 	    printf "%-22s", "total"; for (c = 1; c <= columns; c++) printf "%10.1f", total[stages[c]]; print "" }' | tee build/cell_area/table.txt
+
+$(BANK)/final.v $(BANK)/final.spef: $(BANK)/final.odb
+$(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
+
+# Hand-off views of both routed levels, each level's files checked and listed in its manifest
+HANDOFF := build/handoff
+sdc_of_mode = $(shell $(PYTHON) -c 'import sys, tomllib; print(" ".join(next(mode["sdc"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == sys.argv[2])))' $(1) $(2))
+modes_of = $(shell $(PYTHON) -c 'import sys, tomllib; print(" ".join(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' $(1))
+
+.PHONY: handoff handoff-bank handoff-top
+handoff: handoff-bank handoff-top
+	tests/cases/handoff_incomplete/run.sh
+
+# Files of one level, each with the target that makes it: level, folder, environment, final
+# and abstract targets
+define handoff_level
+$(1)_HANDOFF_MODES := $$(call modes_of,signoff/$(1).toml)
+$(1)_HANDOFF_FILES := $(1).gds:gds $(1).odb:$(4) $(1).def:$(4) $(1).lef:$(5) \
+  $$(foreach corner,$$(VIEW_CORNERS),$(1)_$$(corner).lib:$(5)) $(1).physical.v:handoff-$(6) \
+  $(1).logical.v:handoff-$(6) $(1).spef:$(4) $$(foreach mode,$$($(1)_HANDOFF_MODES),$(1).$$(mode).sdc:handoff-$(6))
+
+$(HANDOFF)/$(1)/$(1).gds: $(2)/final.gds
+$(HANDOFF)/$(1)/$(1).odb: $(2)/final.odb
+$(HANDOFF)/$(1)/$(1).def: $(2)/final.def
+$(HANDOFF)/$(1)/$(1).spef: $(2)/final.spef
+$(HANDOFF)/$(1)/$(1).lef: $(2)/abstract/$(1).lef
+$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib: $(2)/abstract/$(1)_$(corner).lib
+)
+$(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).odb $(HANDOFF)/$(1)/$(1).def $(HANDOFF)/$(1)/$(1).spef \
+    $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib):
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# Constraints of each mode as the sign-off configuration lists them
+$(HANDOFF)/$(1)/$(1).%.sdc: signoff/$(1).toml $$(wildcard constraints/$(1).*.sdc)
+	@mkdir -p $$(@D)
+	cat $$(call sdc_of_mode,signoff/$(1).toml,$$*) > $$@
+
+# Netlists with and without the physical-only cells
+$(HANDOFF)/$(1)/$(1).physical.v $(HANDOFF)/$(1)/$(1).logical.v &: $(2)/final.odb flow/common/netlists.tcl
+	@echo "handoff: $(1) netlists"
+	@mkdir -p $(HANDOFF)/$(1)
+	@LEVEL=$(1) HANDOFF=$(HANDOFF)/$(1) $$($(3)) THREADS=$$(THREADS) $$(PNR) flow/common/netlists.tcl \
+	  > $(2)/netlists.log 2>&1 || { tail -20 $(2)/netlists.log; exit 1; }
+
+handoff-$(6): $$(foreach entry,$$($(1)_HANDOFF_FILES),$(HANDOFF)/$(1)/$$(firstword $$(subst :, ,$$(entry))))
+	@HANDOFF_FILES="$$($(1)_HANDOFF_FILES)" HANDOFF_KEYS="$$(wildcard $(2)/*.key $(2)/abstract/*.key $(7))" \
+	  HANDOFF_LOGS="$(2)/gds.log $(2)/abstract/abstract_SS.log $(2)/netlists.log" \
+	  scripts/handoff_manifest.sh $(1) $(HANDOFF)/$(1)
+endef
+
+$(eval $(call handoff_level,tsb_bank,$(BANK),BANK_ENV,final-bank,abstract,bank))
+$(eval $(call handoff_level,tsb_top,$(TOP),TOP_ENV,final-top,abstract-top,top,$(wildcard $(BANK)/*.key $(BANK_ABSTRACT)/*.key)))
+
+# Pin orders of both routed levels, written into pins/ and held in the checks
+PIN_ORDER = KIT=$(KIT) THREADS=$(THREADS) $(PNR) scripts/pin_order.tcl
+pin_order_levels = mkdir -p build/pins; \
+  for level in tsb_bank tsb_top; do \
+    LEVEL=$$level MODE=$(1) ORDER=pins/$$level.pins ODB=build/$$level/final.odb $(PIN_ORDER) > build/pins/$$level.$(1).log 2>&1; \
+    status=$$?; grep "^PASS\|^FAIL\|^pin_order:" build/pins/$$level.$(1).log; \
+    [ $$status -eq 0 ] || { grep -q "^FAIL" build/pins/$$level.$(1).log || tail -5 build/pins/$$level.$(1).log; exit 1; }; \
+  done
+
+.PHONY: pin-orders check-pins
+
+pin-orders: $(BANK)/final.odb $(TOP)/final.odb
+	@$(call pin_order_levels,write)
+
+check-pins: $(BANK)/final.odb $(TOP)/final.odb pins/tsb_bank.pins pins/tsb_top.pins
+	@$(call pin_order_levels,check)
+	@tests/cases/pin_order_bad/run.sh $(PNR)
