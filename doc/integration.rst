@@ -1,11 +1,210 @@
-Integration notes
-=================
+Clatskanie-TSB integration notes
+================================
 
-The engine sits beside the core's LSU and DTLB, with the matrix unit to the
-west and the L2 to the east. Each core has one engine, so the chip carries 64.
-This page lists what you must provide around it. Ports and timing are in the
-Clatskanie-TSB interface description, and the rules behind them in the
-Clatskanie-TSB specification.
+The engine (``tsb_top``) is one hard block for each core. It sits beside the
+core's LSU and DTLB, with the matrix unit to the west and the L2 to the east,
+and the chip carries 64 of them. Inside it, eight copies of the hardened bank
+partition ``tsb_bank`` stand in two rows of four, and the top's own logic
+lies in a spine between the rows. You connect the engine at its edge pins and
+its M9 supply straps, and you can route the core's L2 and mesh buses across it
+in the M7 strips that it leaves empty. The ports and registers are described
+in the Clatskanie-TSB interface description, and the behaviour behind them in
+the Clatskanie-TSB specification.
+
+The figures on this page come from the layout of run 019 and from run 020,
+the sign-off of that layout, both at commit 37b4a53 (Clatskanie-TSB runs).
+Section Sources of the figures names the report that gives each one.
+
+Outline and pins
+----------------
+
+The die is a 2:1 rectangle with the long side east-west. The south row of
+banks is placed unturned (R0) and the north row mirrored about the x axis
+(MX), so that every bank's pins face the spine. The bank partition is being
+grown to 136.080 x 85.860 um, which makes the die about 574.56 x 287.01 um.
+Every dimension that depends on the outline is in the table below, as built
+in run 019, and changes there once the larger layout is signed off.
+
+.. list-table:: Outline figures, run 019
+   :header-rows: 1
+
+   * - item
+     - run 019
+   * - die (``tsb_top``)
+     - 559.008 x 279.450 um, 156,214.8 um2
+   * - bank partition (``tsb_bank``)
+     - 132.192 x 82.080 um, 10,850.3 um2
+   * - spine
+     - 102.870 um high, from y = 88.290 to 191.160 um
+   * - bank origins, south row (banks 0, 2, 4 and 6, R0)
+     - x = 6.048, 144.288, 282.528 and 420.768 um at y = 6.210 um
+   * - bank origins, north row (banks 1, 3, 5 and 7, MX)
+     - the same x at y = 191.160 um
+   * - channels between banks and east and west margins
+     - 6.048 um
+   * - north and south margins
+     - 6.210 um
+   * - west and east pins
+     - y = 88.464 to 191.004 um
+   * - south pins
+     - x = 6.608 to 137.296 um (DTLB and LSU control), 150.544 to
+       411.536 um (queries and forwarding)
+   * - north pins
+     - x = 213.648 to 345.360 um, ``clk`` at 279.248 um
+   * - bank pins
+     - x = 1.068 to 131.100 um of the partition, ``clk`` at 71.001 um
+   * - reserved M7 strips
+     - 58 strips, the first from x = 3.136 um, 2,958 of 8,735 tracks
+       (33.86%)
+   * - top supply straps on M9
+     - 57 VDD from x = 10.966 um and 57 VSS from x = 8.266 um
+   * - bank supply straps on M6
+     - 8 VSS from y = 6.075 um and 7 VDD from y = 11.475 um
+
+.. list-table:: Pins by interface
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - stretch
+     - layers
+   * - ``mx_*``
+     - west
+     - the spine's height
+     - M4 and M6, alternately
+   * - ``l2_*``
+     - east
+     - the spine's height
+     - M4 and M6, alternately
+   * - ``tlb_*``, and ``lsu_*`` but for queries and forwarding
+     - south
+     - over the west bank column
+     - M7
+   * - ``lsu_query_*``, ``lsu_fwd_*``
+     - south
+     - over the two middle bank columns
+     - M7
+   * - ``ring_*``, ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``,
+       ``scan_*``
+     - north
+     - one bank width at the middle, ``clk`` near the centre
+     - M7
+   * - ``VDD``, ``VSS``
+     - whole die
+     - full-height straps
+     - M9
+   * - every bank signal pin
+     - the bank edge that faces the spine
+     - the whole edge but 1 um at each corner
+     - M3 and M5, alternately, 0.192 um deep
+   * - bank ``VDD``, ``VSS``
+     - whole partition
+     - full-width straps
+     - M6
+
+The DTLB and LSU control pins stand over the west bank column because the row
+input and the translation sequencer are at the west end of the spine. Each
+clock port's wire crosses the north bank row on M7 (about 90 um) to a buffer
+of its own at the spine's north edge.
+
+Routing layers and the M7 reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank routes on M1 to M6 and closes them all in its abstract. The top
+routes signals on M2 to M7, with M1 for pin access, and M8 and M9 carry only
+its supply grid. One third of the M7 tracks over the whole die is reserved
+for the core's L2 and mesh buses. The reservation is a full-height routing
+blockage of 51 tracks in every 150, 3.232 um wide every 9.6 um, so your buses
+cross the engine north to south.
+
+The strips hold no shape of the top, neither wire, via, supply nor pin
+(project target check on run 019). Between the strips the top uses M7 for its
+own wires (200,544 um, 9% of its wire length in run 020), for its north and
+south pins and for the M7 landing pads of its supply stacks, which are about
+0.6 um wide. Treat those tracks, and M8 and M9 over the whole die, as
+blocked.
+
+Supply
+------
+
+The engine has one supply, ``VDD`` and ``VSS`` at 0.7 V, and no power
+switch. The top's supply pins are its M9 straps, and you feed them from the
+chip's bumps. The top joins each bank's M6 pins to M9 by stacked vias of two
+cut columns.
+
+.. list-table:: Supply grid (run 019)
+   :header-rows: 1
+
+   * - level
+     - layer
+     - width
+     - pitch, VDD to VDD
+     - use
+   * - both
+     - M1, M2
+     - 0.018 um
+     - 0.54 um (two rows)
+     - rails
+   * - bank
+     - M5
+     - 0.216 um
+     - 5.4 um
+     - straps, joined to the SRAMs' M4 bars
+   * - spine
+     - M5
+     - 0.12 um
+     - 5.4 um
+     - straps
+   * - bank and spine
+     - M6
+     - 0.288 um
+     - 10.8 um
+     - straps, the bank's supply pins
+   * - top
+     - M8
+     - 1.6 um
+     - 10.8 um
+     - straps midway between M6 straps
+   * - top
+     - M9
+     - 1.6 um
+     - 9.6 um
+     - straps between the reserved M7 strips, the top's supply pins
+
+The specification's static drop limit of 3% per rail is shared as 1.0% in a
+bank and 2.0% at the top, because the drops of the two levels add.
+
+.. list-table:: Static IR drop (run 020, estimate)
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - worst point
+     - sources held ideal
+   * - ``tsb_bank``
+     - 1.0% (7 mV)
+     - 0.654% (4.58 mV)
+     - 0.544% (3.81 mV)
+     - VDD at ``u_sram.u_macro9``
+     - the 21 VDD and 24 VSS pin shapes on M6
+   * - ``tsb_top``
+     - 2.0% (14 mV)
+     - 1.403% (9.82 mV)
+     - 1.200% (8.40 mV)
+     - VDD in ``u_bank5``, at (348.624, 229.365) um
+     - the 171 VDD and 171 VSS pin shapes on M9
+
+Both figures use the workload's activity and the specification's 0.4 mW for
+each SRAM, so they are estimates. Note that each holds its level's supply
+pins at the ideal supply, and the top every M9 strap along its whole length.
+The drop in the M8 and M9 mesh between bumps is therefore not in them, and the 3% leaves no share for the chip's grid
+above M9. The top's share was planned with VDD and VSS bumps in a
+checkerboard, each net's bumps 50 um apart on 16 um pads, which gives about
+3.9 mV in the mesh (Clatskanie-TSB floorplan, section IR drop). With that,
+the top comes to 13.7 mV (1.96%), so place bumps at least that densely over
+the engine.
 
 Clocks
 ------
@@ -14,89 +213,412 @@ Clocks
    :header-rows: 1
 
    * - clock
-     - period
+     - period in mission mode
      - reaches
    * - ``clk``
-     - 0.9375 ns (one sixth of the DDR5-6400 rate)
-     - every partition and the top's registers
+     - 0.9375 ns (1.0667 GHz)
+     - every bank and the top's registers
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - the ring node only
 
-In mode ``shift`` both clocks run at 10 ns with ``scan_en`` and ``scan_mode``
-high. Port budgets are measured from the mean clock arrival at the engine's
-port registers: 330 ps for the matrix unit, 420 ps for the LSU and DTLB,
-470 ps for the L2 and 4 ns for the ring.
+Latency counts from the clock port, driven by ``BUFx2_ASAP7_75t_L``, on the
+routed layout with its extracted parasitics. The mean latency of the top's
+registers is the reference from which every port budget counts, so the
+registers of the blocks around the engine must be clocked at that mean. Skew
+is the spread of arrival over the registers named. Port skew is the largest
+distance of a port register from the mean, and the sign-off allows 46.9 ps
+(5% of the period).
+
+.. list-table:: Clock latency and skew in mission mode (ps, run 020)
+   :header-rows: 1
+
+   * - clock and corner
+     - top registers, mean latency
+     - top registers, skew
+     - port skew
+     - bank clock pins
+     - bank registers from the bank pin, mean and skew
+   * - ``clk``, SS
+     - 510.8
+     - 29.4
+     - 14.0
+     - 326.2 to 336.0
+     - 182.9, 12.9
+   * - ``clk``, TT
+     - 376.2
+     - 25.2
+     - 10.1
+     - 239.6 to 248.7
+     - 133.5, 10.7
+   * - ``clk``, FF
+     - 300.1
+     - 22.9
+     - 9.4
+     - 190.5 to 199.5
+     - 105.7, 12.3
+   * - ``ring_clk``, SS
+     - 158.9
+     - 3.7
+     - 1.9
+     -
+     -
+   * - ``ring_clk``, TT
+     - 116.2
+     - 4.0
+     - 2.7
+     -
+     -
+   * - ``ring_clk``, FF
+     - 92.4
+     - 4.8
+     - 3.2
+     -
+     -
+
+The bank clock pin figures come from a timing session of its own (section
+Sources of the figures), which reads the top registers 5 to 12 ps later than
+the sign-off does. The top's tree balances each bank clock pin against the
+bank's own insertion delay, so the top registers and the bank registers
+arrive together. Taken with the bank's internal tree from its timing view,
+the 11,286 top registers and eight banks span 34.9 ps at SS (project target
+check on run 019). The trees are the same in mode ``shift``. The worst clock slew is 39.9 ps at TT
+in the top and 36.7 ps in a bank, against a limit of 60 ps.
+
+Port budgets
+------------
+
+Every input, the clocks included, is driven by ``BUFx2_ASAP7_75t_L``, and
+every output carries 4 fF. The budget is the time outside the engine, counted
+from the mean clock arrival at the port registers, for setup in both
+directions. Inputs may change from that mean arrival on, and outputs change no
+earlier than it, so a register that takes an engine output must need no hold
+time past that arrival. The slack columns show what the engine leaves of each
+budget.
+
+.. list-table:: Port budgets in mission mode (slack from run 020)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget
+     - setup slack at SS, in and out
+     - hold slack at FF, in and out
+   * - ``mx_*``
+     - ``clk``
+     - 330 ps
+     - 217.5, 409.1 ps
+     - 15.5, 68.0 ps
+   * - ``lsu_*``, ``tlb_*``
+     - ``clk``
+     - 420 ps
+     - 74.7, 90.7 ps
+     - 9.1, 58.1 ps
+   * - ``l2_*``
+     - ``clk``
+     - 470 ps
+     - 93.3, 69.5 ps
+     - 20.5, 87.2 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4,000 ps
+     - 5,562, 5,779 ps
+     - 20.8, 53.8 ps
+   * - ``scan_in``, ``scan_out`` bits 0 to 35
+     - ``clk``
+     - 234.375 ps
+     - 151.1, 129.8 ps (all 37 bits)
+     - 26.5, 67.4 ps (all 37 bits)
+   * - ``scan_in``, ``scan_out`` bit 36
+     - ``ring_clk``
+     - 2,500 ps
+     -
+     -
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - 937.5 ps to the first synchronizer stage
+     - 748.2 ps (``rst_n``), 841.9 ps (``ring_rst_n``)
+     - not timed
+
+In mode ``shift`` every port has half the shift period (5,000 ps) outside, on
+``ring_clk`` for the ring ports, ``ring_rst_n`` and chain 36, and on ``clk``
+for the rest. The bank's own ports have 515 ps outside, with the same driver
+and load, and the top's timing covers them. Slack on paths through the SRAMs
+rests on their typical-only view with a 10% derate, so it is an estimate,
+but no top port path passes through an SRAM. The budgets and exceptions are
+derived in the Clatskanie-TSB constraints.
 
 Resets
 ------
 
-``rst_n`` is shared with the matrix unit, the LSU and the DTLB, but not with
-the L2. Hold it low for at least 64 cycles of ``clk`` and 6 cycles of
-``ring_clk``. Hold ``ring_rst_n`` low for at least 4 cycles of ``ring_clk``
-and 8 cycles of ``clk``. Both clocks must run during reset.
-
-After a core reset you must observe these rules:
-
-- The L2 grants write credits, sends snoops and sends acknowledgements only
-  while ``l2_ready`` is high. When ``l2_ready`` rises, the L2 grants its full
-  credit count again and never acknowledges a write that it received before.
-- The LSU sends descriptors, commits and flushes only while ``lsu_ready`` is
-  high, and queries only when ``lsu_query_ready`` is high.
-- The matrix unit drives ``mx_ready`` low while it is in reset. It sends a
-  row only while it holds a credit, and it starts with none.
-
-L2 link
--------
-
-The engine writes one line per credit and keeps no more writes outstanding
-than the L2 has granted. ``l2_ack`` must pulse once for each write, in the
-order of the writes, and only once the write is ordered in the L2 and every
-stale copy in the cores has been invalidated. Until then the engine keeps the
-line for forwarding and snoops. A snoop response follows its snoop by exactly
-4 cycles.
-
-Core rules
-----------
-
-- Tags are allocated in increasing order modulo 32, with at most 16 live. A
-  tag is live from its descriptor until its drained report, or until the
-  flush acknowledgement that removes it.
-- Send the descriptor of a tile before or with its first row. A row waits in
-  the engine's queue until its descriptor arrives.
-- Retire a tile store only after its done report, and commit tiles in program
-  order. A tile reported with a fault must be flushed, never committed.
-- Before you flush, stop the matrix unit from sending rows of the flushed
-  tiles. Send no second flush before the acknowledgement of the first.
-- Younger scalar stores and fences wait for the drained report of every older
-  committed tile store, because only then are its lines visible to other
-  cores.
-- A load queries with the tag of the youngest older tile store and
-  ``lsu_query_older`` set, or with it clear when every live uncommitted tile
-  store is younger. A retry must be queried again. A hit with ``multi`` set
-  carries only the youngest matching line, so the older words must come from
-  a later query or from the cache once that line has drained.
-- After ``tlb_inval`` the engine takes new translations for every row that
-  follows.
-
-Pin sides
----------
+``rst_n`` (core domain) and ``ring_rst_n`` (ring domain) are active low and
+asynchronous. Each passes a two-flop synchronizer in its own domain, and both
+clocks must run during either reset. ``rst_n`` is shared with the matrix
+unit, the LSU and the DTLB, but not with the L2.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - ports
-   * - west
-     - ``mx_``
-   * - east
-     - ``l2_``
-   * - south
-     - ``lsu_``, ``tlb_``
-   * - north
-     - ``ring_``, ``ring_clk``, ``ring_rst_n``
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n`` alone
+     - 64 cycles of ``clk`` and 6 cycles of ``ring_clk``
+     - empties the buffer, queues, page slots and descriptor table, clears
+       the L2 credit count to 0, and resets configuration and counters.
+       The ring node answers every access with an error.
+   * - ``ring_rst_n`` alone
+     - 4 cycles of ``ring_clk`` and 8 cycles of ``clk``
+     - clears the ring node, and leaves configuration and counters as they
+       are. An access in flight may or may not take effect and gets no
+       response.
+   * - both
+     - the longer of the two
+     - both effects
 
-Clock, reset and scan ports sit where the floorplan description places them.
-The top's routing stays on M1 to M7 and leaves one third of the M7 tracks free
-over the whole outline for the core's L2 and mesh buses. M8 and M9 carry
-power.
+The resets need no order between them. The core domain leaves reset at the
+third rising edge of ``clk`` after ``rst_n`` rises, give or take one edge,
+and the banks one edge later. During a core reset the inputs are ignored,
+``l2_ready``, ``lsu_ready`` and ``lsu_query_ready`` are low, and every other
+output is idle. The readies rise when the reset ends, and every input is taken
+normally from the next cycle. The engine returns its six initial row credits
+only once ``mx_ready`` is high, so a matrix unit that leaves reset later loses
+none. With ``scan_mode`` high the synchronizers are bypassed, and the readies
+rise 1 or 2 edges after ``rst_n`` rises.
+
+Rules for the blocks around the engine
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - rule
+   * - matrix unit
+     - Drive ``mx_ready`` low while in reset. Start with no credit, and send
+       a row only while you hold one, at most one row per cycle.
+   * - matrix unit
+     - Send rows in program order, tile by tile. Stop sending rows of the
+       tiles that a flush will remove before the flush is sent.
+   * - LSU
+     - Send descriptors, commits and flushes only while ``lsu_ready`` is
+       high. A query is taken in a cycle in which ``lsu_query_ready`` is
+       high.
+   * - LSU
+     - Allocate tags in increasing order modulo 32, with at most 16 live. A
+       tag is live from its descriptor until its drained report, or until
+       the flush acknowledgement that removes it.
+   * - LSU
+     - Send a tile's descriptor before or with its first row. A row waits in
+       the engine's queue until its descriptor arrives.
+   * - LSU
+     - Retire a tile store only after its done report, and commit tiles in
+       program order. Flush a tile that is reported with a fault, and never
+       commit it.
+   * - LSU
+     - Send no flush before the previous one is acknowledged, and reuse a
+       flushed tag only after the acknowledgement.
+   * - LSU
+     - Hold younger scalar stores and fences until ``lsu_drained_*`` has
+       reported every older committed tile store. Only then are its lines
+       visible to other cores.
+   * - LSU
+     - Query with the tag of the youngest older tile store and
+       ``lsu_query_older`` set, or with it clear when every live uncommitted
+       tile store is younger than the load. Query again after a retry.
+   * - LSU
+     - A hit with ``lsu_fwd_multi`` set carries only the youngest matching
+       line. Take the older words from a later query, or from the cache once
+       that line has drained.
+   * - DTLB
+     - Return each response with its slot, in any order. Pulse ``tlb_inval``
+       whenever translations that the engine holds may be stale. The engine
+       then takes new translations for every row that follows.
+   * - L2
+     - Grant credits, send snoops and send acknowledgements only while
+       ``l2_ready`` is high. When ``l2_ready`` rises, grant the full credit
+       count again, and never acknowledge a write received before.
+   * - L2
+     - Pulse ``l2_ack`` once for each write, in the order of the writes, and
+       only once the write is ordered in the L2 and every stale copy in the
+       cores is invalidated. Until then the engine keeps the line for
+       forwarding and snoops.
+   * - L2
+     - The engine writes one line per credit and never has more writes
+       outstanding than granted. It takes one snoop per cycle and answers
+       each exactly 4 cycles later.
+   * - ring master
+     - Keep at most one packet on the ring. An access in flight at a ring
+       reset gets no response, so do not wait for it.
+
+Scan
+----
+
+Scan is full, with every flop of both levels in a chain and the clock gates
+forced open by ``scan_en``. There are 37 chains, and each stays within one
+clock domain. Every scan flop has only an inverted output, so a chain of odd
+length inverts its data. The SRAMs are in no chain, and the engine has no
+memory test logic.
+
+.. list-table:: Scan chains (run 019)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+     - data at the output
+   * - ``scan_in[4b]`` to ``scan_in[4b+2]`` of bank b
+     - ``clk``
+     - 1,593 each
+     - inverted
+   * - ``scan_in[4b+3]`` of bank b
+     - ``clk``
+     - 1,594
+     - as shifted in
+   * - ``scan_in[32]``, ``scan_in[34]``
+     - ``clk``
+     - 2,821 each
+     - inverted
+   * - ``scan_in[33]``, ``scan_in[35]``
+     - ``clk``
+     - 2,822 each
+     - as shifted in
+   * - ``scan_in[36]``
+     - ``ring_clk``
+     - 63
+     - inverted
+
+Each chain leaves on ``scan_out`` of the same index. The longest chain takes
+2,822 cycles, 28.2 us at the 100 MHz shift rate.
+
+.. list-table:: Test settings
+   :header-rows: 1
+
+   * - port
+     - mission mode
+     - shift
+     - capture
+   * - ``scan_mode``
+     - 0
+     - 1
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0
+   * - ``clk``, ``ring_clk``
+     - 0.9375 ns and 10 ns
+     - both 10 ns, from one tester edge
+     - one clock at a time
+   * - ``rst_n``, ``ring_rst_n``
+     - from the chip's reset logic
+     - high
+     - from the tester
+
+With ``scan_mode`` high the reset synchronizers pass the reset ports straight
+through, so the tester controls the resets. Only mission mode and shift are
+timed. In a capture the paths between the two clocks are live, and with both
+clocks from one edge they missed hold by 322 ps, because the ``clk`` tree
+reaches them about 370 ps after the ``ring_clk`` tree. Capture with one
+clock at a time.
+
+Power
+-----
+
+.. list-table:: Power at TT on the sustained workload (run 020, estimate)
+   :header-rows: 1
+
+   * - part
+     - power
+   * - engine, eight banks included
+     - 201.2 mW
+   * - top without the banks
+     - 50.6 mW
+   * - one bank
+     - 18.83 mW
+   * - the 19 SRAMs of one bank
+     - 7.69 mW
+
+The sustained workload accepts one row and drains one line per cycle, and it
+takes 607.8 nJ over its 3,020 ns. The activity comes from a simulation
+without cell delays, so glitch power is left out. SRAM power is the
+specification's 0.4 mW per macro at one access per cycle rather than a figure
+of the kit's view, so every figure here is an estimate. The chip's 64 engines
+draw about 12.9 W on this workload.
+
+Kit memory set
+--------------
+
+The flow runs on a copy of the installed ASAP7 platform, which
+``flow/kit/make_platform.tcl`` builds in ``build/kit/asap7``. You build it
+with ``make kit``, which runs ``tclsh flow/kit/make_platform.tcl --out
+build/kit/asap7``. Every synthesis and layout target calls it first, and make
+builds the kit again when the script, the SRAM model, or the names and sizes
+of the installed platform's files change. The script takes the platform from
+``$FLOW_HOME/platforms/asap7`` unless ``--source DIR`` is given (``--model``
+and ``--out`` set the other two paths), and leaves the installed platform
+untouched. It does the following, and stops with an error where a check
+fails:
+
+#. Copies the platform to ``build/kit/asap7.partial``.
+#. Deletes every view of the withdrawn ``fakeram7_64x256``.
+#. Removes that name from the lists in the platform's configuration and
+   generator files.
+#. Installs the project's behavioural model ``sim/fakeram7_64x28.sv`` in
+   place of the kit's empty stub.
+#. Removes the internal power and leakage from the ``fakeram7_64x28``
+   Liberty view, so that only the sign-off's 0.4 mW per instance counts.
+#. Checks that no file names ``fakeram7_64x256``, that the Liberty view
+   holds no power, and that the installed model equals the project's.
+#. Moves the finished copy to ``build/kit/asap7``.
+
+``make checks`` then confirms that no file of the kit or of either level's
+build (netlists, DEF, LEF, Liberty, GDS and databases) names the withdrawn
+SRAM.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views that chip integration reads for each level
+into ``build/handoff/LEVEL/`` from the routed layout, with a manifest of what
+it holds. The views are the GDS, the LEF abstract, Liberty timing views at SS,
+TT and FF, the netlists, the SPEF and the SDC of each mode (``func`` and
+``shift``). The top's GDS contains the routed bank's GDS for its eight
+copies. The kit has no SRAM layout, so each SRAM remains an abstract in the
+GDS.
+
+Sources of the figures
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figures
+     - read from
+     - run
+   * - outline, pins, supply straps, M7 strips, grid widths
+     - the routed layout of each level (``build/LEVEL/final.def``)
+     - 019
+   * - reserved M7 tracks and top shapes in them, whole-engine clock skew
+     - ``make check-targets`` on the routed layout
+     - 019
+   * - chain lengths
+     - ``build/LEVEL/scan_chains.txt``
+     - 019
+   * - clock latency, skew, port skew and clock slew
+     - the sign-off's clock check and timing tables of each level
+       (``build/signoff/LEVEL``)
+     - 020
+   * - arrival at the bank clock pins
+     - a timing session on the routed top and its SPEF at each corner, with
+       the clocks and clock drivers of the mission-mode SDC and no derate
+     - 019
+   * - port slack
+     - the sign-off's timing tables of ``tsb_top`` in mode ``func``
+     - 020
+   * - IR drop
+     - the sign-off's IR check of each level
+     - 020
+   * - power, wire length on M7
+     - the sign-off's power and routing checks
+     - 020
