@@ -197,14 +197,13 @@ bank and 2.0% at the top, because the drops of the two levels add.
      - the 171 VDD and 171 VSS pin shapes on M9
 
 Both figures use the workload's activity and the specification's 0.4 mW for
-each SRAM, so they are estimates. Note that each holds its level's supply
-pins at the ideal supply, and the top every M9 strap along its whole length.
-The drop in the M8 and M9 mesh between bumps is therefore not in them, and the 3% leaves no share for the chip's grid
-above M9. The top's share was planned with VDD and VSS bumps in a
-checkerboard, each net's bumps 50 um apart on 16 um pads, which gives about
-3.9 mV in the mesh (Clatskanie-TSB floorplan, section IR drop). With that,
-the top comes to 13.7 mV (1.96%), so place bumps at least that densely over
-the engine.
+each SRAM, so they are estimates. Each holds its level's supply pins at the
+ideal supply, the top's along the whole length of every M9 strap, so the drop
+in the M8 and M9 mesh between the chip's bumps is not in them. The top's share
+was planned for VDD and VSS bumps in a checkerboard, each net's bumps 50 um
+apart on 16 um pads, which gives about 3.9 mV in that mesh (Clatskanie-TSB
+floorplan, section IR drop). The top then comes to 13.7 mV (1.96%), within
+its share, so place the bumps over the engine at least that densely.
 
 Clocks
 ------
@@ -282,8 +281,9 @@ the sign-off does. The top's tree balances each bank clock pin against the
 bank's own insertion delay, so the top registers and the bank registers
 arrive together. Taken with the bank's internal tree from its timing view,
 the 11,286 top registers and eight banks span 34.9 ps at SS (project target
-check on run 019). The trees are the same in mode ``shift``. The worst clock slew is 39.9 ps at TT
-in the top and 36.7 ps in a bank, against a limit of 60 ps.
+check on run 019). The trees are the same in mode ``shift``. The worst clock
+slew is 39.9 ps at TT in the top and 36.7 ps in a bank, against a limit of
+60 ps.
 
 Port budgets
 ------------
