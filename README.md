@@ -80,7 +80,7 @@ plan, section Checks on the routed levels.
 |---|---|
 | `doc/spec.rst` | specification: behaviour, pipelines, resets, clocking |
 | `doc/interface.rst` | ports, registers and the outcome where requests meet |
-| `doc/integration.rst` | rules for the blocks around the engine |
+| `doc/integration.rst` | outline, pins, supply, clocks, port budgets, resets, rules for the blocks around the engine, scan, power, kit set-up and hand-off views |
 | `doc/floorplan.rst` | floorplan, power grid and their derivation |
 | `doc/constraints.rst` | clocks, modes, port budgets and exceptions |
 | `doc/verification.rst` | testbench runs and what each covers |
