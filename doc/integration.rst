@@ -20,10 +20,10 @@ Outline and pins
 
 The die is a 2:1 rectangle with the long side east-west. The south row of
 banks is placed unturned (R0) and the north row mirrored about the x axis
-(MX), so that every bank's pins face the spine. The bank partition is being
+(MX), so that the pins of all eight face the spine. The bank partition is being
 grown to 136.080 x 85.860 um, which makes the die about 574.56 x 287.01 um.
-Every dimension that depends on the outline is in the table below, as built
-in run 019, and changes there once the larger layout is signed off.
+The dimensions that depend on the outline are in the table below, as built
+in run 019, and change there once the larger layout is signed off.
 
 .. list-table:: Outline figures, run 019
    :header-rows: 1
@@ -127,10 +127,10 @@ blocked.
 Supply
 ------
 
-The engine has one supply, ``VDD`` and ``VSS`` at 0.7 V, and no power
-switch. The top's supply pins are its M9 straps, and you feed them from the
-chip's bumps. The top joins each bank's M6 pins to M9 by stacked vias of two
-cut columns.
+The engine has one supply, ``VDD`` and ``VSS`` at 0.7 V, and no power switch.
+The supply pins of the top are its M9 straps, and you feed them from the chip's
+bumps. The top joins the M6 pins of each bank to M9 by stacked vias of two cut
+columns.
 
 .. list-table:: Supply grid (run 019)
    :header-rows: 1
@@ -169,7 +169,7 @@ cut columns.
      - M9
      - 1.6 um
      - 9.6 um
-     - straps between the reserved M7 strips, the top's supply pins
+     - straps between the reserved M7 strips, the supply pins of the top
 
 The specification's static drop limit of 3% per rail is shared as 1.0% in a
 bank and 2.0% at the top, because the drops of the two levels add.
@@ -198,12 +198,12 @@ bank and 2.0% at the top, because the drops of the two levels add.
 
 Both figures use the workload's activity and the specification's 0.4 mW for
 each SRAM, so they are estimates. Each holds its level's supply pins at the
-ideal supply, the top's along the whole length of every M9 strap, so the drop
-in the M8 and M9 mesh between the chip's bumps is not in them. The top's share
-was planned for VDD and VSS bumps in a checkerboard, each net's bumps 50 um
+ideal supply, at the top along the whole length of each M9 strap, so the drop
+in the M8 and M9 mesh between the chip's bumps is not in them. The share of the
+top was planned for VDD and VSS bumps in a checkerboard, each net's bumps 50 um
 apart on 16 um pads, which gives about 3.9 mV in that mesh (Clatskanie-TSB
-floorplan, section IR drop). The top then comes to 13.7 mV (1.96%), within
-its share, so place the bumps over the engine at least that densely.
+floorplan, section IR drop). The top then comes to 13.7 mV (1.96%), within its
+share, so place the bumps over the engine at least that densely.
 
 Clocks
 ------
@@ -216,7 +216,7 @@ Clocks
      - reaches
    * - ``clk``
      - 0.9375 ns (1.0667 GHz)
-     - every bank and the top's registers
+     - the banks and the registers of the top
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - the ring node only
@@ -277,8 +277,8 @@ distance of a port register from the mean, and the sign-off allows 46.9 ps
 
 The bank clock pin figures come from a timing session of its own (section
 Sources of the figures), which reads the top registers 5 to 12 ps later than
-the sign-off does. The top's tree balances each bank clock pin against the
-bank's own insertion delay, so the top registers and the bank registers
+the sign-off does. The tree of the top balances each bank clock pin against
+the insertion delay of the bank, so the top registers and the bank registers
 arrive together. Taken with the bank's internal tree from its timing view,
 the 11,286 top registers and eight banks span 34.9 ps at SS (project target
 check on run 019). The trees are the same in mode ``shift``. The worst clock
@@ -343,8 +343,8 @@ budget.
 In mode ``shift`` every port has half the shift period (5,000 ps) outside, on
 ``ring_clk`` for the ring ports, ``ring_rst_n`` and chain 36, and on ``clk``
 for the rest. The bank's own ports have 515 ps outside, with the same driver
-and load, and the top's timing covers them. Slack on paths through the SRAMs
-rests on their typical-only view with a 10% derate, so it is an estimate,
+and load, and the timing of the top covers them. Slack on paths through the
+SRAMs rests on their typical-only view with a 10% derate, so it is an estimate,
 but no top port path passes through an SRAM. The budgets and exceptions are
 derived in the Clatskanie-TSB constraints.
 
@@ -380,7 +380,7 @@ The resets need no order between them. The core domain leaves reset at the
 third rising edge of ``clk`` after ``rst_n`` rises, give or take one edge,
 and the banks one edge later. During a core reset the inputs are ignored,
 ``l2_ready``, ``lsu_ready`` and ``lsu_query_ready`` are low, and every other
-output is idle. The readies rise when the reset ends, and every input is taken
+output is idle. The readies rise when the reset ends, and the inputs are taken
 normally from the next cycle. The engine returns its six initial row credits
 only once ``mx_ready`` is high, so a matrix unit that leaves reset later loses
 none. With ``scan_mode`` high the synchronizers are bypassed, and the readies
@@ -543,7 +543,7 @@ The sustained workload accepts one row and drains one line per cycle, and it
 takes 607.8 nJ over its 3,020 ns. The activity comes from a simulation
 without cell delays, so glitch power is left out. SRAM power is the
 specification's 0.4 mW per macro at one access per cycle rather than a figure
-of the kit's view, so every figure here is an estimate. The chip's 64 engines
+of the kit's view, so the figures here are estimates. The chip's 64 engines
 draw about 12.9 W on this workload.
 
 Kit memory set
@@ -552,7 +552,7 @@ Kit memory set
 The flow runs on a copy of the installed ASAP7 platform, which
 ``flow/kit/make_platform.tcl`` builds in ``build/kit/asap7``. You build it
 with ``make kit``, which runs ``tclsh flow/kit/make_platform.tcl --out
-build/kit/asap7``. Every synthesis and layout target calls it first, and make
+build/kit/asap7``. The synthesis and layout targets call it first, and make
 builds the kit again when the script, the SRAM model, or the names and sizes
 of the installed platform's files change. The script takes the platform from
 ``$FLOW_HOME/platforms/asap7`` unless ``--source DIR`` is given (``--model``
@@ -567,7 +567,8 @@ fails:
 #. Installs the project's behavioural model ``sim/fakeram7_64x28.sv`` in
    place of the kit's empty stub.
 #. Removes the internal power and leakage from the ``fakeram7_64x28``
-   Liberty view, so that only the sign-off's 0.4 mW per instance counts.
+   Liberty view, so that only the 0.4 mW per instance of the sign-off
+   configuration counts.
 #. Checks that no file names ``fakeram7_64x256``, that the Liberty view
    holds no power, and that the installed model equals the project's.
 #. Moves the finished copy to ``build/kit/asap7``.
@@ -606,7 +607,7 @@ Sources of the figures
      - ``build/LEVEL/scan_chains.txt``
      - 019
    * - clock latency, skew, port skew and clock slew
-     - the sign-off's clock check and timing tables of each level
+     - the clock check and timing tables of the sign-off of each level
        (``build/signoff/LEVEL``)
      - 020
    * - arrival at the bank clock pins
@@ -614,11 +615,11 @@ Sources of the figures
        the clocks and clock drivers of the mission-mode SDC and no derate
      - 019
    * - port slack
-     - the sign-off's timing tables of ``tsb_top`` in mode ``func``
+     - the timing tables of the sign-off of ``tsb_top``, mode ``func``
      - 020
    * - IR drop
-     - the sign-off's IR check of each level
+     - the IR check of the sign-off of each level
      - 020
    * - power, wire length on M7
-     - the sign-off's power and routing checks
+     - the power and routing checks of the sign-off
      - 020
