@@ -225,6 +225,7 @@ flat-timing: $(TOP)/final.v $(BANK)/final.v
 	  done; \
 	done; \
 	$(FLAT_ENV) KIT=$(KIT) THREADS=$(THREADS) tests/cases/flat_timing_unlisted/run.sh $(PNR) || failed=$$((failed + 1)); \
+	$(FLAT_ENV) KIT=$(KIT) THREADS=$(THREADS) tests/cases/flat_timing_port/run.sh $(PNR) || failed=$$((failed + 1)); \
 	test $$failed -eq 0
 
 # Unknown outputs after reset, on the RTL and on each level's final netlist

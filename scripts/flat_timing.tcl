@@ -118,12 +118,82 @@ foreach line [split $annotation \n] {
 }
 puts "flat_timing: parasitics on every loaded net, $unloaded unloaded drivers left bare"
 
+# Cut each bank's clock at its root buffer while the constraints are read. The port budgets
+# then count from the mean clock arrival over the top's own registers, as at the top's
+# sign-off, where the banks are macros and none of their registers count.
+set bank_roots {}
+foreach bank $bank_names {
+  set roots {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $bank/clk]] {
+    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+      lappend roots $pin
+    }
+  }
+  if {![llength $roots]} {
+    fail "no clock root inside $bank"
+  }
+  lappend bank_roots {*}$roots
+}
+set_disable_timing $bank_roots
+
 # Read the constraints behind a built tree, so that the port budgets count from the
-# propagated clock arrival. Note that the mean arrival here takes in the banks' registers
-# as well, which the top's own timing leaves out.
+# propagated clock arrival
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# Check that the reference takes in no bank register
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set clocked [lmap cell [all_registers -clock $clock -cells] {get_full_name $cell}]
+  foreach bank $bank_names {
+    if {[llength [lsearch -all -glob $clocked $bank/*]]} {
+      fail "$name still reaches registers of $bank with its clock cut"
+    }
+  }
+  puts [format "flat_timing: %s mean arrival %.1f ps over the top's own registers" $name [mean_clock_arrival $name]]
+}
+
+# Check that every port budget counts from a register of the top, as written back
+set written [file rootname $report].sdc
+file mkdir [file dirname $written]
+write_sdc $written
+set channel [open $written]
+set budgets 0
+set references [dict create]
+foreach line [split [read $channel] \n] {
+  if {![regexp {^set_(input|output)_delay } $line]} {
+    continue
+  }
+  if {![regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> reference]} {
+    fail "port budget without a reference register: $line"
+  }
+  foreach bank $bank_names {
+    if {[string match $bank/* $reference]} {
+      fail "port budget counts from $reference, inside $bank"
+    }
+  }
+  dict incr references $reference
+  incr budgets
+}
+close $channel
+if {!$budgets} {
+  fail "no port budget in $written"
+}
+puts "flat_timing: $budgets port budgets count from [join [dict keys $references] {, }]"
+
+# Restore the banks' clocks
+unset_disable_timing $bank_roots
+set clocked [lmap cell [all_registers -clock [all_clocks] -cells] {get_full_name $cell}]
+foreach bank $bank_names {
+  if {![llength [lsearch -all -glob $clocked $bank/*]]} {
+    fail "no register of $bank is clocked"
+  }
+}
+foreach clock [all_clocks] {
+  puts [format "flat_timing: %s mean arrival %.1f ps over every register, the banks' included, for comparison" \
+    [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+}
 
 # Measure setup and hold
 set setup_wns [sta::worst_slack -max]
@@ -141,8 +211,45 @@ set summary [format "%s %s setup WNS %.1f ps, TNS %.1f ps, %d endpoints; hold WN
   $mode $corner $setup_wns $setup_tns $setup_count $hold_wns $hold_tns $hold_count]
 puts "flat_timing: $summary"
 
+# Find the worst path of each kind, between registers and to or from a port
+proc worst_path {side args} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay $side {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {![llength $worst] || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  return $worst
+}
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set registers [all_registers]
+foreach side {max min} check {setup hold} total [list $setup_wns $hold_wns] {
+  set internal [worst_path $side -from $registers -to $registers]
+  set ports {}
+  foreach found [list [worst_path $side -from $inputs] [worst_path $side -to $outputs]] {
+    if {[llength $found] && (![llength $ports] || [lindex $found 0] < [lindex $ports 0])} {
+      set ports $found
+    }
+  }
+  foreach kind {internal ports} label {"between registers" "port paths"} {
+    if {[llength [set $kind]]} {
+      lassign [set $kind] slack start end
+      puts [format "flat_timing: %s %s %s worst %s slack %.1f ps, %s to %s" $mode $corner $label $check $slack $start $end]
+    } else {
+      puts "flat_timing: $mode $corner $label: no $check path"
+    }
+  }
+
+  # Check that the session's worst path is one of the two kinds
+  set worst [lindex [lsort -real -index 0 [lsearch -all -inline -not -exact [list $internal $ports] {}]] 0 0]
+  if {$worst eq "" || abs($worst - $total) > 0.05} {
+    fail [format "the worst %s path (%.1f ps) is neither between registers nor at a port" $check $total]
+  }
+}
+
 # Write the report
-file mkdir [file dirname $report]
 set channel [open $report w]
 puts $channel "flat timing of $design with [llength $bank_names] copies of $bank_master"
 puts $channel "top: $::env(TOP_NETLIST) $::env(TOP_SPEF)"
@@ -156,33 +263,44 @@ foreach side {max min} {
     -fields {slew capacitance fanout} -digits 1 >> $report
 }
 foreach side {max min} {
+  report_checks -path_delay $side -from $inputs -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew capacitance fanout} -digits 1 >> $report
+  report_checks -path_delay $side -to $outputs -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew capacitance fanout} -digits 1 >> $report
+}
+foreach side {max min} {
   report_checks -path_delay $side -group_path_count 200 -sort_by_slack -format end -digits 1 >> $report
 }
 puts "flat_timing: paths in $report"
 
-# Split the failing ends into paths between registers and paths to or from a port. A port's
-# budget counts from the mean clock arrival over every register of this session, the
-# banks' included, while sign-off takes the mean over the top's own registers and judges
-# the port paths at the top, so a port path alone does not fail here.
-proc failing_internal {side} {
-  set internal 0
-  set ports 0
-  foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+# List the failing ends, each by its worst path
+proc failing_ends {side count} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count [expr {$count + 1}] -endpoint_path_count 1 -slack_max 0] {
+    set slack [get_property $path slack]
+    if {$slack >= 0} {
+      continue
+    }
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]
-    if {[llength [get_ports -quiet $start]] || [llength [get_ports -quiet $end]]} {
-      incr ports
-    } else {
-      incr internal
-    }
+    set kind [expr {[llength [get_ports -quiet $start]] || [llength [get_ports -quiet $end]] ? "port" : "register"}]
+    lappend ends [list $slack $kind $start $end]
   }
-  return [list $internal $ports]
+  return $ends
 }
-lassign [failing_internal max] setup_internal setup_ports
-lassign [failing_internal min] hold_internal hold_ports
-puts "flat_timing: $mode $corner failing ends between registers: $setup_internal setup, $hold_internal hold; to or from ports: $setup_ports setup, $hold_ports hold"
-if {$setup_ports + $hold_ports > 0} {
-  puts "flat_timing: note: port paths count from the mean arrival over every register here, the banks' included, and are judged by sign-off at the top"
+set failing 0
+foreach side {max min} check {setup hold} count [list $setup_count $hold_count] {
+  set ends [failing_ends $side $count]
+  set ports [llength [lsearch -all -index 1 -exact $ends port]]
+  puts "flat_timing: $mode $corner failing $check ends: [expr {[llength $ends] - $ports}] between registers, $ports at ports"
+  foreach item [lrange [lsort -real -index 0 $ends] 0 19] {
+    lassign $item slack kind start end
+    puts [format "flat_timing:   %s %.1f ps, %s path, %s to %s" $check $slack $kind $start $end]
+  }
+  incr failing [llength $ends]
+}
+if {!$failing && ($setup_wns < 0 || $hold_wns < 0)} {
+  fail "negative slack in $mode at $corner, but no failing end was found"
 }
 
 # Pass, or fail unless the miss is pending
@@ -194,7 +312,7 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
-if {$setup_internal + $hold_internal == 0} {
+if {$setup_wns >= 0 && $hold_wns >= 0} {
   puts "flat_timing: PASS $mode $corner"
   if {$reason ne ""} {
     puts "flat_timing: note: $pending_file still lists $pending_key, which goes once every mode and corner passes"
