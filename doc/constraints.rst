@@ -127,6 +127,15 @@ banks at the far ends of the spine and leave at the middle of the north edge. In
 outside, on ``ring_clk`` for the ring ports, ``ring_rst_n`` and chain 36, and on
 ``clk`` for the rest.
 
+The mean is taken over the top's own registers. At the top's sign-off each
+bank is a macro, so none of the banks' registers count. When you time the top
+flat with its banks, their registers are ordinary cells of the session and
+would pull the mean towards the banks' earlier clock arrival (on layout 019 at
+SS, 499.3 ps over every register against 512.7 ps over the top's own). The
+flat timing check therefore cuts each bank's clock at its root buffer while it
+reads these files and restores it before it times any path, so its port
+budgets count from the same registers as at sign-off.
+
 Bank port budgets
 -----------------
 

@@ -381,8 +381,10 @@ input under ``tests/cases`` that must fail.
        enable held at 0 and the scan outputs taken off both sides
    * - ``flat-timing``
      - times the routed top with its eight banks flat, in both modes at SS
-       and FF, and fails on negative slack that the pending list does not
-       name
+       and FF, with the port budgets counted from the same registers as at
+       the top's sign-off (Clatskanie-TSB constraints, section Top level port
+       budgets), and fails on negative slack of any path, port paths
+       included, that the pending list does not name
    * - ``layout-check``
      - holds the final stage's router violations, open nets, unconnected
        supply pins and slack of both levels to the pending list
