@@ -512,3 +512,13 @@ without the banks. Figures that rest on the SRAM's typical view are estimates.
      - 0 on 314 windows
      - 98,975 (banks included)
      - 83,730
+   * - 021
+     - ``tsb_top`` with eight ``tsb_bank``, flat
+     - flat timing of run 019's layout, port paths judged
+     - +3.6 (flat, SS)
+     - 0
+     - +8.7 (flat, FF)
+     - not read
+     - not read
+     - 98,975 (banks included)
+     - 376,034 timed

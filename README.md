@@ -38,7 +38,7 @@ in `runs/`.
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV | 0.9375 ns | bank +66.3 ps (sign-off); top +8.5 ps (sign-off) | 020 |
 | hold at FF | no negative slack | bank +9.4 ps (sign-off); top +9.1 ps in func, +7.3 ps in shift (sign-off) | 020 |
-| flat timing, both levels together | no negative slack | every path between registers met in func and shift at SS and FF; port paths to -3.9 ps of hold, judged at the top | 014 |
+| flat timing, both levels together | no negative slack | every path met in func and shift at SS and FF, port paths included: setup +3.6 ps, hold +8.7 ps | 021 |
 | ring clock | 10 ns, asynchronous | crossings bounded to one core period and passed by the crossing check; ring tree skew 2.2 ps | 013, 014 |
 | scan shift | 100 MHz | bank +4.34 ns setup in shift (sign-off); top +3.65 ns flat; 37 chains shift on the routed netlists | 013, 014 |
 | sustained tile stores | 1 row and 1 line per cycle | 1,000 rows and 1,000 lines per 1,000 cycles | bench `workload` |
