@@ -180,3 +180,113 @@ Open findings
        rule of the specification does not allow for. The specification
        must first state how forwarding contention may slow the drain.
      - ``stride`` (``FIGURE stride_forward_contended_cycles``)
+
+Query wait bound
+----------------
+
+The rule that lets a query refused 15 times take its bank's next slot ahead
+of the write and the drain was reviewed from the requirements and the
+specification with the proposed rule (sections Bank port scheduling,
+Forwarding and Throughput). In the cases below, K is the number of cycles from
+a drain's macro read to the write of the row that takes the entry freed by
+its acknowledgement. K depends on the acknowledgement latency of the L2, which
+the specification leaves free, so every value of K can occur.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A 2 KB stride runs under constant contention. Drains fall to 14 of
+       16 cycles while rows still come at one per cycle, so both banks fill
+       and every row then waits for the entry that an acknowledgement frees.
+       With K = 18 the stream locks into a 19-cycle pattern in which three
+       drains lose their slots to writes and three rows find no entry. That
+       gives 842 lines per 1,000 cycles, below the stated 875, and the rate
+       stays at 842 after the queries stop, against the statement that the
+       cost is one overdue query's share per waiting query.
+     - moderate
+     - A drain that lost its slot in the previous cycle takes its bank's
+       next slot ahead of the write, and the row is held one cycle as for
+       an overdue query. An overdue query still goes first. An overdue query
+       then costs one drain cycle and one row cycle, so the 2 KB figure
+       becomes 937 (1 - 1/16). Worked slot by slot with 32 and 64 entries
+       and K from 10 to 43, the stream keeps 937 or more under contention
+       and returns to 1000 once the queries stop. Where the buffer had
+       already filled for another reason it keeps 909 or more, and that
+       loss is the next case.
+     - ``stride`` (2 KB with queries to both banks, then without, at two
+       acknowledgement latencies of opposite parity), to be added
+   * - The sentence kept from the present rule, that a stream settles after
+       at most two lost cycles, fails once rows wait for freed entries. The
+       L2 withholds credits until the buffer fills, and then writes follow
+       drains by K cycles. With a 2 KB stride and K even, a drain that meets
+       a write at cycle t goes at t+1. No row writes at t+K, and at t+K+1 a
+       write and the drain meet in one bank again. One slot in every K+1 is
+       lost for as long as the stream lasts (909 per 1,000 cycles at
+       K = 10). A 512 B pitch loses the same way when K is a multiple of 8
+       (941 at K = 16), and aligned rows at a 64 B pitch lose one cycle in 9
+       at K = 15.
+     - moderate
+     - Not fixed by this change, because the fault lies in the present
+       priority of write over drain. Giving the drain priority while the row
+       waits for a free entry removes the loss for the 2 KB and 512 B
+       strides, but not for every case at a 64 B pitch, so the fix needs a
+       change and review of its own. Until then the throughput rule holds
+       only while the buffer has not filled.
+     - ``stride`` and ``workload`` (credits withheld until the buffer is
+       full, then released, at acknowledgement latencies of both parities),
+       to be added
+   * - The rule states that aligned rows at a pitch of 64 B or 512 B write a
+       bank at most once in any 7 lines, so no query becomes overdue. Back to
+       back tiles of 2 rows at one base write lines in banks b, b+1, b, b+1,
+       each bank is written and drained in alternate cycles, and a query to
+       bank b is refused in every cycle. It becomes overdue, and the stream
+       loses drain cycles as a 2 KB stride does. Tiles of 16 rows at one base
+       also write bank b in two consecutive lines at each tile boundary, so
+       a query can be refused four times, not two.
+     - moderate
+     - State the condition across tile boundaries. Within a tile at a pitch
+       of 64 B or 512 B no bank is written twice in 7 consecutive lines, and
+       at a boundary between tiles of 16 rows a query is refused at most
+       four times, so neither makes a query overdue. Streams of short tiles
+       that alternate between two banks go with the 2 KB row of the rate
+       table.
+     - ``workload`` (back-to-back 2-row tiles at one base with queries to
+       one bank), to be added
+   * - A row whose two parts lie in different pages moves one part per
+       cycle. When the overdue query wants the bank of its second part, the
+       first part has already left the rotator, so the row cannot be held
+       with both of its parts as the rule says.
+     - minor
+     - Hold the part or parts that would move in the cycle of the overdue
+       query. A part that has already moved keeps its slot.
+     - ``conflict`` (page-crossing rows with an overdue query to the second
+       part's bank), to be added
+
+These cases were worked and found sound:
+
+- A drain that loses its slot to an overdue query keeps its credit and its
+  place, the lines behind it wait, and the drain mux and the L2 see the lines
+  in program order.
+- An entry freed by an acknowledgement and allocated again by a held row is
+  rewritten no earlier than before, because the hold only delays the write. A
+  query to the old line compares before the free and reads one cycle later,
+  or compares after it and misses.
+- A query to a line that is being drained, or drained and not acknowledged,
+  hits with the same data whether its read is placed before or after the
+  drain read.
+- A held row whose other part goes to another bank, a merge into the youngest
+  line of a bank whose write was held, and a flush or ``tlb_inval`` in the
+  held cycle give the same entries, lines and youngest-line copies as any
+  other stalled row, and the held tile cannot be done before its write.
+- The bounds of 15 refusals, 21 cycles with no query ahead and 69 cycles for
+  any query follow from the rule with a queue of 4, and the per-query check
+  at the ports gives them. An overdue query cannot be refused, because no
+  second overdue query can fall within 16 cycles. A drain loses at most one
+  slot in 16 to overdue queries, and a row is held at most one cycle in 16.
+- The 4 KB figure of 468 holds (15 of 16 slots at two slots per line), and
+  a query that meets no contention still takes 6 cycles.
