@@ -16,9 +16,9 @@ carry only power.
    * - item
      - size
    * - die
-     - 559.008 x 279.450 um
+     - 574.560 x 287.010 um
    * - bank partition
-     - 132.192 x 82.080 um (304 rows)
+     - 136.080 x 85.860 um (318 rows)
    * - spine
      - 102.870 um high (381 rows)
    * - channel between banks
@@ -40,12 +40,91 @@ step are listed in ``tools/README.rst``.
 Sizes
 -----
 
-The sizes come from the first synthesis. The bank netlist holds 31,570 cells
-and 19 macros, and its cells cover 4,549 um2 in their layout views. The scan
-swap replaces each of the 6,373 flops by a scan flop that is 0.0729 um2
-larger, which adds 465 um2. With 36 um2 of taps and 1,668 um2 of macros
-(19 x 14.63 x 6.0 um), the partition holds 6,717 um2. At the specification's
-62% utilization a bank therefore needs 10,834 um2.
+The bank is sized from its routed cell area, because the layout adds a fifth
+to what synthesis gives. The table shows the area of each kind of cell at each
+saved stage of run 021 (``make cell-area``, in um2, taps included and fillers
+left out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - synthesis
+     - floorplan
+     - placement
+     - clock tree
+     - routed
+   * - flops
+     - 1,860.5
+     - 2,325.1
+     - 2,325.1
+     - 2,325.1
+     - 2,325.1
+   * - inverters behind flops
+     - 203.6
+     - 203.6
+     - 211.0
+     - 211.4
+     - 211.4
+   * - other inverters
+     - 65.7
+     - 65.7
+     - 153.4
+     - 149.1
+     - 149.1
+   * - clock buffers and gates
+     - 1.3
+     - 1.3
+     - 1.3
+     - 47.5
+     - 47.5
+   * - hold buffers
+     - 0
+     - 0
+     - 0
+     - 109.1
+     - 152.0
+   * - other buffers
+     - 0.4
+     - 0.4
+     - 213.2
+     - 211.3
+     - 211.3
+   * - logic
+     - 2,417.7
+     - 2,417.7
+     - 2,423.9
+     - 2,421.7
+     - 2,421.7
+   * - SRAMs
+     - 1,667.8
+     - 1,667.8
+     - 1,667.8
+     - 1,667.8
+     - 1,667.8
+   * - taps
+     - 0
+     - 38.6
+     - 38.6
+     - 38.6
+     - 38.6
+   * - total
+     - 6,217.0
+     - 6,720.2
+     - 7,034.3
+     - 7,181.6
+     - 7,224.5
+
+The scan swap replaces each of the 6,373 flops by a scan flop that is
+0.0729 um2 larger (465 um2). Placement adds about 1,600 buffers and 1,100
+inverters for slew and fanout, the clock tree 208 buffers, and hold repair
+2,066 delay cells, most of them on the scan paths between neighbouring flops.
+The kit's scan flops have an inverted output only, so a register that holds
+its value as written is read through an inverter (4,618 of them, 211 um2).
+Synthesis keeps each register's stored value as the RTL names it, because the
+sign-off pairs the netlist's registers with the RTL's by name. A synthesis
+run without the same-polarity rule gave the same netlist, so these inverters
+stay. At the specification's 62% the routed bank needs 11,652 um2.
 
 The die is a 2:1 rectangle with the long side east-west. With four banks of
 width w and three channels across, and two banks of height h and the spine s
@@ -76,17 +155,19 @@ and each bank edge grows from 121.8 to 132.2 um, so that the pins of one bank
 stand 0.10 um apart in place of 0.09 um. With this spine the top's global
 route left 2 gcell edges short of tracks.
 
-With s = 102.87 um, h is rounded to 304 rows (82.08 um) and w to 306 steps
-of 0.432 um (132.192 um), which gives 10,850 um2 and 61.9% utilization at the
-synthesized size. The 0.432 um step is a whole number of sites and of M3 and
-M5 tracks, and the channels and east and west margins are 14 such steps.
-Every bank origin is then on the top's M3 and M5 tracks, so each bank pin
-lies on a top track. The north and south margins are 23 rows, so the top's
-rows run on the same row grid as the die. The die is then 559.008 x
-279.450 um, within 0.1% of 2:1.
+With s = 102.87 um, h is rounded to 318 rows (85.86 um) and w to 315 steps
+of 0.432 um (136.080 um), which gives 11,684 um2 and 61.8% routed
+utilization (61.5% without the taps). The 0.432 um step is a whole number of
+sites and of M3 and M5 tracks, and the channels and east and west margins are
+14 such steps. Every bank origin is then on the top's M3 and M5 tracks, so each
+bank pin lies on a top track. The north and south margins are 23 rows, so the
+top's rows run on the same row grid as the die. The die is then 574.560 x
+287.010 um (164,904 um2), within 0.1% of 2:1.
 
-The placed bank is at 64.8% (cells, taps and macros over the partition), and
-the check allows 61 to 67%. The top's spine rows are 21% full after
+The placed bank is at 60.2% (cells, taps and macros over the partition), and
+the floorplan check allows 56 to 62%, because the clock tree and hold repair
+add about 2.5% of the partition after placement and the routed bank is held
+to 62% by the target check. The top's spine rows are 21% full after
 placement, because the spine height follows the buses rather than the cells.
 
 Bank partition
@@ -274,7 +355,7 @@ to M9 vias use a cut pitch of 0.114 um. The stacks take the plain M6 to M7 via
 rule, because the wide rule's cuts stand 34 nm apart across the strap, where
 the rules want 45 nm. The north row's M6 straps must land
 on the south row's tracks for this. The bank's first M6 strap is therefore at
-6.075 um, chosen so that the bank height plus the spine height less twice that
+7.965 um, chosen so that the bank height plus the spine height less twice that
 offset is a whole number of M6 pitches. The top reads the offset from the
 bank's abstract, and its floorplan stops if this does not hold.
 
@@ -396,17 +477,17 @@ session without the SDC's driving cells.
      - TNS
      - SLVT share
    * - ``tsb_bank``
-     - 34,521
-     - 64.8%
-     - +73.5 ps
+     - 34,468
+     - 60.2%
+     - +94.2 ps
      - 0
-     - 1.8%
+     - 2.0%
    * - ``tsb_top``
-     - 74,814
+     - 73,845
      - 21% of the spine
-     - -10.6 ps
-     - -13.1 ps
-     - 23.3%
+     - +6.4 ps
+     - 0
+     - 17.6%
 
 The clock is ideal with a 30 ps transition, and hold is not yet timed. The
 top's figures rest on the bank's views from placement, whose clock latency
@@ -427,7 +508,7 @@ and fails on any of the following. It also runs on a small placed bank in
      - rule
    * - utilization
      - bank
-     - cells, taps and macros fill 61 to 67% of the partition
+     - cells, taps and macros fill 56 to 62% of the partition
    * - macro columns
      - bank
      - ten macros MY against the west edge, nine R0 against the east edge

@@ -5,9 +5,11 @@ set kit $::env(KIT)
 set root [file dirname [file dirname [file normalize [info script]]]]
 
 # Floorplan targets of the specification
+# The bank is sized for 62% routed, so placed it must stay under that: the clock tree and
+# hold repair add about 2.5% of the partition later
 set partition_utilization 62.0
-set utilization_low 61.0
-set utilization_high 67.0
+set utilization_low 56.0
+set utilization_high 62.0
 set channel_limit 10.0
 set tap_reach 30.0
 set reserve_share [expr {1.0 / 3}]
