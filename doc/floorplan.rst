@@ -608,6 +608,24 @@ registers and routed trunks of 110 um between two tree buffers read up to
 spine's north edge below the port, because the port's wire first crosses the
 north bank row.
 
+The slew at the input of the ``clk`` port buffer is the largest in the top's
+tree: 75.0 ps at SS, 52.8 ps at TT and 41.7 ps at FF (run 019). It is set by
+the ``BUFx2`` that the constraints assume outside the engine, which drives
+about 92 um of wire across the north bank row. The port buffer is already the
+largest buffer of the tree (``BUFx12f``), and its output slew is 10.6 ps, so a
+larger one would not change it. Only a buffer nearer the port would, and the
+port sits over the channel between two banks, which the keep-outs close.
+
+At SS the top's registers are clocked 510.8 ps after the ``clk`` port (run
+020), and the tree is 10 to 16 cells deep. The bank clock pins are reached
+about 330 ps after the port, the bank's own tree adds 182.9 ps, and the top's
+11,286 registers are balanced against the banks' registers. The latency could
+only come down with a shallower tree in both levels (trunks on M7, fewer and
+larger buffers further apart). It costs timing only through the 5% derate on
+the part of the tree that launch and capture do not share, and the port
+budgets count from the mean arrival at the top's registers, so it does not
+reach the ports.
+
 .. list-table::
    :header-rows: 1
 
