@@ -118,7 +118,7 @@ left out).
 The scan swap replaces each of the 6,373 flops by a scan flop that is
 0.0729 um2 larger (465 um2). Placement adds about 1,600 buffers and 1,100
 inverters for slew and fanout, the clock tree 208 buffers, and hold repair
-2,066 delay cells, most of them on the scan paths between neighbouring flops.
+2,066 delay cells, in chains before 719 data and 55 scan inputs.
 The kit's scan flops have an inverted output only, so a register that holds
 its value as written is read through an inverter (4,618 of them, 211 um2).
 Synthesis keeps each register's stored value as the RTL names it, because the

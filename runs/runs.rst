@@ -522,3 +522,23 @@ without the banks. Figures that rest on the SRAM's typical view are estimates.
      - not read
      - 98,975 (banks included)
      - 376,034 timed
+   * - 022
+     - ``tsb_bank``
+     - finished layout at 136.080 x 85.860 um
+     - +75.2
+     - 0
+     - +6.6
+     - 0 (global route)
+     - 0
+     - 7,225 (61.8% of the partition with the taps)
+     - 36,561
+   * - 022
+     - ``tsb_top``
+     - routed repair at a 574.560 x 287.010 um die, stopped
+     - -80.3 routed, -28.3 repaired
+     - -1,794.3 routed
+     - +8.2
+     - 1 after incremental routing
+     - 0
+     - not read
+     - 72,201
