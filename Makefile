@@ -165,11 +165,14 @@ unit:
 # then the project's own scripts; every step runs and the failures are counted
 SIGNOFF_STEPS := gds signoff-bank signoff-top layout-check flat-timing check-targets scan-check reset-x equiv-bank equiv-top checks
 
+# Give SIGNOFF_FLAGS=--record to write the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-bank: $(BANK)/final.gds $(BANK_VIEWS)
-	signoff run signoff/tsb_bank.toml -j $(THREADS)
+	signoff run signoff/tsb_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: $(BANK)/final.gds $(TOP)/final.gds
-	signoff run signoff/tsb_top.toml -j $(THREADS)
+	signoff run signoff/tsb_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff:
 	@$(call count_steps,signoff,$(SIGNOFF_STEPS))
