@@ -11,6 +11,7 @@ module tsb_bank_scheduler
   input  logic rst_n,
 
   input  logic [BANKS-1:0] sched_wr_banks,
+  input  logic [BANKS-1:0] first_stage_banks,
   input  logic commit_lines_valid,
   input  logic [TILE_LINE_BITS-1:0] commit_lines,
   input  logic drain_enable,
@@ -47,7 +48,9 @@ module tsb_bank_scheduler
   end
 
   // Decide the drain and the query per bank. The write schedule arrives late
-  // from the rotator, so it meets each bank's request in the last gate.
+  // from the rotator, so it meets each bank's drain in the last gate. A query
+  // yields to every bank of the first-stage row, which is registered and
+  // holds the banks of the write schedule.
   logic [OQ_BITS:0] drainable_lines;
   logic [L2_CREDIT_BITS-1:0] credits;
   logic drain_ready;
@@ -74,7 +77,7 @@ module tsb_bank_scheduler
   end
 
   assign drain_grant = drain_wanted & ~sched_wr_banks;
-  assign query_grant = query_wanted & ~drain_wanted & ~sched_wr_banks;
+  assign query_grant = query_wanted & ~drain_wanted & ~first_stage_banks;
   assign drain_go = drain_grant != '0;
   assign drain_advance = drain_go;
 

@@ -50,9 +50,7 @@ module tsb_descriptor_table
   output logic [TILE_BITS-1:0] commit_tile,
   output logic commit_lines_valid,
   output logic [5:0] commit_lines,
-  output logic [TILES-1:0] tile_live,
-  output logic [TILES-1:0] tile_committed,
-  output logic [TILES-1:0] tile_done,
+  output logic [TILES-1:0] tile_blocked,
   output logic [TILE_BITS-1:0] live_count,
   output logic [1:0] ev_protocol
 );
@@ -76,6 +74,11 @@ module tsb_descriptor_table
   logic [4:0] entry_rows_left [DESCRIPTORS];
   logic [5:0] entry_lines [DESCRIPTORS];
   logic [SLOTS-1:0] entry_wait [DESCRIPTORS];
+
+  // Tile state by tag
+  logic [TILES-1:0] tile_live;
+  logic [TILES-1:0] tile_committed;
+  logic [TILES-1:0] tile_done;
 
   // Tile order
   logic [POINTER_BITS-1:0] head_pointer;
@@ -407,15 +410,52 @@ module tsb_descriptor_table
   assign commit_decode = commit_accept ? (TILES'(1) << commit_request_tag) : '0;
   assign done_decode = (|ready) ? (TILES'(1) << done_tag) : '0;
 
+  logic [TILES-1:0] live_next;
+  logic [TILES-1:0] committed_next;
+  logic [TILES-1:0] done_next;
+
+  assign live_next = (tile_live & ~drained_decode & ~flushed_tags) | desc_decode;
+  assign committed_next = (tile_committed & ~drained_decode) | commit_decode;
+  assign done_next = (tile_done & ~drained_decode & ~flushed_tags) | done_decode;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_live <= '0;
       tile_committed <= '0;
       tile_done <= '0;
     end else begin
-      tile_live <= (tile_live & ~drained_decode & ~flushed_tags) | desc_decode;
-      tile_committed <= (tile_committed & ~drained_decode) | commit_decode;
-      tile_done <= (tile_done & ~drained_decode & ~flushed_tags) | done_decode;
+      tile_live <= live_next;
+      tile_committed <= committed_next;
+      tile_done <= done_next;
+    end
+  end
+
+  // Decide for every query tag whether a live uncommitted tile at or before
+  // it is not done, from the vectors of the next edge. The forwarding check
+  // then reads one registered bit and no longer compares 32 tags.
+  logic [TILES-1:0] pending_next;
+  logic [TILES-1:0] blocked_next;
+
+  assign pending_next = live_next & ~committed_next & ~done_next;
+
+  always_comb begin
+    for (int q = 0; q < TILES; q++) begin
+      blocked_next[q] = 1'b0;
+      for (int t = 0; t < TILES; t++) begin
+        logic [TILE_BITS-1:0] distance;
+        distance = TILE_BITS'(q) - TILE_BITS'(t);
+        if (!distance[TILE_BITS-1]) begin
+          blocked_next[q] = blocked_next[q] | pending_next[t];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_blocked <= '0;
+    end else begin
+      tile_blocked <= blocked_next;
     end
   end
 

@@ -12,9 +12,7 @@ module tsb_forward_return
   input  logic lsu_query_older,
   input  logic [TILE_BITS-1:0] lsu_query_tag,
 
-  input  logic [TILES-1:0] tile_live,
-  input  logic [TILES-1:0] tile_committed,
-  input  logic [TILES-1:0] tile_done,
+  input  logic [TILES-1:0] tile_blocked,
   input  logic flush_busy,
 
   output logic query_request,
@@ -137,22 +135,10 @@ module tsb_forward_return
   assign query_bank = head_bank;
 
   // Check that every uncommitted tile at or before the query tag is done
-  logic [TILES-1:0] tile_pending;
-  logic [TILES-1:0] at_or_before;
-  logic [TILE_BITS-1:0] tag_distance [TILES];
   logic older_pending;
   logic retry;
 
-  assign tile_pending = tile_live & ~tile_committed & ~tile_done;
-
-  always_comb begin
-    for (int t = 0; t < TILES; t++) begin
-      tag_distance[t] = head_tile - TILE_BITS'(t);
-      at_or_before[t] = !tag_distance[t][TILE_BITS-1];
-    end
-  end
-
-  assign older_pending = (tile_pending & at_or_before) != '0;
+  assign older_pending = tile_blocked[head_tile];
   assign retry = flush_busy || (head_older && older_pending);
 
   // Issue a lookup on a free read slot, or answer retry without one

@@ -18,6 +18,7 @@ module tsb_row_input
   output logic [3:0] head_index,
   output logic [LINE_BITS-1:0] head_data,
   input  logic head_pop,
+  input  logic [1:0] rows_released,
 
   input  logic flush_start,
   input  logic [TILE_BITS-1:0] flush_tag
@@ -82,12 +83,29 @@ module tsb_row_input
   assign write = mx_row_valid & (base_count < COUNT_BITS'(DEPTH));
   assign write_index = flush_start ? advance(read_pointer, kept_count) : write_pointer;
 
+  // Find the entry of the incoming row without counting the flushed rows,
+  // because the entry clock gates close early in the cycle. The flushed rows
+  // are the youngest, so the row goes to the first of them.
+  logic [DEPTH-1:0] first_flushed;
+  logic [DEPTH-1:0] write_slot;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      first_flushed[i] = flushed[i] & ((POINTER_BITS'(i) == read_pointer) | ~flushed[(i + DEPTH - 1) % DEPTH]);
+      if (flushed != '0) begin
+        write_slot[i] = first_flushed[i];
+      end else begin
+        write_slot[i] = (write_pointer == POINTER_BITS'(i)) & (count < COUNT_BITS'(DEPTH));
+      end
+    end
+  end
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clk;
 
     tsb_clock_gate u_entry_gate (
       .clk(clk),
-      .enable((write & (write_index == POINTER_BITS'(i))) | ~rst_n),
+      .enable((mx_row_valid & write_slot[i]) | ~rst_n),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -152,7 +170,7 @@ module tsb_row_input
       credits_owed <= COUNT_BITS'(DEPTH);
       mx_credit <= 1'b0;
     end else begin
-      credits_owed <= credits_owed + COUNT_BITS'(head_pop) + flushed_count - COUNT_BITS'(credit_issue);
+      credits_owed <= credits_owed + COUNT_BITS'(rows_released) + flushed_count - COUNT_BITS'(credit_issue);
       mx_credit <= credit_issue;
     end
   end

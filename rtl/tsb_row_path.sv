@@ -62,6 +62,7 @@ module tsb_row_path
   input  logic [BANKS-1:0][ENTRY_BITS:0] bank_flush_count,
 
   output logic [BANKS-1:0] sched_wr_banks,
+  output logic [BANKS-1:0] first_stage_banks,
   output logic [1:0] oq_push,
   output logic [BANK_BITS-1:0] oq_push_bank0,
   output logic [BANK_BITS-1:0] oq_push_bank1,
@@ -73,9 +74,7 @@ module tsb_row_path
   output logic flush_oq_valid,
   output logic [OQ_BITS:0] flush_oq_count,
   output logic flush_busy,
-  output logic [TILES-1:0] tile_live,
-  output logic [TILES-1:0] tile_committed,
-  output logic [TILES-1:0] tile_done,
+  output logic [TILES-1:0] tile_blocked,
   output logic [TILE_BITS-1:0] live_count,
   output logic ev_fault,
   output logic [1:0] ev_protocol,
@@ -88,6 +87,7 @@ module tsb_row_path
   logic [3:0] head_index;
   logic [LINE_BITS-1:0] head_data;
   logic head_pop;
+  logic [1:0] rows_released;
   logic row_error;
 
   // Descriptor of the head row
@@ -142,6 +142,7 @@ module tsb_row_path
     .head_index(head_index),
     .head_data(head_data),
     .head_pop(head_pop),
+    .rows_released(rows_released),
     .flush_start(flush_start),
     .flush_tag(flush_tag)
   );
@@ -189,9 +190,7 @@ module tsb_row_path
     .commit_tile(commit_tile),
     .commit_lines_valid(commit_lines_valid),
     .commit_lines(commit_lines),
-    .tile_live(tile_live),
-    .tile_committed(tile_committed),
-    .tile_done(tile_done),
+    .tile_blocked(tile_blocked),
     .live_count(live_count),
     .ev_protocol(ev_protocol)
   );
@@ -206,6 +205,7 @@ module tsb_row_path
     .head_data(head_data),
     .head_pop(head_pop),
     .row_error(row_error),
+    .rows_released(rows_released),
     .head_found(head_found),
     .head_entry(head_entry),
     .head_base(head_base),
@@ -236,6 +236,7 @@ module tsb_row_path
     .bank_flush_done(bank_flush_done),
     .bank_flush_count(bank_flush_count),
     .sched_wr_banks(sched_wr_banks),
+    .first_stage_banks(first_stage_banks),
     .bank_wr_valid(bank_wr_valid),
     .bank_wr_alloc(bank_wr_alloc),
     .bank_wr_mask(bank_wr_mask),

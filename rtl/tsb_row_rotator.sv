@@ -12,6 +12,7 @@ module tsb_row_rotator
   input  logic [LINE_BITS-1:0] head_data,
   output logic head_pop,
   output logic row_error,
+  output logic [1:0] rows_released,
 
   input  logic head_found,
   input  logic [3:0] head_entry,
@@ -47,6 +48,7 @@ module tsb_row_rotator
   input  logic [BANKS-1:0][ENTRY_BITS:0] bank_flush_count,
 
   output logic [BANKS-1:0] sched_wr_banks,
+  output logic [BANKS-1:0] first_stage_banks,
   output logic [BANKS-1:0] bank_wr_valid,
   output logic [BANKS-1:0] bank_wr_alloc,
   output logic [BANKS-1:0][LINE_WORDS-1:0] bank_wr_mask,
@@ -72,6 +74,16 @@ module tsb_row_rotator
   localparam int VA_WORD_BITS = VA_BITS - 2;
   localparam int PRODUCT_BITS = 34;
 
+  // Descriptor stage
+  logic s0_valid;
+  logic [3:0] s0_entry;
+  logic [TILE_BITS-1:0] s0_tag;
+  logic [3:0] s0_index;
+  logic [VA_BITS-1:2] s0_base;
+  logic [31:2] s0_stride;
+  logic [3:0] s0_words;
+  logic [LINE_BITS-1:0] s0_data;
+
   // First stage
   logic s1_valid;
   logic [3:0] s1_entry;
@@ -86,49 +98,92 @@ module tsb_row_rotator
   logic s1_second;
   logic [LINE_BITS-1:0] s1_data;
 
-  // Compute the head row's address
-  logic signed [PRODUCT_BITS-1:0] product;
-  logic [VA_WORD_BITS-1:0] head_va;
-  logic [5:0] head_page_line;
-  logic [5:0] head_next_page_line;
-  logic [WORD_BITS:0] head_last_word;
-
-  assign product = $signed({1'b0, head_index}) * $signed(head_stride);
-  assign head_va = head_base + {{(VA_WORD_BITS-PRODUCT_BITS){product[PRODUCT_BITS-1]}}, product};
-  assign head_page_line = head_va[9:4];
-  assign head_next_page_line = head_page_line + 6'd1;
-  assign head_last_word = {1'b0, head_va[3:0]} + {1'b0, head_words};
-
-  // Take the head into the first stage
+  // Take the head into the descriptor stage
   logic move;
   logic last_part;
   logic drop;
+  logic s0_drop;
+  logic s0_move;
   logic head_ready;
   logic head_bad;
   logic head_take;
+  logic [TILE_BITS-1:0] s0_flush_age;
 
   assign head_ready = head_valid & head_found & ~flush_busy;
   assign head_bad = head_ready & (head_index > head_rows);
-  assign head_take = head_ready & ~head_bad & (~s1_valid | (move & last_part));
+  assign head_take = head_ready & ~head_bad & (~s0_valid | s0_move);
   assign head_pop = head_take | head_bad;
   assign row_error = head_bad;
 
+  // Drop a descriptor-stage row of a flushed tile, as in the first stage
+  assign s0_flush_age = s0_tag - flush_tag;
+  assign s0_drop = s0_valid & flush_start & ~s0_flush_age[TILE_BITS-1];
+  assign s0_move = s0_valid & ~s0_drop & (~s1_valid | (move & last_part));
+
+  // Return a matrix credit for each row that leaves the descriptor stage or
+  // is dropped at the head. A row that is still in the descriptor stage keeps
+  // its credit, so a row never waits in the rotator after the next credit.
+  assign rows_released = 2'(head_bad) + 2'(s0_move | s0_drop);
+
+  logic s0_data_clk;
+
+  tsb_clock_gate u_s0_gate (
+    .clk(clk),
+    .enable(head_take | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(s0_data_clk)
+  );
+
+  always_ff @(posedge s0_data_clk) begin
+    s0_data <= head_data;
+    s0_entry <= head_entry;
+    s0_tag <= head_tag;
+    s0_index <= head_index;
+    s0_base <= head_base;
+    s0_stride <= head_stride;
+    s0_words <= head_words;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s0_valid <= 1'b0;
+    end else if (head_take) begin
+      s0_valid <= 1'b1;
+    end else if (s0_move | s0_drop) begin
+      s0_valid <= 1'b0;
+    end
+  end
+
+  // Compute the row's address
+  logic signed [PRODUCT_BITS-1:0] product;
+  logic [VA_WORD_BITS-1:0] row_va;
+  logic [5:0] row_page_line;
+  logic [5:0] row_next_page_line;
+  logic [WORD_BITS:0] row_last_word;
+
+  assign product = $signed({1'b0, s0_index}) * $signed(s0_stride);
+  assign row_va = s0_base + {{(VA_WORD_BITS-PRODUCT_BITS){product[PRODUCT_BITS-1]}}, product};
+  assign row_page_line = row_va[9:4];
+  assign row_next_page_line = row_page_line + 6'd1;
+  assign row_last_word = {1'b0, row_va[3:0]} + {1'b0, s0_words};
+
+  // Take the descriptor-stage row into the first stage
   logic s1_data_clk;
 
   tsb_clock_gate u_s1_gate (
     .clk(clk),
-    .enable(head_take | ~rst_n),
+    .enable(s0_move | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(s1_data_clk)
   );
 
   always_ff @(posedge s1_data_clk) begin
-    s1_data <= head_data;
-    s1_entry <= head_entry;
-    s1_tag <= head_tag;
-    s1_first_word <= head_va[3:0];
-    s1_words <= head_words;
-    s1_wraps <= head_last_word[WORD_BITS];
+    s1_data <= s0_data;
+    s1_entry <= s0_entry;
+    s1_tag <= s0_tag;
+    s1_first_word <= row_va[3:0];
+    s1_words <= s0_words;
+    s1_wraps <= row_last_word[WORD_BITS];
   end
 
   // The second part of a row that crosses into the next page moves on its
@@ -138,7 +193,7 @@ module tsb_row_rotator
       s1_valid <= 1'b0;
       s1_second <= 1'b0;
     end else begin
-      if (head_take) begin
+      if (s0_move) begin
         s1_valid <= 1'b1;
         s1_second <= 1'b0;
       end else if ((move & last_part) | drop) begin
@@ -149,12 +204,31 @@ module tsb_row_rotator
     end
   end
 
+  // Keep the banks of the first-stage row in a register of their own. A
+  // forwarding read yields to them whether the row moves or not, so that its
+  // issue does not wait for the stall decision.
+  logic row_both_parts;
+
+  assign row_both_parts = row_last_word[WORD_BITS] & (row_page_line != 6'h3f);
+
   always_ff @(posedge clk) begin
-    if (head_take) begin
-      s1_line <= head_va[VA_WORD_BITS-1:4];
-      s1_bank0 <= head_page_line[2:0] + head_page_line[5:3];
-      s1_bank1 <= head_next_page_line[2:0] + head_next_page_line[5:3];
-      s1_split <= head_last_word[WORD_BITS] & (head_page_line == 6'h3f);
+    if (!rst_n) begin
+      first_stage_banks <= '0;
+    end else if (s0_move) begin
+      first_stage_banks <= (BANKS'(1) << (row_page_line[2:0] + row_page_line[5:3])) | (row_both_parts ? (BANKS'(1) << (row_next_page_line[2:0] + row_next_page_line[5:3])) : '0);
+    end else if ((move & last_part) | drop) begin
+      first_stage_banks <= '0;
+    end else if (move) begin
+      first_stage_banks <= BANKS'(1) << s1_bank1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s0_move) begin
+      s1_line <= row_va[VA_WORD_BITS-1:4];
+      s1_bank0 <= row_page_line[2:0] + row_page_line[5:3];
+      s1_bank1 <= row_next_page_line[2:0] + row_next_page_line[5:3];
+      s1_split <= row_last_word[WORD_BITS] & (row_page_line == 6'h3f);
     end else if (move & ~last_part) begin
       s1_line <= s1_line + 1'b1;
       s1_bank0 <= s1_bank1;
@@ -220,7 +294,10 @@ module tsb_row_rotator
   logic stall;
   logic [TILE_BITS-1:0] flush_age;
 
-  assign full_stall = (allocate0 & |(bank_full & bank0_select)) | (allocate1 & |(bank_full & bank1_select));
+  // Stall on a full bank whether the part would merge or allocate, and keep
+  // the merge compare and the page lookup off the move decision, because the
+  // slot schedule of every bank waits for it.
+  assign full_stall = |(bank_full & (bank0_select | bank1_select));
   assign stall = ~oq_space_ok | full_stall | lookup_stall;
   assign flush_age = s1_tag - flush_tag;
 
@@ -362,6 +439,19 @@ module tsb_row_rotator
     book_row_done <= last_part;
   end
 
-  assign pipeline_empty = ~s1_valid & ~(|bank_wr_valid);
+  assign pipeline_empty = ~s0_valid & ~s1_valid & ~(|bank_wr_valid);
+
+  // Check that the registered banks are those of the first-stage row, from
+  // the first reset on
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  first_stage_banks_match: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || $isunknown({s1_valid, first_stage_banks, bank0_select, bank1_select}))
+    first_stage_banks == (s1_valid ? (bank0_select | bank1_select) : '0));
 
 endmodule

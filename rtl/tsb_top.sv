@@ -140,6 +140,7 @@ module tsb_top
 
   // Row path to return path
   logic [BANKS-1:0] sched_wr_banks;
+  logic [BANKS-1:0] first_stage_banks;
   logic [1:0] oq_push;
   logic [BANK_BITS-1:0] oq_push_bank0;
   logic [BANK_BITS-1:0] oq_push_bank1;
@@ -151,9 +152,7 @@ module tsb_top
   logic flush_oq_valid;
   logic [OQ_BITS:0] flush_oq_count;
   logic flush_busy;
-  logic [TILES-1:0] tile_live;
-  logic [TILES-1:0] tile_committed;
-  logic [TILES-1:0] tile_done;
+  logic [TILES-1:0] tile_blocked;
   logic [TILE_BITS-1:0] live_count;
   logic ev_fault;
   logic [1:0] ev_protocol;
@@ -215,6 +214,7 @@ module tsb_top
     .bank_flush_done(bank_flush_done),
     .bank_flush_count(bank_flush_count),
     .sched_wr_banks(sched_wr_banks),
+    .first_stage_banks(first_stage_banks),
     .oq_push(oq_push),
     .oq_push_bank0(oq_push_bank0),
     .oq_push_bank1(oq_push_bank1),
@@ -226,9 +226,7 @@ module tsb_top
     .flush_oq_valid(flush_oq_valid),
     .flush_oq_count(flush_oq_count),
     .flush_busy(flush_busy),
-    .tile_live(tile_live),
-    .tile_committed(tile_committed),
-    .tile_done(tile_done),
+    .tile_blocked(tile_blocked),
     .live_count(live_count),
     .ev_fault(ev_fault),
     .ev_protocol(ev_protocol),
@@ -270,6 +268,7 @@ module tsb_top
     .clk(clk),
     .rst_n(core_rst_n),
     .sched_wr_banks(sched_wr_banks),
+    .first_stage_banks(first_stage_banks),
     .commit_lines_valid(commit_lines_valid),
     .commit_lines(commit_lines),
     .drain_enable(cfg_drain_enable),
@@ -336,9 +335,7 @@ module tsb_top
     .lsu_query_line(lsu_query_line),
     .lsu_query_older(lsu_query_older),
     .lsu_query_tag(lsu_query_tag),
-    .tile_live(tile_live),
-    .tile_committed(tile_committed),
-    .tile_done(tile_done),
+    .tile_blocked(tile_blocked),
     .flush_busy(flush_busy),
     .query_request(query_request),
     .query_bank(query_bank),

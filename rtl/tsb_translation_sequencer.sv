@@ -142,7 +142,9 @@ module tsb_translation_sequencer
 
   assign lookup_translated = |(hit_translated | hit_captured);
 
-  assign lookup_stall = ~lookup_hit & ~(|free) & ~(|translated);
+  // Stall while every slot is pending, even for a row whose page is among
+  // them, so that the stall does not wait for the page compare.
+  assign lookup_stall = ~(|free) & ~(|translated);
 
   // Update the slots
   logic [SLOTS-1:0] allocate;

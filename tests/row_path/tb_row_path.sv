@@ -82,15 +82,23 @@ module tb_row_path;
   logic flush_oq_valid;
   logic [OQ_BITS:0] flush_oq_count;
   logic flush_busy;
-  logic [TILES-1:0] tile_live;
-  logic [TILES-1:0] tile_committed;
-  logic [TILES-1:0] tile_done;
+  logic [TILES-1:0] tile_blocked;
+  logic [BANKS-1:0] first_stage_banks;
   logic [TILE_BITS-1:0] live_count;
   logic ev_fault;
   logic [1:0] ev_protocol;
   logic ev_flush;
 
   tsb_row_path u_dut (.*);
+
+  // Read the tag vectors inside the descriptor table
+  logic [TILES-1:0] tile_live;
+  logic [TILES-1:0] tile_committed;
+  logic [TILES-1:0] tile_done;
+
+  assign tile_live = u_dut.u_descriptor_table.tile_live;
+  assign tile_committed = u_dut.u_descriptor_table.tile_committed;
+  assign tile_done = u_dut.u_descriptor_table.tile_done;
 
   // Report a failed check
   task automatic check(input logic condition, input string message);
@@ -515,7 +523,7 @@ module tb_row_path;
   task automatic wait_idle();
     int start;
     start = edge_count;
-    while ((expected.size() != 0 || u_dut.u_row_rotator.s1_valid) && edge_count < start + 300) begin
+    while ((expected.size() != 0 || u_dut.u_row_rotator.s0_valid || u_dut.u_row_rotator.s1_valid) && edge_count < start + 300) begin
       @(negedge clk);
     end
     check(expected.size() == 0, $sformatf("%0d expected moves never appeared", expected.size()));

@@ -37,10 +37,25 @@ module tb_return_path;
   logic [TILES-1:0] tile_live;
   logic [TILES-1:0] tile_committed;
   logic [TILES-1:0] tile_done;
+  logic [TILES-1:0] tile_blocked;
   logic [TILE_BITS-1:0] live_count;
   logic ev_fault;
   logic [1:0] ev_protocol;
   logic ev_flush;
+
+  // Mark the query tags that an older pending tile blocks, as the descriptor table does
+  always_comb begin
+    for (int q = 0; q < TILES; q++) begin
+      tile_blocked[q] = 1'b0;
+      for (int t = 0; t < TILES; t++) begin
+        logic [TILE_BITS-1:0] distance;
+        distance = TILE_BITS'(q) - TILE_BITS'(t);
+        if (!distance[TILE_BITS-1]) begin
+          tile_blocked[q] = tile_blocked[q] | (tile_live[t] & ~tile_committed[t] & ~tile_done[t]);
+        end
+      end
+    end
+  end
 
   // Ports of the engine
   logic l2_credit;
@@ -144,6 +159,7 @@ module tb_return_path;
     .clk(clk),
     .rst_n(rst_n),
     .sched_wr_banks(sched_wr_banks),
+    .first_stage_banks(sched_wr_banks),
     .commit_lines_valid(commit_lines_valid),
     .commit_lines(commit_lines),
     .drain_enable(cfg_drain_enable),
@@ -188,9 +204,7 @@ module tb_return_path;
     .lsu_query_line(lsu_query_line),
     .lsu_query_older(lsu_query_older),
     .lsu_query_tag(lsu_query_tag),
-    .tile_live(tile_live),
-    .tile_committed(tile_committed),
-    .tile_done(tile_done),
+    .tile_blocked(tile_blocked),
     .flush_busy(flush_busy),
     .query_request(query_request),
     .query_bank(query_bank),
