@@ -19,7 +19,11 @@ a sign-off report, a review finding or a failing test, and the change and its
 reason are recorded in the run records. Two such changes followed, both called
 for by the top's sign-off in run 011 (run record 012): the reset
 synchronizer's test bypass is built from gates of its own, and the
-assertions of the bank and its entries start at the first reset.
+assertions of the bank and its entries start at the first reset. A third was
+called for by the top's failing setup paths at the larger bank partition
+(run record 022): the rotator takes each row into a descriptor register
+first, its stall decision comes from registers alone, and the forwarding
+done check reads one registered bit per tag.
 
 Terms and widths
 ----------------
@@ -77,16 +81,19 @@ row, at most one per cycle, each with its tag, row index and 512 bits of data
 (word ``w`` of the row in bits [32w+31:32w]). The link is credit based. The
 input queue holds 6 rows. After its reset ends, and once ``mx_ready`` is high,
 the engine returns its 6 initial credits, one per cycle. It returns one credit
-for every row that leaves the queue, whether the row is written or dropped. The
-credit loop is 4 cycles (credit register, the matrix unit's register, its row
-register, the engine's queue write), so 6 entries give one row per cycle with
-2 rows to spare.
+for every row that leaves the rotator's descriptor register, and for every
+row that is dropped, whether at the head of the queue or by a flush. The
+credit loop is 5 cycles (credit register, the matrix unit's register, its row
+register, the engine's queue write, the descriptor register), so 6 credits
+give one row per cycle with 1 row to spare.
 
 A row waits at the head of the queue until its tile's descriptor is present. A
 row whose index is not below the tile's row count is dropped and counted in
 ``ERR_PROTOCOL``.
 
-The row rotator computes the row's VA, rotates the data by VA[5:2] so that
+The row rotator takes the head row with its tile's descriptor (base, stride
+and width) into a descriptor register. From there it computes the row's VA,
+rotates the data by VA[5:2] so that
 each word lands at its line offset, and splits the row into at most two parts:
 the words that fall in line L = VA[47:6] and those that wrap into line L+1. The
 two lines always lie in different banks. Each part either merges into its
@@ -105,9 +112,13 @@ merge into it. Two entries of
 one tile can then hold the same line. They drain in order, and a forwarding
 query reports the younger one with ``multi`` set.
 
-The row path stalls at the rotator when a bank that needs a new entry has none
-free, when the order queue has fewer than two free slots, or when a page that
-the row needs has no slot and no slot is free. A stalled row reserves nothing.
+The row path stalls at the rotator's first stage when a bank that the row
+writes has no free entry, even for a part that would merge, when the order
+queue has fewer than two free slots, or while every page slot is pending.
+These conditions are taken from registers alone, because the bank port
+schedule of every bank waits for them (section Bank port scheduling), and the
+merge compare and the page lookup would make that path too long. A stalled
+row reserves nothing.
 A row whose two lines lie in different pages takes two cycles in the rotator,
 one for each part.
 
@@ -123,8 +134,9 @@ translated and not stale.
 - On a pending slot the part carries the slot number, and its entry waits.
 - With no slot, the part takes a free slot, or else the translated slot that
   was filled longest ago, and the sequencer sends one DTLB request for it. The
-  slot records the requesting tile. With no free or translated slot the row
-  stalls.
+  slot records the requesting tile.
+
+While every slot is pending, the row stalls, even if its page is among them.
 
 Each response is broadcast to every bank and to every row still in the
 rotator as (slot, PA[47:12], fault). Every entry and row waiting on that slot
@@ -261,6 +273,11 @@ The top schedules every SRAM access of every bank, so a bank never arbitrates
 and each access returns at a fixed latency. For each bank the priority is write,
 then drain read, then forwarding read, all decided for the macro edge M in the
 cycle that ends at edge M-2. A write is known from the rotator's first stage.
+A forwarding read also yields to every bank that the row in the first stage
+writes, whether that row moves in the cycle or stalls. The banks of that row
+are held in a register, so the issue of a query does not wait for the stall
+decision, and a row that stalls keeps the read slot of its banks from
+queries but not from drains, which free the entries that it may wait for.
 A drain whose slot is taken by a write is not issued that cycle, and the next
 line waits behind it, so two drains never meet at the drain mux. A stream whose
 consecutive lines change bank settles after at most two lost cycles into a phase
@@ -304,16 +321,20 @@ Forwarding, 6 cycles:
 
 Drain: head select with slot and credit check (0), bank drain register (1),
 macro access (2), bank read register (3), L2 output register after the drain mux
-(4). Row write: input queue head (0), VA, page lookup and bank (1), rotation,
-merge decision and slot allocation (2), bank input register (3), merge, parity
-and macro write (4). Snoop: input register (0), bank snoop register (1), CAM
+(4). Row write: input queue head (0), descriptor lookup (1), VA and bank (2),
+page lookup, rotation, merge decision and slot allocation (3), bank input
+register (4), merge, parity and macro write (5). Snoop: input register (0), bank snoop register (1), CAM
 compare to hit register (2), output register (3), sampled by the L2 at 4.
 Translation: response sampled (0), broadcast register (1), bank broadcast
 register (2), entries updated (3).
 
 A row counts as written at the edge of its macro write. Done is set no earlier
 than the edge after that, so a query that passes the done check compares after
-the row's entry and line are in place. A query that arrives in any cycle after
+the row's entry and line are in place. The done check reads one bit of a
+per-tag vector that the descriptor table registers from the next state of its
+tiles: bit q is set when some live uncommitted tile at or before tag q is not
+done. The check therefore sees the same tile state as a compare of the tags
+would, and only one bit crosses to the forwarding return. A query that arrives in any cycle after
 the last row of a tile is accepted, with the bank full or not, either gets
 retry or sees the row.
 
@@ -460,6 +481,11 @@ has these signals. Timing is given for the cycle that ends at edge E.
      - combinational: banks written by the row that moves from the first
        to the second rotator stage in this cycle, whose macro write is at
        E+2
+   * - ``first_stage_banks``
+     - out
+     - 8
+     - registered: banks of the row in the first rotator stage, whether it
+       moves or not
    * - ``oq_push``, ``oq_push_bank0``, ``oq_push_bank1``
      - out
      - 2, 3, 3
@@ -488,10 +514,11 @@ has these signals. Timing is given for the cycle that ends at edge E.
      - out
      - 1
      - a flush is in progress
-   * - ``tile_live``, ``tile_committed``, ``tile_done``
+   * - ``tile_blocked``
      - out
-     - 32, 32, 32
-     - per tag, registered
+     - 32
+     - per query tag: some live uncommitted tile at or before it is not
+       done, registered
    * - ``live_count``
      - out
      - 5
@@ -505,9 +532,10 @@ has these signals. Timing is given for the cycle that ends at edge E.
      - 2
      - protocol errors in the cycle, 0 to 3
 
-The flush sequence is: stop taking rows from the queue, drop a first-stage
-row of a flushed tile (it could wait for ever on a bank full of flushed
-entries), let the other rows in the rotator reach their banks, broadcast the flush, take each bank's count, roll
+The flush sequence is: stop taking rows from the queue, drop a row of a
+flushed tile in the descriptor register or the first stage (it could wait for
+ever on a bank full of flushed entries), let the other rows in the rotator
+reach their banks, broadcast the flush, take each bank's count, roll
 back the occupancy counters and the order queue, drop the flushed descriptors,
 rows and slots, clear the youngest-line copies, and acknowledge.
 
@@ -515,7 +543,8 @@ Return path
 ~~~~~~~~~~~
 
 The scheduler decides, in the cycle that ends at edge E, the drain and the
-query whose macro access is at E+2, after the writes in ``sched_wr_banks``.
+query whose macro access is at E+2, the drain after the writes in
+``sched_wr_banks`` and the query after the banks in ``first_stage_banks``.
 The drain head register (E) drives the bank's ``drain_valid``. The query leaves
 the query queue in the same cycle and is registered in the bank's query
 register at E. Both returns follow their requests through shift registers of
