@@ -25,7 +25,10 @@ module tsb_bank_scheduler
 
   input  logic query_request,
   input  logic [BANK_BITS-1:0] query_bank,
+  input  logic query_head_valid,
+  input  logic query_overdue,
   output logic [BANKS-1:0] query_grant,
+  output logic [BANKS-1:0] hold_wr_banks,
 
   output logic [BANKS-1:0] drain_valid,
   output logic [BANKS-1:0] free_valid,
@@ -76,8 +79,23 @@ module tsb_bank_scheduler
     end
   end
 
-  assign drain_grant = drain_wanted & ~sched_wr_banks;
-  assign query_grant = query_wanted & ~drain_wanted & ~first_stage_banks;
+  // An overdue query takes its bank's slot ahead of the drain and the write,
+  // and a drain that lost its slot in the last cycle goes ahead of the write.
+  // The row that would write such a bank holds in the rotator. The hold is
+  // taken from registers, so an overdue query that turns into retry in its
+  // cycle may still hold a row.
+  logic drain_lost;
+  logic [BANKS-1:0] overdue_banks;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      overdue_banks[b] = query_overdue && query_wanted[b];
+      hold_wr_banks[b] = (query_head_valid && query_overdue && (query_bank == BANK_BITS'(b))) || (drain_lost && drain_enable && (drain_bank == BANK_BITS'(b)));
+    end
+  end
+
+  assign drain_grant = drain_wanted & ~sched_wr_banks & ~overdue_banks;
+  assign query_grant = query_overdue ? query_wanted : (query_wanted & ~drain_wanted & ~first_stage_banks);
   assign drain_go = drain_grant != '0;
   assign drain_advance = drain_go;
 
@@ -90,10 +108,12 @@ module tsb_bank_scheduler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_taken <= 1'b0;
+      drain_lost <= 1'b0;
       drainable_lines <= '0;
       credits <= '0;
     end else begin
       drain_taken <= drain_go;
+      drain_lost <= drain_ready && !drain_go;
       drainable_lines <= drainable_lines + committed_lines - (OQ_BITS+1)'(drain_taken);
       credits <= credits + L2_CREDIT_BITS'(credit_pulse) - L2_CREDIT_BITS'(drain_taken);
     end

@@ -17,6 +17,8 @@ module tsb_forward_return
 
   output logic query_request,
   output logic [BANK_BITS-1:0] query_bank,
+  output logic query_head_valid,
+  output logic query_overdue,
   input  logic [BANKS-1:0] query_grant,
 
   output logic [BANKS-1:0] fwd_valid,
@@ -133,6 +135,7 @@ module tsb_forward_return
   end
 
   assign query_bank = head_bank;
+  assign query_head_valid = head_valid;
 
   // Check that every uncommitted tile at or before the query tag is done
   logic older_pending;
@@ -145,6 +148,27 @@ module tsb_forward_return
   assign query_request = head_valid && !retry;
   assign pop = (head_valid && retry) || (query_grant != '0);
   assign fwd_valid = query_grant;
+
+  // Count the cycles in which the head query wanted its bank's read slot and
+  // did not get it. After 15 the query is overdue and takes the slot ahead of
+  // the write and the drain. The next query starts again from zero.
+  localparam int REFUSAL_LIMIT = 15;
+
+  logic [3:0] refusals;
+  logic refused;
+
+  assign refused = query_request && (query_grant == '0);
+  assign query_overdue = refusals == 4'(REFUSAL_LIMIT);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refusals <= '0;
+    end else if (pop) begin
+      refusals <= '0;
+    end else if (refused && !query_overdue) begin
+      refusals <= refusals + 4'd1;
+    end
+  end
 
   assign fwd_tag = head_tag;
   assign fwd_older = head_older;

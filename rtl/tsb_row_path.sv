@@ -61,6 +61,7 @@ module tsb_row_path
   input  logic [BANKS-1:0] bank_flush_done,
   input  logic [BANKS-1:0][ENTRY_BITS:0] bank_flush_count,
 
+  input  logic [BANKS-1:0] hold_wr_banks,
   output logic [BANKS-1:0] sched_wr_banks,
   output logic [BANKS-1:0] first_stage_banks,
   output logic [1:0] oq_push,
@@ -235,6 +236,7 @@ module tsb_row_path
     .bank_freed(bank_freed),
     .bank_flush_done(bank_flush_done),
     .bank_flush_count(bank_flush_count),
+    .hold_wr_banks(hold_wr_banks),
     .sched_wr_banks(sched_wr_banks),
     .first_stage_banks(first_stage_banks),
     .bank_wr_valid(bank_wr_valid),

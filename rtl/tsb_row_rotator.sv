@@ -47,6 +47,7 @@ module tsb_row_rotator
   input  logic [BANKS-1:0] bank_flush_done,
   input  logic [BANKS-1:0][ENTRY_BITS:0] bank_flush_count,
 
+  input  logic [BANKS-1:0] hold_wr_banks,
   output logic [BANKS-1:0] sched_wr_banks,
   output logic [BANKS-1:0] first_stage_banks,
   output logic [BANKS-1:0] bank_wr_valid,
@@ -298,7 +299,7 @@ module tsb_row_rotator
   // the merge compare and the page lookup off the move decision, because the
   // slot schedule of every bank waits for it.
   assign full_stall = |(bank_full & (bank0_select | bank1_select));
-  assign stall = ~oq_space_ok | full_stall | lookup_stall;
+  assign stall = ~oq_space_ok | full_stall | lookup_stall | (|(hold_wr_banks & (bank0_select | bank1_select)));
   assign flush_age = s1_tag - flush_tag;
 
   // Drop a first-stage row of a flushed tile rather than let it wait for an

@@ -140,6 +140,7 @@ module tsb_top
 
   // Row path to return path
   logic [BANKS-1:0] sched_wr_banks;
+  logic [BANKS-1:0] hold_wr_banks;
   logic [BANKS-1:0] first_stage_banks;
   logic [1:0] oq_push;
   logic [BANK_BITS-1:0] oq_push_bank0;
@@ -213,6 +214,7 @@ module tsb_top
     .flush_tile(flush_tile),
     .bank_flush_done(bank_flush_done),
     .bank_flush_count(bank_flush_count),
+    .hold_wr_banks(hold_wr_banks),
     .sched_wr_banks(sched_wr_banks),
     .first_stage_banks(first_stage_banks),
     .oq_push(oq_push),
@@ -242,6 +244,8 @@ module tsb_top
   logic query_request;
   logic [BANK_BITS-1:0] query_bank;
   logic [BANKS-1:0] query_grant;
+  logic query_head_valid;
+  logic query_overdue;
   logic [BANKS-1:0] drain_valid;
   logic [BANKS-1:0] free_valid;
   logic cfg_parity_check;
@@ -280,7 +284,10 @@ module tsb_top
     .ack_advance(ack_advance),
     .query_request(query_request),
     .query_bank(query_bank),
+    .query_head_valid(query_head_valid),
+    .query_overdue(query_overdue),
     .query_grant(query_grant),
+    .hold_wr_banks(hold_wr_banks),
     .drain_valid(drain_valid),
     .free_valid(free_valid),
     .ack_valid(ack_valid),
@@ -339,6 +346,8 @@ module tsb_top
     .flush_busy(flush_busy),
     .query_request(query_request),
     .query_bank(query_bank),
+    .query_head_valid(query_head_valid),
+    .query_overdue(query_overdue),
     .query_grant(query_grant),
     .fwd_valid(fwd_valid),
     .fwd_tag(fwd_tag),

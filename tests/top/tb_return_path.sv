@@ -26,6 +26,13 @@ module tb_return_path;
 
   // Row path side, driven by the test
   logic [BANKS-1:0] sched_wr_banks;
+  logic [BANKS-1:0] hold_wr_banks;
+  logic [BANKS-1:0] written_banks;
+  logic query_head_valid;
+  logic query_overdue;
+
+  // Hold the writes that an overdue query or a waiting drain takes, as the rotator does
+  assign written_banks = sched_wr_banks & ~hold_wr_banks;
   logic [1:0] oq_push;
   logic [BANK_BITS-1:0] oq_push_bank0;
   logic [BANK_BITS-1:0] oq_push_bank1;
@@ -158,7 +165,7 @@ module tb_return_path;
   tsb_bank_scheduler u_bank_scheduler (
     .clk(clk),
     .rst_n(rst_n),
-    .sched_wr_banks(sched_wr_banks),
+    .sched_wr_banks(written_banks),
     .first_stage_banks(sched_wr_banks),
     .commit_lines_valid(commit_lines_valid),
     .commit_lines(commit_lines),
@@ -171,7 +178,10 @@ module tb_return_path;
     .ack_advance(ack_advance),
     .query_request(query_request),
     .query_bank(query_bank),
+    .query_head_valid(query_head_valid),
+    .query_overdue(query_overdue),
     .query_grant(query_grant),
+    .hold_wr_banks(hold_wr_banks),
     .drain_valid(drain_valid),
     .free_valid(free_valid),
     .ack_valid(ack_valid),
@@ -208,6 +218,8 @@ module tb_return_path;
     .flush_busy(flush_busy),
     .query_request(query_request),
     .query_bank(query_bank),
+    .query_head_valid(query_head_valid),
+    .query_overdue(query_overdue),
     .query_grant(query_grant),
     .fwd_valid(fwd_valid),
     .fwd_tag(fwd_tag),
@@ -373,6 +385,15 @@ module tb_return_path;
     end
   end
 
+  // Count the cycles in which a write is held for a drain or a query
+  int held_cycles;
+
+  always @(posedge clk) begin
+    if (hold_wr_banks != '0) begin
+      held_cycles <= held_cycles + 1;
+    end
+  end
+
   // Check that each bank gets at most one macro access per edge
   always @(posedge clk) begin
     logic [BANKS-1:0] drain_decision;
@@ -381,8 +402,8 @@ module tb_return_path;
       if (drain_advance) begin
         drain_decision[drain_bank] = 1'b1;
       end
-      if ((sched_wr_banks & drain_decision) != '0 || (sched_wr_banks & fwd_valid) != '0 || (drain_decision & fwd_valid) != '0) begin
-        $error("cycle %0d: two macro accesses in one bank: write %b drain %b query %b", cycle, sched_wr_banks, drain_decision, fwd_valid);
+      if ((written_banks & drain_decision) != '0 || (written_banks & fwd_valid) != '0 || (drain_decision & fwd_valid) != '0) begin
+        $error("cycle %0d: two macro accesses in one bank: write %b drain %b query %b", cycle, written_banks, drain_decision, fwd_valid);
         errors++;
       end
     end
@@ -778,22 +799,26 @@ module tb_return_path;
     grant_credits(7);
     wait_cycles(12);
 
-    $display("drain: writes take the head bank's slot");
+    $display("drain: writes take the head bank's slot for one cycle at most");
     push_lines(42'h2000, 8, 42'd1);
     commit(8);
     @(negedge clk);
-    sched_wr_banks = BANKS'(1) << bank_of(42'h2000);
-    grant_credits(8);
     sched_wr_banks = 8'hff;
+    held_cycles = 0;
+    grant_credits(8);
     wait_cycles(2);
-    if (l2_writes != 12) begin
-      $error("a drain took a slot that a write holds");
+    if (l2_writes >= 20) begin
+      $error("every line drained although writes held every bank");
       errors++;
     end
+    wait_cycles(14);
     sched_wr_banks = '0;
-    wait_cycles(15);
     if (l2_writes != 20) begin
-      $error("%0d of 20 lines written to the L2", l2_writes);
+      $error("%0d of 20 lines written to the L2 while writes wanted every bank", l2_writes);
+      errors++;
+    end
+    if (held_cycles < 8) begin
+      $error("writes held in %0d cycles for 8 lines that lost their slot", held_cycles);
       errors++;
     end
 
