@@ -242,12 +242,13 @@ older than the load. The response is:
      - otherwise
      - none
 
-Queries are answered in the order they were accepted. A query is issued to its
-bank only in a cycle whose read slot in that bank is free, and it holds that
-slot whether it hits or misses. Otherwise it waits
-at the head of the query queue and is checked and compared again when it
-issues. Only such contention stretches the latency beyond 6 cycles. A query
-never waits between its compare and its read.
+Queries are answered in the order they were accepted. A query is issued to
+its bank only in a cycle whose read slot in that bank is free, or once it is
+overdue (section Bank port scheduling), and it holds that slot whether it
+hits or misses. Otherwise it waits at the head of the query queue and is
+checked and compared again when it issues. Only such contention stretches
+the latency beyond 6 cycles, and never beyond 69. A query never waits
+between its compare and its read.
 
 Snoops
 ~~~~~~
@@ -264,24 +265,130 @@ of 64-byte-aligned rows, and on strides of 512 B to 2 KB, because the bank index
 moves consecutive lines to different banks. A stride that is a multiple of 4 KB
 keeps every line in one bank. That single-port SRAM must then take a write and
 a drain for each line, so such tiles run at half rate. The testbench measures
-both figures.
+both figures. Queries that wait for a bank of such a stream slow it down as the
+section Bank port scheduling states. These full-rate figures hold while the
+buffer has not filled. Once it has filled (for example after the L2 held back
+its credits), a row waits for an entry that a drain frees, the writes then
+follow the drains at a fixed distance, and some streams lose one slot in every
+few cycles for as long as they last. This is an open finding of the design
+review (Query wait bound, finding 2).
 
 Bank port scheduling
 --------------------
 
 The top schedules every SRAM access of every bank, so a bank never arbitrates
-and each access returns at a fixed latency. For each bank the priority is write,
-then drain read, then forwarding read, all decided for the macro edge M in the
-cycle that ends at edge M-2. A write is known from the rotator's first stage.
-A forwarding read also yields to every bank that the row in the first stage
-writes, whether that row moves in the cycle or stalls. The banks of that row
-are held in a register, so the issue of a query does not wait for the stall
-decision, and a row that stalls keeps the read slot of its banks from
-queries but not from drains, which free the entries that it may wait for.
-A drain whose slot is taken by a write is not issued that cycle, and the next
-line waits behind it, so two drains never meet at the drain mux. A stream whose
-consecutive lines change bank settles after at most two lost cycles into a phase
-with no conflict.
+and each access returns at a fixed latency. Every access is decided for the
+macro edge M in the cycle that ends at edge M-2. For each bank the
+priority is write, then drain read, then forwarding read. An overdue query
+(below) goes first, and a drain that lost its slot in the previous cycle goes
+ahead of the write, which is held as for an overdue query. A write is known
+from the rotator's first stage. A drain whose slot is taken by a write or by
+an overdue query is not issued that cycle, and the next line waits behind it,
+so two drains never meet at the drain mux. A drain therefore loses at most one
+cycle in a row to writes, and one more for each overdue query.
+
+Overdue queries
+~~~~~~~~~~~~~~~
+
+A query is refused in a cycle when it is at the head of the query queue, is
+not answered retry, and its bank's read slot goes to a write or a drain. After
+15 refusals the query is overdue. In the next cycle it takes its bank's slot
+ahead of both the write and the drain:
+
+- A drain that wanted that slot is not issued. It keeps its place at the head
+  of the order queue and its L2 credit, and it takes its bank's next slot
+  ahead of the write. The lines behind it wait, so the L2 still
+  receives every line in program order.
+- A row that would write that bank in that slot holds, for one more cycle in
+  the rotator's first stage, the part or parts that would move in that cycle,
+  so its write takes the next slot. A part that has already moved keeps its
+  slot. Like any other stalled row it reserves nothing. A part to the other
+  bank that would move in the same cycle moves one cycle later too.
+
+The overdue query then goes through the forwarding pipeline like any other
+query, so its compare and read keep their fixed latency. A query that is
+answered retry needs no slot and is never overdue. A flush that begins in the
+cycle in which a query is due turns it into retry, as it does any query.
+Whether a row is held in that cycle is then left open, because either outcome
+is correct.
+
+The order allows the query to go ahead of both accesses. A query that is not
+answered retry reads only entries of tiles that are done or committed and
+older than the load. A written row belongs to a tile that is not yet done. If
+that tile is at or before the query tag the query is answered retry, and
+otherwise the tile is younger than the load and the select ignores its
+entries. A drain reads a committed line and only marks it drained, and a
+drained line matches queries until its acknowledgement. The query therefore
+returns the same result whether the write or the drain reaches the macros
+before or after its read. A freed entry is still written again no earlier
+than two cycles after the bank frees it, whichever order the slots take.
+
+Only the head of the queue is counted, and the next query starts from zero
+refusals when the previous one leaves the head. Overdue queries therefore take
+at most one slot in every 16 cycles, in the whole engine, whatever the query
+rate. The query queue holds 4 queries, so a query accepted behind a full queue
+has 3 ahead of it, and each of them holds the head for at most 16 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - cycles
+   * - refusals of a query at the head of the queue
+     - at most 15
+   * - latency of a query accepted with no query ahead of it
+     - at most 21 (6 + 15)
+   * - latency of any query
+     - at most 69 (3 x 16 at the head behind others, then 6 + 15)
+   * - latency of a query that meets no contention
+     - 6, unchanged
+
+A query that meets no contention is never refused, so the rule does not
+change its 6-cycle latency. The sustained workload of aligned rows is not
+changed either. Within a tile at a pitch of 64 B or 512 B no bank is written
+twice in 7 consecutive lines. At a boundary between tiles of 16 rows a bank is
+written at most twice and drained at most twice in any 7 cycles, so a query is
+refused at most four times in a row and never becomes overdue.
+
+Drain rate under contention
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule costs bank slots only where a stream keeps the queried bank busy in
+every cycle. The figures below hold under constant contention, in which the
+query queue always holds a query to such a bank, so that one query becomes
+overdue every 16 cycles. With fewer queries the cost is one overdue query's
+share for each query that the stream keeps waiting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - cost of one overdue query
+     - lines per 1000 cycles under constant contention
+   * - aligned rows, stride 64 B or 512 B
+     - none, no query becomes overdue
+     - 1000
+   * - stride 2 KB (lines alternate between two banks, each busy in every
+       cycle), and streams of short tiles whose lines alternate between two
+       banks
+     - one row cycle and one drain cycle
+     - at least 937 (1 - 1/16)
+   * - stride of a multiple of 4 KB (every line takes a write and a drain
+       in one bank)
+     - one slot of that bank, which is half a line
+     - at least 468 (15/32)
+
+The throughput rule for strides of 512 B to 2 KB (section Throughput) holds for
+streams whose banks are not contended by queries, and the table above gives
+the rate when they are.
+
+Queries also yield to the row in the rotator's first stage. A forwarding read
+is not issued to any bank that this row writes, whether the row moves in the
+cycle or stalls. The banks of that row are held in a register, so the issue of
+a query does not wait for the stall decision, and a row that stalls keeps the
+read slot of its banks from queries but not from drains, which free the
+entries that it may wait for. A cycle in which a query yields to such a row
+counts as a refusal, as one in which the slot goes to a write.
 
 Pipelines
 ---------
