@@ -576,7 +576,9 @@ Where requests meet
      - the second merges if it is of the same tile and the line is still its
        bank's youngest; else it allocates
    * - a query that loses its read slot
-     - waits at the head of the queue, and is checked and compared again
+     - waits at the head of the queue, and is checked and compared again.
+       After 15 such cycles it takes the slot ahead of the write and the
+       drain (Clatskanie-TSB specification, section Bank port scheduling).
    * - a query during a flush
      - retry
    * - L2 credits at zero
