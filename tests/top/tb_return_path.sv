@@ -3,6 +3,7 @@ module tb_return_path;
   import tsb_pkg::*;
 
   localparam int FORWARD_CYCLES = 6;
+  localparam int OVERDUE_CYCLES = FORWARD_CYCLES + 15;
   localparam int DRAIN_CYCLES = 4;
   localparam int SNOOP_CYCLES = 4;
   localparam int FREED_CYCLES = 4;
@@ -955,6 +956,18 @@ module tb_return_path;
     wait_cycles(12);
     if (responses != 20 || worst_forward <= FORWARD_CYCLES) begin
       $error("%0d responses, worst latency %0d under contention", responses, worst_forward);
+      errors++;
+    end
+
+    $display("forwarding: a query refused 15 times takes its slot ahead of the write");
+    sched_wr_banks = 8'hff;
+    held_cycles = 0;
+    worst_forward = 0;
+    query(42'h5006, 1'b0, 5'd0, FWD_HIT);
+    wait_cycles(OVERDUE_CYCLES + 1);
+    sched_wr_banks = '0;
+    if (responses != 21 || worst_forward > OVERDUE_CYCLES || held_cycles != 1) begin
+      $error("%0d responses, latency %0d and %0d held writes with every bank written", responses, worst_forward, held_cycles);
       errors++;
     end
 
