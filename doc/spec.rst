@@ -19,7 +19,11 @@ a sign-off report, a review finding or a failing test, and the change and its
 reason are recorded in the run records. Two such changes followed, both called
 for by the top's sign-off in run 011 (run record 012): the reset
 synchronizer's test bypass is built from gates of its own, and the
-assertions of the bank and its entries start at the first reset.
+assertions of the bank and its entries start at the first reset. A third was
+called for by the top's failing setup paths at the larger bank partition
+(run record 022): the rotator takes each row into a descriptor register
+first, its stall decision comes from registers alone, and the forwarding
+done check reads one registered bit per tag.
 
 Terms and widths
 ----------------
@@ -77,16 +81,19 @@ row, at most one per cycle, each with its tag, row index and 512 bits of data
 (word ``w`` of the row in bits [32w+31:32w]). The link is credit based. The
 input queue holds 6 rows. After its reset ends, and once ``mx_ready`` is high,
 the engine returns its 6 initial credits, one per cycle. It returns one credit
-for every row that leaves the queue, whether the row is written or dropped. The
-credit loop is 4 cycles (credit register, the matrix unit's register, its row
-register, the engine's queue write), so 6 entries give one row per cycle with
-2 rows to spare.
+for every row that leaves the rotator's descriptor register, and for every
+row that is dropped, whether at the head of the queue or by a flush. The
+credit loop is 5 cycles (credit register, the matrix unit's register, its row
+register, the engine's queue write, the descriptor register), so 6 credits
+give one row per cycle with 1 row to spare.
 
 A row waits at the head of the queue until its tile's descriptor is present. A
 row whose index is not below the tile's row count is dropped and counted in
 ``ERR_PROTOCOL``.
 
-The row rotator computes the row's VA, rotates the data by VA[5:2] so that
+The row rotator takes the head row with its tile's descriptor (base, stride
+and width) into a descriptor register. From there it computes the row's VA,
+rotates the data by VA[5:2] so that
 each word lands at its line offset, and splits the row into at most two parts:
 the words that fall in line L = VA[47:6] and those that wrap into line L+1. The
 two lines always lie in different banks. Each part either merges into its
@@ -105,9 +112,13 @@ merge into it. Two entries of
 one tile can then hold the same line. They drain in order, and a forwarding
 query reports the younger one with ``multi`` set.
 
-The row path stalls at the rotator when a bank that needs a new entry has none
-free, when the order queue has fewer than two free slots, or when a page that
-the row needs has no slot and no slot is free. A stalled row reserves nothing.
+The row path stalls at the rotator's first stage when a bank that the row
+writes has no free entry, even for a part that would merge, when the order
+queue has fewer than two free slots, or while every page slot is pending.
+These conditions are taken from registers alone, because the bank port
+schedule of every bank waits for them (section Bank port scheduling), and the
+merge compare and the page lookup would make that path too long. A stalled
+row reserves nothing.
 A row whose two lines lie in different pages takes two cycles in the rotator,
 one for each part.
 
@@ -123,8 +134,9 @@ translated and not stale.
 - On a pending slot the part carries the slot number, and its entry waits.
 - With no slot, the part takes a free slot, or else the translated slot that
   was filled longest ago, and the sequencer sends one DTLB request for it. The
-  slot records the requesting tile. With no free or translated slot the row
-  stalls.
+  slot records the requesting tile.
+
+While every slot is pending, the row stalls, even if its page is among them.
 
 Each response is broadcast to every bank and to every row still in the
 rotator as (slot, PA[47:12], fault). Every entry and row waiting on that slot
@@ -230,12 +242,13 @@ older than the load. The response is:
      - otherwise
      - none
 
-Queries are answered in the order they were accepted. A query is issued to its
-bank only in a cycle whose read slot in that bank is free, and it holds that
-slot whether it hits or misses. Otherwise it waits
-at the head of the query queue and is checked and compared again when it
-issues. Only such contention stretches the latency beyond 6 cycles. A query
-never waits between its compare and its read.
+Queries are answered in the order they were accepted. A query is issued to
+its bank only in a cycle whose read slot in that bank is free, or once it is
+overdue (section Bank port scheduling), and it holds that slot whether it
+hits or misses. Otherwise it waits at the head of the query queue and is
+checked and compared again when it issues. Only such contention stretches
+the latency beyond 6 cycles, and never beyond 69. A query never waits
+between its compare and its read.
 
 Snoops
 ~~~~~~
@@ -252,19 +265,130 @@ of 64-byte-aligned rows, and on strides of 512 B to 2 KB, because the bank index
 moves consecutive lines to different banks. A stride that is a multiple of 4 KB
 keeps every line in one bank. That single-port SRAM must then take a write and
 a drain for each line, so such tiles run at half rate. The testbench measures
-both figures.
+both figures. Queries that wait for a bank of such a stream slow it down as the
+section Bank port scheduling states. These full-rate figures hold while the
+buffer has not filled. Once it has filled (for example after the L2 held back
+its credits), a row waits for an entry that a drain frees, the writes then
+follow the drains at a fixed distance, and some streams lose one slot in every
+few cycles for as long as they last. This is an open finding of the design
+review (Query wait bound, finding 2).
 
 Bank port scheduling
 --------------------
 
 The top schedules every SRAM access of every bank, so a bank never arbitrates
-and each access returns at a fixed latency. For each bank the priority is write,
-then drain read, then forwarding read, all decided for the macro edge M in the
-cycle that ends at edge M-2. A write is known from the rotator's first stage.
-A drain whose slot is taken by a write is not issued that cycle, and the next
-line waits behind it, so two drains never meet at the drain mux. A stream whose
-consecutive lines change bank settles after at most two lost cycles into a phase
-with no conflict.
+and each access returns at a fixed latency. Every access is decided for the
+macro edge M in the cycle that ends at edge M-2. For each bank the
+priority is write, then drain read, then forwarding read. An overdue query
+(below) goes first, and a drain that lost its slot in the previous cycle goes
+ahead of the write, which is held as for an overdue query. A write is known
+from the rotator's first stage. A drain whose slot is taken by a write or by
+an overdue query is not issued that cycle, and the next line waits behind it,
+so two drains never meet at the drain mux. A drain therefore loses at most one
+cycle in a row to writes, and one more for each overdue query.
+
+Overdue queries
+~~~~~~~~~~~~~~~
+
+A query is refused in a cycle when it is at the head of the query queue, is
+not answered retry, and its bank's read slot goes to a write or a drain. After
+15 refusals the query is overdue. In the next cycle it takes its bank's slot
+ahead of both the write and the drain:
+
+- A drain that wanted that slot is not issued. It keeps its place at the head
+  of the order queue and its L2 credit, and it takes its bank's next slot
+  ahead of the write. The lines behind it wait, so the L2 still
+  receives every line in program order.
+- A row that would write that bank in that slot holds, for one more cycle in
+  the rotator's first stage, the part or parts that would move in that cycle,
+  so its write takes the next slot. A part that has already moved keeps its
+  slot. Like any other stalled row it reserves nothing. A part to the other
+  bank that would move in the same cycle moves one cycle later too.
+
+The overdue query then goes through the forwarding pipeline like any other
+query, so its compare and read keep their fixed latency. A query that is
+answered retry needs no slot and is never overdue. A flush that begins in the
+cycle in which a query is due turns it into retry, as it does any query.
+Whether a row is held in that cycle is then left open, because either outcome
+is correct.
+
+The order allows the query to go ahead of both accesses. A query that is not
+answered retry reads only entries of tiles that are done or committed and
+older than the load. A written row belongs to a tile that is not yet done. If
+that tile is at or before the query tag the query is answered retry, and
+otherwise the tile is younger than the load and the select ignores its
+entries. A drain reads a committed line and only marks it drained, and a
+drained line matches queries until its acknowledgement. The query therefore
+returns the same result whether the write or the drain reaches the macros
+before or after its read. A freed entry is still written again no earlier
+than two cycles after the bank frees it, whichever order the slots take.
+
+Only the head of the queue is counted, and the next query starts from zero
+refusals when the previous one leaves the head. Overdue queries therefore take
+at most one slot in every 16 cycles, in the whole engine, whatever the query
+rate. The query queue holds 4 queries, so a query accepted behind a full queue
+has 3 ahead of it, and each of them holds the head for at most 16 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - cycles
+   * - refusals of a query at the head of the queue
+     - at most 15
+   * - latency of a query accepted with no query ahead of it
+     - at most 21 (6 + 15)
+   * - latency of any query
+     - at most 69 (3 x 16 at the head behind others, then 6 + 15)
+   * - latency of a query that meets no contention
+     - 6, unchanged
+
+A query that meets no contention is never refused, so the rule does not
+change its 6-cycle latency. The sustained workload of aligned rows is not
+changed either. Within a tile at a pitch of 64 B or 512 B no bank is written
+twice in 7 consecutive lines. At a boundary between tiles of 16 rows a bank is
+written at most twice and drained at most twice in any 7 cycles, so a query is
+refused at most four times in a row and never becomes overdue.
+
+Drain rate under contention
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule costs bank slots only where a stream keeps the queried bank busy in
+every cycle. The figures below hold under constant contention, in which the
+query queue always holds a query to such a bank, so that one query becomes
+overdue every 16 cycles. With fewer queries the cost is one overdue query's
+share for each query that the stream keeps waiting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - cost of one overdue query
+     - lines per 1000 cycles under constant contention
+   * - aligned rows, stride 64 B or 512 B
+     - none, no query becomes overdue
+     - 1000
+   * - stride 2 KB (lines alternate between two banks, each busy in every
+       cycle), and streams of short tiles whose lines alternate between two
+       banks
+     - one row cycle and one drain cycle
+     - at least 937 (1 - 1/16)
+   * - stride of a multiple of 4 KB (every line takes a write and a drain
+       in one bank)
+     - one slot of that bank, which is half a line
+     - at least 468 (15/32)
+
+The throughput rule for strides of 512 B to 2 KB (section Throughput) holds for
+streams whose banks are not contended by queries, and the table above gives
+the rate when they are.
+
+Queries also yield to the row in the rotator's first stage. A forwarding read
+is not issued to any bank that this row writes, whether the row moves in the
+cycle or stalls. The banks of that row are held in a register, so the issue of
+a query does not wait for the stall decision, and a row that stalls keeps the
+read slot of its banks from queries but not from drains, which free the
+entries that it may wait for. A cycle in which a query yields to such a row
+counts as a refusal, as one in which the slot goes to a write.
 
 Pipelines
 ---------
@@ -304,16 +428,20 @@ Forwarding, 6 cycles:
 
 Drain: head select with slot and credit check (0), bank drain register (1),
 macro access (2), bank read register (3), L2 output register after the drain mux
-(4). Row write: input queue head (0), VA, page lookup and bank (1), rotation,
-merge decision and slot allocation (2), bank input register (3), merge, parity
-and macro write (4). Snoop: input register (0), bank snoop register (1), CAM
+(4). Row write: input queue head (0), descriptor lookup (1), VA and bank (2),
+page lookup, rotation, merge decision and slot allocation (3), bank input
+register (4), merge, parity and macro write (5). Snoop: input register (0), bank snoop register (1), CAM
 compare to hit register (2), output register (3), sampled by the L2 at 4.
 Translation: response sampled (0), broadcast register (1), bank broadcast
 register (2), entries updated (3).
 
 A row counts as written at the edge of its macro write. Done is set no earlier
 than the edge after that, so a query that passes the done check compares after
-the row's entry and line are in place. A query that arrives in any cycle after
+the row's entry and line are in place. The done check reads one bit of a
+per-tag vector that the descriptor table registers from the next state of its
+tiles: bit q is set when some live uncommitted tile at or before tag q is not
+done. The check therefore sees the same tile state as a compare of the tags
+would, and only one bit crosses to the forwarding return. A query that arrives in any cycle after
 the last row of a tile is accepted, with the bank full or not, either gets
 retry or sees the row.
 
@@ -460,6 +588,11 @@ has these signals. Timing is given for the cycle that ends at edge E.
      - combinational: banks written by the row that moves from the first
        to the second rotator stage in this cycle, whose macro write is at
        E+2
+   * - ``first_stage_banks``
+     - out
+     - 8
+     - registered: banks of the row in the first rotator stage, whether it
+       moves or not
    * - ``oq_push``, ``oq_push_bank0``, ``oq_push_bank1``
      - out
      - 2, 3, 3
@@ -488,10 +621,11 @@ has these signals. Timing is given for the cycle that ends at edge E.
      - out
      - 1
      - a flush is in progress
-   * - ``tile_live``, ``tile_committed``, ``tile_done``
+   * - ``tile_blocked``
      - out
-     - 32, 32, 32
-     - per tag, registered
+     - 32
+     - per query tag: some live uncommitted tile at or before it is not
+       done, registered
    * - ``live_count``
      - out
      - 5
@@ -505,9 +639,10 @@ has these signals. Timing is given for the cycle that ends at edge E.
      - 2
      - protocol errors in the cycle, 0 to 3
 
-The flush sequence is: stop taking rows from the queue, drop a first-stage
-row of a flushed tile (it could wait for ever on a bank full of flushed
-entries), let the other rows in the rotator reach their banks, broadcast the flush, take each bank's count, roll
+The flush sequence is: stop taking rows from the queue, drop a row of a
+flushed tile in the descriptor register or the first stage (it could wait for
+ever on a bank full of flushed entries), let the other rows in the rotator
+reach their banks, broadcast the flush, take each bank's count, roll
 back the occupancy counters and the order queue, drop the flushed descriptors,
 rows and slots, clear the youngest-line copies, and acknowledge.
 
@@ -515,7 +650,8 @@ Return path
 ~~~~~~~~~~~
 
 The scheduler decides, in the cycle that ends at edge E, the drain and the
-query whose macro access is at E+2, after the writes in ``sched_wr_banks``.
+query whose macro access is at E+2, the drain after the writes in
+``sched_wr_banks`` and the query after the banks in ``first_stage_banks``.
 The drain head register (E) drives the bank's ``drain_valid``. The query leaves
 the query queue in the same cycle and is registered in the bank's query
 register at E. Both returns follow their requests through shift registers of

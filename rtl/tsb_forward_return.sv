@@ -12,13 +12,13 @@ module tsb_forward_return
   input  logic lsu_query_older,
   input  logic [TILE_BITS-1:0] lsu_query_tag,
 
-  input  logic [TILES-1:0] tile_live,
-  input  logic [TILES-1:0] tile_committed,
-  input  logic [TILES-1:0] tile_done,
+  input  logic [TILES-1:0] tile_blocked,
   input  logic flush_busy,
 
   output logic query_request,
   output logic [BANK_BITS-1:0] query_bank,
+  output logic query_head_valid,
+  output logic query_overdue,
   input  logic [BANKS-1:0] query_grant,
 
   output logic [BANKS-1:0] fwd_valid,
@@ -135,30 +135,40 @@ module tsb_forward_return
   end
 
   assign query_bank = head_bank;
+  assign query_head_valid = head_valid;
 
   // Check that every uncommitted tile at or before the query tag is done
-  logic [TILES-1:0] tile_pending;
-  logic [TILES-1:0] at_or_before;
-  logic [TILE_BITS-1:0] tag_distance [TILES];
   logic older_pending;
   logic retry;
 
-  assign tile_pending = tile_live & ~tile_committed & ~tile_done;
-
-  always_comb begin
-    for (int t = 0; t < TILES; t++) begin
-      tag_distance[t] = head_tile - TILE_BITS'(t);
-      at_or_before[t] = !tag_distance[t][TILE_BITS-1];
-    end
-  end
-
-  assign older_pending = (tile_pending & at_or_before) != '0;
+  assign older_pending = tile_blocked[head_tile];
   assign retry = flush_busy || (head_older && older_pending);
 
   // Issue a lookup on a free read slot, or answer retry without one
   assign query_request = head_valid && !retry;
   assign pop = (head_valid && retry) || (query_grant != '0);
   assign fwd_valid = query_grant;
+
+  // Count the cycles in which the head query wanted its bank's read slot and
+  // did not get it. After 15 the query is overdue and takes the slot ahead of
+  // the write and the drain. The next query starts again from zero.
+  localparam int REFUSAL_LIMIT = 15;
+
+  logic [3:0] refusals;
+  logic refused;
+
+  assign refused = query_request && (query_grant == '0);
+  assign query_overdue = refusals == 4'(REFUSAL_LIMIT);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refusals <= '0;
+    end else if (pop) begin
+      refusals <= '0;
+    end else if (refused && !query_overdue) begin
+      refusals <= refusals + 4'd1;
+    end
+  end
 
   assign fwd_tag = head_tag;
   assign fwd_older = head_older;

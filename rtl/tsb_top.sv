@@ -140,6 +140,8 @@ module tsb_top
 
   // Row path to return path
   logic [BANKS-1:0] sched_wr_banks;
+  logic [BANKS-1:0] hold_wr_banks;
+  logic [BANKS-1:0] first_stage_banks;
   logic [1:0] oq_push;
   logic [BANK_BITS-1:0] oq_push_bank0;
   logic [BANK_BITS-1:0] oq_push_bank1;
@@ -151,9 +153,7 @@ module tsb_top
   logic flush_oq_valid;
   logic [OQ_BITS:0] flush_oq_count;
   logic flush_busy;
-  logic [TILES-1:0] tile_live;
-  logic [TILES-1:0] tile_committed;
-  logic [TILES-1:0] tile_done;
+  logic [TILES-1:0] tile_blocked;
   logic [TILE_BITS-1:0] live_count;
   logic ev_fault;
   logic [1:0] ev_protocol;
@@ -214,7 +214,9 @@ module tsb_top
     .flush_tile(flush_tile),
     .bank_flush_done(bank_flush_done),
     .bank_flush_count(bank_flush_count),
+    .hold_wr_banks(hold_wr_banks),
     .sched_wr_banks(sched_wr_banks),
+    .first_stage_banks(first_stage_banks),
     .oq_push(oq_push),
     .oq_push_bank0(oq_push_bank0),
     .oq_push_bank1(oq_push_bank1),
@@ -226,9 +228,7 @@ module tsb_top
     .flush_oq_valid(flush_oq_valid),
     .flush_oq_count(flush_oq_count),
     .flush_busy(flush_busy),
-    .tile_live(tile_live),
-    .tile_committed(tile_committed),
-    .tile_done(tile_done),
+    .tile_blocked(tile_blocked),
     .live_count(live_count),
     .ev_fault(ev_fault),
     .ev_protocol(ev_protocol),
@@ -244,6 +244,8 @@ module tsb_top
   logic query_request;
   logic [BANK_BITS-1:0] query_bank;
   logic [BANKS-1:0] query_grant;
+  logic query_head_valid;
+  logic query_overdue;
   logic [BANKS-1:0] drain_valid;
   logic [BANKS-1:0] free_valid;
   logic cfg_parity_check;
@@ -270,6 +272,7 @@ module tsb_top
     .clk(clk),
     .rst_n(core_rst_n),
     .sched_wr_banks(sched_wr_banks),
+    .first_stage_banks(first_stage_banks),
     .commit_lines_valid(commit_lines_valid),
     .commit_lines(commit_lines),
     .drain_enable(cfg_drain_enable),
@@ -281,7 +284,10 @@ module tsb_top
     .ack_advance(ack_advance),
     .query_request(query_request),
     .query_bank(query_bank),
+    .query_head_valid(query_head_valid),
+    .query_overdue(query_overdue),
     .query_grant(query_grant),
+    .hold_wr_banks(hold_wr_banks),
     .drain_valid(drain_valid),
     .free_valid(free_valid),
     .ack_valid(ack_valid),
@@ -336,12 +342,12 @@ module tsb_top
     .lsu_query_line(lsu_query_line),
     .lsu_query_older(lsu_query_older),
     .lsu_query_tag(lsu_query_tag),
-    .tile_live(tile_live),
-    .tile_committed(tile_committed),
-    .tile_done(tile_done),
+    .tile_blocked(tile_blocked),
     .flush_busy(flush_busy),
     .query_request(query_request),
     .query_bank(query_bank),
+    .query_head_valid(query_head_valid),
+    .query_overdue(query_overdue),
     .query_grant(query_grant),
     .fwd_valid(fwd_valid),
     .fwd_tag(fwd_tag),

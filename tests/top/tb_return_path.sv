@@ -3,6 +3,7 @@ module tb_return_path;
   import tsb_pkg::*;
 
   localparam int FORWARD_CYCLES = 6;
+  localparam int OVERDUE_CYCLES = FORWARD_CYCLES + 15;
   localparam int DRAIN_CYCLES = 4;
   localparam int SNOOP_CYCLES = 4;
   localparam int FREED_CYCLES = 4;
@@ -26,6 +27,13 @@ module tb_return_path;
 
   // Row path side, driven by the test
   logic [BANKS-1:0] sched_wr_banks;
+  logic [BANKS-1:0] hold_wr_banks;
+  logic [BANKS-1:0] written_banks;
+  logic query_head_valid;
+  logic query_overdue;
+
+  // Hold the writes that an overdue query or a waiting drain takes, as the rotator does
+  assign written_banks = sched_wr_banks & ~hold_wr_banks;
   logic [1:0] oq_push;
   logic [BANK_BITS-1:0] oq_push_bank0;
   logic [BANK_BITS-1:0] oq_push_bank1;
@@ -37,10 +45,25 @@ module tb_return_path;
   logic [TILES-1:0] tile_live;
   logic [TILES-1:0] tile_committed;
   logic [TILES-1:0] tile_done;
+  logic [TILES-1:0] tile_blocked;
   logic [TILE_BITS-1:0] live_count;
   logic ev_fault;
   logic [1:0] ev_protocol;
   logic ev_flush;
+
+  // Mark the query tags that an older pending tile blocks, as the descriptor table does
+  always_comb begin
+    for (int q = 0; q < TILES; q++) begin
+      tile_blocked[q] = 1'b0;
+      for (int t = 0; t < TILES; t++) begin
+        logic [TILE_BITS-1:0] distance;
+        distance = TILE_BITS'(q) - TILE_BITS'(t);
+        if (!distance[TILE_BITS-1]) begin
+          tile_blocked[q] = tile_blocked[q] | (tile_live[t] & ~tile_committed[t] & ~tile_done[t]);
+        end
+      end
+    end
+  end
 
   // Ports of the engine
   logic l2_credit;
@@ -143,7 +166,8 @@ module tb_return_path;
   tsb_bank_scheduler u_bank_scheduler (
     .clk(clk),
     .rst_n(rst_n),
-    .sched_wr_banks(sched_wr_banks),
+    .sched_wr_banks(written_banks),
+    .first_stage_banks(sched_wr_banks),
     .commit_lines_valid(commit_lines_valid),
     .commit_lines(commit_lines),
     .drain_enable(cfg_drain_enable),
@@ -155,7 +179,10 @@ module tb_return_path;
     .ack_advance(ack_advance),
     .query_request(query_request),
     .query_bank(query_bank),
+    .query_head_valid(query_head_valid),
+    .query_overdue(query_overdue),
     .query_grant(query_grant),
+    .hold_wr_banks(hold_wr_banks),
     .drain_valid(drain_valid),
     .free_valid(free_valid),
     .ack_valid(ack_valid),
@@ -188,12 +215,12 @@ module tb_return_path;
     .lsu_query_line(lsu_query_line),
     .lsu_query_older(lsu_query_older),
     .lsu_query_tag(lsu_query_tag),
-    .tile_live(tile_live),
-    .tile_committed(tile_committed),
-    .tile_done(tile_done),
+    .tile_blocked(tile_blocked),
     .flush_busy(flush_busy),
     .query_request(query_request),
     .query_bank(query_bank),
+    .query_head_valid(query_head_valid),
+    .query_overdue(query_overdue),
     .query_grant(query_grant),
     .fwd_valid(fwd_valid),
     .fwd_tag(fwd_tag),
@@ -359,6 +386,15 @@ module tb_return_path;
     end
   end
 
+  // Count the cycles in which a write is held for a drain or a query
+  int held_cycles;
+
+  always @(posedge clk) begin
+    if (hold_wr_banks != '0) begin
+      held_cycles <= held_cycles + 1;
+    end
+  end
+
   // Check that each bank gets at most one macro access per edge
   always @(posedge clk) begin
     logic [BANKS-1:0] drain_decision;
@@ -367,8 +403,8 @@ module tb_return_path;
       if (drain_advance) begin
         drain_decision[drain_bank] = 1'b1;
       end
-      if ((sched_wr_banks & drain_decision) != '0 || (sched_wr_banks & fwd_valid) != '0 || (drain_decision & fwd_valid) != '0) begin
-        $error("cycle %0d: two macro accesses in one bank: write %b drain %b query %b", cycle, sched_wr_banks, drain_decision, fwd_valid);
+      if ((written_banks & drain_decision) != '0 || (written_banks & fwd_valid) != '0 || (drain_decision & fwd_valid) != '0) begin
+        $error("cycle %0d: two macro accesses in one bank: write %b drain %b query %b", cycle, written_banks, drain_decision, fwd_valid);
         errors++;
       end
     end
@@ -764,22 +800,26 @@ module tb_return_path;
     grant_credits(7);
     wait_cycles(12);
 
-    $display("drain: writes take the head bank's slot");
+    $display("drain: writes take the head bank's slot for one cycle at most");
     push_lines(42'h2000, 8, 42'd1);
     commit(8);
     @(negedge clk);
-    sched_wr_banks = BANKS'(1) << bank_of(42'h2000);
-    grant_credits(8);
     sched_wr_banks = 8'hff;
+    held_cycles = 0;
+    grant_credits(8);
     wait_cycles(2);
-    if (l2_writes != 12) begin
-      $error("a drain took a slot that a write holds");
+    if (l2_writes >= 20) begin
+      $error("every line drained although writes held every bank");
       errors++;
     end
+    wait_cycles(14);
     sched_wr_banks = '0;
-    wait_cycles(15);
     if (l2_writes != 20) begin
-      $error("%0d of 20 lines written to the L2", l2_writes);
+      $error("%0d of 20 lines written to the L2 while writes wanted every bank", l2_writes);
+      errors++;
+    end
+    if (held_cycles < 8) begin
+      $error("writes held in %0d cycles for 8 lines that lost their slot", held_cycles);
       errors++;
     end
 
@@ -916,6 +956,18 @@ module tb_return_path;
     wait_cycles(12);
     if (responses != 20 || worst_forward <= FORWARD_CYCLES) begin
       $error("%0d responses, worst latency %0d under contention", responses, worst_forward);
+      errors++;
+    end
+
+    $display("forwarding: a query refused 15 times takes its slot ahead of the write");
+    sched_wr_banks = 8'hff;
+    held_cycles = 0;
+    worst_forward = 0;
+    query(42'h5006, 1'b0, 5'd0, FWD_HIT);
+    wait_cycles(OVERDUE_CYCLES + 1);
+    sched_wr_banks = '0;
+    if (responses != 21 || worst_forward > OVERDUE_CYCLES || held_cycles != 1) begin
+      $error("%0d responses, latency %0d and %0d held writes with every bank written", responses, worst_forward, held_cycles);
       errors++;
     end
 
