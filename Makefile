@@ -78,10 +78,10 @@ early_input = $(if $(wildcard $(1)),$(1),$(2))
 BANK_LAST_NETLIST ?= build/tsb_bank/final.v
 TOP_LAST_NETLIST ?= build/tsb_top/final.v
 
-.PHONY: unit help kit synth-bank synth-top bench model early early-bank early-top equiv equiv-bank equiv-top checks signoff signoff-bank signoff-top function ci versions
+.PHONY: unit help kit synth-bank synth-top bench bench-cases model early early-bank early-top equiv equiv-bank equiv-top checks signoff signoff-bank signoff-top function ci versions
 
 help:
-	@echo "targets: kit synth-bank synth-top place-bank place-top bench model early equiv checks function signoff ci versions"
+	@echo "targets: kit synth-bank synth-top place-bank place-top bench bench-cases model early equiv checks function signoff ci versions"
 
 kit: $(KIT_STAMP)
 
@@ -91,23 +91,26 @@ synth-bank: $(BANK_SYNTH_STAMP)
 synth-top: $(TOP_SYNTH_STAMP)
 	@cat $(TOP_SYNTH_DIR)/summary.txt
 
-# Bench in Verilator, every run that design.json lists
+# Bench in Verilator, every run that the design file lists
+BENCH_DESIGN := design.json
 BENCH_DIR := build/bench
-BENCH_TOP := $(shell $(PYTHON) -c 'import json; print((json.load(open("design.json"))["bench"] or {}).get("top", ""))')
-BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join((json.load(open("design.json"))["bench"] or {}).get("files", [])))')
-BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print("\n".join(a.replace(" ", ",") for a in (json.load(open("design.json"))["bench"] or {}).get("plusargs", [])))')
-BENCH_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_TOP := $(shell $(PYTHON) -c 'import json; print((json.load(open("$(BENCH_DESIGN)"))["bench"] or {}).get("top", ""))')
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join((json.load(open("$(BENCH_DESIGN)"))["bench"] or {}).get("files", [])))')
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print("\n".join(a.replace(" ", ",") for a in (json.load(open("$(BENCH_DESIGN)"))["bench"] or {}).get("plusargs", [])))')
+BENCH_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["clocks"][0]["period_ns"])')
 BENCH_MODELS := sim/fakeram7_64x28.sv sim/ICGx1_ASAP7_75t_L.sv sim/INVx1_ASAP7_75t_L.sv sim/AND2x2_ASAP7_75t_L.sv \
   sim/OR2x2_ASAP7_75t_L.sv
 
+# Compile the model without optimization: at -O1 its largest file took over an hour, at -O0 under four minutes,
+# and the runs still take under a minute together
 bench:
 	@test -n "$(BENCH_TOP)" || { echo "bench: design.json names no bench"; exit 1; }
 	mkdir -p $(BENCH_DIR)
 	verilator --cc --main --exe --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module $(BENCH_TOP) \
 	  --x-initial unique --x-assign unique --output-groups $(THREADS) --output-split-cfuncs 1000 \
-	  -Mdir $(BENCH_DIR)/obj --prefix Vbench -o bench $(BENCH_MODELS) $(call design_files,design.json) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  -Mdir $(BENCH_DIR)/obj --prefix Vbench -o bench $(BENCH_MODELS) $(call design_files,$(BENCH_DESIGN)) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
-	$(MAKE) -s -C $(BENCH_DIR)/obj -f Vbench.mk -j $(THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > $(BENCH_DIR)/compile.log 2>&1 \
+	$(MAKE) -s -C $(BENCH_DIR)/obj -f Vbench.mk -j $(THREADS) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1 OBJCACHE= > $(BENCH_DIR)/compile.log 2>&1 \
 	  || { tail -20 $(BENCH_DIR)/compile.log; exit 1; }
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
@@ -120,6 +123,10 @@ bench:
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# Bench checks against planted faults
+bench-cases:
+	tests/cases/conflict_stall/run.sh
 
 # Protocol models
 model:
