@@ -33,6 +33,11 @@ core cycles unless ``+watchdog=N`` is given) and prints the state of every
 agent. ``+seed=N`` changes all random traffic, and ``+trace`` prints one line
 for every transfer, which you can compare between two simulators.
 
+``make bench-cases`` shows that the bench's own checks can fail. It builds the
+bench on a copy of the RTL whose scheduler stops draining after the first drain
+that loses its slot to a write, runs ``conflict`` there, and passes only when
+that run fails with fewer than 16 phases counted.
+
 ``scan_mode`` and ``scan_en`` are held low except in one step of the
 ``reset`` run. There ``scan_mode`` is raised while the engine runs, which
 must leave it running, and ``rst_n`` is held low for the minimum length.
@@ -204,9 +209,11 @@ review.
    * - ``conflict``
      - 16 phases of four unaligned stride-64 tiles, each phase with a
        different commit delay (0 to 15 cycles) and start bank, so that
-       drains start in every phase of the writes
+       drains start in every phase of the writes; a phase counts once its
+       four tiles have drained within 2000 cycles, and the run stops at the
+       first phase that does not
      - L2 order under bank port conflicts (review case on drains that lose
-       their slot)
+       their slot), all 16 phases complete
      - ``conflict_phases``
    * - ``forward``
      - a same-bank 4 KB stream with 2 L2 credits and queries every cycle to
@@ -339,6 +346,9 @@ accepted and lines written per 1000 core cycles over the measured window.
    * - ``random_base_lines_per_kcycle``
      - 980
      - not checked
+   * - ``conflict_phases``
+     - 16
+     - all 16
    * - ``forward_unacked_hits``
      - 54
      - at least 40

@@ -12,6 +12,7 @@ module tsb_tb;
   localparam int RING_RESET_CYCLES = 4;
   localparam int RING_RESET_CORE_CYCLES = 8;
   localparam longint unsigned FIRST_PAGE = 36'h00001_0000;
+  localparam int CONFLICT_PHASES = 16;
 
   logic clk;
   logic rst_n;
@@ -297,20 +298,30 @@ module tsb_tb;
     end
   endtask
 
-  task automatic wait_quiet(int limit, string label);
+  task automatic wait_drained(int limit, string label, output bit drained);
     int start;
     start = env.cycle;
+    drained = 0;
     while (!env.quiet()) begin
       step(1);
       if (env.cycle - start > limit) begin
         env.fail($sformatf("%s did not drain within %0d cycles (%0d lines expected, %0d unacknowledged, %0d tiles held)",
                  label, limit, env.model.expected.size(), env.model.unacknowledged.size(), env.lsu.tiles.size()));
         env.describe();
-        finish_run();
+        return;
       end
     end
     step(4);
+    drained = 1;
     $display("cycle %0d: %s done, %0d rows, %0d lines", env.cycle, label, env.rows_total, env.lines_total);
+  endtask
+
+  task automatic wait_quiet(int limit, string label);
+    bit drained;
+    wait_drained(limit, label, drained);
+    if (!drained) begin
+      finish_run();
+    end
   endtask
 
   // Core reset of at least the specification's length, inputs random while it lasts
@@ -696,20 +707,40 @@ module tsb_tb;
   // Unaligned stride-64 streams whose drains start in every phase of the writes
   task automatic test_conflict();
     bench_tile tile;
+    int completed;
+    int drained_before;
+    bit drained;
     env.l2.credit_count = 32;
     start_engine();
     traffic(15, 15);
-    for (int phase = 0; phase < 16; phase++) begin
+    completed = 0;
+    for (int phase = 0; phase < CONFLICT_PHASES; phase++) begin
       env.lsu.commit_delay = phase;
+      drained_before = env.tiles_drained;
       for (int i = 0; i < 4; i++) begin
         tile_base = page_base(phase) + address_t'(64 * (phase % 8) + 4 * (1 + phase % 15) + 1024 * i);
         tile = new(tile_base, 64, 16, 16);
         add(tile);
       end
-      wait_quiet(2000, $sformatf("conflict phase %0d", phase));
+      wait_drained(2000, $sformatf("conflict phase %0d", phase), drained);
+
+      // Count a phase only once its four tiles have drained
+      if (!drained) begin
+        break;
+      end
+      if (env.tiles_drained - drained_before != 4) begin
+        env.fail($sformatf("conflict phase %0d drained %0d tiles, expected 4", phase, env.tiles_drained - drained_before));
+        break;
+      end
+      completed++;
+      $display("cycle %0d: %0d of %0d conflict phases complete", env.cycle, completed, CONFLICT_PHASES);
     end
     env.lsu.commit_delay = 0;
-    $display("FIGURE conflict_phases 16");
+    $display("FIGURE conflict_phases %0d", completed);
+    if (completed < CONFLICT_PHASES) begin
+      env.fail($sformatf("%0d conflict phases completed, expected %0d", completed, CONFLICT_PHASES));
+      finish_run();
+    end
   endtask
 
   // Forwarding against drains, full banks, unacknowledged lines and the tag distance 16
