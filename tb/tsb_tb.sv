@@ -609,6 +609,9 @@ module tsb_tb;
     if (env.lsu.uncontended_count < 20) begin
       env.fail($sformatf("only %0d queries met no contention", env.lsu.uncontended_count));
     end
+    if (env.lsu.contended_max > FWD_LATENCY_LIMIT) begin
+      env.fail($sformatf("contended forwarding took %0d cycles, above the limit of %0d", env.lsu.contended_max, FWD_LATENCY_LIMIT));
+    end
     $display("FIGURE cycles %0d", env.cycle);
   endtask
 
@@ -646,15 +649,18 @@ module tsb_tb;
     end
   endtask
 
-  // Row pitches of 512 B and 2 KB at full rate, 4 KB at half rate
-  task automatic stride_phase(int stride, string name, int window, int min_rate, int max_rate, bit one_bank);
+  // Row pitches of 512 B and 2 KB at full rate, 4 KB at half rate, then the drain rate with queries to the stream's banks
+  task automatic stride_phase(int stride, string name, int tiles, int window, int min_rate, int max_rate, bit one_bank,
+                              int contended_window, int contended_min);
     int rows_rate;
     int lines_rate;
     int drained_rate;
     int start_rows;
+    int query_percent;
+    int older_percent;
     bench_tile tile;
     start_rows = env.rows_total;
-    for (int i = 0; i < 60; i++) begin
+    for (int i = 0; i < tiles; i++) begin
       if (one_bank) begin
         tile_base = page_base(16 * (i % 8)) + address_t'(64 * 5);
         tile = new(tile_base, stride, 16, 16);
@@ -672,6 +678,28 @@ module tsb_tb;
       env.fail($sformatf("stride %0d ran %0d rows and %0d lines per 1000 cycles, expected %0d to %0d", stride, rows_rate,
                lines_rate, min_rate, max_rate));
     end
+
+    // Keep a query to the stream's banks in the queue at all times, with no older tile so that none is answered retry
+    if (contended_window > 0) begin
+      query_percent = env.lsu.query_percent;
+      older_percent = env.lsu.query_older_percent;
+      env.lsu.query_targets = env.recent_lines;
+      env.lsu.query_older_percent = 0;
+      env.lsu.query_percent = 100;
+      $display("cycle %0d: %s stream with a query to its banks in every cycle", env.cycle, name);
+      measure(contended_window, rows_rate, lines_rate, drained_rate);
+      $display("FIGURE %s_contended_lines_per_kcycle %0d", name, lines_rate);
+      if (env.lsu.backlog.size() == 0) begin
+        env.fail($sformatf("stride %0d stream ended within its contended window of %0d cycles", stride, contended_window));
+      end
+      if (lines_rate < contended_min) begin
+        env.fail($sformatf("stride %0d with queries to its banks drained %0d lines per 1000 cycles, below %0d", stride,
+                 lines_rate, contended_min));
+      end
+      env.lsu.query_targets.delete();
+      env.lsu.query_older_percent = older_percent;
+      env.lsu.query_percent = query_percent;
+    end
     wait_quiet(6000, name);
   endtask
 
@@ -681,10 +709,17 @@ module tsb_tb;
     env.dtlb.latency_max = 4;
     start_engine();
     traffic(10, 10);
-    stride_phase(512, "stride512", 400, 1000, 1000, 0);
-    stride_phase(2048, "stride2k", 400, 1000, 1000, 0);
-    stride_phase(4096, "stride4k", 600, 450, 520, 1);
+    stride_phase(512, "stride512", 60, 400, 1000, 1000, 0, 0, 0);
+
+    // Queries to a 2 KB stream's banks cost it slots, so its full rate is measured without them
+    traffic(0, 10);
+    stride_phase(2048, "stride2k", 220, 400, 1000, 1000, 0, 2000, 937);
+    traffic(10, 10);
+    stride_phase(4096, "stride4k", 120, 600, 450, 520, 1, 1600, 468);
     $display("FIGURE stride_forward_contended_cycles %0d", env.lsu.contended_max);
+    if (env.lsu.contended_max > FWD_LATENCY_LIMIT) begin
+      env.fail($sformatf("contended forwarding took %0d cycles, above the limit of %0d", env.lsu.contended_max, FWD_LATENCY_LIMIT));
+    end
 
     // Tiles at random bases change the bank phase at every tile boundary
     begin
@@ -1812,6 +1847,9 @@ module tsb_tb;
     end
     if (env.lsu.pending.size() != 0 || env.l2.snoop_times.size() != 0) begin
       env.fail($sformatf("%0d queries and %0d snoops never answered", env.lsu.pending.size(), env.l2.snoop_times.size()));
+    end
+    if (env.lsu.responses > 0) begin
+      $display("FIGURE forward_wait_cycles %0d", env.lsu.wait_max);
     end
     foreach (env.l2.memory[line]) begin
       if (!env.model.memory.exists(line) || env.model.memory[line] !== env.l2.memory[line]) begin

@@ -7,8 +7,12 @@ package tsb_tb_pkg;
   // Cycles after rst_n falls before outputs are judged
   localparam int RESET_GRACE = 6;
 
-  // Longest forwarding latency accepted under contention, to catch a query that never issues
+  // Cycles allowed at the end of a run for the last forwarding responses
   localparam int FWD_STARVATION = 5000;
+
+  // Refusals of a query at the head of the query queue, and the latency of any query
+  localparam int FWD_REFUSAL_LIMIT = 15;
+  localparam int FWD_LATENCY_LIMIT = 69;
 
   // Random numbers that depend only on the run's seed
   class tsb_random;
@@ -383,6 +387,7 @@ package tsb_tb_pkg;
     int uncontended_max;
     int uncontended_count;
     int contended_count;
+    int wait_max;
     int last_answer_time;
     int responses;
 
@@ -408,6 +413,7 @@ package tsb_tb_pkg;
       uncontended_max = 0;
       uncontended_count = 0;
       contended_count = 0;
+      wait_max = 0;
       query_target_tag = -1;
       query_target_older = 1;
       responses = 0;
@@ -540,6 +546,8 @@ package tsb_tb_pkg;
     function void answer(core_out_t out);
       query_record_t record;
       int latency;
+      int head;
+      int refusals;
       bit contended;
       if (pending.size() == 0) begin
         env.fail("lsu_fwd_valid with no query outstanding");
@@ -562,14 +570,22 @@ package tsb_tb_pkg;
       // Credits returned after mx_ready rises do not place row writes in time
       contended = env.port_busy(record.bank, record.query.sampled + 3) || last_answer_time > record.query.sampled + FWD_LATENCY - 1 ||
                   record.query.sampled < env.mx_ready_rise + 100;
+
+      // A query leaves the head 5 edges before its response, and reaches it when accepted or when the one ahead left
+      head = max2(record.query.sampled, last_answer_time - (FWD_LATENCY - 1));
+      refusals = env.cycle - head - FWD_LATENCY;
+      if (refusals > wait_max) begin
+        wait_max = refusals;
+      end
+      if (refusals > FWD_REFUSAL_LIMIT) begin
+        env.fail($sformatf("query of line %h (bank %0d) sampled at %0d reached the head at %0d and waited %0d cycles for its read slot, above the limit of %0d",
+                 record.query.line, record.bank, record.query.sampled, head, refusals, FWD_REFUSAL_LIMIT));
+      end
       last_answer_time = env.cycle;
       if (contended) begin
         contended_count++;
         if (latency > contended_max) begin
           contended_max = latency;
-        end
-        if (latency > FWD_STARVATION) begin
-          env.fail($sformatf("query sampled at %0d waited %0d cycles", record.query.sampled, latency));
         end
       end else begin
         uncontended_count++;
