@@ -157,7 +157,19 @@ yet issued. A row may write its banks from its sample edge + 3 until the next
 row leaves the queue, which the credit return shows, and a drain reads its
 bank 3 edges before its L2 write is sampled. A query without contention must
 answer in exactly 6 cycles. The workload prints the largest latency of those
-queries and, beside it, the largest latency of those that met contention.
+queries and, beside it, the largest latency of those that met contention,
+which must not exceed 69 cycles.
+
+The wait for a read slot is measured for every query at the ports. Each
+response leaves exactly 5 edges after the edge at which its query left the
+head of the query queue. A query reaches the head at the later of the edge
+that accepted it and the edge at which the query ahead of it left, so the
+bench knows both edges. The cycles between them beyond the first are the
+query's refusals, which the Clatskanie-TSB specification, section Bank port
+scheduling, bounds to 15. A query refused more often fails the run, and every
+run with queries prints its largest count as ``forward_wait_cycles``. A query
+with no query ahead of it is therefore answered within 21 cycles, and any
+query within 69.
 
 End of run
 ~~~~~~~~~~
@@ -200,12 +212,18 @@ review.
      - ``unaligned_rows_per_kcycle``, ``unaligned_lines_per_kcycle``,
        ``unaligned_drained_rows_per_kcycle``
    * - ``stride``
-     - 60 tiles each at row pitches of 512 B and 2 KB walked as one matrix,
-       60 tiles at 4 KB in one bank, then 80 tiles at random bases
-     - bank index and half rate at 4 KB (review case on 4 KB pitches)
+     - 60 tiles at a row pitch of 512 B and 220 at 2 KB, each walked as one
+       matrix, then 120 tiles at 4 KB in one bank, then 80 tiles at random
+       bases; queries in 10% of cycles, except at 2 KB, where the full rate is
+       measured without them; after the full-rate window of the 2 KB and the
+       4 KB stream, a query to the stream's banks in every cycle (with no
+       older tile, so none is answered retry) for 2000 and 1600 cycles
+     - bank index and half rate at 4 KB (review case on 4 KB pitches), drain
+       rate under constant contention, wait for the read slot
      - ``stride512_*``, ``stride2k_*``, ``stride4k_*`` (rows and lines per
-       1000 cycles), ``stride_forward_contended_cycles``,
-       ``random_base_*``
+       1000 cycles), ``stride2k_contended_lines_per_kcycle``,
+       ``stride4k_contended_lines_per_kcycle``,
+       ``stride_forward_contended_cycles``, ``random_base_*``
    * - ``conflict``
      - 16 phases of four unaligned stride-64 tiles, each phase with a
        different commit delay (0 to 15 cycles) and start bank, so that
@@ -225,6 +243,7 @@ review.
        tiles and each line queried with the youngest tag, which must hit
      - review cases on the head line, on the last row with the bank full and
        not full, on the unacknowledged window and on the tag distance 16;
+       the wait for the read slot beside a same-bank stream;
        the age rule for uncommitted tiles in every entry, and the select
        among entries at or above the tail
      - ``forward_unacked_hits``
@@ -324,7 +343,11 @@ accepted and lines written per 1000 core cycles over the measured window.
      - at most 6
    * - ``forward_contended_cycles``
      - 9
-     - none stated
+     - at most 69
+   * - ``forward_wait_cycles``
+     - workload 2, unaligned 15, stride 3784, conflict 3, forward 36,
+       translate 6, flush 9, protocol 1, credit 2, ring 1, reset 7, random 12
+     - at most 15 in every run (misses in ``stride`` and ``forward``)
    * - ``unaligned_lines_per_kcycle``
      - 971
      - at least 17 in 19 (at most two lost cycles per tile boundary)
@@ -338,13 +361,19 @@ accepted and lines written per 1000 core cycles over the measured window.
      - 1000, 1000
      - one per cycle
    * - ``stride4k_rows_per_kcycle``, ``stride4k_lines_per_kcycle``
-     - 501, 498
+     - 496, 503
      - 450 to 520
+   * - ``stride2k_contended_lines_per_kcycle``
+     - 1000
+     - at least 937 (15/16)
+   * - ``stride4k_contended_lines_per_kcycle``
+     - 501
+     - at least 468 (15/32)
    * - ``stride_forward_contended_cycles``
-     - 1805
-     - none stated
+     - 3790
+     - at most 69 (miss)
    * - ``random_base_lines_per_kcycle``
-     - 980
+     - 960
      - not checked
    * - ``conflict_phases``
      - 16
@@ -358,12 +387,15 @@ the lines stays in one phase. Each tile at a new base, and each tile boundary
 of an unaligned stream, moves the drain's phase against the writes, and a
 drain that meets a write loses its cycle. Unaligned tiles therefore drain
 971 lines and 906 rows per 1000 cycles rather than 16/17 of a row per cycle,
-and tiles at random bases drain 980 lines.
+and tiles at random bases drain 960 lines.
 
-A query to a bank that a 2 KB or 4 KB stream keeps busy with a write or a
-drain in every cycle is not issued until the stream ends, and the queries
-behind it wait too. The stride run measured 1805 cycles. The specification
-bounds only the latency without contention.
+The RTL does not yet give an overdue query its bank's slot. A query to a bank
+that a 2 KB or 4 KB stream keeps busy with a write or a drain in every cycle
+is therefore not issued until the stream ends. In ``stride`` one query waited
+3784 cycles and was answered after 3790, and in ``forward`` queries to the
+same-bank stream waited 27 and 36 cycles, so both runs fail. For the same
+reason the streams lose no line to queries, and the contended drain rates
+equal the rates without queries.
 
 Checks on the routed levels
 ---------------------------
@@ -414,3 +446,6 @@ What is not checked
   succeed.
 - The engine's internal timing beyond the bounds above, including the edge at
   which a flush or ``tlb_inval`` clears a youngest-line copy.
+- Which slots overdue queries take. The ports do not show that at most one
+  query is overdue in any 16 cycles, or that a drain loses its slot only to
+  an overdue query. The contended drain rates of ``stride`` bound their cost.
