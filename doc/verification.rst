@@ -212,12 +212,12 @@ review.
      - ``unaligned_rows_per_kcycle``, ``unaligned_lines_per_kcycle``,
        ``unaligned_drained_rows_per_kcycle``
    * - ``stride``
-     - 60 tiles at a row pitch of 512 B and 220 at 2 KB, each walked as one
-       matrix, then 120 tiles at 4 KB in one bank, then 80 tiles at random
+     - 60 tiles at a row pitch of 512 B and 350 at 2 KB, each walked as one
+       matrix, then 220 tiles at 4 KB in one bank, then 80 tiles at random
        bases; queries in 10% of cycles, except at 2 KB, where the full rate is
        measured without them; after the full-rate window of the 2 KB and the
        4 KB stream, a query to the stream's banks in every cycle (with no
-       older tile, so none is answered retry) for 2000 and 1600 cycles
+       older tile, so none is answered retry) for 4000 and 3200 cycles
      - bank index and half rate at 4 KB (review case on 4 KB pitches), drain
        rate under constant contention, wait for the read slot
      - ``stride512_*``, ``stride2k_*``, ``stride4k_*`` (rows and lines per
@@ -345,7 +345,7 @@ accepted and lines written per 1000 core cycles over the measured window.
      - 9
      - at most 69
    * - ``forward_wait_cycles``
-     - workload 2, unaligned 15, stride 3784, conflict 3, forward 36,
+     - workload 2, unaligned 15, stride 6969, conflict 3, forward 36,
        translate 6, flush 9, protocol 1, credit 2, ring 1, reset 7, random 12
      - at most 15 in every run (misses in ``stride`` and ``forward``)
    * - ``unaligned_lines_per_kcycle``
@@ -361,19 +361,19 @@ accepted and lines written per 1000 core cycles over the measured window.
      - 1000, 1000
      - one per cycle
    * - ``stride4k_rows_per_kcycle``, ``stride4k_lines_per_kcycle``
-     - 496, 503
+     - 506, 495
      - 450 to 520
    * - ``stride2k_contended_lines_per_kcycle``
      - 1000
      - at least 937 (15/16)
    * - ``stride4k_contended_lines_per_kcycle``
-     - 501
+     - 499
      - at least 468 (15/32)
    * - ``stride_forward_contended_cycles``
-     - 3790
+     - 6975
      - at most 69 (miss)
    * - ``random_base_lines_per_kcycle``
-     - 960
+     - 977
      - not checked
    * - ``conflict_phases``
      - 16
@@ -387,12 +387,12 @@ the lines stays in one phase. Each tile at a new base, and each tile boundary
 of an unaligned stream, moves the drain's phase against the writes, and a
 drain that meets a write loses its cycle. Unaligned tiles therefore drain
 971 lines and 906 rows per 1000 cycles rather than 16/17 of a row per cycle,
-and tiles at random bases drain 960 lines.
+and tiles at random bases drain 977 lines.
 
 The RTL does not yet give an overdue query its bank's slot. A query to a bank
 that a 2 KB or 4 KB stream keeps busy with a write or a drain in every cycle
 is therefore not issued until the stream ends. In ``stride`` one query waited
-3784 cycles and was answered after 3790, and in ``forward`` queries to the
+6969 cycles and was answered after 6975, and in ``forward`` queries to the
 same-bank stream waited 27 and 36 cycles, so both runs fail. For the same
 reason the streams lose no line to queries, and the contended drain rates
 equal the rates without queries.

@@ -713,9 +713,9 @@ module tsb_tb;
 
     // Queries to a 2 KB stream's banks cost it slots, so its full rate is measured without them
     traffic(0, 10);
-    stride_phase(2048, "stride2k", 220, 400, 1000, 1000, 0, 2000, 937);
+    stride_phase(2048, "stride2k", 350, 400, 1000, 1000, 0, 4000, 937);
     traffic(10, 10);
-    stride_phase(4096, "stride4k", 120, 600, 450, 520, 1, 1600, 468);
+    stride_phase(4096, "stride4k", 220, 600, 450, 520, 1, 3200, 468);
     $display("FIGURE stride_forward_contended_cycles %0d", env.lsu.contended_max);
     if (env.lsu.contended_max > FWD_LATENCY_LIMIT) begin
       env.fail($sformatf("contended forwarding took %0d cycles, above the limit of %0d", env.lsu.contended_max, FWD_LATENCY_LIMIT));
