@@ -12,6 +12,7 @@ module tsb_tb;
   localparam int RING_RESET_CYCLES = 4;
   localparam int RING_RESET_CORE_CYCLES = 8;
   localparam longint unsigned FIRST_PAGE = 36'h00001_0000;
+  localparam int CONFLICT_PHASES = 16;
 
   logic clk;
   logic rst_n;
@@ -297,20 +298,30 @@ module tsb_tb;
     end
   endtask
 
-  task automatic wait_quiet(int limit, string label);
+  task automatic wait_drained(int limit, string label, output bit drained);
     int start;
     start = env.cycle;
+    drained = 0;
     while (!env.quiet()) begin
       step(1);
       if (env.cycle - start > limit) begin
         env.fail($sformatf("%s did not drain within %0d cycles (%0d lines expected, %0d unacknowledged, %0d tiles held)",
                  label, limit, env.model.expected.size(), env.model.unacknowledged.size(), env.lsu.tiles.size()));
         env.describe();
-        finish_run();
+        return;
       end
     end
     step(4);
+    drained = 1;
     $display("cycle %0d: %s done, %0d rows, %0d lines", env.cycle, label, env.rows_total, env.lines_total);
+  endtask
+
+  task automatic wait_quiet(int limit, string label);
+    bit drained;
+    wait_drained(limit, label, drained);
+    if (!drained) begin
+      finish_run();
+    end
   endtask
 
   // Core reset of at least the specification's length, inputs random while it lasts
@@ -598,6 +609,9 @@ module tsb_tb;
     if (env.lsu.uncontended_count < 20) begin
       env.fail($sformatf("only %0d queries met no contention", env.lsu.uncontended_count));
     end
+    if (env.lsu.contended_max > FWD_LATENCY_LIMIT) begin
+      env.fail($sformatf("contended forwarding took %0d cycles, above the limit of %0d", env.lsu.contended_max, FWD_LATENCY_LIMIT));
+    end
     $display("FIGURE cycles %0d", env.cycle);
   endtask
 
@@ -635,15 +649,18 @@ module tsb_tb;
     end
   endtask
 
-  // Row pitches of 512 B and 2 KB at full rate, 4 KB at half rate
-  task automatic stride_phase(int stride, string name, int window, int min_rate, int max_rate, bit one_bank);
+  // Row pitches of 512 B and 2 KB at full rate, 4 KB at half rate, then the drain rate with queries to the stream's banks
+  task automatic stride_phase(int stride, string name, int tiles, int window, int min_rate, int max_rate, bit one_bank,
+                              int contended_window, int contended_min);
     int rows_rate;
     int lines_rate;
     int drained_rate;
     int start_rows;
+    int query_percent;
+    int older_percent;
     bench_tile tile;
     start_rows = env.rows_total;
-    for (int i = 0; i < 60; i++) begin
+    for (int i = 0; i < tiles; i++) begin
       if (one_bank) begin
         tile_base = page_base(16 * (i % 8)) + address_t'(64 * 5);
         tile = new(tile_base, stride, 16, 16);
@@ -661,6 +678,28 @@ module tsb_tb;
       env.fail($sformatf("stride %0d ran %0d rows and %0d lines per 1000 cycles, expected %0d to %0d", stride, rows_rate,
                lines_rate, min_rate, max_rate));
     end
+
+    // Keep a query to the stream's banks in the queue at all times, with no older tile so that none is answered retry
+    if (contended_window > 0) begin
+      query_percent = env.lsu.query_percent;
+      older_percent = env.lsu.query_older_percent;
+      env.lsu.query_targets = env.recent_lines;
+      env.lsu.query_older_percent = 0;
+      env.lsu.query_percent = 100;
+      $display("cycle %0d: %s stream with a query to its banks in every cycle", env.cycle, name);
+      measure(contended_window, rows_rate, lines_rate, drained_rate);
+      $display("FIGURE %s_contended_lines_per_kcycle %0d", name, lines_rate);
+      if (env.lsu.backlog.size() == 0) begin
+        env.fail($sformatf("stride %0d stream ended within its contended window of %0d cycles", stride, contended_window));
+      end
+      if (lines_rate < contended_min) begin
+        env.fail($sformatf("stride %0d with queries to its banks drained %0d lines per 1000 cycles, below %0d", stride,
+                 lines_rate, contended_min));
+      end
+      env.lsu.query_targets.delete();
+      env.lsu.query_older_percent = older_percent;
+      env.lsu.query_percent = query_percent;
+    end
     wait_quiet(6000, name);
   endtask
 
@@ -670,10 +709,17 @@ module tsb_tb;
     env.dtlb.latency_max = 4;
     start_engine();
     traffic(10, 10);
-    stride_phase(512, "stride512", 400, 1000, 1000, 0);
-    stride_phase(2048, "stride2k", 400, 1000, 1000, 0);
-    stride_phase(4096, "stride4k", 600, 450, 520, 1);
+    stride_phase(512, "stride512", 60, 400, 1000, 1000, 0, 0, 0);
+
+    // Queries to a 2 KB stream's banks cost it slots, so its full rate is measured without them
+    traffic(0, 10);
+    stride_phase(2048, "stride2k", 350, 400, 1000, 1000, 0, 4000, 937);
+    traffic(10, 10);
+    stride_phase(4096, "stride4k", 220, 600, 450, 520, 1, 3200, 468);
     $display("FIGURE stride_forward_contended_cycles %0d", env.lsu.contended_max);
+    if (env.lsu.contended_max > FWD_LATENCY_LIMIT) begin
+      env.fail($sformatf("contended forwarding took %0d cycles, above the limit of %0d", env.lsu.contended_max, FWD_LATENCY_LIMIT));
+    end
 
     // Tiles at random bases change the bank phase at every tile boundary
     begin
@@ -696,20 +742,40 @@ module tsb_tb;
   // Unaligned stride-64 streams whose drains start in every phase of the writes
   task automatic test_conflict();
     bench_tile tile;
+    int completed;
+    int drained_before;
+    bit drained;
     env.l2.credit_count = 32;
     start_engine();
     traffic(15, 15);
-    for (int phase = 0; phase < 16; phase++) begin
+    completed = 0;
+    for (int phase = 0; phase < CONFLICT_PHASES; phase++) begin
       env.lsu.commit_delay = phase;
+      drained_before = env.tiles_drained;
       for (int i = 0; i < 4; i++) begin
         tile_base = page_base(phase) + address_t'(64 * (phase % 8) + 4 * (1 + phase % 15) + 1024 * i);
         tile = new(tile_base, 64, 16, 16);
         add(tile);
       end
-      wait_quiet(2000, $sformatf("conflict phase %0d", phase));
+      wait_drained(2000, $sformatf("conflict phase %0d", phase), drained);
+
+      // Count a phase only once its four tiles have drained
+      if (!drained) begin
+        break;
+      end
+      if (env.tiles_drained - drained_before != 4) begin
+        env.fail($sformatf("conflict phase %0d drained %0d tiles, expected 4", phase, env.tiles_drained - drained_before));
+        break;
+      end
+      completed++;
+      $display("cycle %0d: %0d of %0d conflict phases complete", env.cycle, completed, CONFLICT_PHASES);
     end
     env.lsu.commit_delay = 0;
-    $display("FIGURE conflict_phases 16");
+    $display("FIGURE conflict_phases %0d", completed);
+    if (completed < CONFLICT_PHASES) begin
+      env.fail($sformatf("%0d conflict phases completed, expected %0d", completed, CONFLICT_PHASES));
+      finish_run();
+    end
   endtask
 
   // Forwarding against drains, full banks, unacknowledged lines and the tag distance 16
@@ -1781,6 +1847,9 @@ module tsb_tb;
     end
     if (env.lsu.pending.size() != 0 || env.l2.snoop_times.size() != 0) begin
       env.fail($sformatf("%0d queries and %0d snoops never answered", env.lsu.pending.size(), env.l2.snoop_times.size()));
+    end
+    if (env.lsu.responses > 0) begin
+      $display("FIGURE forward_wait_cycles %0d", env.lsu.wait_max);
     end
     foreach (env.l2.memory[line]) begin
       if (!env.model.memory.exists(line) || env.model.memory[line] !== env.l2.memory[line]) begin
