@@ -512,3 +512,36 @@ without the banks. Figures that rest on the SRAM's typical view are estimates.
      - 0 on 314 windows
      - 98,975 (banks included)
      - 83,730
+   * - 022
+     - ``tsb_top``
+     - routed at 574.560 x 287.010 um on the RTL of the size change (commit
+       0d36ceb), stopped in the routed repair
+     - -80.3 (-106.7 at global route)
+     - -1,794.3
+     - +8.2
+     - 1,158 left to reroute
+     - 0
+     - 105,354 (banks included)
+     - 72,201
+   * - 022
+     - ``tsb_top``
+     - final at 574.560 x 287.010 um: descriptor register, stall from
+       registers, registered query blocking (commit 586afa8)
+     - +23.9 (-52.9 at global route, -0.7 routed)
+     - 0
+     - +8.0
+     - 373 left to reroute
+     - 0
+     - 106,172 (banks included)
+     - 87,495
+   * - 022
+     - ``tsb_top``
+     - final at 574.560 x 287.010 um with the query wait bound (commit
+       fd504b6), no routed repair needed
+     - +18.6 (+2.8 at global route)
+     - 0
+     - +8.6
+     - 255 left to reroute
+     - 0
+     - 105,399 (banks included)
+     - 75,484
