@@ -593,6 +593,12 @@ has these signals. Timing is given for the cycle that ends at edge E.
      - 8
      - registered: banks of the row in the first rotator stage, whether it
        moves or not
+   * - ``hold_wr_banks``
+     - in
+     - 8
+     - banks whose slot an overdue query or a drain that lost its last slot
+       takes in this cycle, so a first-stage row that writes one of them does
+       not move
    * - ``oq_push``, ``oq_push_bank0``, ``oq_push_bank1``
      - out
      - 2, 3, 3
