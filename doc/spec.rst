@@ -21,7 +21,7 @@ for by the top's sign-off in run 011 (run record 012): the reset
 synchronizer's test bypass is built from gates of its own, and the
 assertions of the bank and its entries start at the first reset. A third was
 called for by the top's failing setup paths at the larger bank partition
-(run record 022): the rotator takes each row into a descriptor register
+(run record 023): the rotator takes each row into a descriptor register
 first, its stall decision comes from registers alone, and the forwarding
 done check reads one registered bit per tag.
 
@@ -593,6 +593,12 @@ has these signals. Timing is given for the cycle that ends at edge E.
      - 8
      - registered: banks of the row in the first rotator stage, whether it
        moves or not
+   * - ``hold_wr_banks``
+     - in
+     - 8
+     - banks whose slot an overdue query or a drain that lost its last slot
+       takes in this cycle, so a first-stage row that writes one of them does
+       not move
    * - ``oq_push``, ``oq_push_bank0``, ``oq_push_bank1``
      - out
      - 2, 3, 3
