@@ -290,3 +290,131 @@ These cases were worked and found sound:
   slot in 16 to overdue queries, and a row is held at most one cycle in 16.
 - The 4 KB figure of 468 holds (15 of 16 slots at two slots per line), and
   a query that meets no contention still takes 6 cycles.
+
+Descriptor register and registered stalls
+-----------------------------------------
+
+The descriptor register in the rotator, the stall decision taken from
+registers, the yield of queries to the first-stage row and the done check from
+one registered bit per tag were reviewed from the requirements and the
+specification (sections Rows, Translation, Bank port scheduling, Pipelines and
+Row path boundary), with the query wait bound only where it meets them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A row of tile 7 stalls in the first stage while every page slot is
+       pending. Its credit went back when it left the descriptor register. A
+       flush of tile 7 drops the row, and the rule that a row dropped by a
+       flush returns a credit returns a second one, so 7 credits now
+       circulate. The matrix unit sends 7 rows of the next tile back to back
+       and its descriptor comes late. The head row waits for it with the
+       descriptor register empty, the seventh row finds the 6-row queue full
+       and is lost, and the tile is never done. A flushed row in the
+       descriptor register is counted twice by the same wording, once for
+       leaving the register and once for the drop.
+     - serious
+     - Return exactly one credit per row: when it moves from the descriptor
+       register to the first stage, or when it is dropped from the queue or
+       from the descriptor register. A row dropped from the first stage
+       returns none, because its credit has already gone back.
+     - ``flush`` and ``credit`` (flush of a tile with a row stalled in the
+       first stage, and of one with a row in the descriptor register, then 7
+       rows sent while the head waits for its descriptor, with the credits
+       held by the matrix model checked against 6), to be added
+   * - A row of a tile younger than the load writes bank 3 and stalls in the
+       first stage for 40 cycles, because every page slot is pending. No
+       write or drain reaches bank 3 in that time (the L2 holds its
+       credits). A query to a committed line in bank 3, accepted with no
+       query ahead, yields to the row 15 times, becomes overdue and is
+       answered after 21 cycles while the macros of bank 3 stay idle. The
+       section Forwarding says that only a read slot that is not free
+       stretches the latency beyond 6 cycles, and the bound table gives 6
+       for a query that meets no contention.
+     - moderate
+     - State in the section Forwarding and in the bound table that the row
+       in the first stage holds the read slot of its banks from queries,
+       whether it moves or stalls, so that such a query is contended and is
+       answered within 21 cycles. The forwarding figure of the workload run
+       then counts it with the contended queries. Keeping 6 cycles for an
+       idle bank would need a query to go ahead of a row that stalled in the
+       previous cycle, with the row held, which changes the row rate and
+       needs a review of its own.
+     - ``forward`` (queries to the banks of a row stalled on pending page
+       slots and on a full bank, with no write or drain to those banks),
+       to be added
+   * - The L2 holds its credits until bank 3 fills, and a row that writes
+       bank 3 stalls in the first stage. A query from a load older than the
+       row's tile, to a committed line in bank 3, yields to the row and
+       becomes overdue after 15 refusals. The
+       section Return path decides the query after the banks in
+       ``first_stage_banks``, and the section Bank port scheduling says a
+       read is never issued to them, so the overdue query still waits for as
+       long as the L2 holds its credits, past 69 cycles. With
+       ``CTRL.drain_enable`` clear it is never answered. Only the meaning of
+       ``hold_wr_banks`` implies that the overdue query goes first.
+     - moderate
+     - State in both sections that an overdue query is issued whatever
+       ``first_stage_banks`` holds, and that its bank is then in
+       ``hold_wr_banks``, so the stalled row stays where it is in that
+       cycle.
+     - ``forward`` (overdue query to the bank of a row stalled on a full
+       bank, with L2 credits held and with draining disabled), to be added
+   * - ``rst_n`` resets the engine while the matrix unit stays out of reset,
+       holding 6 unused credits, so ``mx_ready`` stays high. After the reset
+       the engine returns its 6 initial credits, the matrix unit holds 12,
+       and 12 rows sent back to back with a late descriptor overflow the
+       6-row queue. Rows that the matrix unit sends during the reset are
+       ignored and their credits are lost. The section Resets only delays
+       the initial credits until ``mx_ready`` is high. The fault predates
+       the descriptor register.
+     - minor
+     - State that a core reset also resets the matrix unit, so that its
+       credit count is cleared and ``mx_ready`` is low until the engine's
+       reset has ended.
+     - ``credit`` (core reset in mid-traffic with the matrix unit reset
+       with it, and a row in the first cycle after), to be added
+
+These cases were worked and found sound:
+
+- Over the 5-cycle loop, 6 credits give one row per cycle in steady flow and
+  after a stall of any length, because the queue then holds the 5 rows that
+  cover the cycles before new rows arrive. The same holds after a flush, with
+  ``mx_ready`` rising late, and after a ring reset, which touches no credit.
+- A part that would merge into the youngest line of a full bank waits, and
+  that line stays, because its tile cannot be committed while the row waits.
+  A tile has at most 16 entries in one bank and no younger tile has any yet,
+  so at least ENTRIES - 16 entries of the bank belong to older tiles, which
+  become done, commit, drain and free. Rows behind the stalled row wait in
+  order, so TSO holds. A ``tlb_inval`` during the wait makes the row
+  allocate instead of merging, which is allowed.
+- A row that hits a pending slot and stalls while every slot is pending
+  waits only for responses to requests of rows ahead of it, stale and
+  cancelled slots included. A flush cannot leave a slot of a flushed tile
+  ahead of a surviving row. At a 2 KB stride with a slow DTLB the rate
+  stays two rows per response.
+- A row that moves at edge E writes the macros at E+2, and the query decided
+  in that cycle yields to it. A row that enters the first stage at E is in
+  ``first_stage_banks`` from E. No query therefore reads a line before a
+  write that it must see, and a query that yields to a moving row is counted
+  once. A flushed first-stage row meets only retried queries, which are
+  never counted.
+- Done is set at the edge after the macro write and ``tile_blocked`` is
+  taken from the next state, so a query that passes the check compares after
+  the entry and line are in place. A tile that becomes done, is committed or
+  is flushed in the cycle of a query, and a tag reused after its drained
+  report or flush acknowledgement, give either retry or the state before the
+  edge, and both are correct.
+- A row that arrives during a flush waits in the queue, is taken after the
+  roll-back and allocates the first flushed entry's slot at least five edges
+  later, after every read that selected the flushed entry.
+- With the overdue query issued ahead of a stalled row, the bounds of 15
+  refusals, 21 cycles and 69 cycles hold. The sustained aligned workload is
+  unchanged, because a moving row is counted once whether its banks come
+  from ``sched_wr_banks`` or ``first_stage_banks``, and the 6-cycle
+  forwarding pipeline is unchanged.
