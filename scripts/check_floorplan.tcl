@@ -124,6 +124,7 @@ proc pin_edge {term} {
 set plain {}
 set scan_flops 0
 set unfed {}
+set deepest 0
 foreach inst $cells {
   set master_name [[$inst getMaster] getName]
   if {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $master_name]} {
@@ -135,9 +136,12 @@ foreach inst $cells {
   incr scan_flops
   set net [[$inst findITerm SE] getNet]
   set fed 0
-  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+  # Follow the buffers back to the port; the bound only stops a loop, since repair may
+  # chain the scan enable's buffers along the spine
+  for {set depth 0} {$net ne "NULL" && $depth < 256} {incr depth} {
     if {[lsearch -exact [lmap term [$net getBTerms] {$term getName}] scan_en] >= 0} {
       set fed 1
+      set deepest [expr {max($deepest, $depth)}]
       break
     }
     set driver ""
@@ -158,7 +162,7 @@ foreach inst $cells {
 result scan_swap [expr {[llength $plain] == 0 && $scan_flops > 0}] \
   "$scan_flops scan flops, [llength $plain] plain flops [lrange $plain 0 4]"
 result scan_enable [expr {[llength $unfed] == 0}] \
-  "[llength $unfed] scan flops not fed from scan_en through buffers [lrange $unfed 0 4]"
+  "[llength $unfed] scan flops not fed from scan_en through buffers [lrange $unfed 0 4], at most $deepest buffers deep"
 
 # Taps within reach of every cell in its row
 set row_taps [dict create]
