@@ -355,8 +355,12 @@ to M9 vias use a cut pitch of 0.114 um. The stacks take the plain M6 to M7 via
 rule, because the wide rule's cuts stand 34 nm apart across the strap, where
 the rules want 45 nm. The north row's M6 straps must land
 on the south row's tracks for this. The bank's first M6 strap is therefore at
-7.965 um, chosen so that the bank height plus the spine height less twice that
-offset is a whole number of M6 pitches. The top reads the offset from the
+2.565 um, so that the bank height plus the spine height less twice that
+offset is a whole number of M6 pitches. Of the two offsets that meet this
+(2.565 and 7.965 um), the lower puts the first VDD strap 7.965 um above the
+south edge. With 7.965 um it stood 13.365 um up, and the static drop on VDD at
+the lowest SRAM of the west column rose to 0.972% of the bank's 1.0% share
+(run 025); with 2.565 um it is 0.550%. The top reads the offset from the
 bank's abstract, and its floorplan stops if this does not hold.
 
 IR drop

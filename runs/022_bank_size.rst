@@ -47,7 +47,7 @@ same netlist (31,589 cells, 5,978.9 um2), so the inverters stay. The clock
 gates inferred in synthesis (run record 019) brought the bank only to 65.1%.
 The partition was therefore grown to hold the routed area at 62%: 318 rows by
 315 steps of 0.432 um, 11,684 um2, within the outline goal of 11,700 um2. The
-first M6 strap moves from 6.075 to 7.965 um so that the mirrored north row's
+first M6 strap moves from 6.075 to 7.965 um (2.565 um from run 025 on) so that the mirrored north row's
 straps still land on the south row's tracks at the top. The die follows the
 2:1 derivation: 574.560 x 287.010 um (164,904 um2, goal 166,000 um2) with
 the same spine.

@@ -37,7 +37,7 @@ set m5_width 0.216
 set m5_pitch 5.4
 set m6_width 0.288
 set m6_pitch 10.8
-set m6_offset 7.965
+set m6_offset 2.565
 
 # Pins and routing
 set pin_layers {M5 M3}
