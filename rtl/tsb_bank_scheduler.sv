@@ -29,6 +29,7 @@ module tsb_bank_scheduler
   input  logic query_overdue,
   output logic [BANKS-1:0] query_grant,
   output logic [BANKS-1:0] hold_wr_banks,
+  output logic [BANKS-1:0] drain_wanted,
 
   output logic [BANKS-1:0] drain_valid,
   output logic [BANKS-1:0] free_valid,
@@ -57,19 +58,24 @@ module tsb_bank_scheduler
   logic [OQ_BITS:0] drainable_lines;
   logic [L2_CREDIT_BITS-1:0] credits;
   logic drain_ready;
-  logic [BANKS-1:0] drain_wanted;
   logic [BANKS-1:0] query_wanted;
   logic [BANKS-1:0] drain_grant;
   logic drain_go;
 
   // Take the last drain off both counts here, since the counters only
-  // subtract it one cycle later.
+  // subtract it one cycle later. Both counts are compared with one and two
+  // on the edge before, and the last drain only picks the result, so that
+  // drain_wanted is ready early enough to hold a row in the rotator.
   logic drain_taken;
+  logic lines_one;
+  logic lines_two;
+  logic credits_one;
+  logic credits_two;
   logic lines_left;
   logic credits_left;
 
-  assign lines_left = (drainable_lines > (OQ_BITS+1)'(drain_taken));
-  assign credits_left = (credits > L2_CREDIT_BITS'(drain_taken));
+  assign lines_left = drain_taken ? lines_two : lines_one;
+  assign credits_left = drain_taken ? credits_two : credits_one;
   assign drain_ready = lines_left && credits_left && drain_enable;
 
   always_comb begin
@@ -102,8 +108,12 @@ module tsb_bank_scheduler
   // Count drainable lines and credits. The late drain decision only loads
   // drain_taken, and the counts subtract it on the next edge.
   logic [OQ_BITS:0] committed_lines;
+  logic [OQ_BITS:0] lines_next;
+  logic [L2_CREDIT_BITS-1:0] credits_next;
 
   assign committed_lines = commit_lines_valid ? (OQ_BITS+1)'(commit_lines) : '0;
+  assign lines_next = drainable_lines + committed_lines - (OQ_BITS+1)'(drain_taken);
+  assign credits_next = credits + L2_CREDIT_BITS'(credit_pulse) - L2_CREDIT_BITS'(drain_taken);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -111,11 +121,19 @@ module tsb_bank_scheduler
       drain_lost <= 1'b0;
       drainable_lines <= '0;
       credits <= '0;
+      lines_one <= 1'b0;
+      lines_two <= 1'b0;
+      credits_one <= 1'b0;
+      credits_two <= 1'b0;
     end else begin
       drain_taken <= drain_go;
       drain_lost <= drain_ready && !drain_go;
-      drainable_lines <= drainable_lines + committed_lines - (OQ_BITS+1)'(drain_taken);
-      credits <= credits + L2_CREDIT_BITS'(credit_pulse) - L2_CREDIT_BITS'(drain_taken);
+      drainable_lines <= lines_next;
+      credits <= credits_next;
+      lines_one <= lines_next != '0;
+      lines_two <= lines_next > (OQ_BITS+1)'(1);
+      credits_one <= credits_next != '0;
+      credits_two <= credits_next > L2_CREDIT_BITS'(1);
     end
   end
 

@@ -62,6 +62,7 @@ module tsb_row_path
   input  logic [BANKS-1:0][ENTRY_BITS:0] bank_flush_count,
 
   input  logic [BANKS-1:0] hold_wr_banks,
+  input  logic [BANKS-1:0] drain_wanted,
   output logic [BANKS-1:0] sched_wr_banks,
   output logic [BANKS-1:0] first_stage_banks,
   output logic [1:0] oq_push,
@@ -237,6 +238,7 @@ module tsb_row_path
     .bank_flush_done(bank_flush_done),
     .bank_flush_count(bank_flush_count),
     .hold_wr_banks(hold_wr_banks),
+    .drain_wanted(drain_wanted),
     .sched_wr_banks(sched_wr_banks),
     .first_stage_banks(first_stage_banks),
     .bank_wr_valid(bank_wr_valid),

@@ -48,6 +48,7 @@ module tsb_row_rotator
   input  logic [BANKS-1:0][ENTRY_BITS:0] bank_flush_count,
 
   input  logic [BANKS-1:0] hold_wr_banks,
+  input  logic [BANKS-1:0] drain_wanted,
   output logic [BANKS-1:0] sched_wr_banks,
   output logic [BANKS-1:0] first_stage_banks,
   output logic [BANKS-1:0] bank_wr_valid,
@@ -292,6 +293,7 @@ module tsb_row_rotator
   // Decide whether the row moves to the second stage
   logic [BANKS-1:0] bank_full;
   logic full_stall;
+  logic drain_stall;
   logic stall;
   logic [TILE_BITS-1:0] flush_age;
 
@@ -299,7 +301,12 @@ module tsb_row_rotator
   // the merge compare and the page lookup off the move decision, because the
   // slot schedule of every bank waits for it.
   assign full_stall = |(bank_full & (bank0_select | bank1_select));
-  assign stall = ~oq_space_ok | full_stall | lookup_stall | (|(hold_wr_banks & (bank0_select | bank1_select)));
+
+  // Let the drain go ahead of a row with two parts. Such rows give 17 lines
+  // for 16 rows, so they have a spare cycle and the drain keeps one line per
+  // cycle. A row with one part has none and keeps the write's priority.
+  assign drain_stall = both_parts & (|(drain_wanted & (bank0_select | bank1_select)));
+  assign stall = ~oq_space_ok | full_stall | lookup_stall | drain_stall | (|(hold_wr_banks & (bank0_select | bank1_select)));
   assign flush_age = s1_tag - flush_tag;
 
   // Drop a first-stage row of a flushed tile rather than let it wait for an

@@ -141,6 +141,7 @@ module tsb_top
   // Row path to return path
   logic [BANKS-1:0] sched_wr_banks;
   logic [BANKS-1:0] hold_wr_banks;
+  logic [BANKS-1:0] drain_wanted;
   logic [BANKS-1:0] first_stage_banks;
   logic [1:0] oq_push;
   logic [BANK_BITS-1:0] oq_push_bank0;
@@ -215,6 +216,7 @@ module tsb_top
     .bank_flush_done(bank_flush_done),
     .bank_flush_count(bank_flush_count),
     .hold_wr_banks(hold_wr_banks),
+    .drain_wanted(drain_wanted),
     .sched_wr_banks(sched_wr_banks),
     .first_stage_banks(first_stage_banks),
     .oq_push(oq_push),
@@ -288,6 +290,7 @@ module tsb_top
     .query_overdue(query_overdue),
     .query_grant(query_grant),
     .hold_wr_banks(hold_wr_banks),
+    .drain_wanted(drain_wanted),
     .drain_valid(drain_valid),
     .free_valid(free_valid),
     .ack_valid(ack_valid),
