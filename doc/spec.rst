@@ -114,7 +114,8 @@ query reports the younger one with ``multi`` set.
 
 The row path stalls at the rotator's first stage when a bank that the row
 writes has no free entry, even for a part that would merge, when the order
-queue has fewer than two free slots, or while every page slot is pending.
+queue has fewer than two free slots, while every page slot is pending, or when
+it yields a bank's slot to a drain or a query (section Bank port scheduling).
 These conditions are taken from registers alone, because the bank port
 schedule of every bank waits for them (section Bank port scheduling), and the
 merge compare and the page lookup would make that path too long. A stalled
@@ -266,7 +267,9 @@ moves consecutive lines to different banks. A stride that is a multiple of 4 KB
 keeps every line in one bank. That single-port SRAM must then take a write and
 a drain for each line, so such tiles run at half rate. The testbench measures
 both figures. Queries that wait for a bank of such a stream slow it down as the
-section Bank port scheduling states. These full-rate figures hold while the
+section Bank port scheduling states. Tiles of unaligned rows drain one line per
+cycle, and their rows run at the rate that section Rows gives, because such a
+row yields its banks to the drain. These full-rate figures hold while the
 buffer has not filled. Once it has filled (for example after the L2 held back
 its credits), a row waits for an entry that a drain frees, the writes then
 follow the drains at a fixed distance, and some streams lose one slot in every
@@ -279,13 +282,37 @@ Bank port scheduling
 The top schedules every SRAM access of every bank, so a bank never arbitrates
 and each access returns at a fixed latency. Every access is decided for the
 macro edge M in the cycle that ends at edge M-2. For each bank the
-priority is write, then drain read, then forwarding read. An overdue query
-(below) goes first, and a drain that lost its slot in the previous cycle goes
-ahead of the write, which is held as for an overdue query. A write is known
-from the rotator's first stage. A drain whose slot is taken by a write or by
-an overdue query is not issued that cycle, and the next line waits behind it,
-so two drains never meet at the drain mux. A drain therefore loses at most one
-cycle in a row to writes, and one more for each overdue query.
+priority is write, then drain read, then forwarding read. A write is known
+from the rotator's first stage. The drain wants a bank in a cycle in which it
+has a committed line and an L2 credit while ``CTRL.drain_enable`` is set, and
+the line at the head of the order queue lies in that bank. The write yields its slot in three
+cases, and the row then holds in the first stage for the cycle:
+
+- An overdue query (below) takes the slot ahead of the write and the drain.
+- A drain that lost its slot in the previous cycle goes ahead of the write.
+- A row that writes two lines in one cycle (an unaligned row within one page)
+  lets a drain that wants either of its banks go first.
+
+A held row keeps both of its parts in the first stage, so its other bank is
+not written either, and like any stalled row it reserves nothing. A tile of
+16 unaligned rows at a 64-byte pitch gives 17 lines, so its rows need only 16
+of every 17 cycles, and yielding to the drain keeps the drain at one line per
+cycle. A row with one part (an aligned row, or either part of a row that
+crosses a page) has no spare cycle and keeps the write's priority. Rows whose
+two parts merge into lines that are already allocated (a pitch below 64 bytes)
+yield too, and run slower while the drain reads their banks. Every hold is
+decided from registers, because the write schedule of every bank waits for it.
+
+A drain whose slot is taken by a write or by an overdue query is not issued
+that cycle, and the next line waits behind it, so two drains never meet at the
+drain mux. A drain therefore loses at most one cycle in a row to writes, and
+one more for each overdue query.
+
+The order allows the drain to go ahead of a held row. The drain reads a
+committed line, and the held row belongs to a tile that is not done, so the
+row merges only into its own tile's youngest line or allocates a free entry.
+A drained entry is freed only on its acknowledgement, so the row never writes
+the entry that is being drained.
 
 Overdue queries
 ~~~~~~~~~~~~~~~
