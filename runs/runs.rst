@@ -564,3 +564,14 @@ without the banks. Figures that rest on the SRAM's typical view are estimates.
      - 0
      - 105,399 (banks included)
      - 75,484
+   * - 024
+     - ``tsb_top``
+     - final at 574.560 x 287.010 um with two-part rows yielding to the
+       drain (commit 17cfbb7), no routed repair needed
+     - +18.2 (-7.0 at global route)
+     - 0 (-18.4 at global route)
+     - +11.2
+     - 309 left to reroute
+     - 0
+     - 105,274 (banks included)
+     - 76,014
