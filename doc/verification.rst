@@ -208,7 +208,8 @@ review.
        line, then 140 tiles of random width, row count, base and stride
        (0, 4, 8, 12, 32, 60, 64, 68, -64, -4, 128, 1000, 4100 and -4096
        bytes), which merge and overwrite words
-     - 17 lines per 16 rows, merge rule, ``multi``
+     - 17 lines per 16 rows drained at one line per cycle (16/17 of a row
+       per cycle), merge rule, ``multi``
      - ``unaligned_rows_per_kcycle``, ``unaligned_lines_per_kcycle``,
        ``unaligned_drained_rows_per_kcycle``
    * - ``stride``
@@ -350,7 +351,7 @@ accepted and lines written per 1000 core cycles over the measured window.
      - at most 15 in every run (misses in ``stride`` and ``forward``)
    * - ``unaligned_lines_per_kcycle``
      - 971
-     - at least 17 in 19 (at most two lost cycles per tile boundary)
+     - one line per cycle (miss)
    * - ``unaligned_drained_rows_per_kcycle``
      - 906
      - none checked
@@ -385,9 +386,12 @@ accepted and lines written per 1000 core cycles over the measured window.
 Note that the stream reaches one line per cycle only while the bank order of
 the lines stays in one phase. Each tile at a new base, and each tile boundary
 of an unaligned stream, moves the drain's phase against the writes, and a
-drain that meets a write loses its cycle. Unaligned tiles therefore drain
-971 lines and 906 rows per 1000 cycles rather than 16/17 of a row per cycle,
-and tiles at random bases drain 977 lines.
+drain that meets a write loses its cycle. Tiles at random bases drain 977
+lines per 1000 cycles, which no rule bounds. An unaligned stream has a spare
+row cycle in every 17, so the Clatskanie-TSB specification, section Rows,
+holds it to one line per cycle and 16/17 of a row. The RTL drains 971 lines
+and 906 rows per 1000 cycles, because its drains still lose cycles to the
+writes, and fails ``unaligned``.
 
 The RTL does not yet give an overdue query its bank's slot. A query to a bank
 that a 2 KB or 4 KB stream keeps busy with a write or a drain in every cycle

@@ -615,7 +615,7 @@ module tsb_tb;
     $display("FIGURE cycles %0d", env.cycle);
   endtask
 
-  // Unaligned rows at 17 lines per 16 rows, then merges of every shape
+  // Unaligned rows at 17 lines per 16 rows and one line per cycle, then merges of every shape
   task automatic test_unaligned();
     int rows_rate;
     int lines_rate;
@@ -631,8 +631,8 @@ module tsb_tb;
     $display("FIGURE unaligned_rows_per_kcycle %0d", rows_rate);
     $display("FIGURE unaligned_lines_per_kcycle %0d", lines_rate);
     $display("FIGURE unaligned_drained_rows_per_kcycle %0d", drained_rate);
-    if (lines_rate < 1000 * 17 / 19) begin
-      env.fail($sformatf("unaligned tiles drained %0d lines per 1000 cycles, below 17 in 19", lines_rate));
+    if (lines_rate < 1000) begin
+      env.fail($sformatf("unaligned tiles drained %0d lines per 1000 cycles, below one line per cycle", lines_rate));
     end
     wait_quiet(4000, "unaligned stream");
 
