@@ -14,14 +14,29 @@ const
   -- Cycles from the bank's free to the top counting the entry again
   FREE_DELAY: 2;
 
-  -- Cycles that a drainable line may wait for its read slot
+  -- Cycles that a drainable line may wait for its read slot: one to a
+  -- write and one to an overdue query
   DRAIN_WAIT_LIMIT: 2;
+
+  -- Refusals after which the query at the head is overdue. The engine
+  -- uses 15. With one, every refused query would be overdue in the next
+  -- cycle, so two is the smallest count at which a refused query can be
+  -- refused again before it is overdue.
+  OVERDUE_REFUSALS: 2;
+
+  -- Cycles in a row that the scheduler may hold the first-stage row: one
+  -- for an overdue query and one for the drain that it displaced
+  HOLD_LIMIT: 2;
 
   -- Planted faults, set by run_models.sh --planted
   PLANT_EARLY_DONE: false;
   PLANT_DRAIN_IGNORES_WRITE: false;
   PLANT_STAGE_ONE_MISSES_BROADCAST: false;
   PLANT_SLOT_TABLE_AT_RESPONSE: false;
+  PLANT_OVERDUE_QUERY_WAITS: false;
+  PLANT_DRAIN_LOSES_TWICE: false;
+  PLANT_ROW_NOT_HELD: false;
+  PLANT_DONE_CHECK_FROM_OLD_STATE: false;
 
 type
   tag_t: 0..TAGS-1;
@@ -114,6 +129,7 @@ var
   memory: array [bank_id_t] of value_t;
 
   -- rotator, bank input registers and youngest-line copies
+  descriptor: row_reg_t;
   stage1: row_reg_t;
   stage2: row_reg_t;
   bank_input: array [bank_id_t] of row_reg_t;
@@ -144,12 +160,15 @@ var
   drain_request: array [bank_id_t] of boolean;
   drainable: 0..ORDER_SLOTS;
   drain_wait: 0..DRAIN_WAIT_LIMIT;
+  hold_count: 0..HOLD_LIMIT;
   l2_pending_count: 0..ORDER_SLOTS;
   l2_pending: array [0..ORDER_SLOTS-1] of record line: bank_id_t; value: value_t; end;
   free_request: array [bank_id_t] of boolean;
 
-  -- forwarding
+  -- done check register and forwarding
+  blocked: array [tag_t] of boolean;
   query_queue: query_reg_t;
+  refusals: 0..OVERDUE_REFUSALS;
   bank_query: query_reg_t;
   sram_address: query_reg_t;
   macro_out: array [bank_id_t] of read_reg_t;
@@ -284,10 +303,12 @@ begin
   return false;
 end;
 
-function query_retry(older: boolean; q: tag_t): boolean;
+-- Bit q of the done check register: some live uncommitted tile at or
+-- before q is not done
+function blocked_of(q: tag_t): boolean;
 begin
   for t: tag_t do
-    if tile[t].live & !tile[t].committed & older then
+    if tile[t].live & !tile[t].committed then
       if at_or_before(t, q) & !tile[t].done then
         return true;
       end;
@@ -296,27 +317,65 @@ begin
   return false;
 end;
 
--- Rotator
-
--- A row that found no slot looks again when it leaves stage 1, and
--- takes the slot unless a request for it is outstanding.
-function slot_ready(r: row_reg_t): boolean;
+-- The core retires no tile store younger than a load before the load has
+-- its compare
+function load_after(q: query_reg_t; t: tag_t): boolean;
 begin
-  return r.look != LOOK_NONE | slot_state != SLOT_PENDING | slot_page = r.page;
+  return q.valid & (!q.older | !at_or_before(t, q.tag));
 end;
 
+-- With three tags the next tag can fall at or before the tag of a query
+-- whose tile has just drained, so the core issues no such tag while the
+-- query is in flight
+function tag_wraps(q: query_reg_t): boolean;
+begin
+  return q.valid & q.older & at_or_before(next_tag, q.tag);
+end;
+
+function query_retry(older: boolean; q: tag_t): boolean;
+begin
+  return older & blocked[q];
+end;
+
+-- Scheduler holds, from registers only
+
+function query_due(): boolean;
+begin
+  return !PLANT_OVERDUE_QUERY_WAITS
+         & query_queue.valid
+         & !query_retry(query_queue.older, query_queue.tag)
+         & refusals = OVERDUE_REFUSALS;
+end;
+
+-- A drain that lost its slot in the previous cycle goes ahead of the write
+function drain_first(b: bank_id_t): boolean;
+begin
+  if PLANT_DRAIN_LOSES_TWICE | drainable = 0 | drain_wait = 0 then
+    return false;
+  end;
+  if order[order_drained] != b then
+    return false;
+  end;
+  return !(query_due() & query_queue.bank = b);
+end;
+
+function held(b: bank_id_t): boolean;
+begin
+  return (query_due() & query_queue.bank = b) | drain_first(b);
+end;
+
+-- Rotator
+
+-- The first stage stalls on a full bank even for a merge, and while the
+-- page slot is pending even on a hit, because the stall is taken from
+-- registers before the merge compare and the page lookup.
 function stage1_moves(): boolean;
 begin
   if !stage1.valid then
     return false;
   end;
-  if !slot_ready(stage1) then
+  if slot_state = SLOT_PENDING | (held(stage1.bank) & !PLANT_ROW_NOT_HELD) then
     return false;
-  end;
-  if copy_valid[stage1.bank] then
-    if copy_tile[stage1.bank] = stage1.tile then
-      return true;
-    end;
   end;
   return top_free[stage1.bank] > 0 & order_count + 2 <= ORDER_SLOTS;
 end;
@@ -371,6 +430,7 @@ begin
   next_tag := 0;
   sending := false;
 
+  clear_row(descriptor);
   clear_row(stage1);
   clear_row(stage2);
   undefine copy_tile;
@@ -412,11 +472,16 @@ begin
   order_drained := 0;
   drainable := 0;
   drain_wait := 0;
+  hold_count := 0;
   undefine order;
   l2_pending_count := 0;
   undefine l2_pending;
 
+  for q: tag_t do
+    blocked[q] := false;
+  end;
   clear_query(query_queue);
+  undefine refusals;
   clear_query(bank_query);
   clear_query(sram_address);
 end;
@@ -424,17 +489,25 @@ end;
 -- One clock edge. The inputs sampled at the edge are the ruleset
 -- parameters. Each register is computed from the values before the edge.
 
-ruleset row_input: 0..4; query_input: boolean; respond: boolean; commit: boolean; ack: boolean do
+ruleset row_input: 0..4; query_input: 0..3; respond: boolean; commit: boolean; ack: boolean do
   rule "clock edge"
     -- row_input 0: none; else a row to bank (row_input - 1) / 2 that ends its
-    -- tile when row_input is even
-    (row_input = 0 | ((sending | live_count < MAX_LIVE) & (!stage1.valid | stage1_moves())))
-    & (!query_input | !query_queue.valid)
+    -- tile when row_input is even. query_input 0: none; 1: a load after the
+    -- youngest tile; 2: a load between the two live tiles; 3: a load before
+    -- every live tile, which none of them may have committed.
+    (row_input = 0 | ((sending | live_count < MAX_LIVE) & (!descriptor.valid | !stage1.valid | stage1_moves())))
+    & (row_input = 0 | sending | !(tag_wraps(query_queue) | tag_wraps(bank_query)))
+    & (query_input = 0 | !query_queue.valid)
+    & (query_input != 2 | live_count = MAX_LIVE)
+    & (query_input != 3 | (live_count > 0 & forall i: 0..MAX_LIVE-1 do i < live_count -> !tile[program[i]].committed end))
     & (!respond | dtlb_outstanding)
     & (!commit | (exists i: 0..MAX_LIVE-1 do
                     i < live_count & tile[program[i]].done & !tile[program[i]].committed
                     & (forall j: 0..MAX_LIVE-1 do j < i -> tile[program[j]].committed end)
+                    & !load_after(query_queue, program[i]) & !load_after(bank_query, program[i])
                   end))
+    & !(commit & query_input = 3)
+    & !(commit & query_input = 2 & tile[program[0]].committed)
     & (!ack | l2_pending_count > 0)
   ==>
   var
@@ -445,10 +518,11 @@ ruleset row_input: 0..4; query_input: boolean; respond: boolean; commit: boolean
     t: tag_t;
     e: entry_t;
     moves: boolean;
+    due: boolean;
+    old_blocked: array [tag_t] of boolean;
     write_bank: array [bank_id_t] of boolean;
     drain_bank: array [bank_id_t] of boolean;
     v: value_t;
-    old_stage1: row_reg_t;
     old_stage2: row_reg_t;
     old_broadcast: xlate_reg_t;
     old_response: xlate_reg_t;
@@ -462,13 +536,11 @@ ruleset row_input: 0..4; query_input: boolean; respond: boolean; commit: boolean
     committed_count: position_t;
     commit_lines: part_count_t;
     ack_bank: bank_id_t;
-    old_slot_state: slot_state_t;
-    old_slot_page: bank_id_t;
   begin
-    -- The page lookup of the row entering stage 1 sees the slot before
-    -- this edge
-    old_slot_state := slot_state;
-    old_slot_page := slot_state = SLOT_FREE ? 0 : slot_page;
+    -- Keep the done check of the state before the edge for the planted fault
+    for q: tag_t do
+      old_blocked[q] := blocked_of(q);
+    end;
 
     -- Done flags from the state before the edge
     for t2: tag_t do
@@ -722,8 +794,16 @@ ruleset row_input: 0..4; query_input: boolean; respond: boolean; commit: boolean
       commit_lines := 0;
     end;
 
-    -- Scheduler for the macro edge two edges ahead: write, drain, query
+    -- Scheduler for the macro edge two edges ahead: overdue query, drain
+    -- that lost its last slot, write, drain, query
+    due := query_due();
     moves := stage1_moves();
+    if stage1.valid & held(stage1.bank) then
+      assert hold_count < HOLD_LIMIT "first-stage row held too long";
+      hold_count := hold_count + 1;
+    else
+      hold_count := 0;
+    end;
     for b2: bank_id_t do
       write_bank[b2] := moves & stage1.bank = b2;
       drain_bank[b2] := false;
@@ -732,13 +812,16 @@ ruleset row_input: 0..4; query_input: boolean; respond: boolean; commit: boolean
     if drainable > 0 then
       assert order_drained < order_count "drainable line missing from the order queue";
       b := order[order_drained];
-      if PLANT_DRAIN_IGNORES_WRITE | !write_bank[b] then
+      if due & query_queue.bank = b then
+        assert drain_wait < DRAIN_WAIT_LIMIT "drain lost more slots in a row than the bound";
+        drain_wait := drain_wait + 1;
+      elsif PLANT_DRAIN_IGNORES_WRITE | !write_bank[b] then
         drain_bank[b] := true;
         order_drained := order_drained + 1;
         drainable := drainable - 1;
         drain_wait := 0;
       else
-        assert drain_wait < DRAIN_WAIT_LIMIT "drain starved by writes";
+        assert drain_wait = 0 "drain lost a second slot in a row to a write";
         drain_wait := drain_wait + 1;
       end;
     end;
@@ -750,21 +833,28 @@ ruleset row_input: 0..4; query_input: boolean; respond: boolean; commit: boolean
     -- macro read falls after the bank has marked the lines committed.
     drainable := drainable + commit_lines;
 
-    -- Forwarding issue
+    -- Forwarding issue. The query yields to the first-stage row's banks
+    -- whether the row moves or stalls, and each such cycle is a refusal.
     sram_address := old_bank_query;
     old_query_queue := query_queue;
     clear_query(bank_query);
     if old_query_queue.valid then
+      b := old_query_queue.bank;
       if query_retry(old_query_queue.older, old_query_queue.tag) then
         clear_query(query_queue);
-      elsif !write_bank[old_query_queue.bank] & !drain_bank[old_query_queue.bank] then
+        undefine refusals;
+      elsif due | (!write_bank[b] & !drain_bank[b] & !(stage1.valid & stage1.bank = b)) then
+        assert !write_bank[b] & !drain_bank[b] "overdue query shares its slot";
         bank_query := old_query_queue;
         clear_query(query_queue);
+        undefine refusals;
+      else
+        assert refusals < OVERDUE_REFUSALS "query refused more times in a row than the bound";
+        refusals := refusals + 1;
       end;
     end;
 
     -- Rotator and bank input registers
-    old_stage1 := stage1;
     old_stage2 := stage2;
     old_broadcast := broadcast;
     for b2: bank_id_t do
@@ -776,10 +866,8 @@ ruleset row_input: 0..4; query_input: boolean; respond: boolean; commit: boolean
     end;
     clear_row(stage2);
     if moves then
-      stage2 := old_stage1;
-      if stage2.look = LOOK_NONE then
-        look_up(stage2, slot_state, slot_state = SLOT_FREE ? 0 : slot_page);
-      end;
+      stage2 := stage1;
+      look_up(stage2, slot_state, slot_state = SLOT_FREE ? 0 : slot_page);
       if !PLANT_STAGE_ONE_MISSES_BROADCAST then
         capture(stage2, old_broadcast);
       end;
@@ -797,10 +885,12 @@ ruleset row_input: 0..4; query_input: boolean; respond: boolean; commit: boolean
         copy_tile[stage2.bank] := stage2.tile;
       end;
       clear_row(stage1);
-    else
-      if !PLANT_STAGE_ONE_MISSES_BROADCAST then
-        capture(stage1, old_broadcast);
-      end;
+    end;
+
+    -- Descriptor register into stage 1
+    if descriptor.valid & !stage1.valid then
+      stage1 := descriptor;
+      clear_row(descriptor);
     end;
 
     -- Translation broadcast pipeline
@@ -823,8 +913,8 @@ ruleset row_input: 0..4; query_input: boolean; respond: boolean; commit: boolean
       response.valid := false;
     end;
 
-    -- Queue head into stage 1, with its page lookup
-    if row_input != 0 & !stage1.valid then
+    -- Queue head into the descriptor register
+    if row_input != 0 & !descriptor.valid then
       if !sending then
         t := next_tag;
         assert !tile[t].live "tag reused while live";
@@ -847,14 +937,12 @@ ruleset row_input: 0..4; query_input: boolean; respond: boolean; commit: boolean
         sending := true;
       end;
       t := program[live_count - 1];
-      stage1.valid := true;
-      stage1.tile := t;
-      stage1.row := tile[t].sent_rows;
-      stage1.bank := (row_input - 1) / 2;
-      stage1.page := (row_input - 1) / 2;
-      undefine stage1.alloc;
-      look_up(stage1, old_slot_state, old_slot_page);
-      tile[t].line_value[stage1.bank] := value_of(t, tile[t].sent_rows);
+      descriptor.valid := true;
+      descriptor.tile := t;
+      descriptor.row := tile[t].sent_rows;
+      descriptor.bank := (row_input - 1) / 2;
+      descriptor.page := (row_input - 1) / 2;
+      tile[t].line_value[descriptor.bank] := value_of(t, tile[t].sent_rows);
       tile[t].sent_rows := tile[t].sent_rows + 1;
       if row_input % 2 = 0 | tile[t].sent_rows = ROWS then
         tile[t].last_sent := true;
@@ -862,13 +950,14 @@ ruleset row_input: 0..4; query_input: boolean; respond: boolean; commit: boolean
       end;
     end;
 
-    -- New query to bank 0 names the youngest tile with rows, or only
-    -- committed tiles
-    if query_input then
+    -- New query to bank 0
+    if query_input != 0 then
       query_queue.valid := true;
       query_queue.bank := 0;
-      query_queue.older := live_count > 0;
-      if live_count > 0 then
+      query_queue.older := query_input != 3 & live_count > 0;
+      if query_input = 2 then
+        query_queue.tag := program[live_count - 2];
+      elsif query_queue.older then
         query_queue.tag := program[live_count - 1];
       else
         query_queue.tag := 0;
@@ -876,6 +965,7 @@ ruleset row_input: 0..4; query_input: boolean; respond: boolean; commit: boolean
       undefine query_queue.hit;
       undefine query_queue.index;
       undefine query_queue.expect;
+      refusals := 0;
     end;
 
     for b2: bank_id_t do
@@ -904,6 +994,15 @@ ruleset row_input: 0..4; query_input: boolean; respond: boolean; commit: boolean
         tile[t].live := false;
       end;
     end;
+
+    -- Done check register from the next tile state
+    for q: tag_t do
+      if PLANT_DONE_CHECK_FROM_OLD_STATE then
+        blocked[q] := old_blocked[q];
+      else
+        blocked[q] := blocked_of(q);
+      end;
+    end;
   end;
 end;
 
@@ -924,9 +1023,9 @@ begin
   return false;
 end;
 
+-- Rows in the descriptor register and stage 1 have not looked up a slot yet
 invariant "a waiting row or entry has its request outstanding"
-  !row_waits_for_nothing(stage1)
-  & !row_waits_for_nothing(stage2)
+  !row_waits_for_nothing(stage2)
   & (forall b: bank_id_t do !row_waits_for_nothing(bank_input[b]) end)
   & (forall b: bank_id_t do
        forall k: 0..ENTRIES-1 do
