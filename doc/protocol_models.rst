@@ -58,6 +58,21 @@ counterexample can differ by a few steps from run to run.
      - pipeline
      - the slot table turns translated at the edge that samples the DTLB
        response instead of with the broadcast register
+   * - ``overdue_query_waits``
+     - pipeline
+     - a query that has reached its refusal count still waits for a free slot
+   * - ``drain_loses_twice``
+     - pipeline
+     - a drain that lost its slot does not go ahead of the write in the next
+       cycle
+   * - ``row_not_held``
+     - pipeline
+     - the first-stage row moves in a cycle whose slot an overdue query or a
+       drain that lost its last slot takes
+   * - ``done_check_from_old_state``
+     - pipeline
+     - the done check register is loaded from the tile state before the edge
+       instead of the state after it
 
 Results
 -------
@@ -76,14 +91,18 @@ Measured with ``model/run_models.sh`` on the 15-core build machine, 2 threads:
      - pass, with the three liveness properties
      - 2,859,694
      - 28,732,070
-     - 143 s
+     - 144 s
    * - ``tsb_bank_pipeline``
      - pass
-     - 2,715,757
-     - 15,037,184
-     - 115 s
+     - 2,639,917
+     - 15,630,636
+     - 171 s
 
-Every planted fault was caught:
+The pipeline model had 2,715,757 states (119 s) before the descriptor
+register, the new stalls and the overdue query rule. The model found no fault
+in the new rules.
+
+Every planted fault but one was caught:
 
 .. list-table::
    :header-rows: 1
@@ -93,25 +112,37 @@ Every planted fault was caught:
      - states to the failure
    * - ``flush_cancels_all``
      - cancelled slot dropped a surviving tile's translation
-     - 686
+     - 863
    * - ``copy_kept_at_commit``
      - merge into an empty bank
-     - 784,869
+     - 758,301
    * - ``drained_stops_matching``
      - miss while the L2 holds an older value
-     - 15,123
+     - 16,393
    * - ``early_done``
      - miss while the L2 holds an older value
-     - 193
+     - 2,137
    * - ``drain_ignores_write``
      - two SRAM accesses on one edge
-     - 3,599
+     - 12,309
    * - ``stage_one_misses_broadcast``
-     - a waiting row or entry has its request outstanding (invariant)
-     - 155
+     - not caught (2,639,917 states, no error), see Pipeline model
+     - none
    * - ``slot_table_at_response``
      - row captured another page's translation
-     - 357
+     - 2,607
+   * - ``overdue_query_waits``
+     - query refused more times in a row than the bound
+     - 1,115
+   * - ``drain_loses_twice``
+     - drain lost a second slot in a row to a write
+     - 15,446
+   * - ``row_not_held``
+     - overdue query shares its slot
+     - 2,311
+   * - ``done_check_from_old_state``
+     - miss while the L2 holds an older value
+     - 313
 
 Message model
 -------------
@@ -202,30 +233,63 @@ Pipeline model
 The pipeline model makes one step per clock edge. The inputs of an edge are a
 row or none, a query or none, a DTLB response, a commit of the oldest done tile
 and an L2 acknowledgement, in every combination. Every register is computed
-from the values before the edge. The model keeps the rotator's two stages, the
-bank input registers, the youngest-line copies, the top's free-entry counts
-with the free pulse delay, the page slot, the response, broadcast and bank
-broadcast registers, the commit and bank commit registers, the order queue
-with its drainable count, the drain head and bank drain registers, the query
-queue, bank query register and SRAM address register, the macro output and
-bank read registers, and each bank's entries in a circular buffer with their
-macro contents.
+from the values before the edge. The model keeps the descriptor register and
+the rotator's two stages, the bank input registers, the youngest-line copies,
+the top's free-entry counts with the free pulse delay, the page slot, the
+response, broadcast and bank broadcast registers, the commit and bank commit
+registers, the order queue with its drainable count, the drain head and bank
+drain registers, the done check register (one bit per tag), the query queue
+with the refusal count of its head, the bank query register and SRAM address
+register, the macro output and bank read registers, and each bank's entries in
+a circular buffer with their macro contents.
+
+The first rotator stage stalls on a full bank, also for a part that would
+merge, on fewer than two free order queue slots, and while the page slot is
+pending, also on a hit. The page lookup and the merge decision are made as the
+row leaves the first stage. The scheduler decides in this order: an overdue
+query, a drain that lost its slot in the previous cycle, the write of the
+first-stage row, the drain, and a query. A query yields to the banks of the
+first-stage row whether the row moves or stalls, and every cycle in which the
+head query is not retried and not issued counts as a refusal. An overdue
+query, or a drain that lost its last slot, holds the first-stage row for that
+cycle when the row writes the same bank.
+
+A query comes from one of three loads: one after the youngest live tile, one
+between the two live tiles, and one before every live tile (``lsu_query_older``
+low, allowed only while no live tile is committed). The core commits no tile
+that is younger than a load whose query has not yet been compared, because the
+load retires first.
 
 .. list-table::
    :header-rows: 1
 
    * - size
      - model
+     - engine
    * - tile tags, live tiles
      - 3, 2
+     - 32, 16
    * - banks, entries per bank
      - 2, 2
+     - 8, 64
    * - page slots
      - 1, shared by two pages, so that a translated slot is replaced often
+     - 8
    * - rows per tile
      - 1 or 2, one part each
+     - 1 to 16, one or two parts each
    * - query queue
      - 1 query, to bank 0
+     - 4 queries
+   * - refusals before a query is overdue
+     - 2
+     - 15
+
+The refusal count is shrunk from 15 to 2 to keep the state count small. With
+a count of one, every refused query would be overdue in the next cycle, so 2
+is the smallest count at which a refused query can be refused again before it
+is overdue. The bounds that the model checks are those for a count of 2, and
+the latency figures for 15 are not checked.
 
 The model checks that:
 
@@ -236,19 +300,46 @@ The model checks that:
   no tile is done before its rows are in the bank;
 - a miss is answered only when the L2 already holds the youngest older value;
 - lines reach the L2 in program order;
-- every waiting row (rotator stages and bank input registers) and every
-  waiting entry has its DTLB request or its response still in flight, and a
-  row or entry takes only its own page's translation;
-- a drainable line loses at most two cycles to writes in its bank.
+- every waiting row and every waiting entry has its DTLB request or its
+  response still in flight, and a row or entry takes only its own page's
+  translation;
+- a query at the head of the queue is refused at most 2 times in a row, and an
+  overdue query never shares its slot with a write or a drain;
+- a drainable line loses at most one slot in a row to writes, and at most two
+  in a row in all (one to a write and one to an overdue query);
+- the first-stage row is held by the scheduler at most two cycles in a row
+  (one for an overdue query and one for the drain that it displaced).
+
+Each of these is reached: a query is overdue, a drain loses a slot to a write
+and then to an overdue query, a row is held twice in a row, and a row that
+would merge waits in the first stage on a full bank (each seen as a failing
+probe invariant, which the committed model does not contain).
 
 The pipeline model leaves out flushes, ``tlb_inval``, faults, snoops, parity,
 the register ring and L2 credits. Queries go to bank 0 only and the query
 queue holds one query, because queries to both banks made the run exceed 5
 minutes. Retry is answered when the query leaves the queue. The LSU and L2
-output registers are left out because they only delay a result. The model has
-no liveness property, because the liveness pass did not finish within the
-limit. Drain progress rests on the two-cycle starvation bound and on the
-message model.
+output registers are left out because they only delay a result. Rows have one
+part each, so the hold of a part to the other bank of the same row is not
+checked, nor is the drain and write priority of unaligned rows. With one page
+slot, the stall while every slot is pending means that no row ever leaves the
+first stage on a pending slot, so the rows in the rotator never need the
+broadcast and the ``stage_one_misses_broadcast`` fault is no longer caught. A
+model with several slots would be needed for that case. The core issues no
+tag that the age rule places at or before the tag of a query still in flight,
+because with 3 tags the next tag but one already wraps onto a query whose
+tile has just drained. With 32 tags this takes 17 new tiles during one query's
+wait, which the model does not check.
+
+Deadlock is checked by the bounds above and by Rumur's default search for
+states with no successor other than themselves. The committed model has no
+liveness property, because the liveness pass takes the run too close to the
+5-minute limit. One run with the property that from every state a state with
+an empty first rotator stage can be reached (``liveness "the first-stage row
+moves" !stage1.valid``) passed in 270 s with 2 threads, so neither a held row
+nor a row that would merge into a full bank waits for ever in that run. You
+can repeat it by adding the property to a copy of the model. Drain progress
+rests on the starvation bounds and on the message model.
 
 Rules for the specification
 ---------------------------
@@ -284,10 +375,13 @@ should go into the specification.
    broadcast register to its existing entries only. A row that is already in
    a bank input register when the broadcast register is loaded is written
    before the bank broadcast register updates the entries, so this covers
-   every row.
+   every row. With the descriptor register a row in stage 1 has not yet looked
+   up a slot, so the rule now concerns stage 2 only.
 10. A row that found no slot when it entered stage 1 looks the slot table up
     again as it leaves stage 1, because its first lookup did not see the slot
-    that the row ahead of it allocated on the same edge.
+    that the row ahead of it allocated on the same edge. With the descriptor
+    register the only lookup is made as the row leaves stage 1, which settles
+    this.
 11. The drainable line count takes a commit at the edge that samples the
     commit, so the scheduler can first decide a drain in the next cycle. The
     drain then reads the macros at the third edge after the commit, one edge
@@ -299,16 +393,31 @@ should go into the specification.
     passes with this rule and fails when a row counts as written on
     acceptance.
 13. The two-cycle delay before a freed entry counts as free is not needed for
-    forwarding. The pipeline model also passes with no delay (1,913,761
-    states), because a freed entry is written no earlier than three edges
-    after its free and a query reads its entry on the edge after its compare.
-    The delay can stay as margin.
-14. A drainable line loses at most two cycles to writes. A limit of one cycle
-    fails in the model.
+    forwarding. The pipeline model also passes with no delay (2,045,041
+    states with the descriptor register and the query wait bound), because a
+    freed entry is written no earlier than three edges after its free and a
+    query reads its entry on the edge after its compare. The delay can stay
+    as margin.
+14. Without the drain that lost its slot going ahead of the write, a
+    drainable line loses up to two cycles in a row to writes, and a limit of
+    one cycle fails in the model (``drain_loses_twice``). With that priority
+    it loses at most one cycle to writes and one to an overdue query.
 15. ENTRIES must hold the lines that one tile can place in a bank (16).
     Otherwise the oldest uncommitted tile can fill a bank with its own lines
     and stall for ever. The models respect this with 2 entries and at most 2
     rows per tile.
+16. A load retires before every younger tile store, so the core commits no
+    tile younger than a load whose query is still in the queue, and a query
+    with ``lsu_query_older`` low is sent only while no live tile is committed.
+    The pipeline model fails with a miss while the L2 holds an older value
+    when its environment breaks this, so the testbench's LSU must keep it too.
+17. A query that is accepted at the edge at which its named tile reports
+    drained carries a tag that is no longer live. The age rule then places
+    the 17th tile issued after it at or before the query tag. The overdue rule
+    bounds the wait at 69 cycles, which does not by itself exclude 17 short
+    tiles. The specification should state that the core issues no such tag
+    while the query is in flight, or that the LSU does not name a tile in the
+    cycle of its drained report. The pipeline model assumes the first.
 
 Fault in the specification
 --------------------------
@@ -373,7 +482,7 @@ writes and the forwarding answers against the reference model.
        each phase of an unaligned stride-64 stream.
      - At most one macro access per edge in bank b (assertion at the SRAM
        wrapper), the line reaches the L2 intact and in order, and it waits at
-       most two cycles.
+       most one cycle for writes.
    * - broadcast while a row waits in the rotator
      - Two rows of one tile on one page. Sweep the DTLB latency over 1 to 8
        cycles and the gap between the rows over 0 to 8 cycles, with the bank
@@ -388,3 +497,30 @@ writes and the forwarding answers against the reference model.
      - Commit a done tile whose line is at the drain pointer, with an L2
        credit ready, and send a query to the line in the same cycle.
      - The line drains with its data, and the query hits with it.
+   * - query while a first-stage row waits on its bank
+     - A tile of two rows to one line in bank b, on a page whose DTLB response
+       is held back, so the second row waits in the first rotator stage. In
+       the cycle after the second row is accepted, send a query to bank b with
+       ``lsu_query_older`` low.
+     - The query is refused 15 times, then takes the slot and is answered
+       within 21 cycles while the row still waits. The row's line reaches the
+       L2 with both rows' data.
+   * - drain after a lost slot
+     - Commit a tile whose next line is in bank b in the cycle in which a row
+       to bank b leaves the first rotator stage, with a second row to bank b
+       right behind it. Repeat with a query to bank b that becomes overdue in
+       the next cycle.
+     - The drain takes the next slot and the second row is held one cycle.
+       The drain waits at most one cycle for writes, and at most two with the
+       overdue query. Lines reach the L2 in order.
+   * - query in the cycle of a tile's first row
+     - Send a query that names a new tile in the cycle in which the tile's
+       first row is accepted.
+     - Retry until the tile is done. Never a miss.
+   * - merge into a full bank
+     - Fill bank b so that the youngest line belongs to a tile whose next row
+       merges into it, with the older lines committed and the L2 holding back
+       its acknowledgements.
+     - The row waits in the first rotator stage until an acknowledgement
+       frees an entry, then merges. The tile is done and drains with the
+       merged line.
