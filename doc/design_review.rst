@@ -418,3 +418,14 @@ These cases were worked and found sound:
   unchanged, because a moving row is counted once whether its banks come
   from ``sched_wr_banks`` or ``first_stage_banks``, and the 6-cycle
   forwarding pipeline is unchanged.
+
+The specification text was changed for all four findings as proposed: one
+credit per row (section Rows), a row in the first stage counted as contention
+(section Forwarding), the overdue query issued whatever the first-stage banks
+hold (sections Bank port scheduling and Return path), and the matrix unit's
+credit count cleared with every core reset (section Resets, and the
+integration notes). The RTL already behaved so: the row input returns one
+credit for each row that leaves the descriptor register or is dropped before
+it, and the scheduler grants an overdue query regardless of the first-stage
+banks and holds that bank's write. The bench runs named above are not written
+yet.

@@ -396,7 +396,10 @@ Rules for the blocks around the engine
      - rule
    * - matrix unit
      - Drive ``mx_ready`` low while in reset. Start with no credit, and send
-       a row only while you hold one, at most one row per cycle.
+       a row only while you hold one, at most one row per cycle. Reset the
+       matrix unit's credit count whenever ``rst_n`` resets the engine, and
+       keep ``mx_ready`` low until that reset has ended, because the engine
+       returns its 6 initial credits again after every core reset.
    * - matrix unit
      - Send rows in program order, tile by tile. Stop sending rows of the
        tiles that a flush will remove before the flush is sent.

@@ -80,9 +80,12 @@ Rows arrive on the matrix-unit link in program order, tile by tile and row by
 row, at most one per cycle, each with its tag, row index and 512 bits of data
 (word ``w`` of the row in bits [32w+31:32w]). The link is credit based. The
 input queue holds 6 rows. After its reset ends, and once ``mx_ready`` is high,
-the engine returns its 6 initial credits, one per cycle. It returns one credit
-for every row that leaves the rotator's descriptor register, and for every
-row that is dropped, whether at the head of the queue or by a flush. The
+the engine returns its 6 initial credits, one per cycle. It returns exactly one
+credit for each row: when the row moves from the rotator's descriptor register
+to the first stage, or when it is dropped before that, at the head of the
+queue, in the queue by a flush or in the descriptor register by a flush. A row
+that a flush drops from the first stage has already returned its credit and
+returns none. The
 credit loop is 5 cycles (credit register, the matrix unit's register, its row
 register, the engine's queue write, the descriptor register), so 6 credits
 give one row per cycle with 1 row to spare.
@@ -244,9 +247,12 @@ older than the load. The response is:
      - none
 
 Queries are answered in the order they were accepted. A query is issued to
-its bank only in a cycle whose read slot in that bank is free, or once it is
-overdue (section Bank port scheduling), and it holds that slot whether it
-hits or misses. Otherwise it waits at the head of the query queue and is
+its bank only in a cycle whose read slot in that bank is free and which no row
+in the rotator's first stage writes, or once it is overdue (section Bank port
+scheduling), and it holds that slot whether it hits or misses. A row in the
+first stage holds its banks from queries whether it moves or stalls, so a
+query to the bank of a stalled row meets contention even while that bank's
+macros are idle. Otherwise it waits at the head of the query queue and is
 checked and compared again when it issues. Only such contention stretches
 the latency beyond 6 cycles, and never beyond 69. A query never waits
 between its compare and its read.
@@ -415,7 +421,9 @@ cycle or stalls. The banks of that row are held in a register, so the issue of
 a query does not wait for the stall decision, and a row that stalls keeps the
 read slot of its banks from queries but not from drains, which free the
 entries that it may wait for. A cycle in which a query yields to such a row
-counts as a refusal, as one in which the slot goes to a write.
+counts as a refusal, as one in which the slot goes to a write. An overdue
+query does not yield to it: it is issued, and its bank is then in
+``hold_wr_banks``, so the row stays where it is.
 
 Pipelines
 ---------
@@ -522,7 +530,9 @@ is high. When ``l2_ready`` rises the L2 grants its credits again, and it never
 acknowledges a write that it received before. The LSU sends descriptors,
 commits and flushes only while ``lsu_ready`` is high. Initial matrix credits
 are returned only once ``mx_ready`` is high, so a matrix unit that leaves reset
-later than the engine loses none.
+later than the engine loses none. The engine returns them after every core
+reset, so the matrix unit must clear its own credit count whenever ``rst_n``
+resets the engine.
 
 The 64-cycle minimum of ``rst_n`` covers the ring node: the core reset must
 reach the ring domain through its synchronizer (up to 3 ring cycles), the ring
@@ -684,7 +694,10 @@ Return path
 
 The scheduler decides, in the cycle that ends at edge E, the drain and the
 query whose macro access is at E+2, the drain after the writes in
-``sched_wr_banks`` and the query after the banks in ``first_stage_banks``.
+``sched_wr_banks`` and the query after the banks in ``first_stage_banks``,
+except that an overdue query is issued whatever ``first_stage_banks`` holds.
+Its bank is then in ``hold_wr_banks``, so the first-stage row that writes it
+stays where it is.
 The drain head register (E) drives the bank's ``drain_valid``. The query leaves
 the query queue in the same cycle and is registered in the bank's query
 register at E. Both returns follow their requests through shift registers of
