@@ -575,3 +575,23 @@ without the banks. Figures that rest on the SRAM's typical view are estimates.
      - 0
      - 105,274 (banks included)
      - 76,014
+   * - 025
+     - ``tsb_bank``
+     - whole sign-off of run 022's bank: every check passed but the record
+     - +83.1 (sign-off)
+     - 0
+     - +3.6 (sign-off, FF)
+     - 0
+     - 0 on 36 windows
+     - 7,225 (61.8% of the partition with the taps)
+     - 36,561
+   * - 025
+     - ``tsb_bank``
+     - finished layout with the first M6 strap at 2.565 um, IR check alone
+     - +60.0
+     - 0
+     - +1.1 (shift)
+     - 0 (global route)
+     - 0
+     - not read
+     - not read
