@@ -324,8 +324,9 @@ review.
 Results on the RTL
 ------------------
 
-These figures come from the runs on the RTL with seed 1. The rates are rows
-accepted and lines written per 1000 core cycles over the measured window.
+These figures come from the runs on the RTL with seed 1, on commit 2915b79.
+The rates are rows accepted and lines written per 1000 core cycles over the
+measured window.
 
 .. list-table::
    :header-rows: 1
@@ -346,14 +347,18 @@ accepted and lines written per 1000 core cycles over the measured window.
      - 9
      - at most 69
    * - ``forward_wait_cycles``
-     - workload 2, unaligned 15, stride 6969, conflict 3, forward 36,
-       translate 6, flush 9, protocol 1, credit 2, ring 1, reset 7, random 12
-     - at most 15 in every run (misses in ``stride`` and ``forward``)
+     - workload 2, unaligned 15, stride 15, conflict 3, forward 15,
+       translate 15, flush 15, protocol 1, credit 2, ring 3, reset 15,
+       random 12
+     - at most 15 in every run
    * - ``unaligned_lines_per_kcycle``
-     - 971
-     - one line per cycle (miss)
+     - 1000
+     - one line per cycle
+   * - ``unaligned_rows_per_kcycle``
+     - 941
+     - none checked (16/17 of a row per cycle is 941)
    * - ``unaligned_drained_rows_per_kcycle``
-     - 906
+     - 946
      - none checked
    * - ``stride512_rows_per_kcycle``, ``stride512_lines_per_kcycle``
      - 1000, 1000
@@ -362,19 +367,19 @@ accepted and lines written per 1000 core cycles over the measured window.
      - 1000, 1000
      - one per cycle
    * - ``stride4k_rows_per_kcycle``, ``stride4k_lines_per_kcycle``
-     - 506, 495
+     - 488, 490
      - 450 to 520
    * - ``stride2k_contended_lines_per_kcycle``
-     - 1000
+     - 939
      - at least 937 (15/16)
    * - ``stride4k_contended_lines_per_kcycle``
-     - 499
+     - 468
      - at least 468 (15/32)
    * - ``stride_forward_contended_cycles``
-     - 6975
-     - at most 69 (miss)
+     - 67
+     - at most 69
    * - ``random_base_lines_per_kcycle``
-     - 977
+     - 967
      - not checked
    * - ``conflict_phases``
      - 16
@@ -383,23 +388,17 @@ accepted and lines written per 1000 core cycles over the measured window.
      - 54
      - at least 40
 
-Note that the stream reaches one line per cycle only while the bank order of
-the lines stays in one phase. Each tile at a new base, and each tile boundary
-of an unaligned stream, moves the drain's phase against the writes, and a
-drain that meets a write loses its cycle. Tiles at random bases drain 977
-lines per 1000 cycles, which no rule bounds. An unaligned stream has a spare
-row cycle in every 17, so the Clatskanie-TSB specification, section Rows,
-holds it to one line per cycle and 16/17 of a row. The RTL drains 971 lines
-and 906 rows per 1000 cycles, because its drains still lose cycles to the
-writes, and fails ``unaligned``.
-
-The RTL does not yet give an overdue query its bank's slot. A query to a bank
-that a 2 KB or 4 KB stream keeps busy with a write or a drain in every cycle
-is therefore not issued until the stream ends. In ``stride`` one query waited
-6969 cycles and was answered after 6975, and in ``forward`` queries to the
-same-bank stream waited 27 and 36 cycles, so both runs fail. For the same
-reason the streams lose no line to queries, and the contended drain rates
-equal the rates without queries.
+Note that a stream of aligned rows reaches one line per cycle only while the
+bank order of its lines stays in one phase. Each tile at a new base moves the
+drain's phase against the writes, and a drain that meets a write loses its
+cycle, once, because it then goes ahead of the write (section Bank port
+scheduling). Tiles at random bases drain 967 lines per 1000 cycles, which no
+rule bounds, against 980 before the drain-after-loss rule. An unaligned stream
+has a spare row cycle in every 17, and a row with two parts yields its banks
+to a drain that wants one of them, so it drains one line per cycle and takes
+16/17 of a row. The contended windows of ``stride`` hold a query to the
+stream's banks in every cycle, and each overdue query costs the 2 KB stream
+one row cycle and one drain cycle.
 
 Checks on the routed levels
 ---------------------------
