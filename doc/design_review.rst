@@ -174,12 +174,14 @@ Open findings
        writes and drains. A query to such a bank never finds a free read
        slot and waits as long as the stream lasts (1,805 cycles measured).
      - moderate
-     - Not fixed yet. Letting a query that has waited 7 cycles take the
-       drain's slot bounds the wait, but it cost 4% of the drain rate in the
-       2 KB stride run (960 lines per 1,000 cycles), which the throughput
-       rule of the specification does not allow for. The specification
-       must first state how forwarding contention may slow the drain.
-     - ``stride`` (``FIGURE stride_forward_contended_cycles``)
+     - Fixed by the query wait bound (section Bank port scheduling,
+       subsection Overdue queries, reviewed in section Query wait bound
+       below): a query refused 15 times takes its bank's next slot, so every
+       query is answered within 69 cycles, and the specification states the
+       drain rate that this leaves under contention.
+     - ``stride`` (longest wait 15 refusals, 67 cycles; 2 KB at 939 and
+       4 KB at 468 lines per 1,000 cycles under contention) and
+       ``forward``
 
 Query wait bound
 ----------------
