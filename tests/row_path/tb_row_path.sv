@@ -622,6 +622,30 @@ module tb_row_path;
     check(tiles[1].lines == 4, "reference model disagrees on the line count");
     commit_and_drain(5'd1);
 
+    // Hold two-part rows while the drain wants a bank, and let aligned rows write
+    $display("drain ahead of two-part rows");
+    drain_wanted = '1;
+    mark = writes;
+    send_descriptor(5'd1, PAGE_A + 48'hA48, 64, 3, 16);
+    for (int i = 0; i < 3; i++) begin
+      send_row(5'd1, i, 1);
+    end
+    wait_cycles(12);
+    check(writes == mark && u_dut.u_row_rotator.s1_valid, "a two-part row wrote while the drain wanted its banks");
+    drain_wanted = '0;
+    wait_idle();
+    wait_done(5'd1, 1'b0);
+    commit_and_drain(5'd1);
+    drain_wanted = '1;
+    send_descriptor(5'd1, PAGE_A + 48'hC00, 64, 4, 16);
+    for (int i = 0; i < 4; i++) begin
+      send_row(5'd1, i, 1);
+    end
+    wait_idle();
+    drain_wanted = '0;
+    wait_done(5'd1, 1'b0);
+    commit_and_drain(5'd1);
+
     // Negative stride, narrow rows that cross a page
     $display("page crossing");
     send_descriptor(5'd2, PAGE_B + 48'hFF8, -4096, 3, 4);
