@@ -181,9 +181,21 @@ Checks
 ------
 
 ``make unit`` passed (bank 2,616 checks, row path, return path with 42 L2
-writes and 21 forwarding responses). ``make function`` passed lock, design,
-bench (16 of 16) and coverage. Its mutants and ``make equiv-top`` had not
-finished when this record was written.
+writes and 21 forwarding responses). The row path test now also holds a
+two-part row while every bank is wanted by the drain and lets an aligned tile
+through; it failed on a rotator without the hold and on one that holds every
+row. ``make function`` passed lock, design, bench (16 of 16), coverage and
+mutants, with four survivors::
+
+    survivor 13: rtl/tsb_translation_sequencer.sv:122: response_broadcast[5] stuck at 0 in 'hit & response_broadcast'
+    survivor 14: rtl/tsb_bank_scheduler.sv:99: 'drain_lost && drain_enable' stuck at 0
+    survivor 18: rtl/tsb_reset_sync.sv:42: u_ring_reset_sync.port_term inverted at pin A of u_bypass_select
+    survivor 92: rtl/tsb_descriptor_table.sv:297: report[14] stuck at 0 in 'entry_fault[e] & report[e]'
+
+Survivor 14 removes the hold after a lost drain, which the bench's contended
+stride windows do not catch now that two-part rows no longer take the drain's
+slot. ``make equiv-top`` proved the final netlist equal to the RTL
+(EQUIVALENT, exit 0, 17 s).
 
 Not run or not checked
 ----------------------
