@@ -181,7 +181,8 @@ Checks
 ------
 
 ``make unit`` passed (bank 2,616 checks, row path, return path with 42 L2
-writes and 21 forwarding responses). The row path test now also holds a
+writes and 21 forwarding responses), and the row path test alone passed
+again after its new check was added (115 bank writes). It now also holds a
 two-part row while every bank is wanted by the drain and lets an aligned tile
 through; it failed on a rotator without the hold and on one that holds every
 row. ``make function`` passed lock, design, bench (16 of 16), coverage and
@@ -192,9 +193,8 @@ mutants, with four survivors::
     survivor 18: rtl/tsb_reset_sync.sv:42: u_ring_reset_sync.port_term inverted at pin A of u_bypass_select
     survivor 92: rtl/tsb_descriptor_table.sv:297: report[14] stuck at 0 in 'entry_fault[e] & report[e]'
 
-Survivor 14 removes the hold after a lost drain, which the bench's contended
-stride windows do not catch now that two-part rows no longer take the drain's
-slot. ``make equiv-top`` proved the final netlist equal to the RTL
+Survivor 14 removes the hold after a lost drain, and no bench run fails
+without it. Whether it survived before this change was not checked. ``make equiv-top`` proved the final netlist equal to the RTL
 (EQUIVALENT, exit 0, 17 s).
 
 Not run or not checked
