@@ -4,8 +4,9 @@
 set -u
 
 usage() {
-    echo "usage: $0 [--planted NAME] [--list]" >&2
+    echo "usage: $0 [--planted NAME] [--liveness] [--list]" >&2
     echo "  --planted NAME  check the model with one planted fault and expect it to fail" >&2
+    echo "  --liveness      check only the models with an optional liveness property, with it" >&2
     echo "  --list          list the planted faults" >&2
     exit 2
 }
@@ -19,12 +20,17 @@ models="tsb_messages tsb_bank_pipeline"
 
 # Read the options
 planted=""
+liveness=""
 while [ $# -gt 0 ]; do
     case "$1" in
         --planted)
             [ $# -ge 2 ] || usage
             planted=$2
             shift 2
+            ;;
+        --liveness)
+            liveness=yes
+            shift
             ;;
         --list)
             grep -H -o '^  PLANT_[A-Z_]*' "$model_dir"/*.m \
@@ -63,10 +69,31 @@ if [ -n "$planted" ]; then
     fi
 fi
 
+# Keep the models that have the optional liveness property
+if [ -n "$liveness" ]; then
+    selected=""
+    for model in $models; do
+        if grep -q "^  CHECK_LIVENESS: false;" "$model_dir/$model.m"; then
+            selected="$selected $model"
+        fi
+    done
+    models=$selected
+    if [ -z "$models" ]; then
+        echo "FAIL: no selected model has an optional liveness property" >&2
+        exit 1
+    fi
+fi
+
+# Set a constant to true in the copy of the model
+set_constant() {
+    sed -i "s/^  $1: false;/  $1: true;/" "$work/model.m"
+    grep -q "^  $1: true;" "$work/model.m"
+}
+
 failures=0
 for model in $models; do
     source_file=$model_dir/$model.m
-    work=$build_dir/$model${planted:+_$planted}
+    work=$build_dir/$model${planted:+_$planted}${liveness:+_liveness}
     mkdir -p "$work"
     if [ ! -f "$source_file" ]; then
         echo "FAIL: $model: $source_file is missing"
@@ -77,8 +104,7 @@ for model in $models; do
     # Set the planted constant in a copy of the model
     cp "$source_file" "$work/model.m"
     if [ -n "$planted" ]; then
-        sed -i "s/^  $constant: false;/  $constant: true;/" "$work/model.m"
-        if ! grep -q "^  $constant: true;" "$work/model.m"; then
+        if ! set_constant "$constant"; then
             echo "FAIL: $model: could not set $constant"
             failures=$((failures + 1))
             continue
@@ -86,6 +112,14 @@ for model in $models; do
         echo "== $model with planted fault $planted"
     else
         echo "== $model"
+    fi
+    if [ -n "$liveness" ]; then
+        if ! set_constant CHECK_LIVENESS; then
+            echo "FAIL: $model: could not set CHECK_LIVENESS"
+            failures=$((failures + 1))
+            continue
+        fi
+        echo "   with the optional liveness property"
     fi
 
     # Generate and compile the verifier
@@ -113,12 +147,20 @@ for model in $models; do
     explored=$(grep -o '[0-9]* states, [0-9]* rules fired' "$work/check.log" | tail -1)
     message=$(grep -A2 'error trace for the error' "$work/check.log" | sed -n 3p | sed 's/^[[:space:]]*//')
 
+    # Take a liveness failure's trace, which has no error trace heading
+    if [ -z "$message" ]; then
+        message=$(grep -m1 'liveness property .* violated' "$work/check.log" | sed 's/^[[:space:]]*//')
+    fi
+
     if [ "$status" -eq 124 ]; then
         echo "FAIL: $model: no result within ${time_limit}s"
         failures=$((failures + 1))
     elif [ -n "$planted" ]; then
         if grep -q 'error(s) found' "$work/check.log" && [ "$status" -ne 0 ]; then
             sed -n '/error trace for the error/,/End of the error trace/p' "$work/check.log" >"$work/counterexample.txt"
+            if [ ! -s "$work/counterexample.txt" ]; then
+                sed -n '/liveness property .* violated/,/^=====/p' "$work/check.log" >"$work/counterexample.txt"
+            fi
             echo "   counterexample in $work/counterexample.txt ($(grep -c 'fired\.$' "$work/counterexample.txt") steps)"
             echo "   $message"
             echo "CAUGHT: $model: planted fault $planted fails after ${seconds}s, $explored"

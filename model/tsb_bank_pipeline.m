@@ -28,6 +28,10 @@ const
   -- for an overdue query and one for the drain that it displaced
   HOLD_LIMIT: 2;
 
+  -- Progress check, set by run_models.sh --liveness. It doubles the run
+  -- time, so the default run leaves it out.
+  CHECK_LIVENESS: false;
+
   -- Planted faults, set by run_models.sh --planted
   PLANT_EARLY_DONE: false;
   PLANT_DRAIN_IGNORES_WRITE: false;
@@ -36,6 +40,7 @@ const
   PLANT_OVERDUE_QUERY_WAITS: false;
   PLANT_DRAIN_LOSES_TWICE: false;
   PLANT_ROW_NOT_HELD: false;
+  PLANT_STALL_ON_ONE_FREE: false;
   PLANT_DONE_CHECK_FROM_OLD_STATE: false;
 
 type
@@ -375,6 +380,9 @@ begin
     return false;
   end;
   if slot_state = SLOT_PENDING | (held(stage1.bank) & !PLANT_ROW_NOT_HELD) then
+    return false;
+  end;
+  if PLANT_STALL_ON_ONE_FREE & top_free[stage1.bank] < 2 then
     return false;
   end;
   return top_free[stage1.bank] > 0 & order_count + 2 <= ORDER_SLOTS;
@@ -1034,3 +1042,7 @@ invariant "a waiting row or entry has its request outstanding"
              | (bank_broadcast.valid & bank_broadcast.page = bank[b].entry[slot_of(b, k)].page))
        end
      end);
+
+-- A held row and a row that would merge into a full bank both move in the end
+liveness "the first-stage row moves"
+  !CHECK_LIVENESS | !stage1.valid;
