@@ -29,6 +29,12 @@ counterexample to ``build/murphi/MODEL_NAME/counterexample.txt`` and exits with
 that the verifier searches with two threads, so the length of a
 counterexample can differ by a few steps from run to run.
 
+``model/run_models.sh --liveness`` checks the pipeline model with its optional
+liveness property, that the first rotator stage empties in the end. The
+property roughly doubles the run time, so ``make model`` leaves it out. It
+can be combined with ``--planted``, and the ``stall_on_one_free`` fault is
+caught only with it.
+
 .. list-table::
    :header-rows: 1
 
@@ -73,6 +79,10 @@ counterexample can differ by a few steps from run to run.
      - pipeline
      - the done check register is loaded from the tile state before the edge
        instead of the state after it
+   * - ``stall_on_one_free``
+     - pipeline
+     - the first stage stalls unless its bank has two free entries, so a row
+       that would merge behind its own tile's line waits for ever
 
 Results
 -------
@@ -91,12 +101,17 @@ Measured with ``model/run_models.sh`` on the 15-core build machine, 2 threads:
      - pass, with the three liveness properties
      - 2,859,694
      - 28,732,070
-     - 144 s
+     - 139 s
    * - ``tsb_bank_pipeline``
      - pass
      - 2,639,917
      - 15,630,636
      - 171 s
+   * - ``tsb_bank_pipeline`` with ``--liveness``
+     - pass, with the liveness property
+     - 2,639,917
+     - 15,630,636
+     - 257 s
 
 The pipeline model had 2,715,757 states (119 s) before the descriptor
 register, the new stalls and the overdue query rule. The model found no fault
@@ -143,6 +158,9 @@ Every planted fault but one was caught:
    * - ``done_check_from_old_state``
      - miss while the L2 holds an older value
      - 313
+   * - ``stall_on_one_free``, with ``--liveness``
+     - liveness property "the first-stage row moves"
+     - 513,961
 
 Message model
 -------------
@@ -331,15 +349,12 @@ because with 3 tags the next tag but one already wraps onto a query whose
 tile has just drained. With 32 tags this takes 17 new tiles during one query's
 wait, which the model does not check.
 
-Deadlock is checked by the bounds above and by Rumur's default search for
-states with no successor other than themselves. The committed model has no
-liveness property, because the liveness pass takes the run too close to the
-5-minute limit. One run with the property that from every state a state with
-an empty first rotator stage can be reached (``liveness "the first-stage row
-moves" !stage1.valid``) passed in 270 s with 2 threads, so neither a held row
-nor a row that would merge into a full bank waits for ever in that run. You
-can repeat it by adding the property to a copy of the model. Drain progress
-rests on the starvation bounds and on the message model.
+Deadlock is checked by the bounds above, by Rumur's default search for
+states with no successor other than themselves and, with ``--liveness``, by
+the property that from every state a state with an empty first rotator stage
+can be reached. With it neither a held row nor a row that would merge into a
+full bank waits for ever. Drain progress rests on the starvation bounds and on
+the message model.
 
 Rules for the specification
 ---------------------------
