@@ -595,3 +595,23 @@ without the banks. Figures that rest on the SRAM's typical view are estimates.
      - 0
      - not read
      - not read
+   * - 026
+     - ``tsb_bank``
+     - finished layout, first M6 strap at 2.565 um
+     - +60.0
+     - 0
+     - +1.1 (shift)
+     - 0 (global route)
+     - 0
+     - 7,239 (62.0% of the partition with the taps)
+     - 36,692
+   * - 026
+     - ``tsb_top``
+     - finished layout at 574.560 x 287.010 um, commit 2915b79
+     - +15.8 (+5.4 routed, -3.5 at global route)
+     - 0
+     - +8.0
+     - 1 after incremental routing
+     - 0
+     - not read
+     - 88,192
