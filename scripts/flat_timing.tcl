@@ -211,29 +211,31 @@ set summary [format "%s %s setup WNS %.1f ps, TNS %.1f ps, %d endpoints; hold WN
   $mode $corner $setup_wns $setup_tns $setup_count $hold_wns $hold_tns $hold_count]
 puts "flat_timing: $summary"
 
-# Find the worst path of each kind, between registers and to or from a port
-proc worst_path {side args} {
-  set worst {}
-  foreach path [find_timing_paths -path_delay $side {*}$args -group_path_count 1 -endpoint_path_count 1] {
+# Find the worst path of each kind: to or from a port, or inside the design (between
+# registers, clock gates and SRAM pins). The worst of every path group is among those read.
+proc worst_paths {side} {
+  set internal {}
+  set ports {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
     set slack [get_property $path slack]
-    if {![llength $worst] || $slack < [lindex $worst 0]} {
-      set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    if {[llength [get_ports -quiet $start]] || [llength [get_ports -quiet $end]]} {
+      set kind ports
+    } else {
+      set kind internal
+    }
+    if {![llength [set $kind]] || $slack < [lindex [set $kind] 0]} {
+      set $kind [list $slack $start $end]
     }
   }
-  return $worst
+  return [list $internal $ports]
 }
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
-set registers [all_registers]
 foreach side {max min} check {setup hold} total [list $setup_wns $hold_wns] {
-  set internal [worst_path $side -from $registers -to $registers]
-  set ports {}
-  foreach found [list [worst_path $side -from $inputs] [worst_path $side -to $outputs]] {
-    if {[llength $found] && (![llength $ports] || [lindex $found 0] < [lindex $ports 0])} {
-      set ports $found
-    }
-  }
-  foreach kind {internal ports} label {"between registers" "port paths"} {
+  lassign [worst_paths $side] internal ports
+  foreach kind {internal ports} label {"inside the design" "port paths"} {
     if {[llength [set $kind]]} {
       lassign [set $kind] slack start end
       puts [format "flat_timing: %s %s %s worst %s slack %.1f ps, %s to %s" $mode $corner $label $check $slack $start $end]
@@ -245,7 +247,7 @@ foreach side {max min} check {setup hold} total [list $setup_wns $hold_wns] {
   # Check that the session's worst path is one of the two kinds
   set worst [lindex [lsort -real -index 0 [lsearch -all -inline -not -exact [list $internal $ports] {}]] 0 0]
   if {$worst eq "" || abs($worst - $total) > 0.05} {
-    fail [format "the worst %s path (%.1f ps) is neither between registers nor at a port" $check $total]
+    fail [format "the worst %s path (%.1f ps) is not among the paths read" $check $total]
   }
 }
 
@@ -292,7 +294,7 @@ set failing 0
 foreach side {max min} check {setup hold} count [list $setup_count $hold_count] {
   set ends [failing_ends $side $count]
   set ports [llength [lsearch -all -index 1 -exact $ends port]]
-  puts "flat_timing: $mode $corner failing $check ends: [expr {[llength $ends] - $ports}] between registers, $ports at ports"
+  puts "flat_timing: $mode $corner failing $check ends: [expr {[llength $ends] - $ports}] inside the design, $ports at ports"
   foreach item [lrange [lsort -real -index 0 $ends] 0 19] {
     lassign $item slack kind start end
     puts [format "flat_timing:   %s %.1f ps, %s path, %s to %s" $check $slack $kind $start $end]
