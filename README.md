@@ -14,45 +14,52 @@ partition (`tsb_bank`) and a top level (`tsb_top`), 152 SRAMs in all.
 ## Status
 
 Both levels are routed at full size and streamed to GDS: the bank partition
-`tsb_bank` and the top level `tsb_top` with eight copies of the bank. Run 019
-rebuilt both levels with the supply vias kept within the layout rules (commit
-37b4a53), and run 020 is the whole `signoff run` of that layout at both
-levels, which gave SIGNOFF PASS at both: the bank with 27 checks passed
-and the top with 29, its layout rule deck without a marker of a judged rule
-on the windows drawn. The design is signed off by `signoff` at both levels,
-with one target that the command does not judge still open. The bank's routed utilization (66.2%) misses the 62%
-target, which `signoff` does not judge; two larger partitions were tried
-(layouts 016 and 017 in run record 015) and missed top timing, and clock
-gates inferred in synthesis brought it only to 65.1% (run record 019). The
-RTL is frozen at commit 7f68541, with later changes that the top's sign-off
-called for (run record 012). The open items stand in `signoff/pending` with
-their figures, and the open review findings in `doc/design_review.rst`.
+`tsb_bank` and the top level `tsb_top` with eight copies of the bank. Run 026
+is the layout of both levels at commit 2915b79, with the bank grown to
+136.080 x 85.860 um so that its routed utilization meets the specification's
+62% (61.6% routed, 62.0% with the taps), and the die grown to 574.560 x
+287.010 um by the 2:1 derivation. The top closes at that size after the
+spine paths were restructured in the RTL (run record 023), and the RTL now
+bounds a forwarding query's wait (section Bank port scheduling of the
+specification) and drains unaligned tiles at one line per cycle (run record
+024). 
 
-Figures come from runs 019 and 020 (commit 37b4a53 for both layouts, the RTL
-and the flow) and from the runs named in the table. Records of each run are
-in `runs/`.
+The design is not signed off at this commit. The last whole `signoff run`
+that passed at both levels is run 020, on the smaller bank and the RTL
+before these changes. At the larger bank, run 025 passed every check of the
+bank's whole sign-off but the record check, which holds the figures to those
+that run 020 recorded, so they must be recorded again; the bank's M6 offset
+then moved to lower its IR drop, and only the IR check was run again. The
+top has not had a whole sign-off at the larger die. The next step is `make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout, about four hours, and
+then release 1.0. `signoff/pending` is empty, and the open review findings
+are listed in `doc/design_review.rst`.
+
+Figures come from run 026 (commit 2915b79) unless the table names another
+run. Records of each run are in `runs/`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 0.9375 ns | bank +66.3 ps (sign-off); top +8.5 ps (sign-off) | 020 |
-| hold at FF | no negative slack | bank +9.4 ps (sign-off); top +9.1 ps in func, +7.3 ps in shift (sign-off) | 020 |
-| flat timing, both levels together | no negative slack | every path met in func and shift at SS and FF, port paths included: setup +3.6 ps, hold +8.7 ps | 021 |
+| core clock, setup at SS with 5% OCV | 0.9375 ns | bank +60.0 ps, top +15.8 ps (flow, three corners); last sign-off: bank +83.1 ps, top +8.5 ps | 026; 025, 020 |
+| hold at FF | no negative slack | bank +4.3 ps in func, +1.1 ps in shift, top +8.0 ps (flow); last sign-off: bank +3.6 ps, top +9.1 ps | 026; 025, 020 |
+| flat timing, both levels together | no negative slack | every path met in func and shift at SS and FF, port paths included: setup +15.6 ps, hold +7.3 ps | 026 |
 | ring clock | 10 ns, asynchronous | crossings bounded to one core period and passed by the crossing check; ring tree skew 2.2 ps | 013, 014 |
-| scan shift | 100 MHz | bank +4.34 ns setup in shift (sign-off); top +3.65 ns flat; 37 chains shift on the routed netlists | 013, 014 |
-| sustained tile stores | 1 row and 1 line per cycle | 1,000 rows and 1,000 lines per 1,000 cycles | bench `workload` |
-| store-to-load forwarding | at most 6 cycles without contention | 6 cycles (9 with contention) | bench `workload` |
-| utilization in partitions | 62% | 62% at floorplan, 66.2% routed (open) | 019 |
-| channels between partitions | at most 10 um | 6.048 um | 019 |
-| SLVT share | at most 32% of cells | bank 1.8%, top 15.4% | 019 |
-| reserved M7 | one third of the tracks | 2,958 of 8,735 tracks (33.9%), no top shape inside | 019 |
-| static IR drop | 3% per rail (1.0% bank, 2.0% top) | bank 0.654%, top 1.40% (sign-off) | 020 |
+| scan shift | 100 MHz | 37 chains shift on the routed netlists; top +3.67 ns setup in shift (flat); bank +4.34 ns in shift (sign-off, run 013) | 026 |
+| sustained tile stores | 1 row and 1 line per cycle | 1,000 rows and 1,000 lines per 1,000 cycles | bench `workload`, commit 2915b79 |
+| store-to-load forwarding | at most 6 cycles without contention | 6 cycles; 9 with contention; every query within 15 refusals (67 cycles in `stride`) | bench `workload`, `stride` |
+| utilization in partitions | 62% | 61.6% routed (62.0% with the taps) | 026 |
+| channels between partitions | at most 10 um | 6.048 um | 026 |
+| SLVT share | at most 32% of cells | bank 1.6%, top 11.3% | 026 |
+| reserved M7 | one third of the tracks | 3,060 of 8,978 tracks (34.1%), no top shape inside | 026 |
+| static IR drop | 3% per rail (1.0% bank, 2.0% top) | bank 0.550% (IR check alone); top 1.40% (run 020, smaller die) | 025, 020 |
 | 64x256 SRAM | none anywhere | none (checked in CI) | `make checks` |
-| layout rules | no violation | none of a judged rule on the windows drawn: bank 36 of 126 (and three more draws of 36), top 314 of 1,568 (sign-off) | 020 |
-| bank size | about 36,000 cells | 36,519 placed (31,570 synthesized) | 020 |
-| top size | about 28,000 cells | 38,602 synthesized, 83,730 placed | 020 |
-| coverage of the RTL over the bench | 90% lines and branches | top 100% and 99.45%, bank 100% and 100% | 020 |
+| layout rules | no violation | bank: none of a judged rule on 36 of 126 windows (run 025, before the M6 offset change); top: run 020 only | 025, 020 |
+| outline | bank at most 11,700 um2, top at most 166,000 um2 | bank 11,684 um2, top 164,904 um2 | 026 |
+| bank size | about 36,000 cells | 36,692 placed (31,589 synthesized) | 026 |
+| top size | about 28,000 cells | 40,492 synthesized, 88,192 placed | 026 |
+| coverage of the RTL over the bench | 90% lines and branches | top 100% lines and 99.48% branches, mutants 90% of all and 95% of control | CI on 2915b79 |
 
 ## Building and testing
 
@@ -70,7 +77,8 @@ top flat with its banks, runs early sign-off on each level, proves the routed
 netlists equal to the RTL, and shifts every scan chain and runs the reset test
 on the routed netlists. `make signoff` streams both GDS, runs the whole
 sign-off at both levels and then every project check (outside CI, about
-four hours at `-j 4`: the top's run 015 took 2 hours 41 minutes at `-j 4`, and run 020 2 hours 44 minutes at `-j 8`), and `make model` runs the protocol models (needs the Debian package
+four hours at `-j 4`: the top's run 015 took 2 hours 41 minutes at `-j 4`, and run 020 2 hours 44 minutes at `-j 8`),
+and `make signoff SIGNOFF_FLAGS=--record` also writes the figures to `runs/signoff.csv`, and `make model` runs the protocol models (needs the Debian package
 `rumur`). The checks on the routed levels are listed in the verification
 plan, section Checks on the routed levels. `make handoff` writes the views
 for chip integration (GDS, database, DEF, LEF, Liberty at SS, TT and FF,
