@@ -11,8 +11,11 @@ in the M7 strips that it leaves empty. The ports and registers are described
 in the Clatskanie-TSB interface description, and the behaviour behind them in
 the Clatskanie-TSB specification.
 
-The figures on this page come from the layout of run 019 and from run 020,
-the sign-off of that layout, both at commit 37b4a53 (Clatskanie-TSB runs).
+The outline figures come from the layout of run 026 (commit 2915b79), with
+the bank at 136.080 x 85.860 um. The other figures come from the layout of
+run 019 and from run 020, the sign-off of that layout, both at commit 37b4a53
+with the smaller bank (Clatskanie-TSB runs), because the larger layout has not
+yet had its whole sign-off; they will change with it.
 Section Sources of the figures names the report that gives each one.
 
 Outline and pins
@@ -20,46 +23,44 @@ Outline and pins
 
 The die is a 2:1 rectangle with the long side east-west. The south row of
 banks is placed unturned (R0) and the north row mirrored about the x axis
-(MX), so that the pins of all eight face the spine. The bank partition is being
-grown to 136.080 x 85.860 um, which makes the die about 574.56 x 287.01 um.
-The dimensions that depend on the outline are in the table below, as built
-in run 019, and change there once the larger layout is signed off.
+(MX), so that the pins of all eight face the spine. The dimensions that
+depend on the outline are in the table below, as built in run 026.
 
-.. list-table:: Outline figures, run 019
+.. list-table:: Outline figures, run 026
    :header-rows: 1
 
    * - item
-     - run 019
+     - run 026
    * - die (``tsb_top``)
-     - 559.008 x 279.450 um, 156,214.8 um2
+     - 574.560 x 287.010 um, 164,904 um2
    * - bank partition (``tsb_bank``)
-     - 132.192 x 82.080 um, 10,850.3 um2
+     - 136.080 x 85.860 um, 11,683.8 um2
    * - spine
-     - 102.870 um high, from y = 88.290 to 191.160 um
+     - 102.870 um high, from y = 92.070 to 194.940 um
    * - bank origins, south row (banks 0, 2, 4 and 6, R0)
-     - x = 6.048, 144.288, 282.528 and 420.768 um at y = 6.210 um
+     - x = 6.048, 148.176, 290.304 and 432.432 um at y = 6.210 um
    * - bank origins, north row (banks 1, 3, 5 and 7, MX)
-     - the same x at y = 191.160 um
+     - the same x at y = 194.940 um
    * - channels between banks and east and west margins
      - 6.048 um
    * - north and south margins
      - 6.210 um
    * - west and east pins
-     - y = 88.464 to 191.004 um
+     - y = 92.220 to 194.796 um
    * - south pins
-     - x = 6.608 to 137.296 um (DTLB and LSU control), 150.544 to
-       411.536 um (queries and forwarding)
+     - x = 6.608 to 141.904 um (DTLB and LSU control), 151.376 to
+       423.184 um (queries and forwarding)
    * - north pins
-     - x = 213.648 to 345.360 um, ``clk`` at 279.248 um
+     - x = 219.472 to 355.088 um, ``clk`` at 287.056 um
    * - bank pins
-     - x = 1.068 to 131.100 um of the partition, ``clk`` at 71.001 um
+     - x = 1.068 to 134.796 um of the partition, ``clk`` at 73.089 um
    * - reserved M7 strips
-     - 58 strips, the first from x = 3.136 um, 2,958 of 8,735 tracks
-       (33.86%)
+     - 60 strips, the first from x = 3.136 um, 3,060 of 8,978 tracks
+       (34.08%)
    * - top supply straps on M9
-     - 57 VDD from x = 10.966 um and 57 VSS from x = 8.266 um
+     - 59 VDD from x = 10.966 um and 59 VSS from x = 8.266 um
    * - bank supply straps on M6
-     - 8 VSS from y = 6.075 um and 7 VDD from y = 11.475 um
+     - 8 VSS from y = 2.565 um and 8 VDD from y = 7.965 um
 
 .. list-table:: Pins by interface
    :header-rows: 1
@@ -118,7 +119,7 @@ blockage of 51 tracks in every 150, 3.232 um wide every 9.6 um, so your buses
 cross the engine north to south.
 
 The strips hold no shape of the top, neither wire, via, supply nor pin
-(project target check on run 019). Between the strips the top uses M7 for its
+(project target check on runs 019 and 026). Between the strips the top uses M7 for its
 own wires (200,544 um, 9% of its wire length in run 020), for its north and
 south pins and for the M7 landing pads of its supply stacks, which are about
 0.6 um wide. Treat those tracks, and M8 and M9 over the whole die, as
