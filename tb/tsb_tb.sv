@@ -1851,6 +1851,9 @@ module tsb_tb;
     if (env.lsu.responses > 0) begin
       $display("FIGURE forward_wait_cycles %0d", env.lsu.wait_max);
     end
+    env.judge_drain_gaps(1);
+    $display("drain slots: %0d runs of lost cycles judged", env.drain_gaps_judged);
+    $display("FIGURE drain_lost_cycles %0d", env.drain_gap_max);
     foreach (env.l2.memory[line]) begin
       if (!env.model.memory.exists(line) || env.model.memory[line] !== env.l2.memory[line]) begin
         env.fail($sformatf("L2 memory image of line %h differs from the model", line));

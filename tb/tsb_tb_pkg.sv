@@ -14,6 +14,11 @@ package tsb_tb_pkg;
   localparam int FWD_REFUSAL_LIMIT = 15;
   localparam int FWD_LATENCY_LIMIT = 69;
 
+  // A drain is certainly wanted this many edges after its commit, credit or CTRL write
+  localparam int DRAIN_COMMIT_MARGIN = 16;
+  localparam int DRAIN_CREDIT_MARGIN = 8;
+  localparam int DRAIN_SETTLE_MARGIN = 64;
+
   // Random numbers that depend only on the run's seed
   class tsb_random;
     longint unsigned state;
@@ -577,6 +582,9 @@ package tsb_tb_pkg;
       if (refusals > wait_max) begin
         wait_max = refusals;
       end
+      if (refusals >= FWD_REFUSAL_LIMIT) begin
+        env.overdue_answers.push_back(env.cycle);
+      end
       if (refusals > FWD_REFUSAL_LIMIT) begin
         env.fail($sformatf("query of line %h (bank %0d) sampled at %0d reached the head at %0d and waited %0d cycles for its read slot, above the limit of %0d",
                  record.query.line, record.bank, record.query.sampled, head, refusals, FWD_REFUSAL_LIMIT));
@@ -1027,6 +1035,9 @@ package tsb_tb_pkg;
     // l2_ready fell: credits and acknowledgements of the old session are gone
     function void lost();
       granted = 0;
+      if (env != null) begin
+        env.grant_edges.delete();
+      end
       writes = 0;
       credit_due.delete();
       ack_due.delete();
@@ -1042,6 +1053,7 @@ package tsb_tb_pkg;
       int delay;
       if (credit_driven) begin
         granted++;
+        env.grant_edges.push_back(env.cycle);
       end
       if (ack_driven) begin
         env.model.l2_ack(env.cycle);
@@ -1321,6 +1333,14 @@ package tsb_tb_pkg;
     int mx_ready_rise;
     int ready_after_min;
     int ready_after_max;
+    int grant_edges[$];
+    int overdue_answers[$];
+    int gap_first;
+    int gap_length;
+    int gap_firsts[$];
+    int gap_lengths[$];
+    int drain_gap_max;
+    int drain_gaps_judged;
 
     function new(longint unsigned seed, logic [5:0] node);
       model = new();
@@ -1353,6 +1373,9 @@ package tsb_tb_pkg;
       mx_ready_rise = 0;
       ready_after_min = 3;
       ready_after_max = 5;
+      gap_length = 0;
+      drain_gap_max = 0;
+      drain_gaps_judged = 0;
     endfunction
 
     function void fail(string message);
@@ -1466,6 +1489,110 @@ package tsb_tb_pkg;
       return 0;
     endfunction
 
+    // A committed line, a credit and drain_enable are certain at this edge, so a drain is wanted
+    function bit drain_due();
+      line_entry entry;
+      tile_record owner;
+      int credits;
+      if (!started || core_reset || awaiting_ready || !l2.ready_seen || cycle < release_cycle + DRAIN_SETTLE_MARGIN) begin
+        return 0;
+      end
+      if (!model.ctrl[1] || cycle < model.ctrl_changed + DRAIN_SETTLE_MARGIN) begin
+        return 0;
+      end
+
+      // Skip flushes and invalidations, around which the model's line order is open
+      if (lsu.flush_outstanding || lsu.flush_pending) begin
+        return 0;
+      end
+      foreach (flush_times[i]) begin
+        if (flush_times[i] >= cycle - DRAIN_SETTLE_MARGIN) begin
+          return 0;
+        end
+      end
+      foreach (inval_times[i]) begin
+        if (inval_times[i] >= cycle - DRAIN_SETTLE_MARGIN) begin
+          return 0;
+        end
+      end
+
+      // Count only credits granted early enough to cover a drain that writes at this edge
+      credits = l2.granted - l2.writes;
+      foreach (grant_edges[i]) begin
+        if (grant_edges[i] > cycle - DRAIN_CREDIT_MARGIN) begin
+          credits--;
+        end
+      end
+      if (credits < 1 || model.expected.size() == 0) begin
+        return 0;
+      end
+
+      // Find the tile of the next line in program order
+      entry = model.expected[0];
+      if (entry.fault || entry.flushed) begin
+        return 0;
+      end
+      owner = null;
+      foreach (model.tiles[i]) begin
+        if (model.tiles[i].serial == entry.tile) begin
+          owner = model.tiles[i];
+        end
+      end
+      return owner != null && owner.committed && owner.commit_time <= cycle - DRAIN_COMMIT_MARGIN;
+    endfunction
+
+    // Run of edges without an L2 write while a drain is due
+    function void drain_slot_edge(core_out_t out);
+      if (out.l2_wr_valid) begin
+        if (gap_length > 0) begin
+          gap_firsts.push_back(gap_first);
+          gap_lengths.push_back(gap_length);
+        end
+        gap_length = 0;
+      end else if (drain_due()) begin
+        if (gap_length == 0) begin
+          gap_first = cycle;
+        end
+        gap_length++;
+      end else begin
+        gap_length = 0;
+      end
+      judge_drain_gaps(0);
+    endfunction
+
+    // A drain loses at most one slot in a row to writes and one more to each overdue query. An overdue
+    // query answers at about the edge at which the drain it displaced would have written, so the gap is
+    // judged once answers up to 3 edges past its end are in.
+    function void judge_drain_gaps(bit all);
+      int first;
+      int last;
+      int overdue;
+      while (gap_firsts.size() > 0 && (all || gap_firsts[0] + gap_lengths[0] + 3 < cycle)) begin
+        first = gap_firsts.pop_front();
+        last = first + gap_lengths.pop_front() - 1;
+        overdue = 0;
+        foreach (overdue_answers[i]) begin
+          if (overdue_answers[i] >= first - 3 && overdue_answers[i] <= last + 3) begin
+            overdue++;
+          end
+        end
+        drain_gaps_judged++;
+        if (last - first + 1 > drain_gap_max) begin
+          drain_gap_max = last - first + 1;
+        end
+        if (last - first + 1 > 1 + overdue) begin
+          fail($sformatf("no L2 write in edges %0d to %0d while a committed line (bank %0d) and a credit waited, %0d cycles in a row with %0d overdue queries",
+                         first, last, model.expected.size() > 0 ? model.expected[0].bank : -1, last - first + 1, overdue));
+        end
+      end
+      while (overdue_answers.size() > 0 && overdue_answers[0] < cycle - 256) begin
+        void'(overdue_answers.pop_front());
+      end
+      while (grant_edges.size() > 0 && grant_edges[0] <= cycle - DRAIN_CREDIT_MARGIN) begin
+        void'(grant_edges.pop_front());
+      end
+    endfunction
+
     // Core edge: sample every output and check it
     function void core_edge(core_out_t out);
       cycle++;
@@ -1474,6 +1601,7 @@ package tsb_tb_pkg;
         return;
       end
       if (core_reset) begin
+        gap_length = 0;
         if (cycle - reset_started >= RESET_GRACE) begin
           check_idle(out);
           started = 1;
@@ -1500,6 +1628,7 @@ package tsb_tb_pkg;
       if (!out.lsu_ready || !out.l2_ready) begin
         fail("lsu_ready or l2_ready fell outside reset");
       end
+      drain_slot_edge(out);
       l2.sample(out);
       dtlb.sample(out);
       matrix.sample(out);
