@@ -34,9 +34,23 @@ agent. ``+seed=N`` changes all random traffic, and ``+trace`` prints one line
 for every transfer, which you can compare between two simulators.
 
 ``make bench-cases`` shows that the bench's own checks can fail. It builds the
-bench on a copy of the RTL whose scheduler stops draining after the first drain
-that loses its slot to a write, runs ``conflict`` there, and passes only when
-that run fails with fewer than 16 phases counted.
+bench on planted copies of the scheduler and passes only when each run fails
+as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - planted scheduler
+     - run and expected failure
+   * - ``conflict_stall``
+     - stops draining after the first drain that loses its slot to a write
+     - ``conflict`` fails with fewer than 16 phases counted
+   * - ``drain_lost_hold``
+     - never holds the write for a drain that lost its slot in the previous
+       cycle
+     - ``stride`` fails the drain slot check, with ``drain_lost_cycles``
+       above 1
 
 ``scan_mode`` and ``scan_en`` are held low except in one step of the
 ``reset`` run. There ``scan_mode`` is raised while the engine runs, which
@@ -170,6 +184,33 @@ scheduling, bounds to 15. A query refused more often fails the run, and every
 run with queries prints its largest count as ``forward_wait_cycles``. A query
 with no query ahead of it is therefore answered within 21 cycles, and any
 query within 69.
+
+Drain slots
+~~~~~~~~~~~
+
+A drain that loses its bank's slot to a write goes ahead of the write in the
+next cycle, and each overdue query can cost it one more cycle
+(Clatskanie-TSB specification, section Bank port scheduling). The bench holds
+the L2 write port to that rule. A line is due at an edge when all of these
+hold:
+
+- the core left reset, ``CTRL`` was last written, and no flush or
+  ``tlb_inval`` was sampled, at least 64 edges before,
+- ``CTRL.drain_enable`` is set,
+- a credit granted at least 8 edges before is still unused,
+- the next line in program order belongs to a tile whose commit was sampled
+  at least 16 edges before.
+
+These margins cover the commit bound of the model and the scheduler's
+registered credit and line counts, so a correct engine always has a drain
+ready at such an edge. A run of due edges without an L2 write may be 1 edge
+long, plus one edge for each overdue query (a query with 15 refusals) whose
+response falls within 3 edges of the run. A drain that an overdue query
+displaces would have reached the port at about the edge of that query's
+response, because both reads leave 3 edges before their port edge. A longer
+run fails. Every run prints its longest run as ``drain_lost_cycles`` and the
+number of runs that it judged. A run that ends with the line no longer due
+is not judged.
 
 End of run
 ~~~~~~~~~~
@@ -324,7 +365,8 @@ review.
 Results on the RTL
 ------------------
 
-These figures come from the runs on the RTL with seed 1, on commit 2915b79.
+These figures come from the runs on the RTL with seed 1, on commit 2915b79,
+except ``drain_lost_cycles``, which comes from commit 873e1ba.
 The rates are rows accepted and lines written per 1000 core cycles over the
 measured window.
 
@@ -387,6 +429,11 @@ measured window.
    * - ``forward_unacked_hits``
      - 54
      - at least 40
+   * - ``drain_lost_cycles``
+     - workload 0 (0 runs judged), unaligned 1 (25), stride 2 (2981),
+       conflict 0 (0), forward 1 (9), translate 1 (4), flush 1 (2),
+       protocol 0 (0), credit 1 (9), ring 0 (0), reset 1 (37), random 1 (28)
+     - 1, plus one per overdue query beside the run
 
 Note that a stream of aligned rows reaches one line per cycle only while the
 bank order of its lines stays in one phase. Each tile at a new base moves the
@@ -457,3 +504,8 @@ What is not checked
 - Which slots overdue queries take. The ports do not show that at most one
   query is overdue in any 16 cycles, or that a drain loses its slot only to
   an overdue query. The contended drain rates of ``stride`` bound their cost.
+- Lost drain slots in the first 16 edges after a commit, and while the L2
+  has granted no credit in the last 8 edges. The drain slot check judges no
+  edge there, so it judges none in ``workload`` and ``conflict``, whose
+  drains follow their commits closely. The 2 KB and 4 KB streams of
+  ``stride`` give most of the judged runs.
