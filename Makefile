@@ -127,6 +127,7 @@ bench:
 # Bench checks against planted faults
 bench-cases:
 	tests/cases/conflict_stall/run.sh
+	tests/cases/drain_lost_hold/run.sh
 
 # Protocol models
 model:
