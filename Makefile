@@ -203,7 +203,7 @@ endef
 
 # Every CI step, counted. Layout runs at full size through detailed routing at every level.
 CI_LAYOUT ?= final-bank final-top
-CI_STEPS := function unit kit synth-bank synth-top $(CI_LAYOUT) layout-check flat-timing early-bank early-top equiv-bank equiv-top checks scan-check reset-x
+CI_STEPS := function unit bench-cases kit synth-bank synth-top $(CI_LAYOUT) layout-check flat-timing early-bank early-top equiv-bank equiv-top checks scan-check reset-x
 
 ci:
 	@$(call count_steps,ci,$(CI_STEPS))
