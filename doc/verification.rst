@@ -33,7 +33,7 @@ core cycles unless ``+watchdog=N`` is given) and prints the state of every
 agent. ``+seed=N`` changes all random traffic, and ``+trace`` prints one line
 for every transfer, which you can compare between two simulators.
 
-``make bench-cases`` shows that the bench's own checks can fail. It builds the
+``make bench-cases``, which CI runs, shows that the bench's own checks can fail. It builds the
 bench on planted copies of the scheduler and passes only when each run fails
 as listed below.
 
@@ -44,7 +44,8 @@ as listed below.
      - planted scheduler
      - run and expected failure
    * - ``conflict_stall``
-     - stops draining after the first drain that loses its slot to a write
+     - stops draining after the first drain that wants a bank of the row in
+       the rotator's first stage
      - ``conflict`` fails with fewer than 16 phases counted
    * - ``drain_lost_hold``
      - never holds the write for a drain that lost its slot in the previous
