@@ -59,7 +59,7 @@ run. Records of each run are in `runs/`.
 | outline | bank at most 11,700 um2, top at most 166,000 um2 | bank 11,684 um2, top 164,904 um2 | 026 |
 | bank size | about 36,000 cells | 36,692 placed (31,589 synthesized) | 026 |
 | top size | about 28,000 cells | 40,492 synthesized, 88,192 placed | 026 |
-| coverage of the RTL over the bench | 90% lines and branches | top 100% lines and 99.48% branches, mutants 90% of all and 95% of control | CI on 2915b79 |
+| coverage of the RTL over the bench | 90% lines and branches | top 100% lines and 99.49% branches; mutants 27 of 30 caught (90%) and 95% of control, 28 of 30 with the drain slot check of commit 873e1ba | CI function step on 677c362 and 873e1ba |
 
 ## Building and testing
 
