@@ -61,3 +61,14 @@ gives in section Scan chains, clock trees and routing.
 Not run on this layout: the whole sign-off of either level (the bank's last
 is run 025 on the 7.965 um offset, the top's last is run 020 on the smaller
 die), and the layout rule deck.
+
+On this layout, at commit 746e667, the CI steps after the layout passed in
+the run's own build folder: ``layout-check``, ``flat-timing`` (setup +15.6 ps
+and hold +7.3 ps, port paths included), ``early-bank``, ``early-top``,
+``equiv-bank``, ``equiv-top``, ``checks`` (with the pin orders written from
+this layout), ``scan-check`` (37 chains) and ``reset-x``. A clean clone of
+that commit with an empty home folder passed ``make function bench-cases``
+(bench 16 of 16, coverage, mutants, and both planted schedulers failing as
+they must). A whole ``make ci`` from a clean clone of commit 677c362 had
+passed its function step and reached the top's routed repair when this
+record was written.
