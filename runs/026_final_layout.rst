@@ -69,6 +69,6 @@ and hold +7.3 ps, port paths included), ``early-bank``, ``early-top``,
 this layout), ``scan-check`` (37 chains) and ``reset-x``. A clean clone of
 that commit with an empty home folder passed ``make function bench-cases``
 (bench 16 of 16, coverage, mutants, and both planted schedulers failing as
-they must). A whole ``make ci`` from a clean clone of commit 677c362 had
-passed its function step and reached the top's routed repair when this
-record was written.
+they must). A whole ``make ci`` from a clean clone of commit 677c362 with an
+empty home folder passed all 16 steps in about 86 minutes, 54 of them in the
+top's layout at 4 threads.
