@@ -116,6 +116,11 @@ proc route_stage {} {
   save_stage route
 }
 
+# Count pins over their slew or load limit at every corner loaded
+proc limit_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
 # Repair what the extracted wires still miss, routing each round's changes again
 proc eco_stage {} {
   global repair_corners signal_layers clock_layers bottom_layer top_layer
@@ -135,6 +140,19 @@ proc eco_stage {} {
     repair_routed_timing -extract_args $extraction -setup_margin $eco_setup_margin \
       -hold_margin $eco_hold_margin -route_args $route_args
   }
+
+  # Mend slew and load on the scan enable's tree. The mission constraints hold the scan
+  # ports constant, so no repair above sees its routed slew, while sign-off judges it.
+  set scan_ports [get_ports {scan_en scan_mode}]
+  unset_case_analysis $scan_ports
+  set over [limit_violations]
+  if {$over > 0} {
+    puts "eco: $over slew and load violations with the scan ports free"
+    repair_routed_timing -skip_hold -extract_args $extraction -setup_margin $eco_setup_margin \
+      -design_args {-slew_margin 5 -cap_margin 5} -route_args $route_args
+    puts "eco: [limit_violations] slew and load violations left with the scan ports free"
+  }
+  set_case_analysis 0 $scan_ports
 
   # Mend antennas and router violations left on the routed database
   mend_routed eco $route_args
@@ -176,6 +194,14 @@ proc final_stage {clock_ports ungated_masters} {
   puts "final: unconnected supply pins $unconnected"
   set slew_over [check_clock_slew final func $clock_ports $clock_slew_limit TT]
 
+  # Count slew and load violations with the scan ports free, as sign-off judges them
+  set scan_ports [get_ports {scan_en scan_mode}]
+  unset_case_analysis $scan_ports
+  set limits_over [limit_violations]
+  puts "final: $limits_over slew and load violations with the scan ports free"
+  report_check_types -max_slew -max_capacitance -violators > $::env(BUILD)/final.limits.rpt
+  set_case_analysis 0 $scan_ports
+
   # Hold of the shift paths, whose scan enable the mission constraints hold off. The
   # mission constraints' exceptions stay loaded beneath the shift constraints, so the
   # shift setup figure of this session is not read; sign-off times each mode alone.
@@ -186,6 +212,9 @@ proc final_stage {clock_ports ungated_masters} {
   # Stop before saving where a clock pin is over the limit, so that the stage runs again
   if {$slew_over > 0} {
     error "final: $slew_over clock tree pins over $clock_slew_limit ps at TT"
+  }
+  if {$limits_over > 0} {
+    error "final: $limits_over pins over their slew or load limit, listed in final.limits.rpt"
   }
 
   write_verilog $::env(BUILD)/final.v
