@@ -653,11 +653,19 @@ routes the changes again, and does nothing when timing is met. The top's
 repair aims at 15 ps of setup and 5 ps of hold, because timed one corner a
 session or flat the routed top read up to 5 ps worse than the flow's
 three-corner session. Where that repair stops short because a round gains too
-little, the top's stage repairs again with rounds for any gain. The ``final``
+little, the top's stage repairs again with rounds for any gain. The ``eco``
+stage then lifts the case analysis on ``scan_en`` and ``scan_mode`` and mends
+slew and load with 5% margin. The mission constraints hold both ports
+constant, so no earlier repair sees the routed slew of the scan enable's tree,
+while sign-off judges it in both modes. On the bank of run 026 that tree left
+11 scan enable pins up to 342 ps against the 320 ps limit at SS (run record
+027). The ``final``
 stage adds fillers, reads the slew at every pin of the clock trees (buffers,
 inverters, clock gates and clock pins) at SS, TT and FF in both modes, and
 stops before saving if one is over 60 ps at TT. The slews are written to
-``build/LEVEL/final.clock_slew_MODE_CORNER.rpt``. It then writes the netlist,
+``build/LEVEL/final.clock_slew_MODE_CORNER.rpt``. It also stops if any pin is
+over its slew or load limit at any corner with the scan ports free, and lists
+such pins in ``build/LEVEL/final.limits.rpt``. It then writes the netlist,
 SPEF and database, and the GDS is
 streamed from its DEF with the kit's layer map, with the routed bank's GDS
 for the top's eight copies. The kit has no SRAM layout, so each SRAM keeps
