@@ -475,13 +475,21 @@ module tsb_bank
   // Drive the poison flag and the error pulse from one register
   assign parity_error = rd_poison;
 
-  // Check the schedule kept by the top, from the first reset on. Four-state runs see
-  // unknown inputs before it, and runs from a random start state any values.
+  // Check the schedule kept by the top once a reset has lasted three cycles. Four-state
+  // runs see unknown inputs before it, and runs from a random start state any values.
+  // From a random start state the top's synchronizer can also pass a reset of one or two
+  // cycles before its own, while the requests that the top registers are not yet quiet.
   bit reset_seen = 1'b0;
+  int unsigned reset_cycles = 0;
 
   always @(posedge clk) begin
     if (reset_n === 1'b0) begin
-      reset_seen <= 1'b1;
+      reset_cycles <= reset_cycles + 1;
+      if (reset_cycles >= 2) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 0;
     end
   end
 

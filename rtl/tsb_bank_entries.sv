@@ -190,13 +190,21 @@ module tsb_bank_entries
   assign drain_mask = entry_mask[drain_index];
   assign drain_tag = tag_array[drain_index];
 
-  // Check the order of the buffer from the first reset on. Four-state runs see unknown
-  // control bits before it, and runs from a random start state any values.
+  // Check the order of the buffer once a reset has lasted three cycles. Four-state runs
+  // see unknown control bits before it, and runs from a random start state any values.
+  // From a random start state the top's synchronizer can also pass a reset of one or two
+  // cycles before its own, while the requests that the top registers are not yet quiet.
   bit reset_seen = 1'b0;
+  int unsigned reset_cycles = 0;
 
   always @(posedge clk) begin
     if (reset_n === 1'b0) begin
-      reset_seen <= 1'b1;
+      reset_cycles <= reset_cycles + 1;
+      if (reset_cycles >= 2) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 0;
     end
   end
 

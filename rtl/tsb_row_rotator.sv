@@ -449,13 +449,20 @@ module tsb_row_rotator
 
   assign pipeline_empty = ~s0_valid & ~s1_valid & ~(|bank_wr_valid);
 
-  // Check that the registered banks are those of the first-stage row, from
-  // the first reset on
+  // Check that the registered banks are those of the first-stage row once a reset has
+  // lasted three cycles. From a random start state the synchronizer can pass a reset of
+  // one cycle before its own.
   bit reset_seen = 1'b0;
+  int unsigned reset_cycles = 0;
 
   always @(posedge clk) begin
     if (rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
+      reset_cycles <= reset_cycles + 1;
+      if (reset_cycles >= 2) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 0;
     end
   end
 
