@@ -103,7 +103,8 @@ $(eval $(call layout_stage,tsb_top,cts,scan,$(TOP),TOP_ENV,$(BANK_VIEWS)))
 $(eval $(call layout_stage,tsb_top,grt,cts,$(TOP),TOP_ENV,$(BANK_VIEWS)))
 $(eval $(call layout_stage,tsb_top,route,grt,$(TOP),TOP_ENV,$(BANK_VIEWS)))
 $(eval $(call layout_stage,tsb_top,eco,route,$(TOP),TOP_ENV,$(BANK_VIEWS)))
-$(eval $(call layout_stage,tsb_top,final,eco,$(TOP),TOP_ENV,$(BANK_VIEWS) constraints/tsb_top.shift.sdc))
+$(eval $(call layout_stage,tsb_top,access,eco,$(TOP),TOP_ENV,$(BANK_VIEWS) flow/tsb_top/access_keepouts.txt))
+$(eval $(call layout_stage,tsb_top,final,access,$(TOP),TOP_ENV,$(BANK_VIEWS) constraints/tsb_top.shift.sdc))
 
 # Abstract views of a finished level, one session per corner so that each view holds its own
 # corner alone: level, folder, environment, further inputs

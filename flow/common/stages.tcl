@@ -165,9 +165,9 @@ proc eco_stage {} {
 # Fill, check the clock trees of the given ports in both modes, and write the finished
 # database and hand-off views. The clock pins of the masters given must be clocked
 # through buffers alone.
-proc final_stage {clock_ports ungated_masters} {
+proc final_stage {clock_ports ungated_masters {previous eco}} {
   global filler_cells shift_sdc clock_slew_limit
-  open_stage eco {SS TT FF}
+  open_stage $previous {SS TT FF}
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   if {[llength $ungated_masters]} {

@@ -4,4 +4,4 @@ source $flow_dir/common/report.tcl
 source $flow_dir/common/route.tcl
 source $flow_dir/common/stages.tcl
 
-final_stage {clk ring_clk} {}
+final_stage {clk ring_clk} {} access
