@@ -239,6 +239,24 @@ flat-timing: $(TOP)/final.v $(BANK)/final.v
 	$(FLAT_ENV) KIT=$(KIT) THREADS=$(THREADS) tests/cases/flat_timing_port/run.sh $(PNR) || failed=$$((failed + 1)); \
 	test $$failed -eq 0
 
+# Clock arrival at the bank clock pins, one session for each corner, and the bad case that
+# must fail. It reads whatever routed top and bank views are named, and builds nothing.
+ARRIVAL_DIR := build/bank_clock
+ARRIVAL_TOP ?= $(TOP)
+ARRIVAL_BLOCKS ?= $(BANK_ABSTRACT)
+ARRIVAL_ENV = KIT=$(KIT) BLOCKS=$(ARRIVAL_BLOCKS) THREADS=$(THREADS) TOP_NETLIST=$(ARRIVAL_TOP)/final.v TOP_SPEF=$(ARRIVAL_TOP)/final.spef
+
+.PHONY: bank-clock-arrival
+bank-clock-arrival:
+	@mkdir -p $(ARRIVAL_DIR)
+	@failed=0; \
+	for corner in SS TT FF; do \
+	  $(ARRIVAL_ENV) CORNER=$$corner $(PNR) scripts/bank_clock_arrival.tcl > $(ARRIVAL_DIR)/$$corner.log 2>&1 || failed=1; \
+	  grep "^bank_clock_arrival:" $(ARRIVAL_DIR)/$$corner.log || tail -5 $(ARRIVAL_DIR)/$$corner.log; \
+	done; \
+	$(ARRIVAL_ENV) tests/cases/bank_clock_unannotated/run.sh $(PNR) || failed=1; \
+	test $$failed -eq 0
+
 # Unknown outputs after reset, on the RTL and on each level's final netlist
 RESET_X = SIMULATE=$(CURDIR)/tools/simulate_netlist.sh tests/reset_x/run.sh
 
