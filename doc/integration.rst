@@ -11,12 +11,13 @@ in the M7 strips that it leaves empty. The ports and registers are described
 in the Clatskanie-TSB interface description, and the behaviour behind them in
 the Clatskanie-TSB specification.
 
-The outline figures come from the layout of run 026 (commit 2915b79), with
-the bank at 136.080 x 85.860 um. The other figures come from the layout of
-run 019 and from run 020, the sign-off of that layout, both at commit 37b4a53
-with the smaller bank (Clatskanie-TSB runs), because the larger layout has not
-yet had its whole sign-off; they will change with it.
-Section Sources of the figures names the report that gives each one.
+The figures come from run 027, the clean rebuild of both levels from commit
+e34e0ba with the bank at 136.080 x 85.860 um, and from the whole sign-off of
+each level on that layout (Clatskanie-TSB runs). The figures of the top's
+sign-off still come from run 020, at commit 37b4a53 with the smaller bank,
+where a table names that run. A figure that run 027 does not give keeps the run
+that it was read from. Section Sources of the figures names the report that
+gives each one.
 
 Outline and pins
 ----------------
@@ -24,13 +25,13 @@ Outline and pins
 The die is a 2:1 rectangle with the long side east-west. The south row of
 banks is placed unturned (R0) and the north row mirrored about the x axis
 (MX), so that the pins of all eight face the spine. The dimensions that
-depend on the outline are in the table below, as built in run 026.
+depend on the outline are in the table below, as built in run 027.
 
-.. list-table:: Outline figures, run 026
+.. list-table:: Outline figures, run 027
    :header-rows: 1
 
    * - item
-     - run 026
+     - run 027
    * - die (``tsb_top``)
      - 574.560 x 287.010 um, 164,904 um2
    * - bank partition (``tsb_bank``)
@@ -119,7 +120,7 @@ blockage of 51 tracks in every 150, 3.232 um wide every 9.6 um, so your buses
 cross the engine north to south.
 
 The strips hold no shape of the top, neither wire, via, supply nor pin
-(project target check on runs 019 and 026). Between the strips the top uses M7 for its
+(project target check on run 027). Between the strips the top uses M7 for its
 own wires (200,544 um, 9% of its wire length in run 020), for its north and
 south pins and for the M7 landing pads of its supply stacks, which are about
 0.6 um wide. Treat those tracks, and M8 and M9 over the whole die, as
@@ -133,7 +134,7 @@ The supply pins of the top are its M9 straps, and you feed them from the chip's
 bumps. The top joins the M6 pins of each bank to M9 by stacked vias of two cut
 columns.
 
-.. list-table:: Supply grid (run 019)
+.. list-table:: Supply grid (run 027)
    :header-rows: 1
 
    * - level
@@ -175,22 +176,25 @@ columns.
 The specification's static drop limit of 3% per rail is shared as 1.0% in a
 bank and 2.0% at the top, because the drops of the two levels add.
 
-.. list-table:: Static IR drop (run 020, estimate)
+.. list-table:: Static IR drop (estimate)
    :header-rows: 1
 
    * - level
+     - run
      - share
      - VDD
      - VSS
      - worst point
      - sources held ideal
    * - ``tsb_bank``
+     - 027
      - 1.0% (7 mV)
-     - 0.654% (4.58 mV)
-     - 0.544% (3.81 mV)
-     - VDD at ``u_sram.u_macro9``
-     - the 21 VDD and 24 VSS pin shapes on M6
+     - 0.550% (3.85 mV)
+     - 0.459% (3.21 mV)
+     - VDD at ``clkbuf_macro_12``, at (17.01, 43.47) um
+     - the 24 VDD and 24 VSS pin shapes on M6
    * - ``tsb_top``
+     - 020
      - 2.0% (14 mV)
      - 1.403% (9.82 mV)
      - 1.200% (8.40 mV)
@@ -230,7 +234,7 @@ is the spread of arrival over the registers named. Port skew is the largest
 distance of a port register from the mean, and the sign-off allows 46.9 ps
 (5% of the period).
 
-.. list-table:: Clock latency and skew in mission mode (ps, run 020)
+.. list-table:: Clock latency and skew in mission mode (ps; top registers from run 020, bank figures from run 027)
    :header-rows: 1
 
    * - clock and corner
@@ -243,20 +247,20 @@ distance of a port register from the mean, and the sign-off allows 46.9 ps
      - 510.8
      - 29.4
      - 14.0
-     - 326.2 to 336.0
-     - 182.9, 12.9
+     - 308.4 to 329.9
+     - 179.6, 13.8
    * - ``clk``, TT
      - 376.2
      - 25.2
      - 10.1
-     - 239.6 to 248.7
-     - 133.5, 10.7
+     - 228.7 to 243.3
+     - 132.0, 12.5
    * - ``clk``, FF
      - 300.1
      - 22.9
      - 9.4
-     - 190.5 to 199.5
-     - 105.7, 12.3
+     - 184.0 to 194.1
+     - 105.3, 14.0
    * - ``ring_clk``, SS
      - 158.9
      - 3.7
@@ -276,15 +280,15 @@ distance of a port register from the mean, and the sign-off allows 46.9 ps
      -
      -
 
-The bank clock pin figures come from a timing session of its own (section
-Sources of the figures), which reads the top registers 5 to 12 ps later than
-the sign-off does. The tree of the top balances each bank clock pin against
-the insertion delay of the bank, so the top registers and the bank registers
+The bank clock pin figures are the late arrivals of a timing session of their
+own, without derate (section Sources of the figures). The early arrivals are
+5 to 11 ps less. The tree of the top balances each bank clock pin against the
+insertion delay of the bank, so the top registers and the bank registers
 arrive together. Taken with the bank's internal tree from its timing view,
-the 11,286 top registers and eight banks span 34.9 ps at SS (project target
-check on run 019). The trees are the same in mode ``shift``. The worst clock
-slew is 39.9 ps at TT in the top and 36.7 ps in a bank, against a limit of
-60 ps.
+the 11,941 top registers and eight banks span 35.4 ps at SS (project target
+check on run 027). The trees are the same in mode ``shift``. The worst clock
+slew is 37.2 ps at TT in a bank (run 027) and 39.9 ps at TT in the top (run
+020), against a limit of 60 ps.
 
 Port budgets
 ------------
@@ -464,7 +468,7 @@ clock domain. Every scan flop has only an inverted output, so a chain of odd
 length inverts its data. The SRAMs are in no chain, and the engine has no
 memory test logic.
 
-.. list-table:: Scan chains (run 019)
+.. list-table:: Scan chains (run 027)
    :header-rows: 1
 
    * - chains
@@ -479,13 +483,13 @@ memory test logic.
      - ``clk``
      - 1,594
      - as shifted in
-   * - ``scan_in[32]``, ``scan_in[34]``
+   * - ``scan_in[32]`` to ``scan_in[34]``
      - ``clk``
-     - 2,821 each
+     - 2,985 each
      - inverted
-   * - ``scan_in[33]``, ``scan_in[35]``
+   * - ``scan_in[35]``
      - ``clk``
-     - 2,822 each
+     - 2,986
      - as shifted in
    * - ``scan_in[36]``
      - ``ring_clk``
@@ -493,7 +497,7 @@ memory test logic.
      - inverted
 
 Each chain leaves on ``scan_out`` of the same index. The longest chain takes
-2,822 cycles, 28.2 us at the 100 MHz shift rate.
+2,986 cycles, 29.9 us at the 100 MHz shift rate.
 
 .. list-table:: Test settings
    :header-rows: 1
@@ -522,29 +526,35 @@ Each chain leaves on ``scan_out`` of the same index. The longest chain takes
 With ``scan_mode`` high the reset synchronizers pass the reset ports straight
 through, so the tester controls the resets. Only mission mode and shift are
 timed. In a capture the paths between the two clocks are live, and with both
-clocks from one edge they missed hold by 322 ps, because the ``clk`` tree
-reaches them about 370 ps after the ``ring_clk`` tree. Capture with one
-clock at a time.
+clocks from one edge they missed hold by 322 ps in run 011, because the
+``clk`` tree reaches them about 370 ps after the ``ring_clk`` tree. Hold on
+those paths is not timed in shift, so run 027 gives no new figure for it.
+Capture with one clock at a time.
 
 Power
 -----
 
-.. list-table:: Power at TT on the sustained workload (run 020, estimate)
+.. list-table:: Power at TT on the sustained workload (estimate)
    :header-rows: 1
 
    * - part
      - power
+     - run
    * - engine, eight banks included
      - 201.2 mW
+     - 020
    * - top without the banks
      - 50.6 mW
+     - 020
    * - one bank
-     - 18.83 mW
+     - 18.93 mW
+     - 027
    * - the 19 SRAMs of one bank
-     - 7.69 mW
+     - 7.70 mW
+     - 027
 
 The sustained workload accepts one row and drains one line per cycle, and it
-takes 607.8 nJ over its 3,020 ns. The activity comes from a simulation
+takes 607.8 nJ over its 3,020 ns (run 020). The activity comes from a simulation
 without cell delays, so glitch power is left out. SRAM power is the
 specification's 0.4 mW per macro at one access per cycle rather than a figure
 of the kit's view, so the figures here are estimates. The chip's 64 engines
@@ -632,27 +642,32 @@ Sources of the figures
      - run
    * - outline, pins, supply straps, M7 strips, grid widths
      - the routed layout of each level (``build/LEVEL/final.def``)
-     - 019
+     - 027
    * - reserved M7 tracks and top shapes in them, whole-engine clock skew
      - ``make check-targets`` on the routed layout
-     - 019
+     - 027
    * - chain lengths
      - ``build/LEVEL/scan_chains.txt``
-     - 019
-   * - clock latency, skew, port skew and clock slew
-     - the clock check and timing tables of the sign-off of each level
-       (``build/signoff/LEVEL``)
+     - 027
+   * - clock latency, skew, port skew and clock slew of the bank
+     - the clock check and timing tables of the sign-off of ``tsb_bank``
+       (``build/signoff/tsb_bank``)
+     - 027
+   * - clock latency, skew, port skew and clock slew of the top
+     - the clock check and timing tables of the sign-off of ``tsb_top``
+       (``build/signoff/tsb_top``)
      - 020
    * - arrival at the bank clock pins
-     - a timing session on the routed top and its SPEF at each corner, with
+     - ``make bank-clock-arrival`` (``scripts/bank_clock_arrival.tcl``): a
+       timing session on the routed top and its SPEF at each corner, with
        the clocks and clock drivers of the mission-mode SDC and no derate
-     - 019
+     - 027
    * - port slack
      - the timing tables of the sign-off of ``tsb_top``, mode ``func``
      - 020
-   * - IR drop
-     - the IR check of the sign-off of each level
-     - 020
-   * - power, wire length on M7
-     - the power and routing checks of the sign-off
+   * - IR drop and power of the bank
+     - the IR and power checks of the sign-off of ``tsb_bank``
+     - 027
+   * - IR drop and power of the top, wire length on M7
+     - the IR, power and routing checks of the sign-off of ``tsb_top``
      - 020
