@@ -234,7 +234,7 @@ is the spread of arrival over the registers named. Port skew is the largest
 distance of a port register from the mean, and the sign-off allows 46.9 ps
 (5% of the period).
 
-.. list-table:: Clock latency and skew in mission mode (ps; top registers from run 020, bank figures from run 027)
+.. list-table:: Clock latency and skew in mission mode (ps, run 027; port skew from run 020)
    :header-rows: 1
 
    * - clock and corner
@@ -244,45 +244,46 @@ distance of a port register from the mean, and the sign-off allows 46.9 ps
      - bank clock pins
      - bank registers from the bank pin, mean and skew
    * - ``clk``, SS
-     - 510.8
+     - 489.4
      - 29.4
      - 14.0
      - 308.4 to 329.9
      - 179.6, 13.8
    * - ``clk``, TT
-     - 376.2
-     - 25.2
+     - 362.4
+     - 22.0
      - 10.1
      - 228.7 to 243.3
      - 132.0, 12.5
    * - ``clk``, FF
-     - 300.1
-     - 22.9
+     - 290.8
+     - 22.0
      - 9.4
      - 184.0 to 194.1
      - 105.3, 14.0
    * - ``ring_clk``, SS
-     - 158.9
-     - 3.7
+     - 192.7
+     - 5.3
      - 1.9
      -
      -
    * - ``ring_clk``, TT
-     - 116.2
-     - 4.0
+     - 141.2
+     - 5.3
      - 2.7
      -
      -
    * - ``ring_clk``, FF
-     - 92.4
-     - 4.8
+     - 112.2
+     - 5.1
      - 3.2
      -
      -
 
 The bank clock pin figures are the late arrivals of a timing session of their
 own, without derate (section Sources of the figures). The early arrivals are
-5 to 11 ps less. The tree of the top balances each bank clock pin against the
+5 to 11 ps less, and the session reads the top registers 4 to 12 ps later
+than the sign-off does. The tree of the top balances each bank clock pin against the
 insertion delay of the bank, so the top registers and the bank registers
 arrive together. Taken with the bank's internal tree from its timing view,
 the 11,941 top registers and eight banks span 35.4 ps at SS (project target
@@ -301,7 +302,7 @@ earlier than it, so a register that takes an engine output must need no hold
 time past that arrival. The slack columns show what the engine leaves of each
 budget.
 
-.. list-table:: Port budgets in mission mode (slack from run 020)
+.. list-table:: Port budgets in mission mode (slack from run 027)
    :header-rows: 1
 
    * - ports
@@ -312,45 +313,79 @@ budget.
    * - ``mx_*``
      - ``clk``
      - 330 ps
-     - 217.5, 409.1 ps
-     - 15.5, 68.0 ps
+     - 142.0, 382.8 ps
+     - 14.9, 80.4 ps
    * - ``lsu_*``, ``tlb_*``
      - ``clk``
      - 420 ps
-     - 74.7, 90.7 ps
-     - 9.1, 58.1 ps
+     - 22.8, 126.1 ps
+     - 13.5, 62.1 ps
    * - ``l2_*``
      - ``clk``
      - 470 ps
-     - 93.3, 69.5 ps
-     - 20.5, 87.2 ps
+     - 52.2, 81.7 ps
+     - 27.1, 80.7 ps
    * - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
      - 4,000 ps
-     - 5,562, 5,779 ps
-     - 20.8, 53.8 ps
+     - 5,507, 5,708 ps
+     - 22.3, 51.9 ps
    * - ``scan_in``, ``scan_out`` bits 0 to 35
      - ``clk``
      - 234.375 ps
-     - 151.1, 129.8 ps (all 37 bits)
-     - 26.5, 67.4 ps (all 37 bits)
+     - 136.2, 95.0 ps
+     - 39.9, 69.7 ps
    * - ``scan_in``, ``scan_out`` bit 36
      - ``ring_clk``
      - 2,500 ps
-     -
-     -
+     - 7,300, 7,242 ps
+     - 31.3, 102.7 ps
    * - ``rst_n``, ``ring_rst_n``
      - none
      - 937.5 ps to the first synchronizer stage
-     - 748.2 ps (``rst_n``), 841.9 ps (``ring_rst_n``)
+     - 681.0 ps (``rst_n``), 836.5 ps (``ring_rst_n``)
      - not timed
 
 In mode ``shift`` every port has half the shift period (5,000 ps) outside, on
 ``ring_clk`` for the ring ports, ``ring_rst_n`` and chain 36, and on ``clk``
-for the rest. The bank's own ports have 515 ps outside, with the same driver
-and load, and the timing of the top covers them. Slack on paths through the
-SRAMs rests on their typical-only view with a 10% derate, so it is an estimate,
-but no top port path passes through an SRAM. The budgets and exceptions are
+for the rest. The resets are then timed as tester inputs to every register
+that they reach.
+
+.. list-table:: Port slack in mode shift (run 027)
+   :header-rows: 1
+
+   * - ports
+     - setup slack at SS, in and out
+     - hold slack at FF, in and out
+   * - ``mx_*``
+     - 4,535, 4,775 ps
+     - 14.9, 80.4 ps
+   * - ``lsu_*``, ``tlb_*``
+     - 4,506, 4,609 ps
+     - 13.5, 62.1 ps
+   * - ``l2_*``
+     - 4,636, 4,614 ps
+     - 27.1, 80.7 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - 4,507, 4,708 ps
+     - 22.3, 51.9 ps
+   * - ``scan_in``, ``scan_out`` bits 0 to 35
+     - 4,433, 4,392 ps
+     - 39.9, 69.7 ps
+   * - ``scan_in``, ``scan_out`` bit 36
+     - 4,800, 4,742 ps
+     - 31.3, 102.7 ps
+   * - ``rst_n``
+     - 4,104 ps
+     - 64.9 ps
+   * - ``ring_rst_n``
+     - 4,726 ps
+     - 9.5 ps
+
+The bank's own ports have 515 ps outside, with the same driver and load, and
+the timing of the top covers them. Slack on paths through the SRAMs rests on
+their typical-only view with a 10% derate, so it is an estimate, but no top
+port path passes through an SRAM. The budgets and exceptions are
 derived in the Clatskanie-TSB constraints.
 
 Resets
@@ -534,31 +569,26 @@ Capture with one clock at a time.
 Power
 -----
 
-.. list-table:: Power at TT on the sustained workload (estimate)
+.. list-table:: Power at TT on the sustained workload (run 027, estimate)
    :header-rows: 1
 
    * - part
      - power
-     - run
    * - engine, eight banks included
-     - 201.2 mW
-     - 020
+     - 206.5 mW
    * - top without the banks
-     - 50.6 mW
-     - 020
+     - 55.1 mW
    * - one bank
      - 18.93 mW
-     - 027
    * - the 19 SRAMs of one bank
      - 7.70 mW
-     - 027
 
 The sustained workload accepts one row and drains one line per cycle, and it
-takes 607.8 nJ over its 3,020 ns (run 020). The activity comes from a simulation
+takes 624.0 nJ over its 3,021 ns. The activity comes from a simulation
 without cell delays, so glitch power is left out. SRAM power is the
 specification's 0.4 mW per macro at one access per cycle rather than a figure
 of the kit's view, so the figures here are estimates. The chip's 64 engines
-draw about 12.9 W on this workload.
+draw about 13.2 W on this workload.
 
 Kit memory set
 --------------
@@ -653,9 +683,12 @@ Sources of the figures
      - the clock check and timing tables of the sign-off of ``tsb_bank``
        (``build/signoff/tsb_bank``)
      - 027
-   * - clock latency, skew, port skew and clock slew of the top
-     - the clock check and timing tables of the sign-off of ``tsb_top``
+   * - clock latency and skew of the top
+     - the timing tables of the sign-off of ``tsb_top``
        (``build/signoff/tsb_top``)
+     - 027
+   * - port skew and clock slew of the top
+     - the clock check of the sign-off of ``tsb_top``
      - 020
    * - arrival at the bank clock pins
      - ``make bank-clock-arrival`` (``scripts/bank_clock_arrival.tcl``): a
@@ -663,11 +696,17 @@ Sources of the figures
        the clocks and clock drivers of the mission-mode SDC and no derate
      - 027
    * - port slack
-     - the timing tables of the sign-off of ``tsb_top``, mode ``func``
-     - 020
+     - the timing tables of the sign-off of ``tsb_top``, modes ``func`` and
+       ``shift``. They keep the worst path to each endpoint, and a group's
+       slack is the least of those that start or end at its ports.
+     - 027
    * - IR drop and power of the bank
      - the IR and power checks of the sign-off of ``tsb_bank``
      - 027
-   * - IR drop and power of the top, wire length on M7
-     - the IR, power and routing checks of the sign-off of ``tsb_top``
+   * - power of the top
+     - the power check of the sign-off of ``tsb_top``, which counts each bank
+       at the power of its own sign-off
+     - 027
+   * - IR drop of the top, wire length on M7
+     - the IR and routing checks of the sign-off of ``tsb_top``
      - 020
