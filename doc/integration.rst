@@ -13,11 +13,9 @@ the Clatskanie-TSB specification.
 
 The figures come from run 027, the clean rebuild of both levels from commit
 e34e0ba with the bank at 136.080 x 85.860 um, and from the whole sign-off of
-each level on that layout (Clatskanie-TSB runs). The figures of the top's
-sign-off still come from run 020, at commit 37b4a53 with the smaller bank,
-where a table names that run. A figure that run 027 does not give keeps the run
-that it was read from. Section Sources of the figures names the report that
-gives each one.
+each level on that layout (Clatskanie-TSB runs). A figure that run 027 does
+not give keeps the run that it was read from. Section Sources of the figures
+names the report that gives each one.
 
 Outline and pins
 ----------------
@@ -121,7 +119,7 @@ cross the engine north to south.
 
 The strips hold no shape of the top, neither wire, via, supply nor pin
 (project target check on run 027). Between the strips the top uses M7 for its
-own wires (200,544 um, 9% of its wire length in run 020), for its north and
+own wires (211,161 um, 9.5% of its wire length in run 027), for its north and
 south pins and for the M7 landing pads of its supply stacks, which are about
 0.6 um wide. Treat those tracks, and M8 and M9 over the whole die, as
 blocked.
@@ -176,30 +174,27 @@ columns.
 The specification's static drop limit of 3% per rail is shared as 1.0% in a
 bank and 2.0% at the top, because the drops of the two levels add.
 
-.. list-table:: Static IR drop (estimate)
+.. list-table:: Static IR drop (run 027, estimate)
    :header-rows: 1
 
    * - level
-     - run
      - share
      - VDD
      - VSS
      - worst point
      - sources held ideal
    * - ``tsb_bank``
-     - 027
      - 1.0% (7 mV)
      - 0.550% (3.85 mV)
      - 0.459% (3.21 mV)
      - VDD at ``clkbuf_macro_12``, at (17.01, 43.47) um
      - the 24 VDD and 24 VSS pin shapes on M6
    * - ``tsb_top``
-     - 020
      - 2.0% (14 mV)
-     - 1.403% (9.82 mV)
-     - 1.200% (8.40 mV)
-     - VDD in ``u_bank5``, at (348.624, 229.365) um
-     - the 171 VDD and 171 VSS pin shapes on M9
+     - 1.226% (8.58 mV)
+     - 1.235% (8.64 mV)
+     - VSS in ``u_bank4``, at (358.344, 46.575) um
+     - the 177 VDD and 177 VSS pin shapes on M9
 
 Both figures use the workload's activity and the specification's 0.4 mW for
 each SRAM, so they are estimates. Each holds its level's supply pins at the
@@ -207,7 +202,7 @@ ideal supply, at the top along the whole length of each M9 strap, so the drop
 in the M8 and M9 mesh between the chip's bumps is not in them. The share of the
 top was planned for VDD and VSS bumps in a checkerboard, each net's bumps 50 um
 apart on 16 um pads, which gives about 3.9 mV in that mesh (Clatskanie-TSB
-floorplan, section IR drop). The top then comes to 13.7 mV (1.96%), within its
+floorplan, section IR drop). The top then comes to 12.5 mV (1.79%), within its
 share, so place the bumps over the engine at least that densely.
 
 Clocks
@@ -234,7 +229,7 @@ is the spread of arrival over the registers named. Port skew is the largest
 distance of a port register from the mean, and the sign-off allows 46.9 ps
 (5% of the period).
 
-.. list-table:: Clock latency and skew in mission mode (ps, run 027; port skew from run 020)
+.. list-table:: Clock latency and skew in mission mode (ps, run 027)
    :header-rows: 1
 
    * - clock and corner
@@ -246,31 +241,31 @@ distance of a port register from the mean, and the sign-off allows 46.9 ps
    * - ``clk``, SS
      - 489.4
      - 29.4
-     - 14.0
+     - 18.2
      - 308.4 to 329.9
      - 179.6, 13.8
    * - ``clk``, TT
      - 362.4
      - 22.0
-     - 10.1
+     - 10.7
      - 228.7 to 243.3
      - 132.0, 12.5
    * - ``clk``, FF
      - 290.8
      - 22.0
-     - 9.4
+     - 10.8
      - 184.0 to 194.1
      - 105.3, 14.0
    * - ``ring_clk``, SS
      - 192.7
      - 5.3
-     - 1.9
+     - 3.3
      -
      -
    * - ``ring_clk``, TT
      - 141.2
      - 5.3
-     - 2.7
+     - 3.3
      -
      -
    * - ``ring_clk``, FF
@@ -283,13 +278,13 @@ distance of a port register from the mean, and the sign-off allows 46.9 ps
 The bank clock pin figures are the late arrivals of a timing session of their
 own, without derate (section Sources of the figures). The early arrivals are
 5 to 11 ps less, and the session reads the top registers 4 to 12 ps later
-than the sign-off does. The tree of the top balances each bank clock pin against the
-insertion delay of the bank, so the top registers and the bank registers
-arrive together. Taken with the bank's internal tree from its timing view,
+than the sign-off does. The tree of the top balances each bank clock pin
+against the insertion delay of the bank, so the top registers and the bank
+registers arrive together. Taken with the bank's internal tree from its timing view,
 the 11,941 top registers and eight banks span 35.4 ps at SS (project target
 check on run 027). The trees are the same in mode ``shift``. The worst clock
-slew is 37.2 ps at TT in a bank (run 027) and 39.9 ps at TT in the top (run
-020), against a limit of 60 ps.
+slew is 38.7 ps at TT in the top and 37.2 ps in a bank, against a limit of
+60 ps.
 
 Port budgets
 ------------
@@ -679,17 +674,10 @@ Sources of the figures
    * - chain lengths
      - ``build/LEVEL/scan_chains.txt``
      - 027
-   * - clock latency, skew, port skew and clock slew of the bank
-     - the clock check and timing tables of the sign-off of ``tsb_bank``
-       (``build/signoff/tsb_bank``)
+   * - clock latency, skew, port skew and clock slew
+     - the clock check and timing tables of the sign-off of each level
+       (``build/signoff/LEVEL``)
      - 027
-   * - clock latency and skew of the top
-     - the timing tables of the sign-off of ``tsb_top``
-       (``build/signoff/tsb_top``)
-     - 027
-   * - port skew and clock slew of the top
-     - the clock check of the sign-off of ``tsb_top``
-     - 020
    * - arrival at the bank clock pins
      - ``make bank-clock-arrival`` (``scripts/bank_clock_arrival.tcl``): a
        timing session on the routed top and its SPEF at each corner, with
@@ -700,13 +688,13 @@ Sources of the figures
        ``shift``. They keep the worst path to each endpoint, and a group's
        slack is the least of those that start or end at its ports.
      - 027
-   * - IR drop and power of the bank
-     - the IR and power checks of the sign-off of ``tsb_bank``
+   * - IR drop and power
+     - the IR and power checks of the sign-off of each level. The top's
+       counts each bank at the power of the bank's own sign-off.
      - 027
-   * - power of the top
-     - the power check of the sign-off of ``tsb_top``, which counts each bank
-       at the power of its own sign-off
+   * - wire length on M7
+     - the routing check of the sign-off of ``tsb_top``
      - 027
-   * - IR drop of the top, wire length on M7
-     - the IR and routing checks of the sign-off of ``tsb_top``
-     - 020
+   * - hold miss between the clocks in a capture
+     - the flat timing of the top in mode ``shift`` before its hold exception
+     - 011
