@@ -280,11 +280,11 @@ own, without derate (section Sources of the figures). The early arrivals are
 5 to 11 ps less, and the session reads the top registers 4 to 12 ps later
 than the sign-off does. The tree of the top balances each bank clock pin
 against the insertion delay of the bank, so the top registers and the bank
-registers arrive together. Taken with the bank's internal tree from its timing view,
-the 11,941 top registers and eight banks span 35.4 ps at SS (project target
-check on run 027). The trees are the same in mode ``shift``. The worst clock
-slew is 38.7 ps at TT in the top and 37.2 ps in a bank, against a limit of
-60 ps.
+registers arrive together. Taken with the bank's internal tree from its
+timing view, the 11,941 top registers and eight banks span 35.4 ps at SS
+(project target check on run 027). The trees are the same in mode ``shift``.
+The worst clock slew is 38.7 ps at TT in the top and 37.2 ps in a bank,
+against a limit of 60 ps.
 
 Port budgets
 ------------
