@@ -421,6 +421,15 @@ only once ``mx_ready`` is high, so a matrix unit that leaves reset later loses
 none. With ``scan_mode`` high the synchronizers are bypassed, and the readies
 rise 1 or 2 edges after ``rst_n`` rises.
 
+At power-up the registers hold any value until ``rst_n`` has passed the
+synchronizer, so for the first three edges of ``clk`` the outputs, the readies
+included, are undefined even while ``rst_n`` is low. Keep the blocks that
+share ``rst_n`` in reset for that long. The L2 does not share ``rst_n``, so it
+must take nothing from the engine until ``rst_n`` has been low for three edges
+of ``clk``. A random start state can also give a bank one
+edge of reset before the top's registers are reset (run record 027). The
+reset that follows clears both levels.
+
 Rules for the blocks around the engine
 --------------------------------------
 
