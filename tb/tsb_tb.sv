@@ -1135,6 +1135,259 @@ module tsb_tb;
       env.fail($sformatf("page streams used slots %b, not all eight", slots_used));
     end
     check_registers("translation traffic");
+    every_entry_phase(0);
+    faulted_entry_phase(0);
+  endtask
+
+  // Wait for the done report, or the drained report, of every tile in a list
+  task automatic wait_tiles(bench_tile tiles[$], bit drained, string label);
+    int start;
+    bit all_done;
+    start = env.cycle;
+    all_done = 0;
+    while (!all_done) begin
+      all_done = 1;
+      foreach (tiles[i]) begin
+        if (drained ? !tiles[i].drained : !tiles[i].done_seen) begin
+          all_done = 0;
+        end
+      end
+      step(1);
+      if (env.cycle - start > 4000) begin
+        env.fail($sformatf("%s were not all %s within 4000 cycles", label, drained ? "drained" : "done"));
+        env.describe();
+        finish_run();
+      end
+    end
+  endtask
+
+  // Query and snoop each line in turn, the query from a load with or without an older tile store, and
+  // count the answers
+  task automatic probe_lines(line_addr_t lines[$], bit older, tag_t tag, output int hits, output int misses, output int snoop_hits);
+    int hits_before;
+    int misses_before;
+    int snoop_hits_before;
+    int snoops_before;
+    int start;
+    hits_before = env.model.stat_hits;
+    misses_before = env.model.stat_misses;
+    snoop_hits_before = env.model.stat_snoop_hits;
+    snoops_before = env.model.stat_snoops;
+    env.lsu.query_target_older = older;
+    env.lsu.query_target_tag = older ? int'(tag) : 0;
+    env.lsu.query_percent = 100;
+    env.l2.snoop_percent = 100;
+    foreach (lines[i]) begin
+      env.lsu.query_targets = '{lines[i]};
+      env.l2.snoop_targets = '{lines[i]};
+      step(3);
+    end
+    env.lsu.query_percent = 0;
+    env.l2.snoop_percent = 0;
+    start = env.cycle;
+    while (env.lsu.query_valid || env.lsu.pending.size() > 0 || env.l2.snoop_times.size() > 0) begin
+      step(1);
+      if (env.cycle - start > FWD_STARVATION) begin
+        env.fail("queries of the entry check were never answered");
+        finish_run();
+      end
+    end
+    env.lsu.query_targets.delete();
+    env.lsu.query_target_tag = -1;
+    env.lsu.query_target_older = 1;
+    env.l2.snoop_targets.delete();
+    hits = env.model.stat_hits - hits_before;
+    misses = env.model.stat_misses - misses_before;
+    snoop_hits = env.model.stat_snoop_hits - snoop_hits_before;
+    if (env.model.stat_snoops - snoops_before < lines.size()) begin
+      env.fail($sformatf("only %0d snoops answered for %0d lines", env.model.stat_snoops - snoops_before, lines.size()));
+    end
+  endtask
+
+  // Hold a pass to the answers that every line must get
+  function automatic void expect_answers(string label, int lines, bit hit, bit snoop_hit, int hits, int misses, int snoop_hits);
+    $display("cycle %0d: %s, %0d lines, %0d hits, %0d misses, %0d snoop hits", env.cycle, label, lines, hits, misses, snoop_hits);
+    if (hit && (hits < lines || misses > 0)) begin
+      env.fail($sformatf("%s: %0d hits and %0d misses, expected a hit on each of %0d lines", label, hits, misses, lines));
+    end
+    if (!hit && (misses < lines || hits > 0)) begin
+      env.fail($sformatf("%s: %0d hits and %0d misses, expected a miss on each of %0d lines", label, hits, misses, lines));
+    end
+    if (snoop_hit ? snoop_hits < lines : snoop_hits > 0) begin
+      env.fail($sformatf("%s: %0d snoop hits on %0d lines, expected %s", label, snoop_hits, lines, snoop_hit ? "a hit on each" : "none"));
+    end
+  endfunction
+
+  // Every entry of one bank after a core reset: lines that wait for their page, the select below the tail,
+  // tags on the idle commit port, commits, and drains that run ahead of younger lines
+  task automatic every_entry_phase(int bank);
+    bench_tile held[$];
+    bench_tile fresh[$];
+    bench_tile tile;
+    line_addr_t lines[$];
+    line_addr_t fresh_lines[$];
+    int hits;
+    int misses;
+    int snoop_hits;
+    int start;
+
+    // Reset with one L2 credit, fast acknowledgements and slow pages, so that the bank's tail starts at entry 0
+    wait_quiet(4000, "traffic before the entry check");
+    env.l2.credit_count = 1;
+    env.l2.credit_latency = 3;
+    env.l2.ack_min = 2;
+    env.l2.ack_max = 3;
+    env.dtlb.latency_min = 12;
+    env.dtlb.latency_max = 20;
+    env.dtlb.ready_percent = 100;
+    env.lsu.commit_delay = 0;
+    traffic(0, 0);
+    core_reset(CORE_RESET_CYCLES, 0, 0);
+    ring_write(REG_CTRL, 32'h1);
+
+    // Fill entries 0 to 62 of the bank, each line written before its page returns
+    for (int i = 0; i < 4; i++) begin
+      tile_base = page_base(400 + 16 * i) + address_t'(64 * bank);
+      tile = tile_at(tile_base, 4096, (i == 3) ? 15 : 16, 16);
+      tile.commit_hold = 1;
+      held.push_back(tile);
+      add(tile);
+    end
+    foreach (held[i]) begin
+      for (int row = 0; row < held[i].rows; row++) begin
+        lines.push_back(pa_line(held[i].row_address(row)));
+      end
+    end
+    foreach (lines[i]) begin
+      if (bank_of(lines[i]) != 3'(bank)) begin
+        env.fail($sformatf("line %h of the entry check lies in bank %0d, not %0d", lines[i], bank_of(lines[i]), bank));
+      end
+    end
+    wait_tiles(held, 0, "tiles of entries 0 to 62");
+
+    // Put the held tags on the idle commit port, then ask for each line from the youngest tile and from a load
+    // with no older tile store. The tail stands at entry 63, so every line is selected below it.
+    foreach (held[i]) begin
+      env.lsu.idle_commit_tags.push_back(int'(held[i].tag));
+    end
+    step(16);
+    probe_lines(lines, 1, held[3].tag, hits, misses, snoop_hits);
+    expect_answers($sformatf("bank %0d below the tail, youngest tag", bank), lines.size(), 1, 1, hits, misses, snoop_hits);
+    probe_lines(lines, 0, 0, hits, misses, snoop_hits);
+    expect_answers($sformatf("bank %0d done and uncommitted, no older tile", bank), lines.size(), 0, 1, hits, misses, snoop_hits);
+
+    // Fill entry 63, then commit all five tiles in consecutive cycles with a tag of no live tile on the idle port
+    tile_base = page_base(464) + address_t'(64 * bank);
+    tile = tile_at(tile_base, 4096, 1, 16);
+    tile.commit_hold = 1;
+    held.push_back(tile);
+    add(tile);
+    lines.push_back(pa_line(tile.base));
+    wait_tiles(held, 0, "tiles of every entry");
+    env.lsu.idle_commit_tags = '{int'(tag_t'(tile.tag + 5'd8))};
+    foreach (held[i]) begin
+      held[i].commit_hold = 0;
+    end
+    start = env.cycle;
+    while (!held[held.size() - 1].committed) begin
+      step(1);
+      if (env.cycle - start > 100) begin
+        env.fail("tiles of the entry check were not committed");
+        finish_run();
+      end
+    end
+    step(SETTLE + 2);
+    probe_lines(lines, 0, 0, hits, misses, snoop_hits);
+    expect_answers($sformatf("bank %0d committed, no older tile", bank), lines.size(), 1, 1, hits, misses, snoop_hits);
+
+    // Refill the bank behind its drains. With one L2 credit each freed entry takes a new line while the
+    // older lines after it still drain.
+    for (int i = 0; i < 4; i++) begin
+      tile_base = page_base(480 + 16 * i) + address_t'(64 * bank);
+      tile = tile_at(tile_base, 4096, 16, 16);
+      tile.commit_hold = 1;
+      fresh.push_back(tile);
+      add(tile);
+    end
+    foreach (fresh[i]) begin
+      for (int row = 0; row < 16; row++) begin
+        fresh_lines.push_back(pa_line(fresh[i].row_address(row)));
+      end
+    end
+    step(40);
+    ring_write(REG_CTRL, 32'h3);
+    wait_tiles(held, 1, "committed tiles of the entry check");
+    wait_tiles(fresh, 0, "tiles written behind the drains");
+    probe_lines(fresh_lines, 0, 0, hits, misses, snoop_hits);
+    expect_answers($sformatf("bank %0d refilled behind the drains, no older tile", bank), fresh_lines.size(), 0, 1, hits, misses, snoop_hits);
+    probe_lines(fresh_lines, 1, fresh[3].tag, hits, misses, snoop_hits);
+    expect_answers($sformatf("bank %0d refilled behind the drains, youngest tag", bank), fresh_lines.size(), 1, 1, hits, misses, snoop_hits);
+
+    // Release the refill with the usual credits
+    env.lsu.idle_commit_tags.delete();
+    for (int c = 1; c < 16; c++) begin
+      env.l2.credit_due.push_back(env.cycle);
+    end
+    env.l2.credit_count = 16;
+    foreach (fresh[i]) begin
+      fresh[i].commit_hold = 0;
+    end
+    wait_quiet(4000, $sformatf("every entry of bank %0d", bank));
+  endtask
+
+  // Faulted lines in every entry of one bank, then a page that translates in every slot. A faulted line
+  // must match no compare, whatever its slot broadcasts later.
+  task automatic faulted_entry_phase(int bank);
+    bench_tile held[$];
+    bench_tile fresh[$];
+    bench_tile tile;
+    line_addr_t lines[$];
+    int hits;
+    int misses;
+    int snoop_hits;
+
+    // Fill the bank with lines whose pages fault, and keep them until every slot has taken a new page
+    env.lsu.auto_flush_faults = 0;
+    for (int i = 0; i < 4; i++) begin
+      for (int row = 0; row < 16; row++) begin
+        env.model.set_fault(FIRST_PAGE + 36'(544 + 16 * i + row), 1);
+      end
+      tile_base = page_base(544 + 16 * i) + address_t'(64 * bank);
+      tile = tile_at(tile_base, 4096, 16, 16);
+      held.push_back(tile);
+      add(tile);
+      for (int row = 0; row < 16; row++) begin
+        lines.push_back(pa_line(tile.row_address(row)));
+      end
+    end
+    wait_tiles(held, 0, "tiles on faulting pages");
+    foreach (held[i]) begin
+      if (!held[i].fault) begin
+        env.fail($sformatf("tile %0d on faulting pages was reported done without a fault", held[i].tag));
+      end
+    end
+
+    // Write one line on each of eight new pages to another bank, so that each slot broadcasts a page
+    // without a fault, then ask for the faulted lines and for the lines that a waiting entry would take
+    tile_base = page_base(608) + address_t'(64 * ((bank + 4) % BANKS));
+    tile = tile_at(tile_base, 4096, SLOTS, 16);
+    fresh.push_back(tile);
+    add(tile);
+    wait_tiles(fresh, 0, "tile on new pages in every slot");
+    for (int page = 0; page < SLOTS; page++) begin
+      tile_base = page_base(608 + page) + address_t'(64 * bank);
+      lines.push_back(pa_line(tile_base));
+    end
+    step(SETTLE);
+    probe_lines(lines, 1, tile.tag, hits, misses, snoop_hits);
+    expect_answers($sformatf("bank %0d faulted, youngest tag", bank), lines.size(), 0, 0, hits, misses, snoop_hits);
+
+    // Flush the faulted tiles and every younger one
+    env.lsu.auto_flush_faults = 1;
+    wait_quiet(4000, $sformatf("faulted lines in every entry of bank %0d", bank));
+    for (int page = 544; page < 608; page++) begin
+      env.model.set_fault(FIRST_PAGE + 36'(page), 0);
+    end
   endtask
 
   // Flushes at any point, shared and cancelled slots, commit beside flush, tag reuse

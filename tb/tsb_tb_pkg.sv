@@ -373,6 +373,7 @@ package tsb_tb_pkg;
     int inject_bad_commit;
     int inject_duplicate;
     int inject_commit_tag;
+    int idle_commit_tags[$];
     bit inject_excess;
     bit driven_desc;
     bench_tile driven_desc_tile;
@@ -719,6 +720,11 @@ package tsb_tb_pkg;
         driven_commit_tag = next_tag + tag_t'(16);
         inject_bad_commit--;
         env.protocol_injected++;
+      end
+
+      // Put chosen tags on the commit port while its valid is low, where the engine must ignore them
+      if (!driven_commit && idle_commit_tags.size() > 0) begin
+        next.lsu_commit_tag = tag_t'(idle_commit_tags[env.cycle % idle_commit_tags.size()]);
       end
 
       // Allocate the next tile and send its descriptor
