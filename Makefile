@@ -128,6 +128,7 @@ bench:
 bench-cases:
 	tests/cases/conflict_stall/run.sh
 	tests/cases/drain_lost_hold/run.sh
+	tests/cases/entry_faults/run.sh
 
 # Protocol models
 model:
