@@ -1137,6 +1137,7 @@ module tsb_tb;
     check_registers("translation traffic");
     every_entry_phase(0);
     faulted_entry_phase(0);
+    select_entry_phase(0);
   endtask
 
   // Wait for the done report, or the drained report, of every tile in a list
@@ -1387,6 +1388,98 @@ module tsb_tb;
     wait_quiet(4000, $sformatf("faulted lines in every entry of bank %0d", bank));
     for (int page = 544; page < 608; page++) begin
       env.model.set_fault(FIRST_PAGE + 36'(page), 0);
+    end
+  endtask
+
+  // Fill a bank from entry 0 with held tiles, each on its own run of pages and narrower than the one
+  // before, then ask for each line from the youngest tile. A line that several tiles wrote must return the
+  // youngest copy, with multi set.
+  task automatic select_round(int bank, string label, int first_pages[$], int row_counts[$]);
+    bench_tile held[$];
+    bench_tile tile;
+    line_addr_t lines[$];
+    line_addr_t line;
+    int copies[line_addr_t];
+    int repeated;
+    int multi_before;
+    int hits;
+    int misses;
+    int snoop_hits;
+    core_reset(CORE_RESET_CYCLES, 0, 0);
+    foreach (first_pages[i]) begin
+      tile_base = page_base(first_pages[i]) + address_t'(64 * bank);
+      tile = tile_at(tile_base, 4096, row_counts[i], 16 - i);
+      tile.commit_hold = 1;
+      held.push_back(tile);
+      add(tile);
+      for (int row = 0; row < row_counts[i]; row++) begin
+        line = pa_line(tile.row_address(row));
+        if (!copies.exists(line)) begin
+          lines.push_back(line);
+          copies[line] = 0;
+        end
+        copies[line]++;
+      end
+    end
+    repeated = 0;
+    foreach (copies[key]) begin
+      if (copies[key] > 1) begin
+        repeated++;
+      end
+    end
+    wait_tiles(held, 0, label);
+    multi_before = env.model.stat_multi;
+    probe_lines(lines, 1, held[held.size() - 1].tag, hits, misses, snoop_hits);
+    expect_answers(label, lines.size(), 1, 1, hits, misses, snoop_hits);
+    $display("cycle %0d: %s, %0d lines in more than one entry, %0d answers with multi", env.cycle, label, repeated,
+             env.model.stat_multi - multi_before);
+    if (env.model.stat_multi - multi_before < repeated) begin
+      env.fail($sformatf("%s: %0d answers with multi for %0d lines in more than one entry", label,
+               env.model.stat_multi - multi_before, repeated));
+    end
+    foreach (held[i]) begin
+      held[i].commit_hold = 0;
+    end
+    wait_quiet(4000, label);
+  endtask
+
+  // The select below the tail, with the youngest copy of a line in the same group of four entries, in a
+  // higher group of the same block of sixteen, and in a higher block
+  task automatic select_entry_phase(int bank);
+    int pages[$];
+    int rows[$];
+    int page;
+    env.dtlb.latency_min = 2;
+    env.dtlb.latency_max = 5;
+
+    // Four copies of sixteen lines, one copy in each block
+    pages = '{640, 640, 640, 640};
+    rows = '{16, 16, 16, 15};
+    select_round(bank, $sformatf("bank %0d select, copies in every block", bank), pages, rows);
+
+    // Four copies of four lines within each block
+    pages.delete();
+    rows.delete();
+    for (int t = 0; t < 16; t++) begin
+      pages.push_back(660 + 4 * (t / 4));
+      rows.push_back((t == 15) ? 3 : 4);
+    end
+    select_round(bank, $sformatf("bank %0d select, copies in every group of a block", bank), pages, rows);
+
+    // Two copies of a line on each side of a tile boundary, at offset 0, 1 or 2 in every group but the last
+    for (int offset = 0; offset < 3; offset++) begin
+      pages.delete();
+      rows.delete();
+      page = 700 + 64 * offset;
+      pages.push_back(page);
+      rows.push_back(offset + 1);
+      page += offset;
+      for (int t = 1; t < 16; t++) begin
+        pages.push_back(page);
+        rows.push_back(4);
+        page += 3;
+      end
+      select_round(bank, $sformatf("bank %0d select, copies at offset %0d of every group", bank, offset), pages, rows);
     end
   endtask
 
