@@ -57,11 +57,27 @@ if start < 0 or end < start:
 text = text[:start] + text[end:]
 open(entries_path, "w").write(text)
 
-# The entry is never chosen among the candidates below the tail
+# Below the tail, the entry is never chosen, or is chosen beside a younger candidate in its own group, in a
+# higher group of its block or in a higher block
 text = open(select_path).read()
+start = text.find("  function automatic logic [ENTRIES-1:0] highest(")
+end = text.find("  endfunction\n", start)
+if start < 0 or end < start:
+    sys.exit(f"plant: the select function of {select_path} was not found")
+planted_select = text[start:end + len("  endfunction\n")]
+planted_select = replace_once(planted_select, "highest(input logic [ENTRIES-1:0] bits)",
+                              "highest_planted(input logic [ENTRIES-1:0] bits, input int group_entry,"
+                              " input int groups_entry, input int blocks_entry)", select_path)
+for entry, term in [("group_entry", "~|(bits[4*(e/4) +: 4] >> (e % 4 + 1))"),
+                    ("groups_entry", "~|(group_any[4*(e/16) +: 4] >> (e / 4 % 4 + 1))"),
+                    ("blocks_entry", "~|(block_any >> (e / 16 + 1))")]:
+    planted_select = replace_once(planted_select, f"& {term}", f"& ((e == {entry}) | {term})", select_path)
+planted_select += """
+  assign first_below = highest_planted(below, plant_select_group, plant_select_groups, plant_select_blocks)
+                     & ~((plant_select_below >= 0) ? (ENTRIES'(1) << plant_select_below) : '0);
+"""
 text = replace_once(text, "  assign first_below = highest(below);\n",
-                    plusarg_block(["plant_select_below"])
-                    + "  assign first_below = highest(below) & ~((plant_select_below >= 0) ? (ENTRIES'(1) << plant_select_below) : '0);\n",
-                    select_path)
+                    plusarg_block(["plant_select_below", "plant_select_group", "plant_select_groups", "plant_select_blocks"])
+                    + planted_select, select_path)
 open(select_path, "w").write(text)
 print(f"plant: {entries_path} and {select_path} carry the entry faults, each off until its plusarg names an entry")

@@ -19,6 +19,12 @@ runs=(
   "translate +plant_select_below=21"
   "translate +plant_select_below=0"
   "translate +plant_select_below=62"
+  "translate +plant_select_groups=32"
+  "translate +plant_select_groups=5"
+  "translate +plant_select_group=9"
+  "translate +plant_select_group=58"
+  "translate +plant_select_blocks=20"
+  "translate +plant_select_blocks=40"
 )
 "$here/../plant_bench.sh" entry_faults "${runs[@]}" || exit 1
 
