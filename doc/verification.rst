@@ -34,14 +34,14 @@ agent. ``+seed=N`` changes all random traffic, and ``+trace`` prints one line
 for every transfer, which you can compare between two simulators.
 
 ``make bench-cases``, which CI runs, shows that the bench's own checks can fail. It builds the
-bench on planted copies of the scheduler and passes only when each run fails
+bench on planted copies of the RTL and passes only when each run fails
 as listed below.
 
 .. list-table::
    :header-rows: 1
 
    * - case
-     - planted scheduler
+     - planted RTL
      - run and expected failure
    * - ``conflict_stall``
      - stops draining after the first drain that wants a bank of the row in
@@ -52,6 +52,11 @@ as listed below.
        cycle
      - ``stride`` fails the drain slot check, with ``drain_lost_cycles``
        above 1
+   * - ``entry_faults``
+     - bank entries and select with nine faults, each switched on for one
+       entry of bank 0 by a plusarg (``+plant_xlate_code=E`` and so on), and
+       without the entry assertions (section Mutants)
+     - ``translate`` fails in 18 runs, each first in its entry check
 
 ``scan_mode`` and ``scan_en`` are held low except in one step of the
 ``reset`` run. There ``scan_mode`` is raised while the engine runs, which
@@ -220,6 +225,99 @@ At the end of every run all queries and snoops must have been answered, every
 tile must have drained or been flushed, no line may remain expected, and the
 memory image that the L2 built from the writes must equal the model's.
 
+Entry check
+~~~~~~~~~~~
+
+Most runs reach only the entries that their traffic happens to use. The
+entry check at the end of ``translate`` puts a line into every entry of bank
+0 and asks for each one. It starts with a core reset, so that the bank's tail
+is at entry 0, and gives the L2 one credit with acknowledgements after 2 or 3
+cycles and the DTLB a latency of 12 to 20 cycles, so that every line is
+written while its page is pending and takes its PA from the broadcast. Each
+pass sends a query and a snoop for every line, three of each, and the model
+judges every answer as in the other runs. The pass also fails unless every
+line gets the answer in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - buffer state
+     - query
+     - every query
+     - every snoop
+   * - below the tail, youngest tag
+     - entries 0 to 62 hold four done tiles held from commit, with
+       draining disabled and their tags on ``lsu_commit_tag`` while
+       ``lsu_commit_valid`` is low. The tail is at entry 63.
+     - older tile, tag of the youngest tile
+     - hit
+     - hit
+   * - done and uncommitted, no older tile
+     - the same
+     - no older tile
+     - miss
+     - hit
+   * - committed, no older tile
+     - a fifth tile in entry 63, then the five committed in consecutive
+       cycles with an unused tag on the idle port
+     - no older tile
+     - hit
+     - hit
+   * - refilled behind the drains, no older tile
+     - draining enabled with one L2 credit, so that four new tiles, held
+       from commit, fill each entry as soon as its old line is acknowledged,
+       while the old lines after it still drain
+     - no older tile
+     - miss
+     - hit
+   * - refilled behind the drains, youngest tag
+     - the same
+     - older tile, tag of the youngest tile
+     - hit
+     - hit
+   * - faulted, youngest tag
+     - four tiles whose 64 pages fault fill the bank and are not flushed
+       until a tile on eight new pages in bank 4 has given every slot a page
+       that translates. The pass asks for the 64 faulted lines and for the
+       line of bank 0 on each new page, which an entry that wrongly waits
+       would take.
+     - older tile, tag of the youngest tile
+     - miss
+     - miss
+
+The rules behind the answers are those of the Clatskanie-TSB specification,
+sections Forwarding, Bank entries and Done, commit and flush: a committed
+line is older than every load, an uncommitted one only than a load whose tag
+is at or after its tile, and a faulted line matches no compare. The engine
+takes ``lsu_commit_tag`` only with ``lsu_commit_valid``, as the opening
+paragraph of the Clatskanie-TSB interface says of every valid.
+
+Five more fills, each after a core reset, check the select below the tail
+where a line has several copies. Every fill writes entries from 0 with at
+most 16 held tiles at a pitch of 4 KB, each tile one word narrower than the
+one before, and asks for every line from the youngest tile. The answer must
+be the youngest copy with ``multi`` set, so an older entry that the select
+keeps beside the youngest one shows in the word enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fill
+     - copies of each line
+     - the select must look past
+   * - copies in every block
+     - four tiles on the same 16 pages, one copy in each block of 16 entries
+     - younger candidates in a higher block
+   * - copies in every group of a block
+     - four tiles of four rows on the same four pages in each block
+     - younger candidates in a higher group of four in the same block
+   * - copies at offset 0, 1 or 2 of every group
+     - 16 tiles, the first of 1 to 3 rows and then 4 rows each, each tile
+       starting on the last page of the one before, so that a line is
+       written on each side of a tile boundary inside groups 0 to 14
+     - a younger candidate in the same group
+
 Runs
 ----
 
@@ -298,13 +396,19 @@ review.
        moved to new frames and invalidated; eight rounds in which a 16-row
        tile streams on one page while its response arrives, behind 0 to 7
        slow pages (60 cycles) of an older tile, with the stream page
-       faulting in rounds 3 and 6
+       faulting in rounds 3 and 6; then the entry check of bank 0, which
+       starts with a core reset (section Entry check)
      - translation rules, faults and their flushes, review cases on page
        slots and on slots with no end of life; a row that looks up a pending
        slot just before its response, on each of the 8 slots; the done
        fault flag of a tile that waits on a faulting slot and of an older
-       tile that waits on other slots
-     - none; prints request and invalidation counts
+       tile that waits on other slots; in every entry of bank 0, the age of
+       committed and uncommitted lines, the select below the tail, tags on
+       the idle commit port, drains ahead of younger lines, faulted lines
+       whose slot is used again, and the youngest of several copies below
+       the tail
+     - none; prints request and invalidation counts and the answers of each
+       pass of the entry check
    * - ``flush``
      - random flushes in mixed traffic with commit delays of 0 to 20
        cycles; a flush of a tile that waits on a slot an older tile
@@ -489,10 +593,80 @@ input under ``tests/cases`` that must fail.
      - holds every signal pin of both routed levels to the edge, layer,
        interface and order of its level's pin order file in ``pins/``
 
+Mutants
+-------
+
+The sign-off command's mutants check plants one fault at a time and runs the
+bench on it. For the bank partition it plants the fault in ``dut.u_bank0``
+alone and reads the RTL without its assertions, so only the bench's own checks
+count. A draw of the bank left eight survivors, of which five change what the
+ports show. The entry check answers them, and the ``entry_faults`` case shows
+each of its faults failing the check on the survivor's entry and on others.
+With the check, the bank's draw catches 29 of 30 mutants and 18 of 20 in
+control logic (``signoff run signoff/tsb_bank.toml --only mutants`` on
+commit 7cb32f9, 454 s at ``-j 2``), against 26 and 16 without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - fault
+     - pass that fails
+   * - 16
+     - a translation without a fault leaves entry 58 in the unused state code
+       3'b011, so it never commits
+     - committed, no older tile (miss)
+   * - 21
+     - below the tail, entry 32 is chosen even when a younger candidate lies
+       in a higher group of its block
+     - copies in every group of a block (the word enables of both copies)
+   * - 22
+     - bit 2 of the drain index is stuck at 0 in the drain decode of entry 43,
+       so the drain of entry 47 marks the new line in entry 43 drained
+     - refilled behind the drains, no older tile (hit)
+   * - 103, 108
+     - the commit valid is inverted in the commit decode of entries 43 and
+       23, so the idle commit tag commits their lines and the real commit
+       does not
+     - done and uncommitted, no older tile (hit), and committed, no older tile
+       (miss) where the idle tag has not committed the line first
+
+The planted case also covers a faulting translation that leaves the entry
+waiting, which the faulted pass catches, in case the draw's constant is read
+the other way.
+
+The other three survivors change nothing that the engine's ports show, and no
+check claims them.
+
+- Mutant 6 inverts the test enable of the query register's clock gate. With
+  ``scan_en`` low the gate then passes every clock, and the query register
+  also loads in cycles without a query. Every use of that register is
+  qualified by the registered query valid, so only power changes. The fault
+  would stop the scan chain in shift, which the RTL bench does not run.
+- Mutant 94 drops the reset of ``rd_multi`` in the bank's read register. The
+  register then takes ``access_multi`` in reset, which is itself cleared at
+  the first reset edge, so ``rd_multi`` is low from the second edge on, and a
+  core reset lasts at least 64 cycles. The top clears ``lsu_fwd_multi`` in its
+  own reset, one edge earlier, and passes ``rd_multi`` only for a selected
+  forwarding read, which no query selects before the reset ends.
+- Mutant 95 makes the commit decode of entry 38 ignore the entry's state. The
+  top broadcasts a commit only for a tile that is done and not faulted (the
+  descriptor table drops every other commit and counts it in
+  ``ERR_PROTOCOL``), and done means that every line of the tile holds its PA.
+  The commit reaches the entries four edges after the done report at the
+  earliest, so every entry of a committed tile is already translated. No
+  other entry carries the tag, because a tag is used again only after its
+  tile has drained or has been flushed.
+
 What is not checked
 -------------------
 
 - Counter saturation at 0xFFFF, which takes 65,535 events.
+- Every entry of the banks other than bank 0. The entry check fills bank 0
+  only, and the eight banks are copies of one module.
+- A younger candidate in the same group as entries 60 and 61, because one
+  fill holds at most 16 tiles and so 15 tile boundaries. The select among
+  entries at or above the tail is checked by the ``forward`` run alone.
 - The write bit and data field of the response to a ring write.
 - The exact count in ``ERR_FAULT`` and ``FLUSHES`` when a flush meets an
   outstanding translation or names no live tile. The bench accepts any count
