@@ -615,3 +615,23 @@ without the banks. Figures that rest on the SRAM's typical view are estimates.
      - 0
      - not read
      - 88,192
+   * - 027
+     - ``tsb_bank``
+     - clean rebuild at aeb9cca (layout of e34e0ba), whole sign-off PASS
+     - +59.8 (sign-off +69.9)
+     - 0
+     - +1.1 (shift; sign-off +0.6 at FF)
+     - 0 (global route)
+     - 0 (sign-off, 36 of 126 windows)
+     - 7,200 (61.6% routed, 62.0% with the taps)
+     - 36,693
+   * - 027
+     - ``tsb_top``
+     - clean rebuild at aeb9cca, whole sign-off FAIL on one V0.M1.AUX.3 marker
+     - +16.4 (sign-off +14.4; -17.3 routed, -11.4 at global route)
+     - 0
+     - +9.7 (sign-off +9.5 at FF)
+     - 22 tracks on 22 gcell edges at global route, 0 edges short
+     - 1 (sign-off, 337 of 1,682 windows)
+     - 13,350 of the top's own cells
+     - 90,734
