@@ -241,7 +241,13 @@ the specification leaves free, so every value of K can occur.
        only while the buffer has not filled.
      - ``stride`` and ``workload`` (credits withheld until the buffer is
        full, then released, at acknowledgement latencies of both parities),
-       to be added
+       to be added. Phases written for them measured 963 rows and lines per
+       1,000 cycles for the 2 KB stride at an acknowledgement latency of 13
+       (1,000 at 12), and 980 and 960 lines for back-to-back tiles at 12 and
+       13, where the rows wait for a live tag rather than an entry. Their
+       checks asked for 1,000, which the specification does not promise
+       after a fill, and a failing run stops the coverage and mutants
+       checks, so they join the bench with the fix or with a stated rate.
    * - The rule states that aligned rows at a pitch of 64 B or 512 B write a
        bank at most once in any 7 lines, so no query becomes overdue. Back to
        back tiles of 2 rows at one base write lines in banks b, b+1, b, b+1,
