@@ -635,3 +635,13 @@ without the banks. Figures that rest on the SRAM's typical view are estimates.
      - 1 (sign-off, 337 of 1,682 windows)
      - 13,350 of the top's own cells
      - 90,734
+   * - 028
+     - ``tsb_top``
+     - layout of a782bf0 with the access stage, whole sign-off stopped before its last checks
+     - +16.4 (flow)
+     - 0
+     - +9.7 (flow)
+     - as run 027
+     - 0 (sign-off, 337 of 1,682 windows)
+     - as run 027
+     - 90,734

@@ -14,52 +14,68 @@ partition (`tsb_bank`) and a top level (`tsb_top`), 152 SRAMs in all.
 ## Status
 
 Both levels are routed at full size and streamed to GDS: the bank partition
-`tsb_bank` and the top level `tsb_top` with eight copies of the bank. Run 026
-is the layout of both levels at commit 2915b79, with the bank grown to
-136.080 x 85.860 um so that its routed utilization meets the specification's
-62% (61.6% routed, 62.0% with the taps), and the die grown to 574.560 x
-287.010 um by the 2:1 derivation. The top closes at that size after the
-spine paths were restructured in the RTL (run record 023), and the RTL now
-bounds a forwarding query's wait (section Bank port scheduling of the
-specification) and drains unaligned tiles at one line per cycle (run record
-024). 
+`tsb_bank` (136.080 x 85.860 um, 61.6% routed utilization, 62.0% with the
+taps) and the top level `tsb_top` (574.560 x 287.010 um) with eight copies of
+the bank. Run 027 rebuilt both from an empty build folder at commit aeb9cca
+and ran the whole sign-off of each level with `--record` (run record 027). The
+bank passed (SIGNOFF PASS). The top passed every check but one: the rule deck
+found one V0.M1.AUX.3 marker, where the router reached a cell pin with an M1
+jog across the pin's own cut. Commit a782bf0 adds the top's `access` stage,
+which routes that pin again with M1 kept beside the cut. Run 028 built both
+levels again at that commit, as CI builds them, and ran the top's whole
+sign-off on that layout. Every check that finished passed, the rule deck
+among them, but the run was stopped before its last checks (run record 028),
+so the top is not signed off at any commit yet. `signoff/pending` is empty.
 
-The design is not signed off at this commit. The last whole `signoff run`
-that passed at both levels is run 020, on the smaller bank and the RTL
-before these changes. At the larger bank, run 025 passed every check of the
-bank's whole sign-off but the record check, which holds the figures to those
-that run 020 recorded, so they must be recorded again; the bank's M6 offset
-then moved to lower its IR drop, and only the IR check was run again. The
-top has not had a whole sign-off at the larger die. The next step is `make
-signoff SIGNOFF_FLAGS=--record` from a clean checkout, about four hours, and
-then release 1.0. `signoff/pending` is empty, and the open review findings
-are listed in `doc/design_review.rst`.
+Release 1.0 is not made. The next step is the whole sign-off of both levels
+with `--record` at one commit (the bench gained the entry check after run
+028), then `signoff run --release` at both levels and
+`make handoff` from that commit. The open items are listed below.
 
-Figures come from run 026 (commit 2915b79) unless the table names another
-run. Records of each run are in `runs/`.
+Figures come from run 027 (commit aeb9cca, layout of e34e0ba) unless the
+table names another run. Records of each run are in `runs/`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 0.9375 ns | bank +60.0 ps, top +15.8 ps (flow, three corners); last sign-off: bank +83.1 ps, top +8.5 ps | 026; 025, 020 |
-| hold at FF | no negative slack | bank +4.3 ps in func, +1.1 ps in shift, top +8.0 ps (flow); last sign-off: bank +3.6 ps, top +9.1 ps | 026; 025, 020 |
-| flat timing, both levels together | no negative slack | every path met in func and shift at SS and FF, port paths included: setup +15.6 ps, hold +7.3 ps | 026 |
-| ring clock | 10 ns, asynchronous | crossings bounded to one core period and passed by the crossing check; ring tree skew 2.2 ps | 013, 014 |
-| scan shift | 100 MHz | 37 chains shift on the routed netlists; top +3.67 ns setup in shift (flat); bank +4.34 ns in shift (sign-off, run 013) | 026 |
-| sustained tile stores | 1 row and 1 line per cycle | 1,000 rows and 1,000 lines per 1,000 cycles | bench `workload`, commit 2915b79 |
-| store-to-load forwarding | at most 6 cycles without contention | 6 cycles; 9 with contention; every query within 15 refusals (67 cycles in `stride`) | bench `workload`, `stride` |
-| utilization in partitions | 62% | 61.6% routed (62.0% with the taps) | 026 |
-| channels between partitions | at most 10 um | 6.048 um | 026 |
-| SLVT share | at most 32% of cells | bank 1.6%, top 11.3% | 026 |
-| reserved M7 | one third of the tracks | 3,060 of 8,978 tracks (34.1%), no top shape inside | 026 |
-| static IR drop | 3% per rail (1.0% bank, 2.0% top) | bank 0.550% (IR check alone); top 1.40% (run 020, smaller die) | 025, 020 |
+| core clock, setup at SS with 5% OCV | 0.9375 ns | sign-off: bank +69.9 ps, top +14.4 ps (flow: +59.8 ps, +16.4 ps) | 027 |
+| hold at FF | no negative slack | sign-off: bank +0.6 ps, top +9.5 ps (flow: bank +4.2 ps in func and +1.1 ps in shift, top +9.7 ps) | 027 |
+| flat timing, both levels together | no negative slack | every path met in func and shift at SS and FF, port paths included: setup +17.4 ps, hold +10.0 ps | 027 |
+| ring clock | 10 ns, asynchronous | crossings bounded to one core period and passed by the crossing check; ring tree skew 5.3 ps (check-targets) | 027 |
+| scan shift | 100 MHz | 37 chains shift on the routed netlists; shift setup +4.10 ns at the top and +4.34 ns in the bank (sign-off) | 027 |
+| sustained tile stores | 1 row and 1 line per cycle | 1,000 rows and 1,000 lines per 1,000 cycles (sign-off goal) | 027, bench `workload` |
+| store-to-load forwarding | at most 6 cycles without contention | 6 cycles; 9 with contention; every query within 15 refusals (67 cycles in `stride`) | 027, bench `workload`, `stride` |
+| utilization in partitions | 62% | 61.6% routed (62.0% with the taps) | 027 |
+| channels between partitions | at most 10 um | 6.048 um | 027 |
+| SLVT share | at most 32% of cells | bank 1.6%, top 12.5% | 027 |
+| reserved M7 | one third of the tracks | 3,060 of 8,978 tracks (34.1%), no top shape inside | 027 |
+| static IR drop | 3% per rail (1.0% bank, 2.0% top) | bank 0.550% VDD, 0.459% VSS; top 1.226% VDD, 1.235% VSS (estimates, typical-only SRAM view) | 027 |
+| power at TT on the workload | no limit | 206.5 mW for the engine, 18.93 mW for each bank (estimates) | 027 |
 | 64x256 SRAM | none anywhere | none (checked in CI) | `make checks` |
-| layout rules | no violation | bank: none of a judged rule on 36 of 126 windows (run 025, before the M6 offset change); top: run 020 only | 025, 020 |
-| outline | bank at most 11,700 um2, top at most 166,000 um2 | bank 11,684 um2, top 164,904 um2 | 026 |
-| bank size | about 36,000 cells | 36,692 placed (31,589 synthesized) | 026 |
-| top size | about 28,000 cells | 40,492 synthesized, 88,192 placed | 026 |
-| coverage of the RTL over the bench | 90% lines and branches | top 100% lines and 99.49% branches; mutants 27 of 30 caught (90%) and 95% of control, 28 of 30 with the drain slot check of commit 873e1ba | CI function step on 677c362 and 873e1ba |
+| layout rules | no violation | bank: none of a judged rule on 36 of 126 windows; top: one V0.M1.AUX.3 marker on 337 of 1,682 windows; on run 028 (layout of a782bf0) none on the same windows | 027, 028 |
+| outline | bank at most 11,700 um2, top at most 166,000 um2 | bank 11,684 um2, top 164,904 um2 | 027 |
+| bank size | about 36,000 cells | 36,693 placed (31,570 synthesized) | 027 |
+| top size | about 28,000 cells | 40,484 synthesized, 90,734 placed | 027 |
+| coverage of the RTL over the bench | 90% lines and branches | top 100% lines and 99.49% branches; mutants 28 of 30 at the top (19 of 20 control) and 26 of 30 in the bank (16 of 20 control) | 027 |
+
+## Open items
+
+- The refill loss of design review finding 2: once the L2 has withheld its
+  credits until the buffer is full, some streams lose one slot in every few
+  cycles (963 rows and lines per 1,000 cycles for a 2 KB stride, 960 to 980
+  lines for back-to-back tiles, measured by bench phases that are not yet in
+  the bench, section Query wait bound of the design review).
+- The top has 40,484 synthesized cells against the plan's 28,000.
+- The clock port buffer's input slew is 79.2 ps at SS (55.8 ps at TT, within
+  the flow's 60 ps limit at TT).
+- The top's scan enable buffer chain is 35 deep.
+- Mutants 13 and 18 (and 92 of the control draw) survive at the top. In the
+  bank, the entry check added after run 027 catches 29 of 30 and 18 of 20 of
+  the control draw in a check run alone; 6, 94 and 95 survive and change
+  nothing at the ports (verification plan, section Mutants).
+- CI takes about an hour and a half against the aim of 30 minutes, most of it
+  the top's routed repair.
 
 ## Building and testing
 
@@ -76,10 +92,11 @@ and the routed repair, holds the routed figures to `signoff/pending`, times the
 top flat with its banks, runs early sign-off on each level, proves the routed
 netlists equal to the RTL, and shifts every scan chain and runs the reset test
 on the routed netlists. `make signoff` streams both GDS, runs the whole
-sign-off at both levels and then every project check (outside CI, about
-four hours at `-j 4`: the top's run 015 took 2 hours 41 minutes at `-j 4`, and run 020 2 hours 44 minutes at `-j 8`),
-and `make signoff SIGNOFF_FLAGS=--record` also writes the figures to `runs/signoff.csv`, and `make model` runs the protocol models (needs the Debian package
-`rumur`). The checks on the routed levels are listed in the verification
+sign-off at both levels and then every project check (outside CI, about two
+and a half hours: in run 027 the bank took 23 minutes at `-j 6`, the top 101
+minutes at `-j 10` and the project checks 5 minutes). `make signoff
+SIGNOFF_FLAGS=--record` also writes the figures to `runs/signoff.csv`, and
+`make model` runs the protocol models (needs the Debian package `rumur`). The checks on the routed levels are listed in the verification
 plan, section Checks on the routed levels. `make handoff` writes the views
 for chip integration (GDS, database, DEF, LEF, Liberty at SS, TT and FF,
 netlists, SPEF and SDC) of both routed levels to `build/handoff`, as the
