@@ -53,7 +53,7 @@ table names another run. Records of each run are in `runs/`.
 | static IR drop | 3% per rail (1.0% bank, 2.0% top) | bank 0.550% VDD, 0.459% VSS; top 1.226% VDD, 1.235% VSS (estimates, typical-only SRAM view) | 027 |
 | power at TT on the workload | no limit | 206.5 mW for the engine, 18.93 mW for each bank (estimates) | 027 |
 | 64x256 SRAM | none anywhere | none (checked in CI) | `make checks` |
-| layout rules | no violation | bank: none of a judged rule on 36 of 126 windows; top: one V0.M1.AUX.3 marker on 337 of 1,682 windows; on run 028 (layout of a782bf0) none on the same windows | 027, 028 |
+| layout rules | no violation | bank: none of a judged rule on 36 of 126 windows; top: one V0.M1.AUX.3 marker on 337 of 1,682 windows; on run 028 (layout of a782bf0) none on 337 windows | 027, 028 |
 | outline | bank at most 11,700 um2, top at most 166,000 um2 | bank 11,684 um2, top 164,904 um2 | 027 |
 | bank size | about 36,000 cells | 36,693 placed (31,570 synthesized) | 027 |
 | top size | about 28,000 cells | 40,484 synthesized, 90,734 placed | 027 |
@@ -67,8 +67,8 @@ table names another run. Records of each run are in `runs/`.
   lines for back-to-back tiles, measured by bench phases that are not yet in
   the bench, section Query wait bound of the design review).
 - The top has 40,484 synthesized cells against the plan's 28,000.
-- The clock port buffer's input slew is 79.2 ps at SS (55.8 ps at TT, within
-  the flow's 60 ps limit at TT).
+- The `clk` port buffer's input slew is 79.2 ps at SS. The flow holds clock
+  slew to 60 ps at TT, where the worst pin of the top's trees reads 55.8 ps.
 - The top's scan enable buffer chain is 35 deep.
 - Mutants 13 and 18 (and 92 of the control draw) survive at the top. In the
   bank, the entry check added after run 027 catches 29 of 30 and 18 of 20 of
