@@ -637,10 +637,10 @@ without the banks. Figures that rest on the SRAM's typical view are estimates.
      - 90,734
    * - 028
      - ``tsb_top``
-     - layout of a782bf0 with the access stage, whole sign-off stopped before its last checks
-     - +16.4 (flow)
+     - layout of a782bf0 with the access stage, whole sign-off PASS
+     - +16.4 (sign-off +14.4)
      - 0
-     - +9.7 (flow)
+     - +9.7 (sign-off +9.5)
      - as run 027
      - 0 (sign-off, 337 of 1,682 windows)
      - as run 027

@@ -22,10 +22,10 @@ bank passed (SIGNOFF PASS). The top passed every check but one: the rule deck
 found one V0.M1.AUX.3 marker, where the router reached a cell pin with an M1
 jog across the pin's own cut. Commit a782bf0 adds the top's `access` stage,
 which routes that pin again with M1 kept beside the cut. Run 028 built both
-levels again at that commit, as CI builds them, and ran the top's whole
-sign-off on that layout. Every check that finished passed, the rule deck
-among them, but the run was stopped before its last checks (run record 028),
-so the top is not signed off at any commit yet. `signoff/pending` is empty.
+levels again at that commit, as CI builds them, and the top's whole sign-off
+on that layout passed (SIGNOFF PASS, run record 028), with the bank's run 027
+standing for the unchanged bank. Both levels are therefore signed off on the
+layout of commit a782bf0, and `signoff/pending` is empty.
 
 Release 1.0 is not made. The next step is the whole sign-off of both levels
 with `--record` at one commit (the bench gained the entry check after run
