@@ -15,7 +15,11 @@ The figures come from run 027, the clean rebuild of both levels from commit
 e34e0ba with the bank at 136.080 x 85.860 um, and from the whole sign-off of
 each level on that layout (Clatskanie-TSB runs). A figure that run 027 does
 not give keeps the run that it was read from. Section Sources of the figures
-names the report that gives each one.
+names the report that gives each one. Release 1.0 (commit cce3e7d, run 029)
+hands off the same bank and the top with the access stage of run 028, which
+moved one via; run 029's sign-off and project checks gave the same figures
+for every one that they report here (timing, IR drop, power, skew, outline and
+scan).
 
 Outline and pins
 ----------------

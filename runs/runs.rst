@@ -645,3 +645,23 @@ without the banks. Figures that rest on the SRAM's typical view are estimates.
      - 0 (sign-off, 337 of 1,682 windows)
      - as run 027
      - 90,734
+   * - 029
+     - ``tsb_bank``
+     - release 1.0 at cce3e7d (layout of a782bf0), whole sign-off with ``--record`` and then ``--release``, PASS
+     - +59.8 (sign-off +69.9)
+     - 0
+     - +1.1 (shift; sign-off +0.6 at FF)
+     - as run 027
+     - 0 (sign-off, 36 of 126 windows)
+     - 7,200 (61.6% routed, 62.0% with the taps)
+     - 36,693
+   * - 029
+     - ``tsb_top``
+     - release 1.0 at cce3e7d, whole sign-off with ``--release``, PASS
+     - +16.4 (sign-off +14.4)
+     - 0
+     - +9.7 (sign-off +9.5 at FF)
+     - as run 027
+     - 0 (sign-off, 337 of 1,682 windows)
+     - 13,350 of the top's own cells
+     - 90,734
