@@ -113,17 +113,36 @@ levels to ``build/handoff/tsb_bank`` and ``build/handoff/tsb_top``; both
 manifests name commit cce3e7d3847245e3fe5804e0608d54634ae39bfb, tree clean,
 and no layout source changed since the routed databases were built.
 
+Views from an empty build folder
+--------------------------------
+
+To show that the views build from a clean checkout alone, a second fresh clone
+of cce3e7d with its ``build`` link on an empty folder ran ``make handoff
+THREADS=6``. It built the kit, synthesized and laid out both levels, wrote
+their views and every hand-off file in 39 minutes 24 seconds (exit 0), and its
+manifests again name cce3e7d with a clean tree. Every hand-off file but the
+GDS came out byte for byte equal to the release run's (databases, DEF, SPEF,
+LEF, the Liberty views at SS, TT and FF, both netlists and the SDC files). The
+GDS files have the same length and differ in 966 bytes at the bank and 1,350
+at the top (the GDS writer puts a time stamp in each cell, and these bytes
+were not read one by one); ``strmcmp`` found no difference of geometry in either level, and it did
+report a difference on a copy of the bank's GDS with one box planted.
+
 Other windows of the top
 ------------------------
 
 The rule deck reads 337 of the top's 1,682 windows, drawn from the run's seed.
 Beside the release, ``signoff run signoff/tsb_top.toml -j 8 --only drc --seed
-1`` drew another 337 on the same GDS and found no marker of a judged rule
-(214,908 markers of the 16 stock rules that the deck does not judge), in 31
-minutes::
+N`` drew 337 more on the same GDS with seeds 1 and 2. Neither found a marker of
+a judged rule (214,908 and 208,899 markers of the stock rules that the deck
+does not judge), in 31 and 28 minutes::
 
     PASS  drc          3 of 3 items passed, 1835 s
             note: the deck ran on 337 of the die's 1682 windows; --seed draws others
+    PASS  drc          3 of 3 items passed, 1648 s
+            note: the deck ran on 337 of the die's 1682 windows; --seed draws others
 
-The two draws may overlap, so together they read at most 674 of the 1,682
-windows; the others were not read.
+The draws may overlap, so together they read at most 1,011 of the 1,682
+windows; the others were not read. At the bank, seeds 1 and 2 each drew 36 of
+the 126 windows and found no marker of a judged rule (25,751 and 26,541 of the
+stock rules), in 4 minutes each.

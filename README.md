@@ -44,12 +44,12 @@ are in `runs/`.
   The integration notes say how to use them; the kit memory-set script is
   `flow/kit/make_platform.tcl`, which `make kit` runs (integration notes,
   section Kit memory set).
-- To rebuild: check out the commit, link `build` to an empty folder if you
-  wish, and run `make gds` (about an hour at 8 threads, most of it the top's
-  routed repair), then `make signoff SIGNOFF_FLAGS=--release` (about two and a
-  quarter hours at 10 threads) and `make handoff`. Run 028 built both
-  levels from an empty folder at 4 threads and gave the bank's database and the top's routed repair
-  byte for byte as run 027 had.
+- To rebuild: check out the commit and run `make handoff` (39 minutes at
+  `THREADS=6` from an empty build folder in run 029, most of it the top's
+  routed repair), then `make signoff SIGNOFF_FLAGS=--release` (132 minutes at
+  `THREADS=10` in run 029). Run 029's build from an empty folder gave every
+  hand-off file byte for byte as the release run's, the GDS files but for
+  their time stamps (no difference of geometry).
 
 ## Targets and results
 
@@ -88,7 +88,7 @@ a weakness or follow-up work, with its figure.
   with the other cases that the review lists as to be added, wait on the
   branch `cases`: merged as they are, their failing checks would fail CI.
 - The rule deck reads a sample of the windows (36 of the bank's 126 and 337
-  of the top's 1,682). A second draw of 337 of the top's windows found no
+  of the top's 1,682). Two more draws of 337 of the top's windows found no
   marker either (run record 029), but the windows that no draw read may hold
   one like that of run 027.
 - The bank's hold slack at FF is +0.6 ps at sign-off, with little margin for
