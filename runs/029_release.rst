@@ -128,21 +128,55 @@ at the top (the GDS writer puts a time stamp in each cell, and these bytes
 were not read one by one); ``strmcmp`` found no difference of geometry in either level, and it did
 report a difference on a copy of the bank's GDS with one box planted.
 
-Other windows of the top
-------------------------
+Other windows of each level
+---------------------------
 
-The rule deck reads 337 of the top's 1,682 windows, drawn from the run's seed.
-Beside the release, ``signoff run signoff/tsb_top.toml -j 8 --only drc --seed
-N`` drew 337 more on the same GDS with seeds 1 and 2. Neither found a marker of
-a judged rule (214,908 and 208,899 markers of the stock rules that the deck
-does not judge), in 31 and 28 minutes::
+The rule deck reads 337 of the top's 1,682 windows and 36 of the bank's 126,
+drawn from the run's seed. Beside the release, ``signoff run
+signoff/LEVEL.toml --only drc --seed N`` drew others on the same GDS:
 
-    PASS  drc          3 of 3 items passed, 1835 s
-            note: the deck ran on 337 of the die's 1682 windows; --seed draws others
-    PASS  drc          3 of 3 items passed, 1648 s
-            note: the deck ran on 337 of the die's 1682 windows; --seed draws others
+.. list-table::
+   :header-rows: 1
 
-The draws may overlap, so together they read at most 1,011 of the 1,682
-windows; the others were not read. At the bank, seeds 1 and 2 each drew 36 of
-the 126 windows and found no marker of a judged rule (25,751 and 26,541 of the
-stock rules), in 4 minutes each.
+   * - level
+     - seed
+     - windows read
+     - judged markers
+     - markers of the stock rules that the deck does not judge
+     - time
+   * - ``tsb_top``
+     - 1
+     - 337 of 1,682
+     - 0
+     - 214,908
+     - 31 min at ``-j 8``
+   * - ``tsb_top``
+     - 2
+     - 337 of 1,682
+     - 0
+     - 208,899
+     - 28 min at ``-j 8``
+   * - ``tsb_top``
+     - 3
+     - 337 of 1,682
+     - 0
+     - 216,226
+     - 34 min at ``-j 7``
+   * - ``tsb_top``
+     - 4
+     - 337 of 1,682
+     - 0
+     - 208,352
+     - 34 min at ``-j 7``
+   * - ``tsb_bank``
+     - 1 to 6
+     - 36 of 126 each
+     - 0
+     - 25,751; 26,541; 24,931; 27,776; 25,548; 25,647
+     - 4 to 5 min each at ``-j 6`` or ``-j 7``
+
+Each printed ``PASS  drc          3 of 3 items passed``. The draws may overlap
+and the tool does not print which windows it drew, so together with the
+release run's they read at most 1,685 windows' worth at the top (five draws of
+337) and 252 at the bank (seven draws of 36); how many distinct windows that
+covers was not counted, and a window that no draw read was not checked.

@@ -88,9 +88,9 @@ a weakness or follow-up work, with its figure.
   with the other cases that the review lists as to be added, wait on the
   branch `cases`: merged as they are, their failing checks would fail CI.
 - The rule deck reads a sample of the windows (36 of the bank's 126 and 337
-  of the top's 1,682). Two more draws of 337 of the top's windows found no
-  marker either (run record 029), but the windows that no draw read may hold
-  one like that of run 027.
+  of the top's 1,682). Four more draws at the top and six at the bank found
+  no marker either (run record 029), but the draws may overlap, and a window
+  that no draw read may hold one like that of run 027.
 - The bank's hold slack at FF is +0.6 ps at sign-off, with little margin for
   a different extraction.
 - The top has 40,484 synthesized cells against the plan's 28,000.
