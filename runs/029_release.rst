@@ -175,8 +175,8 @@ signoff/LEVEL.toml --only drc --seed N`` drew others on the same GDS:
      - 25,751; 26,541; 24,931; 27,776; 25,548; 25,647
      - 4 to 5 min each at ``-j 6`` or ``-j 7``
 
-Each printed ``PASS  drc          3 of 3 items passed``. The draws may overlap
-and the tool does not print which windows it drew, so together with the
-release run's they read at most 1,685 windows' worth at the top (five draws of
-337) and 252 at the bank (seven draws of 36); how many distinct windows that
-covers was not counted, and a window that no draw read was not checked.
+Each printed ``PASS  drc          3 of 3 items passed``. With the release
+run's own draw that makes five draws of 337 windows at the top and seven of 36
+at the bank. The draws may overlap, and the tool does not print which windows
+it drew, so how many distinct windows they read was not counted; a window that
+no draw read was not checked.
