@@ -203,11 +203,29 @@ test $$failed -eq 0
 endef
 
 # Every CI step, counted. Layout runs at full size through detailed routing at every level.
+# The function checks share no build file with the layout, so they run beside it.
 CI_LAYOUT ?= final-bank final-top
-CI_STEPS := function unit bench-cases kit synth-bank synth-top $(CI_LAYOUT) layout-check flat-timing early-bank early-top equiv-bank equiv-top checks scan-check reset-x
+CI_FUNCTION_STEPS := function unit bench-cases
+CI_LAYOUT_STEPS := kit synth-bank synth-top $(CI_LAYOUT) layout-check flat-timing early-bank early-top equiv-bank equiv-top checks scan-check reset-x
+CI_LOG := build/ci
 
 ci:
-	@$(call count_steps,ci,$(CI_STEPS))
+	@mkdir -p $(CI_LOG); rm -f $(CI_LOG)/function.log $(CI_LOG)/layout.log; \
+	echo "ci: function checks beside the layout, logged in $(CI_LOG)/function.log"; \
+	{ $(call count_steps,ci,$(CI_FUNCTION_STEPS)); } > $(CI_LOG)/function.log 2>&1 & \
+	function_pid=$$!; \
+	{ $(call count_steps,ci,$(CI_LAYOUT_STEPS)); } 2>&1 | tee $(CI_LOG)/layout.log; \
+	wait $$function_pid; \
+	echo "ci: function checks"; cat $(CI_LOG)/function.log; \
+	total_passed=0; total_failed=0; \
+	for log in $(CI_LOG)/function.log $(CI_LOG)/layout.log; do \
+	  counts=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1); \
+	  if [ -z "$$counts" ]; then echo "ci: $$log has no count"; total_failed=$$((total_failed + 1)); continue; fi; \
+	  total_passed=$$((total_passed + $$(echo $$counts | cut -d' ' -f1))); \
+	  total_failed=$$((total_failed + $$(echo $$counts | cut -d' ' -f3))); \
+	done; \
+	echo "$$total_passed passed, $$total_failed failed"; \
+	test $$total_failed -eq 0
 
 versions:
 	@$(TOOL_VERSIONS)

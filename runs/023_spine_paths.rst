@@ -127,7 +127,7 @@ return's 32-to-1 select, and its wire leads the path to ``fwd_valid``
 count of flushed tiles (-37.1 ps), the same form as the row input's had. Two
 ``l2_wr_data`` outputs miss by -18.6 ps. The routed repair closed them all.
 
-The bench, run in the four-state simulator (``poppy sim``, seed 1, 0.9375 ns)
+The bench, run in the four-state simulator (seed 1, 0.9375 ns)
 on the RTL before and after the change, passed all 12 runs after it. Its
 figures::
 
@@ -192,7 +192,7 @@ arithmetic from the descriptor register (``s0_index`` to ``s1_line[38]``,
 placement of the per-tag vector's register more than by the bound, so the
 margin of the spine path is not yet firm.
 
-The bench's ``FIGURE`` lines with the bound (``poppy sim``,
+The bench's ``FIGURE`` lines with the bound (the four-state simulator,
 seed 1)::
 
     FIGURE rows_per_kcycle 1000
