@@ -78,10 +78,10 @@ early_input = $(if $(wildcard $(1)),$(1),$(2))
 BANK_LAST_NETLIST ?= build/tsb_bank/final.v
 TOP_LAST_NETLIST ?= build/tsb_top/final.v
 
-.PHONY: unit help kit synth-bank synth-top bench bench-cases model early early-bank early-top equiv equiv-bank equiv-top checks signoff signoff-bank signoff-top function ci versions
+.PHONY: unit help kit synth-bank synth-top bench bench-cases model rates early early-bank early-top equiv equiv-bank equiv-top checks signoff signoff-bank signoff-top function ci versions
 
 help:
-	@echo "targets: kit synth-bank synth-top place-bank place-top bench bench-cases model early equiv checks function signoff ci versions handoff pin-orders"
+	@echo "targets: kit synth-bank synth-top place-bank place-top bench bench-cases model rates early equiv checks function signoff ci versions handoff pin-orders"
 
 kit: $(KIT_STAMP)
 
@@ -130,9 +130,12 @@ bench-cases:
 	tests/cases/drain_lost_hold/run.sh
 	tests/cases/entry_faults/run.sh
 
-# Protocol models
-model:
+# Protocol models and bank slot rates
+model: rates
 	bash model/run_models.sh
+
+rates:
+	python3 model/slot_rates.py
 
 # Constraints and taps at every level, on the placed DEF or else the netlist
 early: early-bank early-top

@@ -9,12 +9,15 @@ the row, translation, drain and forwarding pipelines and the bank port
 scheduler edge by edge, with every register that the Clatskanie-TSB
 specification (sections Bank port scheduling and Pipelines) names. Both are
 explicit-state models at the smallest size at which requests collide, and both
-must pass before the ordering units of the RTL are trusted.
+must pass before the ordering units of the RTL are trusted. A third model, the
+slot model (``slot_rates.py``), counts the rates that the bank port priority
+gives to long streams, which the Murphi models are too small to show.
 
 Running the models
 ------------------
 
-``make model`` runs ``model/run_models.sh``, which you can also run by hand.
+``make model`` runs the slot model (``make rates``) and then
+``model/run_models.sh``, which you can also run by hand.
 The script needs the Debian package ``rumur`` and a C compiler. For each model
 it generates the verifier, compiles it with ``-std=c11 -O2 -mcx16``, runs it
 with 2 threads and a limit of 300 s, and prints one line per model with the
@@ -83,6 +86,14 @@ caught only with it.
      - pipeline
      - the first stage stalls unless its bank has two free entries, so a row
        that would merge behind its own tile's line waits for ever
+   * - ``write_ahead_of_backlog``
+     - pipeline
+     - the backlog rule is ignored, so the write keeps the slot that a drain
+       with a backlog wants
+   * - ``backlog_row_not_held``
+     - pipeline
+     - the drain with a backlog takes its slot, but the first-stage row that
+       writes the same bank still moves
 
 Results
 -------
@@ -101,21 +112,22 @@ Measured with ``model/run_models.sh`` on the 15-core build machine, 2 threads:
      - pass, with the three liveness properties
      - 2,859,694
      - 28,732,070
-     - 139 s
-   * - ``tsb_bank_pipeline``
+     - 137 s
+   * - ``tsb_bank_pipeline``, with the backlog rule
      - pass
-     - 2,639,917
-     - 15,630,636
-     - 171 s
-   * - ``tsb_bank_pipeline`` with ``--liveness``
+     - 2,639,461
+     - 15,620,256
+     - 169 s
+   * - ``tsb_bank_pipeline`` with ``--liveness``, before the backlog rule
      - pass, with the liveness property
      - 2,639,917
      - 15,630,636
      - 257 s
 
 The pipeline model had 2,715,757 states (119 s) before the descriptor
-register, the new stalls and the overdue query rule. The model found no fault
-in the new rules.
+register, the new stalls and the overdue query rule, and 2,639,917 states
+(171 s) before the backlog rule. The model found no fault in either rule. The
+run with ``--liveness`` has not been repeated with the backlog rule.
 
 Every planted fault but one was caught:
 
@@ -161,6 +173,12 @@ Every planted fault but one was caught:
    * - ``stall_on_one_free``, with ``--liveness``
      - liveness property "the first-stage row moves"
      - 513,961
+   * - ``write_ahead_of_backlog``
+     - drain lost its slot to a write with a backlog
+     - 12,809
+   * - ``backlog_row_not_held``
+     - two SRAM accesses on one edge
+     - 80,466
 
 Message model
 -------------
@@ -265,8 +283,10 @@ The first rotator stage stalls on a full bank, also for a part that would
 merge, on fewer than two free order queue slots, and while the page slot is
 pending, also on a hit. The page lookup and the merge decision are made as the
 row leaves the first stage. The scheduler decides in this order: an overdue
-query, a drain that lost its slot in the previous cycle, the write of the
-first-stage row, the drain, and a query. A query yields to the banks of the
+query, a drain that lost its slot in the previous cycle or that has a backlog,
+the write of the first-stage row, the drain, and a query. The backlog is a
+register loaded at every edge with the comparison of the drainable line count
+after the edge with its threshold. A query yields to the banks of the
 first-stage row whether the row moves or stalls, and every cycle in which the
 head query is not retried and not issued counts as a refusal. An overdue
 query, or a drain that lost its last slot, holds the first-stage row for that
@@ -302,6 +322,9 @@ load retires first.
    * - refusals before a query is overdue
      - 2
      - 15
+   * - committed lines that make a backlog
+     - 2
+     - 32
 
 The refusal count is shrunk from 15 to 2 to keep the state count small. With
 a count of one, every refused query would be overdue in the next cycle, so 2
@@ -325,13 +348,19 @@ The model checks that:
   overdue query never shares its slot with a write or a drain;
 - a drainable line loses at most one slot in a row to writes, and at most two
   in a row in all (one to a write and one to an overdue query);
-- the first-stage row is held by the scheduler at most two cycles in a row
-  (one for an overdue query and one for the drain that it displaced).
+- a drainable line loses no slot to a write while the backlog register is set;
+- the first-stage row is held by the scheduler at most ENTRIES + 2 cycles in a
+  row (one for each committed line of its bank, one for an overdue query and
+  one for the drain that it displaced).
 
 Each of these is reached: a query is overdue, a drain loses a slot to a write
-and then to an overdue query, a row is held twice in a row, and a row that
-would merge waits in the first stage on a full bank (each seen as a failing
-probe invariant, which the committed model does not contain).
+and then to an overdue query, a row is held twice in a row, a row is held by
+a drain with a backlog, and a row that would merge waits in the first stage on
+a full bank (each seen as a failing probe invariant, which the committed model
+does not contain). A probe that the row is held less than three cycles in a
+row passed over the whole space (2,639,461 states), so at this size the
+backlog rule does not lengthen a hold beyond the two cycles of the earlier
+rules.
 
 The pipeline model leaves out flushes, ``tlb_inval``, faults, snoops, parity,
 the register ring and L2 credits. Queries go to bank 0 only and the query
@@ -355,6 +384,45 @@ the property that from every state a state with an empty first rotator stage
 can be reached. With it neither a held row nor a row that would merge into a
 full bank waits for ever. Drain progress rests on the starvation bounds and on
 the message model.
+
+Slot model
+----------
+
+The slot model follows the bank port scheduler of the engine cycle by cycle
+for long streams of rows, with 8 banks, 64 entries per bank and 16 live tiles.
+Run it with ``make rates`` or ``python3 model/slot_rates.py``. For each stream
+and each L2 acknowledgement latency A from 0 to 40 cycles it holds back the L2
+credits until no row has moved for 64 cycles, grants them, lets the loops
+settle for 1000 cycles and counts the rows and lines of the next 4000. It
+prints one table for the rule of release 1.0 (``today``) and one for the rule
+with the backlog (``new``), the lowest rates of both without a fill, and the
+lowest drain rates of the 2 KB and 4 KB strides under constant query
+contention. It exits with 1 when the checked rule (``--check``, ``new`` by
+default) gives a stream less than the specification promises (section
+Throughput and section Drain rate under contention). ``--check today``
+checks the rule of release 1.0 and fails with 47 misses, the lowest being 933
+lines for the 2 KB stride at A = 1 and 903 for it under contention after a
+fill. The run takes about 40 s.
+
+The model keeps the descriptor register and the first stage of the rotator,
+the occupancy count and full flag of every bank, the order of the lines, the
+drain with its lost-slot register and the backlog register, and the head of
+the query queue with its refusal count. It takes the delays of the loops from
+the RTL and the testbench: a freed entry can be written K = A + 13 cycles
+after the drain's macro read, a tile's tag is taken again by the first row of
+the tile 16 later A + 13 edges after the drain decision of its last line, and
+the lines of a tile can drain 8 edges after its last row moves. With these
+delays it gives 963 lines per 1000 cycles for the 2 KB stride at A = 13, 1000
+at A = 12, and 980 and 960 for back-to-back tiles at A = 12 and 13, the figures
+measured on release 1.0.
+
+The model leaves out translation (every page is translated when its row
+arrives), the order queue limit, L2 credits after the fill (32 credits return
+faster than they are used), gaps in the matrix unit's rows and in the LSU's
+commits, flushes, snoops and resets. Queries appear only in the contention
+runs, where the head of the query queue always holds a query to the bank of
+the last row written. Its rates are those of the scheduling rule under these
+assumptions, not a measurement of the RTL.
 
 Rules for the specification
 ---------------------------

@@ -275,12 +275,63 @@ a drain for each line, so such tiles run at half rate. The testbench measures
 both figures. Queries that wait for a bank of such a stream slow it down as the
 section Bank port scheduling states. Tiles of unaligned rows drain one line per
 cycle, and their rows run at the rate that section Rows gives, because such a
-row yields its banks to the drain. These full-rate figures hold while the
-buffer has not filled. Once it has filled (for example after the L2 held back
-its credits), a row waits for an entry that a drain frees, the writes then
-follow the drains at a fixed distance, and some streams lose one slot in every
-few cycles for as long as they last. This is an open finding of the design
-review (Query wait bound, finding 2).
+row yields its banks to the drain.
+
+After a fill, for example when the L2 has held back its credits until no row
+can enter, the rows wait for what the drain frees. A 2 KB stride waits for
+entries of its two full banks. Tiles of 16 aligned rows at a 64 B or 512 B
+pitch place only 32 lines in each bank while 16 tiles are live, so they wait
+for tags. In both cases a write follows the drain that freed its resource at a
+fixed distance. Counted with A, the cycles from the L2 sampling a write to its
+``l2_ack``, a row can write an entry K = A + 13 cycles after the macro read of
+the line that held it, and the first row of a tile can write A + 15 cycles
+after the read of the last line of the tile whose tag it reuses.
+
+If the write wins when it meets the drain in one bank, the drain slips by one
+cycle, the write that depends on it slips as well, and the next write meets the
+drain again at the same distance. Such a stream loses a slot in every K + 1
+cycles or so for as long as it lasts. From release 1.1 on, the drain goes
+ahead of the write while at least 32 committed lines wait (section Bank port
+scheduling). The row then takes the lost cycle once. No drain waits for it, so
+the distance between writes and drains moves by one cycle and the meeting does
+not come back. The rates after a fill, for every acknowledgement latency from
+0 to 40 cycles (Clatskanie-TSB protocol models, section Slot model), are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - rows per 1000 cycles
+     - lines per 1000 cycles
+   * - 16-row tiles at a stride of 512 B or 2 KB
+     - 1000
+     - 1000
+   * - back-to-back tiles of 16 aligned rows at a 64 B pitch
+     - 1000
+     - 1000
+   * - back-to-back tiles of 16 aligned rows at one base
+     - 1000
+     - 1000
+   * - tiles of 16 unaligned rows at a 64 B pitch
+     - 941
+     - 1000
+   * - 16-row tiles at a stride of 4 KB
+     - 500
+     - 500
+   * - back-to-back tiles of 2 aligned rows at one base
+     - 860 (A = 12) and 842 (A = 13)
+     - 858 (A = 12) and 842 (A = 13)
+
+Short tiles lose rate to the live tags whether or not the buffer has filled.
+A tag stays live from the descriptor to the drained report, so with the LSU
+answering every report at once a tag serves one tile of R aligned rows every
+A + 2R + 21 cycles (A + 15 to the first row, R - 1 more rows, 8 from the last
+row to its first drain, and R drains). Sixteen tags give at most
+16R / (A + 2R + 21) lines per cycle, which is below one for 16-row tiles only
+beyond A = 203 and for 2-row tiles beyond A = 7. A stream of such short tiles
+keeps fewer than 32 committed lines waiting, so the write keeps its priority,
+and at an even A a write and a drain can also meet once per tag loop. This is
+why 2-row tiles give 858 rather than the 865 of the tag limit at A = 12.
 
 Bank port scheduling
 --------------------
@@ -291,13 +342,15 @@ macro edge M in the cycle that ends at edge M-2. For each bank the
 priority is write, then drain read, then forwarding read. A write is known
 from the rotator's first stage. The drain wants a bank in a cycle in which it
 has a committed line and an L2 credit while ``CTRL.drain_enable`` is set, and
-the line at the head of the order queue lies in that bank. The write yields its slot in three
+the line at the head of the order queue lies in that bank. The write yields its slot in four
 cases, and the row then holds in the first stage for the cycle:
 
 - An overdue query (below) takes the slot ahead of the write and the drain.
 - A drain that lost its slot in the previous cycle goes ahead of the write.
 - A row that writes two lines in one cycle (an unaligned row within one page)
   lets a drain that wants either of its banks go first.
+- While at least 32 committed lines wait to drain, every row lets a drain that
+  wants one of its banks go first (the backlog rule, from release 1.1 on).
 
 A held row keeps both of its parts in the first stage, so its other bank is
 not written either, and like any stalled row it reserves nothing. A tile of
@@ -309,16 +362,35 @@ two parts merge into lines that are already allocated (a pitch below 64 bytes)
 yield too, and run slower while the drain reads their banks. Every hold is
 decided from registers, because the write schedule of every bank waits for it.
 
+The backlog rule tells a drain that leads the rows from one that follows them.
+With 32 or more committed lines waiting, the drain waits for no row, while the
+rows may wait for the entries and tags that its acknowledgements free. A slot
+that the drain takes from the write then costs the row path one cycle once. A
+slot that the write takes from the drain comes back K cycles later as a
+missing write (section Throughput). With fewer lines waiting, the drain
+follows the rows through their commits, and the write keeps its priority,
+because a held row delays the commit that the drain will wait for. The
+scheduler registers the comparison of the drainable line count with 32 on the
+edge before, next to its comparisons with one and two, so the hold needs only
+that register and the drain's want of each bank. A row that the backlog rule
+holds waits while the drain takes consecutive lines of its banks. Those lines
+are committed and so older than the row, which therefore waits for at most
+2 x ENTRIES of them and for the overdue queries between them.
+
 A drain whose slot is taken by a write or by an overdue query is not issued
 that cycle, and the next line waits behind it, so two drains never meet at the
 drain mux. A drain therefore loses at most one cycle in a row to writes, and
-one more for each overdue query.
+one more for each overdue query. While the backlog rule holds it loses none to
+writes. The backlog rule only chooses which of the two accesses takes the
+slot, so a drain that is not issued still holds the next line behind it.
 
 The order allows the drain to go ahead of a held row. The drain reads a
 committed line, and the held row belongs to a tile that is not done, so the
 row merges only into its own tile's youngest line or allocates a free entry.
 A drained entry is freed only on its acknowledgement, so the row never writes
-the entry that is being drained.
+the entry that is being drained. The argument is the same for a row held by
+the backlog rule, and a row held one cycle longer writes its freed entry later,
+never earlier.
 
 Overdue queries
 ~~~~~~~~~~~~~~~
@@ -337,6 +409,12 @@ ahead of both the write and the drain:
   so its write takes the next slot. A part that has already moved keeps its
   slot. Like any other stalled row it reserves nothing. A part to the other
   bank that would move in the same cycle moves one cycle later too.
+
+The overdue query also goes ahead of a drain that the backlog rule places
+ahead of the write. That drain keeps its place and credit and takes the next
+slot of its bank, by the backlog rule and as a drain that lost its slot. A row
+that writes the bank is held in both cycles, so the query costs one drain
+cycle and one row cycle, as without the backlog.
 
 The overdue query then goes through the forwarding pipeline like any other
 query, so its compare and read keep their fixed latency. A query that is
@@ -413,7 +491,9 @@ share for each query that the stream keeps waiting.
 
 The throughput rule for strides of 512 B to 2 KB (section Throughput) holds for
 streams whose banks are not contended by queries, and the table above gives
-the rate when they are.
+the rate when they are. The table also holds after a fill, because with the
+backlog rule an overdue query delays the drain and the row by one cycle each,
+and the writes keep their distance from the drains.
 
 Queries also yield to the row in the rotator's first stage. A forwarding read
 is not issued to any bank that this row writes, whether the row moves in the

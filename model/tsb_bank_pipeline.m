@@ -24,9 +24,15 @@ const
   -- refused again before it is overdue.
   OVERDUE_REFUSALS: 2;
 
+  -- Committed lines waiting to drain from which the drain goes ahead of
+  -- the write. The engine uses 32. With 2 the backlog rule and the write's
+  -- priority both occur at this size.
+  BACKLOG_LINES: 2;
+
   -- Cycles in a row that the scheduler may hold the first-stage row: one
-  -- for an overdue query and one for the drain that it displaced
-  HOLD_LIMIT: 2;
+  -- for each committed line of its bank that drains ahead of it, one for
+  -- an overdue query and one for the drain that it displaced
+  HOLD_LIMIT: ENTRIES + 2;
 
   -- Progress check, set by run_models.sh --liveness. It doubles the run
   -- time, so the default run leaves it out.
@@ -42,6 +48,8 @@ const
   PLANT_ROW_NOT_HELD: false;
   PLANT_STALL_ON_ONE_FREE: false;
   PLANT_DONE_CHECK_FROM_OLD_STATE: false;
+  PLANT_WRITE_AHEAD_OF_BACKLOG: false;
+  PLANT_BACKLOG_ROW_NOT_HELD: false;
 
 type
   tag_t: 0..TAGS-1;
@@ -164,6 +172,7 @@ var
   drain_head: array [bank_id_t] of boolean;
   drain_request: array [bank_id_t] of boolean;
   drainable: 0..ORDER_SLOTS;
+  drain_backlog: boolean;
   drain_wait: 0..DRAIN_WAIT_LIMIT;
   hold_count: 0..HOLD_LIMIT;
   l2_pending_count: 0..ORDER_SLOTS;
@@ -364,9 +373,18 @@ begin
   return !(query_due() & query_queue.bank = b);
 end;
 
+-- With a backlog of committed lines the drain goes ahead of the write
+function drain_ahead(b: bank_id_t): boolean;
+begin
+  if PLANT_WRITE_AHEAD_OF_BACKLOG | !drain_backlog | drainable = 0 then
+    return false;
+  end;
+  return order[order_drained] = b;
+end;
+
 function held(b: bank_id_t): boolean;
 begin
-  return (query_due() & query_queue.bank = b) | drain_first(b);
+  return (query_due() & query_queue.bank = b) | drain_first(b) | drain_ahead(b);
 end;
 
 -- Rotator
@@ -380,7 +398,9 @@ begin
     return false;
   end;
   if slot_state = SLOT_PENDING | (held(stage1.bank) & !PLANT_ROW_NOT_HELD) then
-    return false;
+    if !(PLANT_BACKLOG_ROW_NOT_HELD & drain_ahead(stage1.bank) & !(query_due() & query_queue.bank = stage1.bank) & !drain_first(stage1.bank)) then
+      return false;
+    end;
   end;
   if PLANT_STALL_ON_ONE_FREE & top_free[stage1.bank] < 2 then
     return false;
@@ -479,6 +499,7 @@ begin
   order_count := 0;
   order_drained := 0;
   drainable := 0;
+  drain_backlog := false;
   drain_wait := 0;
   hold_count := 0;
   undefine order;
@@ -823,12 +844,13 @@ ruleset row_input: 0..4; query_input: 0..3; respond: boolean; commit: boolean; a
       if due & query_queue.bank = b then
         assert drain_wait < DRAIN_WAIT_LIMIT "drain lost more slots in a row than the bound";
         drain_wait := drain_wait + 1;
-      elsif PLANT_DRAIN_IGNORES_WRITE | !write_bank[b] then
+      elsif PLANT_DRAIN_IGNORES_WRITE | !write_bank[b] | (PLANT_BACKLOG_ROW_NOT_HELD & drain_ahead(b)) then
         drain_bank[b] := true;
         order_drained := order_drained + 1;
         drainable := drainable - 1;
         drain_wait := 0;
       else
+        assert !drain_backlog "drain lost its slot to a write with a backlog";
         assert drain_wait = 0 "drain lost a second slot in a row to a write";
         drain_wait := drain_wait + 1;
       end;
@@ -840,6 +862,7 @@ ruleset row_input: 0..4; query_input: 0..3; respond: boolean; commit: boolean; a
     -- A commit counts as drainable from the next cycle on, so the drain's
     -- macro read falls after the bank has marked the lines committed.
     drainable := drainable + commit_lines;
+    drain_backlog := drainable >= BACKLOG_LINES;
 
     -- Forwarding issue. The query yields to the first-stage row's banks
     -- whether the row moves or stalls, and each such cycle is a refusal.
