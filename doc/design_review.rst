@@ -437,3 +437,154 @@ credit for each row that leaves the descriptor register or is dropped before
 it, and the scheduler grants an overdue query regardless of the first-stage
 banks and holds that bank's write. The bench runs named above are not written
 yet.
+
+Drain backlog priority
+----------------------
+
+The rule that lets the drain go ahead of the write while at least 32
+committed lines wait was reviewed from the requirements and the specification
+alone (sections Bank port scheduling, Overdue queries, Drain rate under
+contention and Throughput, with the port names of the interface description).
+The cases were worked slot by slot from the text, with K = A + 13 and the tag
+loop of A + 15 that section Throughput gives, for every acknowledgement
+latency A from 0 to 40 at 32 and at 64 entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - ENTRIES is 32, which the specification allows. A 2 KB stride fills
+       its two banks, 64 entries in all, and each entry is busy for about
+       A + 36 cycles (23 from write to drain, then K). At A = 21 fewer than
+       32 of the 64 lines are committed and waiting, so the backlog rule
+       never applies, the write keeps its priority and the loss of one slot
+       in K + 1 comes back (971 lines per 1,000 cycles at A = 21, 977 at
+       A = 29, at every odd A from 21 to 29). From A = 30 on the two banks
+       cannot cover the lifetime at all, with or without a fill
+       (2 x ENTRIES / (A + 36), 842 at A = 40). A 4 KB stride falls below
+       500 from A = 20 (446 at A = 27). Section Throughput states its rates
+       for every A from 0 to 40 without naming ENTRIES.
+     - moderate
+     - State that the stride rule and the table after a fill hold at 64
+       entries, and give the capacity condition 2 x ENTRIES >= A + 36 of a
+       2 KB stride for smaller builds. Apply the drain priority also while a
+       bank that the row writes has no free entry, which the stall already
+       takes from a register. Worked with that condition, the 2 KB stride at
+       32 entries keeps 1,000 at A = 21 and A = 25.
+     - ``stride`` (2 KB and 4 KB at 32 entries, credits withheld until the
+       buffer fills, then released, at A = 21 and A = 35, rows and lines
+       per 1,000 cycles checked against the stated figure), to be added
+       with the ECO's bench
+   * - Section Throughput states one row and one line per cycle on every
+       stream of back-to-back tiles of aligned rows. Tiles of 2 rows at one
+       base never reach 32 committed lines, so the write keeps its priority.
+       After a fill at an even A up to 6, a write and a drain meet once per
+       tag loop for as long as the stream lasts (941 at A = 0, 956 at A = 6),
+       although the tags alone would allow 1,000. From A = 8 the tags limit
+       the stream, with or without a fill (960 at A = 8, 859 at A = 12). The
+       sustained workload that the requirements ask for is not tied to a
+       tile length or an acknowledgement latency.
+     - moderate
+     - Limit the full-rate statement to tiles of R rows with
+       14R >= A + 21, and give short tiles their own row in the table after
+       a fill, with the loss at even A below 8. Name the sustained workload
+       as back-to-back tiles of 16 aligned rows and give the acknowledgement
+       latency at which the testbench measures it. If short tiles must keep
+       full rate after a fill, the drain priority needs a condition that
+       does not count committed lines, which is a change of its own.
+     - ``workload`` (back-to-back 2-row tiles at one base after a fill at
+       A = 0 and A = 12, and without a fill at A = 0), to be added with the
+       ECO's bench
+   * - The row path boundary gives ``hold_wr_banks`` as the banks taken by
+       an overdue query or by a drain that lost its last slot. No signal
+       brings the backlog register or the drain's wanted bank to the row
+       path. A row path built to that table moves the row, the drain sees
+       the write in ``sched_wr_banks`` and yields, and the rule has no
+       effect (the 2 KB stride at A = 13 stays at 963 after a fill). The
+       paragraph after the list of yields still says that a row with one
+       part keeps the write's priority.
+     - minor
+     - Add to ``hold_wr_banks`` the bank that the drain wants while the
+       backlog register is set, and say in the paragraph after the list
+       that a row with one part keeps the write's priority only below 32
+       committed lines.
+     - ``stride`` (2 KB after a fill at A = 13, with a check that a first
+       stage row never moves into a bank that the drain wants while 32 or
+       more committed lines wait), to be added with the ECO's bench
+   * - A 2 KB stride runs after a fill with the drain leading and a query to
+       bank b in every cycle. The overdue query falls on a slot of bank b
+       that a write would take, and the drain wants bank b in the next
+       cycle. The row is held by the query and then by the backlog rule, so
+       it loses two cycles and the drain none. Later overdue queries fall on
+       write slots again, the writes drift away from the drains and the
+       backlog falls below 32. The lines stay at 937 per 1,000 cycles, but
+       the statement that the query costs one drain cycle and one row cycle
+       and that the writes keep their distance is wrong for this case.
+     - minor
+     - State that an overdue query costs the stream one slot of its bank,
+       taken from the drain or, by a row held twice, from the row path, and
+       that the after-fill figure of the contention table is then met with
+       the rows falling back behind the drain. The rule itself needs no
+       change.
+     - ``stride`` (2 KB after a fill with constant queries to one bank at
+       A = 12 and A = 13, lines per 1,000 cycles checked against 937 and
+       the row holds counted), to be added with the ECO's bench
+
+These cases were worked and found sound:
+
+- A drain that loses its slot, or takes one, is still issued at most once per
+  cycle in order from the head of the order queue, so two drains never meet at
+  the drain mux and the L2 sees the lines in program order. The credit is
+  taken only when the drain is issued. The drain still checks
+  ``sched_wr_banks``, so a missed hold costs a cycle and never puts two
+  accesses in one slot. Under the rule a drain loses no slot to writes and at
+  most one in 16 to overdue queries.
+- A row held by the rule reserves nothing and only moves later, so an entry
+  freed by an acknowledgement is written no earlier than two cycles after the
+  bank frees it, and a forwarding read that selected the old line has read it
+  by then.
+- A query to a line being drained, or drained and not acknowledged, hits with
+  the same data in either order, because the drain only marks the line. A
+  held row belongs to a tile that is not done, so a query either gets retry or
+  ignores that tile's lines, and a merge never meets a drain of the same
+  entry.
+- An overdue query still goes first, and no second query can become overdue
+  within 16 cycles. The bounds of 15 refusals, 21 cycles and 69 cycles, the
+  6-cycle latency without contention, and the figures of 937 and 468 under
+  constant contention hold.
+- A flush removes only uncommitted tiles, so the committed count and the
+  backlog register do not change. A held row of a flushed tile is dropped
+  from the first stage, and a held row of a surviving tile waits at most for
+  the drains described next. A ``tlb_inval`` in the held cycle makes the row
+  look up its page again, as for any stalled row.
+- A row held by the rule waits only in cycles in which the drain is issued to
+  one of its banks or an overdue query takes it. Those lines are committed and
+  older than the row, and no other row writes its banks meanwhile, so the wait
+  ends after at most 2 x ENTRIES drains and the overdue queries between them.
+  The drain never waits for a held row, because it wants a bank only with a
+  committed line at its head. Rows that wait for a free entry, a page slot or
+  a tag wait no longer because of the rule.
+- At 64 entries, after a fill, the 2 KB stride gives 1,000 at every A from 0
+  to 40 (963 at A = 13 under the write's priority), the 512 B stride gives
+  1,000 (970 at A = 2 and A = 10 before), tiles of 16 aligned rows at a 64 B
+  pitch and at one base give 1,000 (941 at A = 1 to 3 at one base before),
+  unaligned rows give 941 rows and 1,000 lines, and the 4 KB stride gives 500.
+  At a 64 B pitch or at one base the first hold can move the distance between
+  writes and drains onto another distance at which they meet, so a stream can
+  take two or three holds before it settles. The rates are unchanged by this.
+- The sustained workload of back-to-back 16-row tiles without a fill keeps
+  about 10 committed lines waiting, so the rule never applies and the
+  workload runs at 1,000 rows and 1,000 lines per 1,000 cycles with 6-cycle
+  forwarding, as before.
+- The tag limit of 16R / (A + 2R + 21) agrees with the slot working (859 at
+  A = 12 and 842 at A = 13 for 2-row tiles), but its parts as listed add up
+  to A + 2R + 22. The last part should read R - 1 more drains.
+
+The slot working models the bank slots, entries, tags and commits as section
+Throughput gives them, and not the page slots, the DTLB or the flush
+sequence. The figures above come from it and have not been run on the
+testbench.
