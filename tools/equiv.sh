@@ -150,6 +150,9 @@ library_list=$(printf "'%s', " "${libraries[@]}")
   fi
   echo "threads: $threads"
   echo "budget_wall_s: 1800"
+  if [ -n "${EQUIV_JOB_LINES:-}" ]; then
+    printf '%s\n' "$EQUIV_JOB_LINES"
+  fi
   echo "report_json: report.json"
   echo "log_file: eqcheck.log"
 } > "$out/job.yaml"

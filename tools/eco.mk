@@ -1,0 +1,5 @@
+# Team tool commands of the functional ECO
+
+# Functional patch of a routed netlist and its proof
+FUNCTIONAL_PATCH := tools/eco_patch.sh
+FUNCTIONAL_PATCH_FILES := tools/eco_patch.sh tools/eco_proof.sh scripts/eco_cones.py
