@@ -69,6 +69,9 @@ $(TOP_SYNTH_STAMP): | $(KIT_STAMP)
 # Floorplan, power grid and placement of each level, and the floorplan check
 -include flow/flow.mk
 
+# Functional ECO of the routed top
+-include flow/eco.mk
+
 # Placed databases for the early checks; each level falls back to its netlist until it is placed
 BANK_PLACED_DEF ?= build/tsb_bank/place.def
 TOP_PLACED_DEF ?= build/tsb_top/place.def
@@ -173,6 +176,9 @@ unit:
 # Whole sign-off from the GDS of each level, bank first because the top reads its run, and
 # then the project's own scripts; every step runs and the failures are counted
 SIGNOFF_STEPS := gds signoff-bank signoff-top layout-check flat-timing check-targets scan-check reset-x equiv-bank equiv-top checks
+
+# The ECO's steps follow the release's, once a patch is at hand
+SIGNOFF_STEPS += $(ECO_SIGNOFF_STEPS)
 
 # Give SIGNOFF_FLAGS=--record to write the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=

@@ -23,7 +23,7 @@ log="$work/run.log"
 
 # List the RTL of the level from its design file
 list_rtl() {
-  local design="$root/design.json"
+  local design="${RESET_X_DESIGN:-$root/design.json}"
   if [ "$level" = tsb_bank ]; then
     design="$root/designs/tsb_bank.json"
   fi
@@ -74,7 +74,7 @@ else
   write_cell_models || exit 1
   write_physical_cells "${netlists[@]}"
   printf '%s\n' "$work/cells_L.v" "$work/cells_SL.v" "$work/physical.v" \
-    "$root/sim/ICGx1_ASAP7_75t_L.sv" "$root/sim/fakeram7_64x28.sv" "$root/rtl/tsb_pkg.sv" "${netlists[@]}" > "$files"
+    "$root/sim/ICGx1_ASAP7_75t_L.sv" "$root/sim/fakeram7_64x28.sv" "${PACKAGE:-$root/rtl/tsb_pkg.sv}" "${netlists[@]}" > "$files"
 fi
 testbench="tb_reset_x_${level#tsb_}"
 printf '%s\n' "+incdir+$here" "$here/$testbench.sv" >> "$files"
