@@ -1,0 +1,113 @@
+Functional ECO of the top
+=========================
+
+A functional ECO changes release 1.0's routed top in place. Release 1.0's RTL,
+scripts and databases stay as they are, so that make still rebuilds the
+release, and the banks are not touched. The RTL and bench change is a unified
+diff in ``eco/``, against release 1.0's ``rtl/``, ``tb/`` and ``model/``, which
+make applies to a copy under ``build/tsb_top_eco/src``. The design file
+``eco/design.json`` names that copy, with the same top and bench.
+
+Running it
+----------
+
+With one or more ``eco/*.patch`` files in the checkout, ``make eco`` builds the
+ECO'd top in ``build/tsb_top_eco``. To try a patch that is kept elsewhere, give
+its path::
+
+   make eco ECO_PATCH=/path/to/change.patch THREADS=6
+
+Without a patch every ECO target stops at once, and ``make signoff``,
+``make handoff`` and the CI list run release 1.0's steps alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - result
+   * - ``eco-source``
+     - the patched copy of the sources; fails where the patch changes a file
+       of the bank partition
+   * - ``synth-eco``
+     - the patched top synthesized with the top's own script, settings and
+       constraints, the banks as black boxes
+   * - ``eco-patch``
+     - the netlist patch of release 1.0's routed top, proved equal register by
+       register to the patched netlist
+   * - ``eco``
+     - the ECO'd top (``final.odb``, ``final.def``, ``final.v``,
+       ``final.spef``) and ``changes.txt``
+   * - ``gds-eco``, ``abstract-eco``
+     - GDS streamed as the release's, LEF and Liberty at SS, TT and FF
+   * - ``handoff-eco``
+     - the hand-off views in ``build/handoff/tsb_top_eco``, beside release
+       1.0's, under the top's own name
+
+The layout stages save a database each, and make starts again from the first
+stage whose inputs changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - ``patch``
+     - opens release 1.0's routed top, takes the fill out, adds the patch's
+       cells, moves the patched pins, sweeps the gates that then drive
+       nothing, places the new cells with every other cell locked, takes the
+       wires off the changed nets and routes them on the grid
+   * - ``route``
+     - routes the opened nets on the tracks and mends antennas and router
+       violations
+   * - ``repair``
+     - repairs slew, load, setup and hold with every cell and net outside the
+       patch held, legalizes the new and resized cells alone and routes their
+       nets again
+   * - ``final``
+     - fills, connects the supplies and writes the finished database and
+       netlists, as the release's final stage
+
+Finding the changed registers
+-----------------------------
+
+The equivalence tool compares release 1.0's routed netlist with the patched
+netlist register by register. Synthesis keeps every register's name and
+layout never renames one, so each register pairs with its own. The proof
+names the register inputs, clock gate enables, bank inputs and outputs that
+differ. A comparison of cones was not taken, because the timing-driven
+synthesis maps much of the logic differently after a small change (of the
+patched netlist's gates, 16,839 have no twin of the same structure in release
+1.0's), so nearly every cone would count as changed.
+
+``scripts/eco_cones.py`` then builds the patch. It simulates both netlists
+from the same random start values and from the witnesses of the proof, drives
+each net that the proof's diagnosis names from its new function where that
+mends points and breaks none, and rebuilds the cone of every point still
+wrong. A net of the patched netlist whose values match a net of the routed
+top is taken from there, so only gates without a twin are added. The patched
+routed netlist is proved against the patched netlist before any layout
+starts, and a failing proof feeds its points into a next round.
+
+The patch keeps the register set. A patch that adds or removes a register
+stops the ``eco-patch`` step with the register's name, because a new register
+would need a scan flop, a clock from the tree and a place in a chain.
+
+Checks of the ECO'd top
+-----------------------
+
+The ECO has its own sign-off configuration, ``signoff/tsb_top_eco.toml``. It
+includes the top's limits unchanged, reads the patched design file and the
+patched netlist, and compares the final layout with release 1.0's routed top
+in its ``[frozen]`` table. Ports, pins, pin order, outline and placement are
+kept. The exceptions are the cells that the patch removes and the resized
+drivers that legalization moves, as ``build/tsb_top_eco/changes.txt`` lists
+them, so you must write that list again from every new patch's run.
+
+The project's own checks run on the ECO'd top as on the release's, under
+targets ending in ``-eco``: ``equiv-eco`` (the ECO's netlist against the
+patched RTL), ``flat-timing-eco``, ``check-targets-eco``, ``check-pins-eco``,
+``scan-check-eco``, ``reset-x-eco`` and ``layout-check-eco``. The ECO keeps
+every register and every link of the scan chains, so the scan shift reads
+release 1.0's chain list. ``make signoff`` runs the ECO's sign-off and checks
+after both levels of the release, and ``make ci-eco`` runs the ECO stage with
+the early sign-off and the function checks.
