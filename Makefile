@@ -136,6 +136,7 @@ model: rates
 
 rates:
 	python3 model/slot_rates.py
+	python3 model/slot_rates.py --entries 32 --compare backlog
 
 # Constraints and taps at every level, on the placed DEF or else the netlist
 early: early-bank early-top

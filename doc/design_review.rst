@@ -469,12 +469,12 @@ latency A from 0 to 40 at 32 and at 64 entries.
        500 from A = 20 (446 at A = 27). Section Throughput states its rates
        for every A from 0 to 40 without naming ENTRIES.
      - moderate
-     - State that the stride rule and the table after a fill hold at 64
-       entries, and give the capacity condition 2 x ENTRIES >= A + 36 of a
-       2 KB stride for smaller builds. Apply the drain priority also while a
-       bank that the row writes has no free entry, which the stall already
-       takes from a register. Worked with that condition, the 2 KB stride at
-       32 entries keeps 1,000 at A = 21 and A = 25.
+     - The table after a fill is stated for 64 entries, with the capacity
+       condition 2 x ENTRIES >= A + 36 of a 2 KB stride for smaller builds
+       and 500 up to A = 19 for a 4 KB stride at 32 entries (section
+       Throughput). The backlog rule also applies while some bank has no
+       free entry, taken from the full flags that the stall already
+       registers (section Bank port scheduling).
      - ``stride`` (2 KB and 4 KB at 32 entries, credits withheld until the
        buffer fills, then released, at A = 21 and A = 35, rows and lines
        per 1,000 cycles checked against the stated figure), to be added
@@ -489,13 +489,12 @@ latency A from 0 to 40 at 32 and at 64 entries.
        sustained workload that the requirements ask for is not tied to a
        tile length or an acknowledgement latency.
      - moderate
-     - Limit the full-rate statement to tiles of R rows with
-       14R >= A + 21, and give short tiles their own row in the table after
-       a fill, with the loss at even A below 8. Name the sustained workload
-       as back-to-back tiles of 16 aligned rows and give the acknowledgement
-       latency at which the testbench measures it. If short tiles must keep
-       full rate after a fill, the drain priority needs a condition that
-       does not count committed lines, which is a change of its own.
+     - The full-rate statement for short tiles is limited to tiles of R rows
+       with 14R >= A + 21, and 2-row tiles have their own rows in the table
+       after a fill, with the loss at even A below 8 and its cause. The
+       sustained workload is back-to-back tiles of 16 aligned rows at a 64 B
+       pitch with A from 12 to 24 (section Throughput). The rule is not
+       extended to short tiles (see below).
      - ``workload`` (back-to-back 2-row tiles at one base after a fill at
        A = 0 and A = 12, and without a fill at A = 0), to be added with the
        ECO's bench
@@ -508,10 +507,11 @@ latency A from 0 to 40 at 32 and at 64 entries.
        paragraph after the list of yields still says that a row with one
        part keeps the write's priority.
      - minor
-     - Add to ``hold_wr_banks`` the bank that the drain wants while the
-       backlog register is set, and say in the paragraph after the list
-       that a row with one part keeps the write's priority only below 32
-       committed lines.
+     - The row path boundary lists ``drain_wanted`` and a new registered
+       input ``drain_backlog``, and the rotator holds a row that writes a
+       wanted bank while ``drain_backlog`` is set or a bank is full. The
+       paragraph after the list says that a row with one part keeps the
+       write's priority unless the backlog rule applies.
      - ``stride`` (2 KB after a fill at A = 13, with a check that a first
        stage row never moves into a bank that the drain wants while 32 or
        more committed lines wait), to be added with the ECO's bench
@@ -525,11 +525,11 @@ latency A from 0 to 40 at 32 and at 64 entries.
        the statement that the query costs one drain cycle and one row cycle
        and that the writes keep their distance is wrong for this case.
      - minor
-     - State that an overdue query costs the stream one slot of its bank,
-       taken from the drain or, by a row held twice, from the row path, and
-       that the after-fill figure of the contention table is then met with
-       the rows falling back behind the drain. The rule itself needs no
-       change.
+     - Sections Overdue queries and Drain rate under contention state that
+       an overdue query costs the stream one slot of its bank, taken from the
+       drain or, by a row held twice, from the row path, and that the 937
+       after a fill is met with the rows falling back behind the drain. The
+       rule is unchanged.
      - ``stride`` (2 KB after a fill with constant queries to one bank at
        A = 12 and A = 13, lines per 1,000 cycles checked against 937 and
        the row holds counted), to be added with the ECO's bench
@@ -581,10 +581,31 @@ These cases were worked and found sound:
   workload runs at 1,000 rows and 1,000 lines per 1,000 cycles with 6-cycle
   forwarding, as before.
 - The tag limit of 16R / (A + 2R + 21) agrees with the slot working (859 at
-  A = 12 and 842 at A = 13 for 2-row tiles), but its parts as listed add up
-  to A + 2R + 22. The last part should read R - 1 more drains.
+  A = 12 and 842 at A = 13 for 2-row tiles), but its parts as listed added up
+  to A + 2R + 22. Section Throughput now lists R - 1 more drains as the last
+  part.
 
 The slot working models the bank slots, entries, tags and commits as section
 Throughput gives them, and not the page slots, the DTLB or the flush
 sequence. The figures above come from it and have not been run on the
 testbench.
+
+The specification answers the findings as the table says. The full-bank
+condition was taken as "some bank has no free entry", because a row that
+writes a full bank stalls whatever the priority, so a condition on the row's
+own banks would change nothing. In the slot model it restores 1,000 for the
+2 KB stride after a fill at 32 entries from A = 21 to A = 28, where the
+committed-line condition alone gives 972 to 976. At 64 entries it changes no
+figure of the model, with or without a fill or queries.
+
+Short tiles keep the loss after a fill that the second finding describes. A
+hold of every row that enters an empty first stage, while 3 or more committed
+lines wait, gives 2-row tiles at one base their rate without a fill at every
+A in the slot model. It also holds every row that follows a gap in the matrix
+unit's rows, and a 2 KB stride with one such gap in 16 rows falls from 941 to
+889 rows per 1,000 cycles. A hold of rows that waited at the queue head for
+their descriptor avoids that cost, but it needs a flag at the queue head, in
+the descriptor register and in the first stage, and still leaves back-to-back
+2-row tiles at a 64 B pitch at 960 after a fill at A = 1 and 4-row tiles at a
+64 B pitch at 970 at A = 10. Neither was taken, and the rates stand in
+section Throughput with their cause.

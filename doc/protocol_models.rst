@@ -94,6 +94,10 @@ caught only with it.
      - pipeline
      - the drain with a backlog takes its slot, but the first-stage row that
        writes the same bank still moves
+   * - ``write_ahead_of_full_bank``
+     - pipeline
+     - the full-bank half of the backlog rule is ignored, so the write keeps
+       the slot that a drain wants while some bank is full
 
 Results
 -------
@@ -112,12 +116,12 @@ Measured with ``model/run_models.sh`` on the 15-core build machine, 2 threads:
      - pass, with the three liveness properties
      - 2,859,694
      - 28,732,070
-     - 137 s
-   * - ``tsb_bank_pipeline``, with the backlog rule
+     - 134 s
+   * - ``tsb_bank_pipeline``, with both halves of the backlog rule
      - pass
-     - 2,639,461
-     - 15,620,256
-     - 169 s
+     - 2,643,145
+     - 15,627,192
+     - 164 s
    * - ``tsb_bank_pipeline`` with ``--liveness``, before the backlog rule
      - pass, with the liveness property
      - 2,639,917
@@ -125,11 +129,12 @@ Measured with ``model/run_models.sh`` on the 15-core build machine, 2 threads:
      - 257 s
 
 The pipeline model had 2,715,757 states (119 s) before the descriptor
-register, the new stalls and the overdue query rule, and 2,639,917 states
-(171 s) before the backlog rule. The model found no fault in either rule. The
-run with ``--liveness`` has not been repeated with the backlog rule.
+register, the new stalls and the overdue query rule, 2,639,917 states
+(171 s) before the backlog rule, and 2,639,461 states (169 s) before the
+full-bank half of that rule. The model found no fault in any of these rules.
+The run with ``--liveness`` has not been repeated with the backlog rule.
 
-Every planted fault but one was caught:
+Every planted fault but two was caught:
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +184,10 @@ Every planted fault but one was caught:
    * - ``backlog_row_not_held``
      - two SRAM accesses on one edge
      - 80,466
+   * - ``write_ahead_of_full_bank``
+     - not caught (2,639,461 states, no error), see Pipeline model; the slot
+       model catches it
+     - none
 
 Message model
 -------------
@@ -283,10 +292,11 @@ The first rotator stage stalls on a full bank, also for a part that would
 merge, on fewer than two free order queue slots, and while the page slot is
 pending, also on a hit. The page lookup and the merge decision are made as the
 row leaves the first stage. The scheduler decides in this order: an overdue
-query, a drain that lost its slot in the previous cycle or that has a backlog,
-the write of the first-stage row, the drain, and a query. The backlog is a
-register loaded at every edge with the comparison of the drainable line count
-after the edge with its threshold. A query yields to the banks of the
+query, a drain that lost its slot in the previous cycle, or that has a backlog
+or finds some bank full, the write of the first-stage row, the drain, and a
+query. The backlog is a register loaded at every edge with the comparison of
+the drainable line count after the edge with its threshold, and a bank is full
+when the top's free-entry count of that bank is zero. A query yields to the banks of the
 first-stage row whether the row moves or stalls, and every cycle in which the
 head query is not retried and not issued counts as a refusal. An overdue
 query, or a drain that lost its last slot, holds the first-stage row for that
@@ -348,7 +358,8 @@ The model checks that:
   overdue query never shares its slot with a write or a drain;
 - a drainable line loses at most one slot in a row to writes, and at most two
   in a row in all (one to a write and one to an overdue query);
-- a drainable line loses no slot to a write while the backlog register is set;
+- a drainable line loses no slot to a write while the backlog register is set
+  or some bank is full;
 - the first-stage row is held by the scheduler at most ENTRIES + 2 cycles in a
   row (one for each committed line of its bank, one for an overdue query and
   one for the drain that it displaced).
@@ -361,6 +372,15 @@ does not contain). A probe that the row is held less than three cycles in a
 row passed over the whole space (2,639,461 states), so at this size the
 backlog rule does not lengthen a hold beyond the two cycles of the earlier
 rules.
+
+The full-bank half of the rule adds 3,684 states, which differ only in the
+count of cycles that a row has been held. At this size it never changes which
+access takes a slot: with the condition ignored, no drain loses its slot to a
+write while a bank is full anywhere in the space. The order queue has only as
+many slots as both banks have entries, and the first stage stalls with fewer
+than two of them free, which leaves almost no state in which a row can move
+while a bank is full. The ``write_ahead_of_full_bank`` fault is therefore not
+caught here. The slot model catches it at 32 entries (section Slot model).
 
 The pipeline model leaves out flushes, ``tlb_inval``, faults, snoops, parity,
 the register ring and L2 credits. Queries go to bank 0 only and the query
@@ -394,15 +414,26 @@ Run it with ``make rates`` or ``python3 model/slot_rates.py``. For each stream
 and each L2 acknowledgement latency A from 0 to 40 cycles it holds back the L2
 credits until no row has moved for 64 cycles, grants them, lets the loops
 settle for 1000 cycles and counts the rows and lines of the next 4000. It
-prints one table for the rule of release 1.0 (``today``) and one for the rule
-with the backlog (``new``), the lowest rates of both without a fill, and the
-lowest drain rates of the 2 KB and 4 KB strides under constant query
-contention. It exits with 1 when the checked rule (``--check``, ``new`` by
+prints one table for the rule that ``--compare`` names (``today``, the rule of
+release 1.0, by default) and one for the checked rule, the lowest rates of
+both without a fill, and the lowest drain rates of the 2 KB and 4 KB strides
+under constant query contention. The rules are ``today``, ``backlog`` (the
+drain first from 32 committed lines), ``new`` (the same, or while some bank
+is full, which is the rule of release 1.1) and ``drain`` (the drain always
+first). It exits with 1 when the checked rule (``--check``, ``new`` by
 default) gives a stream less than the specification promises (section
-Throughput and section Drain rate under contention). ``--check today``
-checks the rule of release 1.0 and fails with 47 misses, the lowest being 933
-lines for the 2 KB stride at A = 1 and 903 for it under contention after a
-fill. The run takes about 40 s.
+Throughput and section Drain rate under contention). ``--entries`` sets the
+entries per bank (64). Below 64 it promises the 2 KB stride only while
+2 x ENTRIES >= A + 36 and the 4 KB stride not at all.
+
+``make rates`` runs the model at 64 entries against ``today`` and at 32
+entries against ``backlog``. Both pass. At 64 entries ``new`` and ``backlog``
+give the same figure for every stream and latency, with and without a fill
+and under contention. ``--check today`` fails with 47 misses, the lowest
+being 933 lines for the 2 KB stride at A = 1 and 903 for it under contention
+after a fill. ``--entries 32 --check backlog``, the rule without its
+full-bank half, fails with 4 misses (972 to 976 lines for the 2 KB stride
+after a fill at A = 21, 23, 25 and 27). Each run takes about 45 s.
 
 The model keeps the descriptor register and the first stage of the rotator,
 the occupancy count and full flag of every bank, the order of the lines, the

@@ -277,25 +277,41 @@ section Bank port scheduling states. Tiles of unaligned rows drain one line per
 cycle, and their rows run at the rate that section Rows gives, because such a
 row yields its banks to the drain.
 
+The sustained workload of the requirements is back-to-back tiles of 16
+aligned rows at a 64 B pitch, with the L2 acknowledging each write 12 to 24
+cycles after it samples it. The testbench checks 1,000 rows and 1,000 lines
+per 1,000 cycles on it, with 6-cycle forwarding for queries that meet no
+contention.
+
+Short tiles are limited by the live tags. A tag stays live from the
+descriptor to the drained report, so with the LSU answering every report at
+once a tag serves one tile of R aligned rows every A + 2R + 21 cycles, where A
+is the number of cycles from the L2 sampling a write to its ``l2_ack``. The
+parts are A + 15 cycles to the first row, R - 1 more rows, 8 cycles from the
+last row to its first drain, and R - 1 more drains. Sixteen tags give at most
+16R / (A + 2R + 21) lines per cycle, so back-to-back tiles of R aligned rows
+keep one row and one line per cycle only while 14R >= A + 21. This holds for
+16-row tiles up to A = 203 and for 2-row tiles up to A = 7.
+
 After a fill, for example when the L2 has held back its credits until no row
 can enter, the rows wait for what the drain frees. A 2 KB stride waits for
 entries of its two full banks. Tiles of 16 aligned rows at a 64 B or 512 B
 pitch place only 32 lines in each bank while 16 tiles are live, so they wait
 for tags. In both cases a write follows the drain that freed its resource at a
-fixed distance. Counted with A, the cycles from the L2 sampling a write to its
-``l2_ack``, a row can write an entry K = A + 13 cycles after the macro read of
-the line that held it, and the first row of a tile can write A + 15 cycles
-after the read of the last line of the tile whose tag it reuses.
+fixed distance. A row can write an entry K = A + 13 cycles after the macro
+read of the line that held it, and the first row of a tile can write A + 15
+cycles after the read of the last line of the tile whose tag it reuses.
 
 If the write wins when it meets the drain in one bank, the drain slips by one
 cycle, the write that depends on it slips as well, and the next write meets the
 drain again at the same distance. Such a stream loses a slot in every K + 1
 cycles or so for as long as it lasts. From release 1.1 on, the drain goes
-ahead of the write while at least 32 committed lines wait (section Bank port
-scheduling). The row then takes the lost cycle once. No drain waits for it, so
-the distance between writes and drains moves by one cycle and the meeting does
-not come back. The rates after a fill, for every acknowledgement latency from
-0 to 40 cycles (Clatskanie-TSB protocol models, section Slot model), are:
+ahead of the write while at least 32 committed lines wait or some bank has no
+free entry (the backlog rule, section Bank port scheduling). The row then
+takes the lost cycle once. No drain waits for it, so the distance between
+writes and drains moves by one cycle and the meeting does not come back. The
+rates after a fill at 64 entries, for every acknowledgement latency from 0 to
+40 cycles (Clatskanie-TSB protocol models, section Slot model), are:
 
 .. list-table::
    :header-rows: 1
@@ -318,20 +334,32 @@ not come back. The rates after a fill, for every acknowledgement latency from
    * - 16-row tiles at a stride of 4 KB
      - 500
      - 500
-   * - back-to-back tiles of 2 aligned rows at one base
-     - 860 (A = 12) and 842 (A = 13)
-     - 858 (A = 12) and 842 (A = 13)
+   * - back-to-back tiles of 2 aligned rows at one base, A from 0 to 7
+     - 941 (A = 0), 947 (A = 2), 952 (A = 4), 956 (A = 6), 1000 at odd A
+     - as rows
+   * - the same, A from 8 on
+     - limited by the tags, 960 (A = 8), 858 (A = 12), 842 (A = 13)
+     - as rows
 
-Short tiles lose rate to the live tags whether or not the buffer has filled.
-A tag stays live from the descriptor to the drained report, so with the LSU
-answering every report at once a tag serves one tile of R aligned rows every
-A + 2R + 21 cycles (A + 15 to the first row, R - 1 more rows, 8 from the last
-row to its first drain, and R drains). Sixteen tags give at most
-16R / (A + 2R + 21) lines per cycle, which is below one for 16-row tiles only
-beyond A = 203 and for 2-row tiles beyond A = 7. A stream of such short tiles
-keeps fewer than 32 committed lines waiting, so the write keeps its priority,
-and at an even A a write and a drain can also meet once per tag loop. This is
-why 2-row tiles give 858 rather than the 865 of the tag limit at A = 12.
+The table holds at 64 entries, the size that is built. A smaller build keeps
+it only while its banks can hold every line for as long as the line lives.
+The two banks of a 2 KB stride hold each line for about A + 36 cycles (23 from
+write to drain, then K), so that stride keeps its rate while
+2 x ENTRIES >= A + 36, which at 32 entries is up to A = 28. At 32 entries the
+4 KB stride keeps 500 up to A = 19. The full-bank half of the backlog rule is
+needed there, because at 32 entries a 2 KB stride keeps fewer than 32
+committed lines waiting from A = 21 on.
+
+Tiles of 2 aligned rows lose rate after a fill at an even A below 8, although
+the tags alone would allow one row per cycle. Such a stream never keeps 32
+committed lines waiting or a bank full, so the write keeps its priority. The
+first row of each tile waits for its tag, and after a fill it reaches the
+first stage at a distance from the drains at which it meets one of them once
+per tag loop, for as long as the stream lasts. Without a fill the same stream
+runs at 1000 up to A = 7. From A = 8 on the tags limit the stream with or
+without a fill, and at an even A a write and a drain can also meet once per
+tag loop, which is why 2-row tiles give 858 rather than the 865 of the tag
+limit at A = 12.
 
 Bank port scheduling
 --------------------
@@ -349,16 +377,17 @@ cases, and the row then holds in the first stage for the cycle:
 - A drain that lost its slot in the previous cycle goes ahead of the write.
 - A row that writes two lines in one cycle (an unaligned row within one page)
   lets a drain that wants either of its banks go first.
-- While at least 32 committed lines wait to drain, every row lets a drain that
-  wants one of its banks go first (the backlog rule, from release 1.1 on).
+- While at least 32 committed lines wait to drain, or while some bank has no
+  free entry, every row lets a drain that wants one of its banks go first
+  (the backlog rule, from release 1.1 on).
 
 A held row keeps both of its parts in the first stage, so its other bank is
 not written either, and like any stalled row it reserves nothing. A tile of
 16 unaligned rows at a 64-byte pitch gives 17 lines, so its rows need only 16
 of every 17 cycles, and yielding to the drain keeps the drain at one line per
 cycle. A row with one part (an aligned row, or either part of a row that
-crosses a page) has no spare cycle and keeps the write's priority. Rows whose
-two parts merge into lines that are already allocated (a pitch below 64 bytes)
+crosses a page) has no spare cycle and keeps the write's priority unless the
+backlog rule applies. Rows whose two parts merge into lines that are already allocated (a pitch below 64 bytes)
 yield too, and run slower while the drain reads their banks. Every hold is
 decided from registers, because the write schedule of every bank waits for it.
 
@@ -369,11 +398,15 @@ that the drain takes from the write then costs the row path one cycle once. A
 slot that the write takes from the drain comes back K cycles later as a
 missing write (section Throughput). With fewer lines waiting, the drain
 follows the rows through their commits, and the write keeps its priority,
-because a held row delays the commit that the drain will wait for. The
-scheduler registers the comparison of the drainable line count with 32 on the
-edge before, next to its comparisons with one and two, so the hold needs only
-that register and the drain's want of each bank. A row that the backlog rule
-holds waits while the drain takes consecutive lines of its banks. Those lines
+because a held row delays the commit that the drain will wait for. A bank
+with no free entry shows the same thing in a smaller build, where a 2 KB
+stride can wait for entries with fewer than 32 committed lines (section
+Throughput). The scheduler registers the comparison of the drainable line
+count with 32 on the edge before, next to its comparisons with one and two,
+and the rotator already registers the full flag of every bank for its own
+stall. The hold therefore needs only those registers and the drain's want of
+each bank, and it meets the want in the same gate as the yield of a row with
+two parts. A row that the backlog rule holds waits while the drain takes consecutive lines of its banks. Those lines
 are committed and so older than the row, which therefore waits for at most
 2 x ENTRIES of them and for the overdue queries between them.
 
@@ -412,9 +445,12 @@ ahead of both the write and the drain:
 
 The overdue query also goes ahead of a drain that the backlog rule places
 ahead of the write. That drain keeps its place and credit and takes the next
-slot of its bank, by the backlog rule and as a drain that lost its slot. A row
-that writes the bank is held in both cycles, so the query costs one drain
-cycle and one row cycle, as without the backlog.
+slot of its bank, by the backlog rule and as a drain that lost its slot. In
+every case the query costs the stream one slot of its bank. The slot is taken
+from the drain when the drain wanted it, and otherwise from the row that
+would write the bank. Such a row can then be held twice, once by the query and
+once by the backlog rule for the drain that wants the bank in the next cycle,
+so it loses two cycles and the drain none.
 
 The overdue query then goes through the forwarding pipeline like any other
 query, so its compare and read keep their fixed latency. A query that is
@@ -482,7 +518,7 @@ share for each query that the stream keeps waiting.
    * - stride 2 KB (lines alternate between two banks, each busy in every
        cycle), and streams of short tiles whose lines alternate between two
        banks
-     - one row cycle and one drain cycle
+     - one slot of the queried bank, one line
      - at least 937 (1 - 1/16)
    * - stride of a multiple of 4 KB (every line takes a write and a drain
        in one bank)
@@ -491,9 +527,11 @@ share for each query that the stream keeps waiting.
 
 The throughput rule for strides of 512 B to 2 KB (section Throughput) holds for
 streams whose banks are not contended by queries, and the table above gives
-the rate when they are. The table also holds after a fill, because with the
-backlog rule an overdue query delays the drain and the row by one cycle each,
-and the writes keep their distance from the drains.
+the rate when they are. The table also holds after a fill. There the slot
+that an overdue query takes can fall on a write, and the row is then held
+twice (section Overdue queries). After such holds the writes fall back
+behind the drains and fewer than 32 committed lines may wait, but every
+overdue query still costs the stream one line, and the 2 KB stride keeps 937.
 
 Queries also yield to the row in the rotator's first stage. A forwarding read
 is not issued to any bank that this row writes, whether the row moves in the
@@ -716,6 +754,18 @@ has these signals. Timing is given for the cycle that ends at edge E.
      - banks whose slot an overdue query or a drain that lost its last slot
        takes in this cycle, so a first-stage row that writes one of them does
        not move
+   * - ``drain_wanted``
+     - in
+     - 8
+     - from registers: the bank of the line at the head of the order queue,
+       while that line is committed, a credit is held and draining is
+       enabled. A first-stage row with two parts, or any row while
+       ``drain_backlog`` is set or some bank is full, does not move into it
+   * - ``drain_backlog``
+     - in
+     - 1
+     - registered: at least 32 committed lines wait to drain (from release
+       1.1 on)
    * - ``oq_push``, ``oq_push_bank0``, ``oq_push_bank1``
      - out
      - 2, 3, 3
@@ -785,4 +835,6 @@ register at E. Both returns follow their requests through shift registers of
 from registers. The order queue keeps three pointers: acknowledgement, drain
 and tail. An ``l2_ack`` reads the bank at the acknowledgement pointer, sends
 ``free_valid`` to it and ``ack_valid`` to the row path. The drainable line
-count grows by ``commit_lines`` and falls by one for each drain.
+count grows by ``commit_lines`` and falls by one for each drain. From release
+1.1 on, the scheduler also registers whether that count is at least 32 after
+the edge (``drain_backlog``).

@@ -8,7 +8,8 @@ BANKS = 8
 LIVE_TILES = 16
 REFUSAL_LIMIT = 15
 
-# The drain goes ahead of the write while this many committed lines wait
+# The drain goes ahead of the write while this many committed lines wait, or
+# while some bank has no free entry (rule new)
 BACKLOG_LINES = 32
 
 # Edges from the drain decision of a line (edge E, macro read at E+2) to the
@@ -24,7 +25,7 @@ TAG_TAKE_EDGE = 13
 # (done, done report, commit, commit register, drainable count).
 COMMIT_EDGE = 8
 
-RULES = ("today", "new", "drain")
+RULES = ("today", "backlog", "new", "drain")
 
 
 def bank_of(line):
@@ -84,6 +85,19 @@ STREAMS = [
 
 CONTENDED = {"stride2k": 937, "stride4k": 468}
 
+# Entries of a full-size build. Below it the two banks of a 2 KB stride hold
+# a line for about A + 36 cycles, so its rates are promised only while
+# 2 x ENTRIES >= A + 36, and the 4 KB stride is not promised at all.
+FULL_ENTRIES = 64
+
+
+def promised(name, rate, entries, latency):
+    if entries < FULL_ENTRIES and name == "stride4k":
+        return None
+    if name == "stride2k" and 2 * entries < latency + 36:
+        return None
+    return rate
+
 
 class Engine:
     def __init__(self, rows, rule, ack_latency, entries, fill, queries):
@@ -97,6 +111,7 @@ class Engine:
 
         self.occupancy = [0] * BANKS
         self.bank_full = [False] * BANKS
+        self.any_full = False
         self.frees = {}
         self.tag_open = {}
 
@@ -153,7 +168,9 @@ class Engine:
         parts = self.first.steps[self.first_step] if self.first else []
         first_banks = {part.bank for part in parts}
         yields = len(parts) == 2
-        if self.rule == "drain" or (self.rule == "new" and self.backlog):
+        if self.rule == "drain" or (self.rule in ("backlog", "new") and self.backlog):
+            yields = True
+        if self.rule == "new" and self.any_full:
             yields = True
         stall = any(self.bank_full[bank] for bank in first_banks)
         stall = stall or (yields and drain_bank in first_banks) or bool(first_banks & hold)
@@ -217,6 +234,7 @@ class Engine:
         for bank in self.frees.pop(edge, []):
             self.occupancy[bank] -= 1
         self.bank_full = [count == self.entries for count in self.occupancy]
+        self.any_full = any(self.bank_full)
 
 
 def run(make_rows, rule, ack_latency, entries, fill, queries, window):
@@ -261,7 +279,9 @@ def main():
     misses = []
 
     print(f"slot model: {args.entries} entries per bank, {LIVE_TILES} live tiles, drain ahead of the write "
-          f"from {BACKLOG_LINES} committed lines under rule new")
+          f"from {BACKLOG_LINES} committed lines (rules backlog and new) or with a full bank (rule new)")
+    if args.entries < FULL_ENTRIES:
+        print(f"  2 KB stride promised while 2 x {args.entries} >= A + 36, 4 KB stride not promised")
     print(f"acknowledgement latency A = {low} to {high} cycles (K = A + 13), rows/lines per 1000 cycles, "
           f"one figure where both agree")
     for name, description, _, _ in STREAMS:
@@ -275,7 +295,8 @@ def main():
         worst = {}
         for latency in latencies:
             cells = []
-            for name, _, make_rows, promise in STREAMS:
+            for name, _, make_rows, rate in STREAMS:
+                promise = promised(name, rate, args.entries, latency)
                 rows, lines = run(make_rows, rule, latency, args.entries, True, False, args.window)
                 cells.append(cell(rows, lines))
                 previous = worst.get(name, (1000, 1000))
@@ -291,13 +312,16 @@ def main():
     print(" rule   " + "".join(f"{name:>10s}" for name, _, _, _ in STREAMS))
     for rule in rules:
         cells = []
-        for name, _, make_rows, promise in STREAMS:
+        for name, _, make_rows, rate in STREAMS:
             results = [run(make_rows, rule, latency, args.entries, False, False, args.window) for latency in latencies]
             rows = min(result[0] for result in results)
             lines = min(result[1] for result in results)
             cells.append(cell(rows, lines))
-            if rule == args.check and promise and (rows < promise[0] or lines < promise[1]):
-                misses.append(f"{name} without a fill: {rows} rows and {lines} lines, promised {promise[0]} and {promise[1]}")
+            for latency, (rows, lines) in zip(latencies, results):
+                promise = promised(name, rate, args.entries, latency)
+                if rule == args.check and promise and (rows < promise[0] or lines < promise[1]):
+                    misses.append(f"{name} without a fill at A = {latency}: {rows} rows and {lines} lines, "
+                                  f"promised {promise[0]} and {promise[1]}")
         print(f" {rule:6s} " + "".join(f"{text:>10s}" for text in cells), flush=True)
 
     # Lines under constant query contention, worst over the latencies
@@ -309,11 +333,13 @@ def main():
             if name not in CONTENDED:
                 continue
             for fill in (False, True):
-                lines = min(run(make_rows, rule, latency, args.entries, fill, True, args.window)[1] for latency in latencies)
-                cells.append(str(lines))
-                if rule == args.check and lines < CONTENDED[name]:
-                    misses.append(f"{name} under contention ({'fill' if fill else 'no fill'}): {lines} lines, "
-                                  f"promised {CONTENDED[name]}")
+                results = [run(make_rows, rule, latency, args.entries, fill, True, args.window)[1] for latency in latencies]
+                cells.append(str(min(results)))
+                for latency, lines in zip(latencies, results):
+                    promise = promised(name, CONTENDED[name], args.entries, latency)
+                    if rule == args.check and promise and lines < promise:
+                        misses.append(f"{name} under contention ({'fill' if fill else 'no fill'}) at A = {latency}: "
+                                      f"{lines} lines, promised {promise}")
         print(f" {rule:6s} " + "".join(f"{text:>18s}" for text in cells), flush=True)
 
     print()

@@ -50,6 +50,7 @@ const
   PLANT_DONE_CHECK_FROM_OLD_STATE: false;
   PLANT_WRITE_AHEAD_OF_BACKLOG: false;
   PLANT_BACKLOG_ROW_NOT_HELD: false;
+  PLANT_WRITE_AHEAD_OF_FULL_BANK: false;
 
 type
   tag_t: 0..TAGS-1;
@@ -373,10 +374,25 @@ begin
   return !(query_due() & query_queue.bank = b);
 end;
 
--- With a backlog of committed lines the drain goes ahead of the write
+-- Some bank has no free entry in the top's count
+function bank_full_any(): boolean;
+begin
+  for b: bank_id_t do
+    if top_free[b] = 0 then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- With a backlog of committed lines, or while some bank is full, the drain
+-- goes ahead of the write
 function drain_ahead(b: bank_id_t): boolean;
 begin
-  if PLANT_WRITE_AHEAD_OF_BACKLOG | !drain_backlog | drainable = 0 then
+  if drainable = 0 then
+    return false;
+  end;
+  if !(drain_backlog & !PLANT_WRITE_AHEAD_OF_BACKLOG) & !(bank_full_any() & !PLANT_WRITE_AHEAD_OF_FULL_BANK) then
     return false;
   end;
   return order[order_drained] = b;
@@ -851,6 +867,7 @@ ruleset row_input: 0..4; query_input: 0..3; respond: boolean; commit: boolean; a
         drain_wait := 0;
       else
         assert !drain_backlog "drain lost its slot to a write with a backlog";
+        assert !bank_full_any() "drain lost its slot to a write while a bank is full";
         assert drain_wait = 0 "drain lost a second slot in a row to a write";
         drain_wait := drain_wait + 1;
       end;
