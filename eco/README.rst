@@ -1,0 +1,122 @@
+Release 1.1 RTL change
+======================
+
+``tsb_top.patch`` is the RTL change of release 1.1 against release 1.0. It
+touches only the top. Release 1.0's ``rtl/`` and ``tb/`` stay as they are, and
+the ECO stage applies the patch to a copy of both from the repository root
+with ``patch -p1``. ``tsb_bank`` does not change.
+
+What it changes
+---------------
+
+The drain goes ahead of the write in a bank while at least 32 committed lines
+wait to drain or while some bank has no free entry (Clatskanie-TSB
+specification, sections Throughput and Bank port scheduling). Without it, a
+stream that the L2 has held back until the buffer filled loses one bank slot in
+every K + 1 cycles for as long as it lasts. With it, the slot model gives 1,000
+rows and 1,000 lines per 1,000 cycles after a fill for the 2 KB and 512 B
+strides and for back-to-back 16-row tiles at every acknowledgement latency
+from 0 to 40 (Clatskanie-TSB protocol models, section Slot model). The rule
+and the answers to its review are in the design review, section Drain
+backlog priority.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+   * - ``tsb_bank_scheduler``
+     - new register ``drain_backlog``, loaded at every edge with whether the
+       drainable line count after the edge is at least 32
+   * - ``tsb_row_rotator``
+     - the first-stage row yields a bank that the drain wants when it has
+       two parts, as before, or while ``drain_backlog`` is set or some
+       ``bank_full`` flag is set
+   * - ``tsb_row_path``, ``tsb_top``
+     - carry ``drain_backlog`` from the scheduler to the rotator (section
+       Row path boundary)
+   * - ``tsb_row_input``
+     - the queue selects the head entry and the entry after it by comparing
+       the pointer with each of the 6 indexes, so that no read passes the end
+       of ``entry_data``, ``entry_tag`` or ``entry_index`` (a pointer of 6 or
+       7 selects zero), and an assertion checks that the read pointer stays
+       below 6
+
+The hold is taken from registers only. The new priority term is an OR of the
+two-part flag, ``drain_backlog`` and the eight ``bank_full`` flags, and it meets
+the wanted banks in the same last gate as the two-part yield of release 1.0,
+so the write schedule of every bank waits no longer for it.
+
+Registers
+---------
+
+Every register of release 1.0 keeps its name. One register is added, and it
+needs a scan flop like any other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - unit
+     - reset
+   * - ``drain_backlog``
+     - ``u_bank_scheduler``
+     - 0
+
+The next-state logic changes for ``drain_backlog`` (new), for the rotator
+registers that take the move decision (the first and second stage, the
+occupancy counts and full flags, the youngest-line copies and the order-queue
+pushes), for the registers that the drain grant loads, and for the queue head
+registers ``head_tag`` and ``head_index`` and the rotator's descriptor
+register ``s0_data``, which samples ``head_data``, because their read
+multiplexers are built anew.
+
+Checks on the patched copy
+--------------------------
+
+Every one of the 12 bench runs passes on the patched RTL. The bench prints
+the same FIGURE lines as on release 1.0 except in the ``stride`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - patched
+   * - ``random_base_rows_per_kcycle``
+     - 1000
+     - 988
+   * - ``random_base_lines_per_kcycle``
+     - 967
+     - 968
+
+The sustained workload keeps 1000 rows and 1000 lines per 1000 cycles and
+6-cycle forwarding. No bench run yet holds the L2 credits until the buffer
+fills, so the rates after a fill rest on the slot model until the bench has
+such phases.
+
+Synthesis of the top with the project's settings, against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - patched
+   * - cells
+     - 40,492
+     - 40,368
+   * - flops
+     - 12,004
+     - 12,005
+   * - area
+     - 6,438.1 um2
+     - 6,422.7 um2
+   * - estimated slack
+     - 6.8 ps
+     - 0.6 ps
+
+The worst estimated path of the patched top runs from ``s0_index`` to
+``s1_line`` through the row address multiplier, which the patch does not
+touch, and no path of the estimate's worst list passes through the new hold.
+The read warnings of the row input's arrays are gone.
