@@ -14,7 +14,7 @@ out=$5
 rounds=3
 here=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$out"
-rm -rf "$out"/proof_* "$out"/points.txt "$out"/drive.txt "$out"/witness.jsonl "$out"/patch.txt
+rm -rf "$out"/proof_* "$out"/points.txt "$out"/drive.txt "$out"/witness.jsonl "$out"/strict.txt "$out"/patch.txt
 
 libraries=()
 for vt in LVT SLVT; do
@@ -39,11 +39,14 @@ fi
 cp "$out/proof_0/points.txt" "$out/points.txt"
 cp "$out/proof_0/drive.txt" "$out/drive.txt"
 cp "$out/proof_0/witness.jsonl" "$out/witness.jsonl"
+: > "$out/strict.txt"
 
-# Patch and prove; a round that fails adds its points, nets and witnesses to the next
+# Patch and prove. A round that fails adds its points, nets and witnesses to the next, and
+# its points are then copied gate by gate, because a net taken by value was wrong there.
 for round in $(seq 1 $rounds); do
-  echo "eco_patch: round $round with $(wc -l < "$out/points.txt") points"
-  "${cones[@]}" patch --points "$out/points.txt" --drive "$out/drive.txt" --witness "$out/witness.jsonl" || exit 1
+  echo "eco_patch: round $round with $(wc -l < "$out/points.txt") points, $(wc -l < "$out/strict.txt") copied gate by gate"
+  "${cones[@]}" patch --points "$out/points.txt" --drive "$out/drive.txt" --witness "$out/witness.jsonl" \
+    --strict "$out/strict.txt" || exit 1
   "$here/tools/eco_proof.sh" "$kit" "$bank_lib" "$out/patched.v" "$out/patched_routed.v" "$out/proof_$round"
   status=$?
   if [ $status -eq 0 ]; then
@@ -52,6 +55,7 @@ for round in $(seq 1 $rounds); do
   fi
   [ $status -eq 1 ] || { echo "eco_patch: FAIL, the proof gave no verdict"; exit 1; }
   sort -u "$out/points.txt" "$out/proof_$round/points.txt" -o "$out/points.txt"
+  sort -u "$out/strict.txt" "$out/proof_$round/points.txt" -o "$out/strict.txt"
   cat "$out/proof_$round/drive.txt" >> "$out/drive.txt"
   cat "$out/proof_$round/witness.jsonl" >> "$out/witness.jsonl"
 done
