@@ -53,15 +53,17 @@ stage whose inputs changed.
      - work
    * - ``patch``
      - opens release 1.0's routed top, takes the fill out, adds the patch's
-       cells, moves the patched pins, sweeps the gates that then drive
-       nothing, places the new cells with every other cell locked, takes the
-       wires off the changed nets and routes them on the grid
+       registers and cells, moves the patched pins, sweeps the gates that then
+       drive nothing, places the new cells with every other cell locked, clocks
+       and links each new register, writes the chain list, takes the wires off
+       the changed nets and routes them on the grid
    * - ``route``
      - routes the opened nets on the tracks and mends antennas and router
        violations
    * - ``repair``
      - repairs slew, load, setup and hold with every cell and net outside the
-       patch held, legalizes the new and resized cells alone and routes their
+       patch held, then setup again with the cells of the paths that still miss
+       set free, legalizes the new and resized cells alone and routes their
        nets again
    * - ``final``
      - fills, connects the supplies and writes the finished database and
@@ -80,17 +82,48 @@ patched netlist's gates, 16,839 have no twin of the same structure in release
 1.0's), so nearly every cone would count as changed.
 
 ``scripts/eco_cones.py`` then builds the patch. It simulates both netlists
-from the same random start values and from the witnesses of the proof, drives
-each net that the proof's diagnosis names from its new function where that
-mends points and breaks none, and rebuilds the cone of every point still
-wrong. A net of the patched netlist whose values match a net of the routed
-top is taken from there, so only gates without a twin are added. The patched
-routed netlist is proved against the patched netlist before any layout
-starts, and a failing proof feeds its points into a next round.
+from the same start values and from the witnesses of the proof. The start
+values are random, and some blocks of patterns are biased towards 0 or 1, so
+that wide ORs and full counts are reached too. The script then works in four
+steps:
 
-The patch keeps the register set. A patch that adds or removes a register
-stops the ``eco-patch`` step with the register's name, because a new register
-would need a scan flop, a clock from the tree and a place in a chain.
+1. It drives each net that the proof's diagnosis names from its new function,
+   where that mends points and breaks none.
+2. It tries each new net that two or more wrong points read and that the
+   routed top lacks against the routed net nearest to it in value, in the
+   same way. This finds a changed term (such as the row path's stall) where
+   it is made, so that the cones behind it stay as they are.
+3. A point whose new value is its old value with some cases cleared (a read
+   that now gives zero past the end of an array) gets one AND gate with a net
+   that holds exactly the cases kept. Where no such net exists, a two-input
+   gate of the point's start points is built for it.
+4. It rebuilds the cone of every point still wrong. A net of the patched
+   netlist whose values match a net of the routed top is taken from there, so
+   only gates without a twin are added.
+
+The patched routed netlist is proved against the patched netlist before any
+layout starts. A failing proof feeds its points, nets and witnesses into a
+next round, and the cones of the points that it names are then copied gate by
+gate, because a net taken by value was wrong there.
+
+A register that the patch adds keeps the name that synthesis gives it. The
+patch stage places it as the scan flop that the scan swap takes for its flop
+(``SDFHx1`` for ``DFFHQNx1``), at the middle of its data input and output. It
+is clocked from the leaf of the nearest flop whose clock comes from the same
+port or clock gate, and the log names that flop, its leaf and the root. It is
+linked into the chain of its clock where the chain grows least, between a
+flop (or the buffer before it) and the next flop, and it takes that flop's
+scan enable net. The stage then follows every chain of the top from its scan
+input port to its scan output port and writes the chain list
+``build/tsb_top_eco/scan_chains.txt``, which the scan shift reads. A patch
+that removes a register stops the ``eco-patch`` step, because its flop would
+have to leave its chain.
+
+The new cells are placed where the pins that they join pull them, over
+several passes, so that a string of new cells lies along the line between its
+placed ends. A net into a register's data pin pulls its driver as hard as all
+of the driver's inputs together, so that a wide gate at the end of a path sits
+at the register.
 
 Checks of the ECO'd top
 -----------------------
@@ -99,15 +132,16 @@ The ECO has its own sign-off configuration, ``signoff/tsb_top_eco.toml``. It
 includes the top's limits unchanged, reads the patched design file and the
 patched netlist, and compares the final layout with release 1.0's routed top
 in its ``[frozen]`` table. Ports, pins, pin order, outline and placement are
-kept. The exceptions are the cells that the patch removes and the resized
-drivers that legalization moves, as ``build/tsb_top_eco/changes.txt`` lists
-them, so you must write that list again from every new patch's run.
+kept. The exceptions are the cells that the patch removes, the cells that the
+repair of the late paths removes or moves, and the resized drivers that
+legalization moves, as ``build/tsb_top_eco/changes.txt`` lists them, so you
+must write that list again from every new patch's run.
 
 The project's own checks run on the ECO'd top as on the release's, under
 targets ending in ``-eco``: ``equiv-eco`` (the ECO's netlist against the
 patched RTL), ``flat-timing-eco``, ``check-targets-eco``, ``check-pins-eco``,
-``scan-check-eco``, ``reset-x-eco`` and ``layout-check-eco``. The ECO keeps
-every register and every link of the scan chains, so the scan shift reads
-release 1.0's chain list. ``make signoff`` runs the ECO's sign-off and checks
+``scan-check-eco``, ``reset-x-eco`` and ``layout-check-eco``. The scan shift
+reads the chain list that the patch stage writes, so that it covers every
+register that the patch adds. ``make signoff`` runs the ECO's sign-off and checks
 after both levels of the release, and ``make ci-eco`` runs the ECO stage with
 the early sign-off and the function checks.

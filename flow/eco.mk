@@ -58,8 +58,9 @@ $(ECO_PATCH_FILE): $(ECO_SYNTH_STAMP) $(TOP)/final.v $(BANK_ABSTRACT)/tsb_bank_S
 
 # Layout stages of the ECO, from release 1.0's routed top
 tsb_top_eco_SDC := $(TOP_SDC)
-ECO_ENV = KIT=$(KIT) BUILD=$(ECO) SDC=$(TOP_SDC) BLOCKS=$(BANK_ABSTRACT) START=$(TOP)/final.odb PATCH=$(ECO_PATCH_FILE)
-ECO_STAGE_INPUTS := $(BANK_VIEWS) flow/tsb_top/setup.tcl
+ECO_ENV = KIT=$(KIT) BUILD=$(ECO) SDC=$(TOP_SDC) BLOCKS=$(BANK_ABSTRACT) START=$(TOP)/final.odb PATCH=$(ECO_PATCH_FILE) \
+  HOOKS=$(abspath $(ECO_LAYOUT_HOOKS))
+ECO_STAGE_INPUTS := $(BANK_VIEWS) flow/tsb_top/setup.tcl $(ECO_LAYOUT_HOOKS)
 
 $(ECO)/patch.key: layout-force $(TOP)/final.def $(ECO_PATCH_FILE) $(TOP_SDC) $(STAGE_COMMON) flow/tsb_top_eco/setup.tcl \
     flow/tsb_top_eco/patch.tcl $(ECO_STAGE_INPUTS)
@@ -73,6 +74,7 @@ $(eval $(call layout_stage,tsb_top_eco,repair,route,$(ECO),ECO_ENV,$(ECO_STAGE_I
 $(eval $(call layout_stage,tsb_top_eco,final,repair,$(ECO),ECO_ENV,$(ECO_STAGE_INPUTS) constraints/tsb_top.shift.sdc))
 
 $(ECO)/final.v $(ECO)/final.spef: $(ECO)/final.odb
+$(ECO)/scan_chains.txt: $(ECO)/patch.odb
 
 .PHONY: eco-patch eco
 eco-patch: $(ECO_PATCH_FILE)
@@ -177,9 +179,9 @@ check-pins-eco: $(ECO)/final.odb pins/tsb_top.pins
 	@LEVEL=tsb_top MODE=check ORDER=pins/tsb_top.pins ODB=$(ECO)/final.odb $(PIN_ORDER) > build/pins/tsb_top_eco.check.log 2>&1; \
 	status=$$?; grep "^PASS\|^FAIL\|^pin_order:" build/pins/tsb_top_eco.check.log || tail -5 build/pins/tsb_top_eco.check.log; exit $$status
 
-# The ECO keeps every register and every link of the chains, so the release's chain list holds
-scan-check-eco: $(ECO)/final.odb $(BANK)/final.v
-	TOP_NETLIST=$(ECO)/final.v TOP_CHAINS=$(TOP)/scan_chains.txt tclsh scripts/scan_shift.tcl tsb_top $(ECO)/scan_shift $(SIM)
+# The patch stage writes the chain list again, with any register that it links in
+scan-check-eco: $(ECO)/final.odb $(ECO)/scan_chains.txt $(BANK)/final.v
+	TOP_NETLIST=$(ECO)/final.v TOP_CHAINS=$(ECO)/scan_chains.txt tclsh scripts/scan_shift.tcl tsb_top $(ECO)/scan_shift $(SIM)
 
 reset-x-eco: $(ECO)/final.odb $(BANK)/final.v $(ECO_SOURCE_STAMP)
 	RESET_X_DESIGN=$(ECO_DESIGN) PACKAGE=$(ECO_SOURCE)/rtl/tsb_pkg.sv RESET_X_DIR=build/reset_x_eco $(RESET_X) tsb_top rtl

@@ -9,8 +9,9 @@ import re
 import sys
 from collections import defaultdict
 
-WIDTH = 4096
+WIDTH = 8192
 MASK = (1 << WIDTH) - 1
+sys.setrecursionlimit(100000)
 # A net is taken for another by value alone only if both show at least this many ones and zeros
 RARE = 32
 
@@ -24,6 +25,7 @@ parser.add_argument("--out", required=True, help="folder of the results")
 parser.add_argument("--points", help="points that differ, one a line")
 parser.add_argument("--drive", help="nets of the routed design to drive from nets of the patched one, a pair a line")
 parser.add_argument("--witness", help="start point values that tell the designs apart, one JSON object a line")
+parser.add_argument("--strict", help="points whose cones are copied gate by gate, one a line")
 parser.add_argument("--seed", default="eco")
 args = parser.parse_args()
 
@@ -203,6 +205,9 @@ class Netlist:
                     continue
                 values[current] = function(*[values.get(pins.get(i), 0) for i in names])
                 stack.pop()
+        for net in self.loads:
+            if net not in values:
+                values[net] = starts(f"undriven:{net}")
         return values
 
     # Compare points: register inputs, clock gate enables, bank inputs and output ports
@@ -282,15 +287,46 @@ for design in (old, new):
     if unknown:
         fail(f"{design.label}: cells without a function: {' '.join(unknown[:10])}")
 
-# Keep the register set: a register added or removed would need a place, a clock and a chain
+# Compare the register sets. Layout takes an added register with its own scan flop, clock
+# and chain link; a removed one would need the reverse, which this stage does not do.
 registers = [{name for name, (master, _, _) in design.cells.items() if design.kind(master) == "register"}
              for design in (old, new)]
 added = sorted(registers[1] - registers[0])
 removed = sorted(registers[0] - registers[1])
-say(f"registers: {len(registers[0])} routed, {len(registers[1])} patched")
-if added or removed:
-    fail(f"the patch adds {len(added)} registers ({' '.join(added[:5])}) and removes {len(removed)} "
-         f"({' '.join(removed[:5])}), and this stage keeps the register set")
+say(f"registers: {len(registers[0])} routed, {len(registers[1])} patched, {len(added)} added, {len(removed)} removed")
+if removed:
+    fail(f"the patch removes {len(removed)} registers ({' '.join(removed[:5])}), and this stage only adds them")
+
+
+# Clock of a register in the patched netlist: a clock port, or the clock gate that drives it
+def clock_root(net):
+    name, pin = new.driver.get(net, (None, None))
+    if name == "":
+        return f"port:{pin}"
+    if name and new.kind(new.cells[name][0]) == "gate":
+        return f"gate:{name}"
+    fail(f"register clock {net} comes from neither a clock port nor a clock gate")
+
+
+# Add each new register to the routed netlist with an open data input, which the cone
+# rebuild below drives. Its clock in the netlist is the port or the gate's output.
+added_clocks = {}
+for index, name in enumerate(added, 1):
+    master, pins, token = new.cells[name]
+    if set(pins) != {"CLK", "D", "QN"}:
+        fail(f"added register {name} has pins {' '.join(sorted(pins))}, not CLK, D and QN")
+    root = clock_root(pins["CLK"])
+    if root.startswith("port:"):
+        clock_net = root[5:]
+    else:
+        clock_net = old.cells.get(root[5:], [None, {}])[1].get("GCLK")
+        if clock_net is None:
+            fail(f"no clock gate {root[5:]} in the routed design for {name}")
+    added_clocks[name] = root
+    old.cells[name] = [master, {"CLK": clock_net, "D": f"eco_net_data_{index}", "QN": f"eco_net_register_{index}"}, token]
+    say(f"adding register {name} ({master}) on {root}")
+if added:
+    old.index()
 
 if args.step == "prepare":
     old.write(f"{args.out}/routed.v")
@@ -307,7 +343,10 @@ blocks = {name for name, (master, _, _) in new.cells.items() if master == "tsb_b
 
 def point_key(text):
     if text.endswith(":data"):
-        return "register:" + text[:-5]
+        name = text[:-5]
+        if name in new.cells and new.kind(new.cells[name][0]) == "gate":
+            return "gate:" + name
+        return "register:" + name
     if text.endswith(":input"):
         return "gate:" + text[:-6]
     head = text.split(".", 1)[0]
@@ -329,6 +368,11 @@ listed = set()
 if args.points:
     with open(args.points) as channel:
         listed = {point_key(line.strip()) for line in channel if line.strip()}
+strict_points = set()
+if args.strict:
+    with open(args.strict) as channel:
+        strict_points = {point_key(line.strip()) for line in channel if line.strip()}
+    listed |= strict_points
 strays = sorted(listed - set(new_points))
 if strays:
     fail(f"listed points that are no compare point: {' '.join(strays[:8])}")
@@ -344,10 +388,23 @@ for bit, witness in enumerate(witnesses[:WIDTH // 2]):
         forced[start_key(name)].append((bit, int(value)))
 
 
+# Bias of each block of patterns: 0 is even, k > 0 ANDs k more words and k < 0 ORs them.
+# Uneven blocks reach the terms that even patterns almost never set, such as an OR of eight
+# full flags at 0 or a count at its top, so that a net is not taken for another by chance.
+BIASES = [0, 0, 1, -1, 2, -2, 4, -4]
+
+
 def starts(key):
     if key == "port:scan_en" or key.startswith("undriven:"):
         return 0
-    value = random.Random(f"{args.seed}:{key}").getrandbits(WIDTH)
+    generator = random.Random(f"{args.seed}:{key}")
+    size = WIDTH // len(BIASES)
+    value = 0
+    for index, bias in enumerate(BIASES):
+        word = generator.getrandbits(size)
+        for _ in range(abs(bias)):
+            word = word & generator.getrandbits(size) if bias > 0 else word | generator.getrandbits(size)
+        value |= word << (index * size)
     for bit, level in forced.get(key, ()):
         value = value | (1 << bit) if level else value & ~(1 << bit)
     return value
@@ -417,19 +474,26 @@ moves = []
 
 
 # Net of the routed design that carries a net of the patched design, building the gates
-# that have no twin there
-def carry(net):
+# that have no twin there. A strict cone takes no net by value, only the start points, so
+# that a point that a proof found wrong after a match by value is built exactly.
+copied = {}
+
+
+def carry(net, strict=False):
     value = new_values[net]
     key = new.start_key(net)
     if key is not None:
         if key not in start_nets:
             fail(f"no start point {key} in the routed design")
         return start_nets[key]
-    if safe(value) and value in by_value:
+    if strict and net in copied:
+        return copied[net]
+    if not strict and safe(value) and value in by_value:
         return by_value[value]
     name, pin = new.driver[net]
     master, pins, _ = new.cells[name]
-    inputs = {input_pin: carry(pins[input_pin]) for input_pin in new.function(master, pin)[0] if input_pin in pins}
+    inputs = {input_pin: carry(pins[input_pin], strict) for input_pin in new.function(master, pin)[0]
+              if input_pin in pins}
     cell = f"eco_cell_{len(created) + 1}"
     output = f"eco_net_{len(created) + 1}"
     connections = dict(inputs)
@@ -441,6 +505,8 @@ def carry(net):
         old.loads[input_net].append((cell, input_pin))
     old_values[output] = value
     by_value.setdefault(value, output)
+    if strict:
+        copied[net] = output
     return output
 
 
@@ -485,8 +551,34 @@ def propagate(forced):
     return trial
 
 
-# Drive the nets that the proof names from their new functions, moving every load that
-# they had before, where that mends points in simulation and breaks none
+# Drive a net of the routed design from a net's new function, moving every load that it had
+# before, where that mends points in simulation and breaks none
+redriven = set()
+
+
+def try_drive(routed_net, new_net, label):
+    trial = propagate({routed_net: new_values[new_net]})
+    touched = {key for key, net in old_points.items() if net in trial}
+    fixed = {key for key in touched if new_values[new_points[key]] == trial[old_points[key]]
+             and new_values[new_points[key]] != old_values[old_points[key]]}
+    broken = {key for key in touched if new_values[new_points[key]] != trial[old_points[key]]
+              and new_values[new_points[key]] == old_values[old_points[key]]}
+    if not fixed or broken:
+        say(f"leaving {label}: driven from {new_net} it mends {len(fixed)} points and breaks {len(broken)}")
+        return False
+    loads = list(old.loads.get(routed_net, ()))
+    source = carry(new_net)
+    if source == routed_net:
+        return False
+    for cell, pin in loads:
+        move(cell, pin, source)
+    refresh()
+    redriven.update(touched)
+    say(f"{label} takes its {len(loads)} loads to the function of {new_net}, mending {len(fixed)} points")
+    return True
+
+
+# Drive the nets that the proof names
 driven = 0
 if args.drive:
     with open(args.drive) as channel:
@@ -497,35 +589,153 @@ if args.drive:
         if routed_net is None or new_net is None:
             say(f"skipping {routed_name} from {new_name}, which one of the netlists lacks")
             continue
-        trial = propagate({routed_net: new_values[new_net]})
-        touched = {key for key, net in old_points.items() if net in trial}
-        fixed = {key for key in touched if new_values[new_points[key]] == trial[old_points[key]]
-                 and new_values[new_points[key]] != old_values[old_points[key]]}
-        broken = {key for key in touched if new_values[new_points[key]] != trial[old_points[key]]
-                  and new_values[new_points[key]] == old_values[old_points[key]]}
-        if not fixed or broken:
-            say(f"leaving {routed_name}: driven from {new_name} it mends {len(fixed)} points and breaks {len(broken)}")
-            continue
-        loads = list(old.loads.get(routed_net, ()))
-        source = carry(new_net)
-        if source == routed_net:
-            continue
-        for cell, pin in loads:
-            move(cell, pin, source)
-        refresh()
-        driven += 1
-        say(f"{routed_name} takes its {len(loads)} loads to the function of {new_name}, mending {len(fixed)} points")
+        driven += try_drive(routed_net, new_net, routed_name)
 
+
+# Nets of a cone back to its start points and to nets that the other design carries by value
+def cone(design, values, net, matched):
+    found = []
+    stack = [net]
+    seen_nets = set()
+    while stack:
+        current = stack.pop()
+        if current in seen_nets or design.start_key(current) is not None:
+            continue
+        seen_nets.add(current)
+        if matched(values[current]):
+            continue
+        found.append(current)
+        name, pin = design.driver[current]
+        master, pins, _ = design.cells[name]
+        stack.extend(pins[i] for i in design.function(master, pin)[0] if i in pins)
+    return found
+
+
+# Find more nets to drive. A new net that several wrong points read and that no routed net
+# carries is tried against the routed net nearest to it in value among those that the same
+# points read, so that a changed term such as a stall is mended where it is made, and the
+# cones behind it stay as they are.
+wrong_now = sorted(key for key in new_points if new_values[new_points[key]] != old_values[old_points[key]])
+readers = defaultdict(int)
+for key in wrong_now:
+    for net in cone(new, new_values, new_points[key], lambda value: safe(value) and value in by_value):
+        readers[net] += 1
+shared = sorted((net for net, count in readers.items() if count >= 2), key=lambda net: -readers[net])[:200]
+say(f"{len(wrong_now)} points wrong, {len(shared)} new nets read by two or more of them to try")
+if shared:
+    nearby = set()
+    for key in wrong_now:
+        nearby.update(cone(old, old_values, old_points[key], lambda value: False))
+    nearby = sorted(nearby)
+    tried = set()
+    for net in shared:
+        if all(new_values[new_points[key]] == old_values[old_points[key]] for key in wrong_now):
+            break
+        value = new_values[net]
+        best = min(nearby, key=lambda candidate: (old_values[candidate] ^ value).bit_count())
+        if (best, net) in tried or old_values[best] == value:
+            continue
+        tried.add((best, net))
+        if try_drive(best, net, best):
+            driven += 1
+            nearby = [candidate for candidate in nearby if candidate in old.driver]
+
+
+# Gate a point whose new value is its old value with some cases cleared, such as a read
+# that now gives zero past the end of an array: one AND gate with a net that holds exactly
+# the cases kept, where the cone would otherwise be built again. The gate net is looked for
+# among the nets of both designs, and the one found first is tried first for the next point.
+GATE_CELL = "AND2x2_ASAP7_75t_L"
+TWO_INPUT = {"NAND2x1_ASAP7_75t_L": lambda a, b: ~(a & b) & MASK, "NOR2x1_ASAP7_75t_L": lambda a, b: ~(a | b) & MASK,
+             "AND2x2_ASAP7_75t_L": lambda a, b: a & b, "OR2x2_ASAP7_75t_L": lambda a, b: a | b}
+gates = []
+gated = 0
+
+
+def add_cell(master, inputs, value, source):
+    cell = f"eco_cell_{len(created) + 1}"
+    output = f"eco_net_{len(created) + 1}"
+    connections = dict(inputs)
+    connections["Y"] = output
+    created[cell] = (master, connections, source)
+    old.cells[cell] = [master, dict(connections), cell]
+    old.driver[output] = (cell, "Y")
+    old_values[output] = value
+    return output
+
+
+# Start points of a net's cone in the patched design
+def supports(net):
+    found = set()
+    stack = [net]
+    visited = set()
+    while stack:
+        current = stack.pop()
+        if current in visited:
+            continue
+        visited.add(current)
+        if new.start_key(current) is not None:
+            found.add(current)
+            continue
+        name, pin = new.driver[current]
+        master, pins, _ = new.cells[name]
+        stack.extend(pins[i] for i in new.function(master, pin)[0] if i in pins)
+    return sorted(found)
+
+
+# Net of the routed design that is 1 wherever the point is 1 and 0 wherever only its old
+# value is 1: a gate found before, a net of either design, or a two-input gate of the
+# point's start points
+def find_gate(net, wanted, kept):
+    def fits(value):
+        return value != wanted and value & wanted == wanted and value & kept & ~wanted & MASK == 0 and safe(value)
+    for value, routed in gates:
+        if fits(value):
+            return routed
+    for candidate, value in list(new_values.items()) + list(old_values.items()):
+        if fits(value):
+            routed = carry(candidate) if candidate in new_values and candidate in new.driver else candidate
+            gates.insert(0, (value, routed))
+            return routed
+    starts_of = supports(net)
+    for first_index, first in enumerate(starts_of):
+        for second in starts_of[first_index + 1:]:
+            for master, function in TWO_INPUT.items():
+                value = function(new_values[first], new_values[second])
+                if fits(value):
+                    routed = add_cell(master, {"A": carry(first), "B": carry(second)}, value, f"{first} {second}")
+                    gates.insert(0, (value, routed))
+                    say(f"gate net {routed} built as {master} of {first} and {second}")
+                    return routed
+    return None
+
+
+wrong = sorted(key for key in new_points if new_values[new_points[key]] != old_values[old_points[key]]
+               and key.startswith("register:") and key not in strict_points)
+for key in wrong:
+    wanted = new_values[new_points[key]]
+    kept = old_values[old_points[key]]
+    if wanted & ~kept & MASK or not safe(wanted):
+        continue
+    gate = find_gate(new_points[key], wanted, kept)
+    if gate is None:
+        continue
+    output = add_cell(GATE_CELL, {"A": old_points[key], "B": gate}, wanted, gate)
+    move(key.split(":", 1)[1], "D", output)
+    gated += 1
+if gated:
+    refresh()
+say(f"{gated} points gated with {len(gates)} gate nets")
 
 # Rebuild the cone of every point still wrong, and of each point that the proof names
 # where simulation cannot tell
 wrong = {key for key in new_points if new_values[new_points[key]] != old_values[old_points[key]]}
-wrong |= listed - seen
-say(f"{len(wrong)} points to rebuild after {driven} nets were driven anew")
+wrong |= listed - seen - redriven
+say(f"{len(wrong)} points to rebuild after {driven} nets were driven anew, {len(strict_points)} of them gate by gate")
 for key in sorted(wrong):
     if key.startswith("port:"):
         fail(f"output {key[5:]} changes, which this stage does not rewire")
-    source = carry(new_points[key])
+    source = carry(new_points[key], key in strict_points)
     if key.startswith("block:"):
         cell, pin = key[6:].split("/", 1)
     else:
@@ -540,12 +750,18 @@ if left:
     fail(f"{len(left)} points still differ in simulation after the patch: {' '.join(left[:8])}")
 say(f"all {len(new_points)} points agree in simulation")
 
-# Write the patch, in names of the routed database
+# Write the patch, in names of the routed database: the added registers with their final
+# data input, the new gates, and the pins that move
 with open(f"{args.out}/patch.txt", "w") as channel:
+    for name in added:
+        master, connections, token = old.cells[name]
+        pins = " ".join(f"{pin} {{{connections[pin]}}}" for pin in ("D", "QN"))
+        channel.write(f"register {{{token}}} {master} {added_clocks[name]} {{{pins}}}\n")
+    moves = [entry for entry in moves if entry[0] not in added]
     for cell, (master, connections, source) in created.items():
         pins = " ".join(f"{pin} {{{net}}}" for pin, net in sorted(connections.items()))
         channel.write(f"cell {cell} {master} {{{pins}}}\n")
     for cell, pin, net in moves:
         channel.write(f"move {{{old.cells[cell][2]}}} {pin} {{{net}}}\n")
 old.write(f"{args.out}/patched_routed.v")
-say(f"{len(created)} cells to add and {len(moves)} pins to move, in {args.out}/patch.txt")
+say(f"{len(added)} registers and {len(created)} cells to add and {len(moves)} pins to move, in {args.out}/patch.txt")

@@ -94,10 +94,41 @@ reason = "held from before the request or acknowledge rises until after it falls
 [frozen]
 start = "build/tsb_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# Written from build/tsb_top_eco/changes.txt of the ECO run: the gates that the patch swept
-# (removed) and the resized drivers of its nets that legalization moved
-except = ["_46777_", "_46779_", "_69292_", "load_slew85352", "load_slew92967", "_46265_", "_46695_", "_46740_", "_46771_", "_46772_", "_46776_", "_46780_", "_46781_", "_46784_", "remap48238", "remap67231", "remap67308", "remap67329", "remap72362"]
-reason = "the patch sweeps the gates of the changed cones that drive nothing any more, and the repair resizes the drivers of the patched nets, which legalization then moves"
+# Written from build/tsb_top_eco/changes.txt of the release 1.1 run. The patch sweeps the
+# row input's old read gates and the rotator's old stall gates, which drive nothing once the
+# patched cones take their loads. The repair of the paths that still missed after the patch
+# (the stall into the rotator's full flags and clock gate enables, and the row address into
+# s1_line) removes, resizes and moves cells on those paths, and legalization moves the
+# resized drivers of the patched nets.
+except = [
+  # swept by the patch
+  "_53164_", "_53213_", "_53903_", "_53904_", "_53905_", "_53906_", "_53907_", "_72097_", "remap48433",
+  "remap48531", "remap49243", "remap49244", "remap67338", "remap67339",
+  # removed by the repair of the late paths
+  "load_slew103337", "load_slew92684", "load_slew92795", "load_slew93331", "load_slew94337", "rebuffer10260",
+  "rebuffer24283", "rebuffer3077", "rebuffer31930", "rebuffer31951", "rebuffer34225", "rebuffer34266",
+  "rebuffer34329", "rebuffer4049", "rebuffer4050", "rebuffer4051", "rebuffer41589", "rebuffer41745",
+  "rebuffer4183", "rebuffer4185", "rebuffer4186", "rebuffer48722", "rebuffer49372", "rebuffer49429",
+  "rebuffer7923", "wire100273", "wire101252", "wire101258", "wire102027", "wire93558", "wire93800",
+  "wire93879", "wire94123", "wire94129", "wire95127", "wire98417", "wire98743", "wire98779", "wire98935",
+  # moved by the repair and by legalization of the resized cells
+  "_46235_", "_46266_", "_46695_", "_46721_", "_46740_", "_46772_", "_46776_", "_46781_", "_46784_",
+  "_46806_", "_46916_", "_47969_", "_48222_", "_48390_", "_49073_", "_49076_", "_49108_", "_49116_",
+  "_49124_", "_49134_", "_49170_", "_53130_", "_53163_", "_53178_", "_53404_", "_53567_", "_53587_",
+  "_53902_", "_56415_", "_67776_", "_67811_", "_68092_", "_68161_", "_68164_", "_68346_", "_68390_",
+  "_68515_", "hold52229", "hold52253", "hold52316", "load_slew103341", "load_slew35006", "load_slew35007",
+  "load_slew35461", "load_slew36415", "load_slew40434", "load_slew40435", "load_slew92425", "load_slew92466",
+  "load_slew92492", "load_slew93277", "load_slew94339", "load_slew95318", "load_slew98725", "rebuffer15860",
+  "rebuffer17141", "rebuffer24282", "rebuffer25203", "rebuffer25204", "rebuffer30305", "rebuffer30365",
+  "rebuffer30405", "rebuffer30486", "rebuffer31952", "rebuffer34252", "rebuffer40890", "rebuffer41590",
+  "rebuffer41746", "rebuffer4184", "rebuffer46554", "rebuffer46565", "rebuffer46568", "rebuffer48067",
+  "rebuffer48132", "rebuffer8795", "remap46854", "remap48152", "remap48287", "remap48441", "remap48442",
+  "remap48455", "remap48555", "remap49248", "remap49283", "remap67196", "remap67231", "remap67308",
+  "remap67462", "remap72366", "remap72369", "remap72458", "wire100599", "wire100849", "wire102589",
+  "wire93585", "wire93610", "wire93945", "wire95374", "wire96846", "wire96848", "wire97535", "wire97853",
+  "wire99207",
+]
+reason = "the patch sweeps the gates of the changed cones that drive nothing any more, and the repair removes, resizes and moves cells on the paths through the new stall term and the rebuilt s1_line end that missed setup after the patch, which legalization then moves"
 
 # Refill rates after the buffer fills, one [[goal]] for each FIGURE line that the bench's refill
 # cases print, at the rates that the specification promises once the fix is specified

@@ -6,12 +6,14 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 report_slack patch "release 1.0"
 
-# Read the patch: new cells with their pins, and pins that move to another net
+# Read the patch: new registers and cells with their pins, and pins that move to another net
+set registers {}
 set cells {}
 set moves {}
 set channel [open $::env(PATCH)]
 foreach line [split [read $channel] \n] {
   switch -- [lindex $line 0] {
+    register { lappend registers [lrange $line 1 end] }
     cell { lappend cells [lrange $line 1 end] }
     move { lappend moves [lrange $line 1 end] }
     "" {}
@@ -19,7 +21,7 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
-puts "patch: [llength $cells] cells to add, [llength $moves] pins to move"
+puts "patch: [llength $registers] registers and [llength $cells] cells to add, [llength $moves] pins to move"
 
 remove_fillers
 global_route -start_incremental
@@ -40,8 +42,28 @@ proc patch_net {token} {
   return $net
 }
 
-# Add the cells
+# Add each register as the scan flop that the scan swap gives its flop, under the name that
+# synthesis gave it. Its clock, scan input and scan enable are joined once it is placed.
 set added [dict create]
+set added_registers {}
+foreach entry $registers {
+  lassign $entry token master_name root pins
+  set scan_name [scan_twin $master_name]
+  set master [$db findMaster $scan_name]
+  if {$master eq "NULL"} {
+    error "patch: no scan flop $scan_name for $master_name"
+  }
+  set name [db_name $token]
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin net_token} $pins {
+    [$inst findITerm $pin] connect [patch_net $net_token]
+  }
+  dict set added $name 1
+  lappend added_registers [list $inst $root]
+  puts "patch: register $name as $scan_name on $root"
+}
+
+# Add the cells
 foreach entry $cells {
   lassign $entry name master_name pins
   set master [$db findMaster $master_name]
@@ -75,11 +97,12 @@ foreach entry $moves {
 
 # Sweep the logic that drives nothing now, back from the nets that lost their loads
 set removed 0
+set gone [dict create]
 set swept_masters [dict create]
 while {[llength $left]} {
   set net [lindex $left 0]
   set left [lrange $left 1 end]
-  if {[llength [$net getBTerms]]} {
+  if {[dict exists $gone $net] || [llength [$net getBTerms]]} {
     continue
   }
   set driver ""
@@ -117,6 +140,7 @@ while {[llength $left]} {
   dict incr swept_masters [$master getName]
   odb::dbInst_destroy $driver
   dict unset touched [$net getName]
+  dict set gone $net 1
   odb::dbNet_destroy $net
   incr removed
 }
@@ -125,35 +149,8 @@ dict for {master count} $swept_masters {
   puts "patch: swept $count $master"
 }
 
-# Start each new cell at the middle of the pins that it joins, inputs first as written
-foreach entry $cells {
-  set inst [$block findInst [lindex $entry 0]]
-  set x 0
-  set y 0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {[$other getInst] eq $inst} {
-        continue
-      }
-      lassign [$other getAvgXY] found other_x other_y
-      if {$found} {
-        set x [expr {$x + $other_x}]
-        set y [expr {$y + $other_y}]
-        incr count
-      }
-    }
-  }
-  if {!$count} {
-    error "patch: [$inst getName] joins no placed pin"
-  }
-  $inst setLocation [expr {int($x / $count)}] [expr {int($y / $count)}]
-  $inst setPlacementStatus PLACED
-}
+# Place the new cells and registers where the placed pins that they join pull them
+place_new_cells [dict keys $added]
 
 # Legalize the new cells alone
 set held [lock_others $added]
@@ -161,9 +158,30 @@ detailed_placement
 release_held $held
 check_placement
 
+# Clock each new register from the leaf of the nearest flop with the same clock and gate,
+# and link it into the chain between the nearest flop and the one before it
+foreach entry $added_registers {
+  lassign $entry inst root
+  set leaf [join_clock $inst $root]
+  dict set touched $leaf 1
+  foreach net [join_chain $inst] {
+    dict set touched $net 1
+  }
+}
+
+# Write the chain list that the scan shift reads
+write_chains $scan_domains $::env(BUILD)/scan_chains.txt
+
 # Route the changed nets on the grid
 puts "patch: [open_nets [dict keys $touched]] routed nets opened, [dict size $touched] nets changed"
 global_route -end_incremental
+
+# Time the patch on the grid routes, before any repair
+estimate_parasitics -global_routing
+puts [format "patch: on the grid routes, WNS %.1f ps, TNS %.1f ps, worst hold %.1f ps" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+  > $::env(BUILD)/patch.timing.rpt
 
 set channel [open $::env(BUILD)/patch.nets w]
 puts $channel [join [lsort [dict keys $touched]] \n]

@@ -73,6 +73,40 @@ if {$setup < $patch_setup_margin || $hold < $patch_hold_margin || $over > 0} {
   repair_design -slew_margin 5 -cap_margin 5
   set_case_analysis 0 $scan_ports
   repair_timing -setup -setup_margin $patch_setup_margin -repair_tns 100
+  puts [format "repair: held to the patch, WNS %.1f ps on the grid routes" [sta::worst_slack -max]]
+
+  # Free the logic cells and nets of the paths that still miss, which run through cells that
+  # the patch did not touch, and repair setup again. Each of these cells that the repair
+  # resizes or buffers is an exception of the frozen layout.
+  if {[sta::worst_slack -max] < $patch_setup_margin} {
+    set path_cells [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $patch_setup_margin] {
+      foreach point [get_property $path points] {
+        set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+        if {$inst ne "NULL" && [$inst isDoNotTouch] && ![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]] \
+            && ![string match clkbuf* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+          dict set path_cells $inst 1
+        }
+      }
+    }
+    set path_nets [dict create]
+    foreach inst [dict keys $path_cells] {
+      $inst setDoNotTouch 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$iterm isOutputSignal]} {
+          $net setDoNotTouch 0
+          dict set path_nets $net 1
+        }
+      }
+    }
+    set held_cells [lmap inst $held_cells {expr {[dict exists $path_cells $inst] ? [continue] : $inst}}]
+    set held_nets [lmap net $held_nets {expr {[dict exists $path_nets $net] ? [continue] : $net}}]
+    puts "repair: [dict size $path_cells] cells of late paths freed"
+    repair_timing -setup -setup_margin $patch_setup_margin -repair_tns 100
+    puts [format "repair: with the late paths free, WNS %.1f ps on the grid routes" [sta::worst_slack -max]]
+  }
   unset_case_analysis [get_ports scan_en]
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $patch_hold_margin
@@ -107,6 +141,9 @@ if {$setup < $patch_setup_margin || $hold < $patch_hold_margin || $over > 0} {
   }
   puts "repair: [dict size $changed] cells added or resized, [open_nets [dict keys $nets]] routed nets opened"
   global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts [format "repair: on the grid routes, WNS %.1f ps, TNS %.1f ps, worst hold %.1f ps" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
   set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
   detailed_route {*}$route_args -output_drc $::env(BUILD)/repair.drc.rpt -verbose 1
