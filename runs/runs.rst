@@ -665,3 +665,13 @@ without the banks. Figures that rest on the SRAM's typical view are estimates.
      - 0 (sign-off, 337 of 1,682 windows)
      - 13,350 of the top's own cells
      - 90,734
+   * - 030
+     - ``tsb_top`` ECO
+     - release 1.1 functional ECO of release 1.0's routed top, ``--only logic`` and ``--only timing`` PASS
+     - +5.5 (sign-off +12.8)
+     - 0
+     - +9.9 (sign-off +9.5 at FF in shift)
+     - not measured
+     - 0 (router)
+     - not measured
+     - 91,455
