@@ -119,7 +119,9 @@ Checks
      - PASS: size, structure, equiv, crossings, frozen, rtl (64 of 43,067
        points rest on random cycles)
    * - ``signoff run --only timing``
-     - PASS: electrical, parasitics, slack (36 of 36), corners
+     - PASS: electrical, parasitics, slack (36 of 36), corners. The audits
+       of the constraints in each mode had not ended when this record was
+       written, so the run has no verdict here.
    * - ``equiv-eco``
      - PASS in 14 s
    * - ``scan-check-eco``

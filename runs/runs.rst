@@ -667,7 +667,7 @@ without the banks. Figures that rest on the SRAM's typical view are estimates.
      - 90,734
    * - 030
      - ``tsb_top`` ECO
-     - release 1.1 functional ECO of release 1.0's routed top, ``--only logic`` and ``--only timing`` PASS
+     - release 1.1 functional ECO of release 1.0's routed top, ``--only logic`` PASS, ``--only timing`` slack, electrical, parasitics and corners PASS
      - +5.5 (sign-off +12.8)
      - 0
      - +9.9 (sign-off +9.5 at FF in shift)
