@@ -397,7 +397,8 @@ review.
        tile streams on one page while its response arrives, behind 0 to 7
        slow pages (60 cycles) of an older tile, with the stream page
        faulting in rounds 3 and 6; then the entry check of bank 0, which
-       starts with a core reset (section Entry check)
+       starts with a core reset (section Entry check); then 16 live one-row
+       tiles on faulting pages, held unflushed until all have reported
      - translation rules, faults and their flushes, review cases on page
        slots and on slots with no end of life; a row that looks up a pending
        slot just before its response, on each of the 8 slots; the done
@@ -406,7 +407,8 @@ review.
        committed and uncommitted lines, the select below the tail, tags on
        the idle commit port, drains ahead of younger lines, faulted lines
        whose slot is used again, and the youngest of several copies below
-       the tail
+       the tail; the done fault flag from each of the 16 places of the
+       descriptor table, which consecutive tiles take in turn
      - none; prints request and invalidation counts and the answers of each
        pass of the entry check
    * - ``flush``
@@ -443,9 +445,11 @@ review.
        flushes, retries and a protocol error, each counter cleared by a
        write, lines written with ``parity_inject`` read by queries and
        drains, the same with ``parity_check`` off, and accesses during a long
-       core reset
+       core reset; a write of ``CTRL`` and a packet for another node sent
+       6 ring cycles into a ring reset of 19 cycles
      - register map, counters, ``ERR_PARITY``, poison on both read paths,
-       error responses
+       error responses, packets dropped during a ring reset with the ring
+       outputs idle and ``CTRL`` unchanged
      - none
    * - ``reset``
      - random inputs with both resets high, then both resets; a core reset
@@ -658,9 +662,71 @@ check claims them.
   other entry carries the tag, because a tag is used again only after its
   tile has drained or has been flushed.
 
+At the top the check plants faults anywhere in the RTL, banks included. The
+release draw (``signoff run signoff/tsb_top.toml --only mutants`` with the
+default seed) left three survivors, 13 and 18 of the draw over all modules and
+92 of the control draw. Two of them change what the ports show, and the bench
+now catches them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - fault
+     - run and check that fails
+   * - 18
+     - the output gate of the ring reset synchronizer takes the port term
+       inverted, so with ``scan_mode`` low the ring node never resets. The
+       bench starts every flop at 0, which is the node's reset state, and
+       a transfer in flight at a ring reset ends within the reset grace, so
+       only a packet that arrives during a ring reset shows the fault. The
+       node passes it on or answers it, and a write reaches ``CTRL``.
+     - ``ring``, packets during a ring reset: ring outputs active during the
+       reset, and ``CTRL`` read back with ``parity_check`` changed
+   * - 92
+     - the done fault flag leaves out place 14 of the descriptor table, so a
+       faulted tile reported from that place reads as not faulted. No
+       faulted tile of the earlier runs was reported from place 14.
+     - ``translate``, 16 live faulted tiles: the fifteenth is reported done
+       without a fault
+
+Mutant 13 changes nothing that the ports show. It sets bit 5 of the response
+broadcast to 0 where the translation sequencer hands a response to the row at
+its page lookup (``hit_captured``). A row part that looks up pending slot 5 in
+the cycle in which that slot's response is sampled then leaves the lookup
+waiting on slot 5, with no PA and no fault, where it would carry both. The
+response still reaches the part's entry and its tile, as follows.
+
+- The broadcast register loads at the same edge as the part's bank write
+  registers, so the bank registers both at the next edge. An entry allocated
+  for a write that waits on the slot being broadcast takes the PA and fault
+  of the broadcast (``write_takes_xlate`` in the bank entries), which are
+  those the part would have carried.
+- A part that merges adds only word enables and data to its entry, so the
+  entry's translation is the same with or without the fault.
+- In the descriptor table, the fault books a wait on slot 5 for the tile one
+  edge after the part leaves the rotator. The wait clear of slot 5, which
+  follows the broadcast by one edge, removes it at the next edge and sets the
+  tile's fault flag from the response. The tile cannot be reported in the
+  cycle between, because the part's own row is counted as written at that
+  next edge at the earliest. The fault flag is read only with the done
+  report and by a commit, which comes after it.
+- If ``tlb_inval`` is sampled with the response, the slot is freed, and a
+  younger row can take slot 5 in the next cycle. Its wait is booked at the
+  edge of the clear and wins over it, as it does without the fault.
+
+This rests on reasoning. A copy of the RTL with the fault in place and a
+count of the cycles in which it acts (a row part taking pending slot 5 in the
+cycle of its response) meets it 58 times in the twelve runs, in 54 parts that
+allocate and 4 that merge, and every run passes. None of these responses
+carries a fault or meets ``tlb_inval``, so those two cases rest on the
+argument alone.
+
 What is not checked
 -------------------
 
+- That mutant 13 of the top changes nothing at the ports. The argument in
+  section Mutants is not backed by a proof.
 - Counter saturation at 0xFFFF, which takes 65,535 events.
 - Every entry of the banks other than bank 0. The entry check fills bank 0
   only, and the eight banks are copies of one module.

@@ -1138,6 +1138,7 @@ module tsb_tb;
     every_entry_phase(0);
     faulted_entry_phase(0);
     select_entry_phase(0);
+    fault_every_descriptor();
   endtask
 
   // Wait for the done report, or the drained report, of every tile in a list
@@ -1441,6 +1442,38 @@ module tsb_tb;
       held[i].commit_hold = 0;
     end
     wait_quiet(4000, label);
+  endtask
+
+  // Sixteen live tiles on faulting pages. The descriptor table gives consecutive tiles consecutive places,
+  // so each of its 16 places reports a faulted tile once.
+  task automatic fault_every_descriptor();
+    bench_tile held[$];
+    bench_tile tile;
+
+    // Hold the faulted tiles unflushed until all 16 have reported
+    wait_quiet(4000, "traffic before the faulted descriptors");
+    env.lsu.auto_flush_faults = 0;
+    for (int i = 0; i < MAX_LIVE_TILES; i++) begin
+      env.model.set_fault(FIRST_PAGE + 36'(1024 + i), 1);
+      tile_base = page_base(1024 + i) + address_t'(64 * i);
+      tile = tile_at(tile_base, 64, 1, 16);
+      held.push_back(tile);
+      add(tile);
+    end
+    wait_tiles(held, 0, "tiles on faulting pages in every descriptor");
+    foreach (held[i]) begin
+      if (!held[i].fault) begin
+        env.fail($sformatf("tile %0d, faulted tile %0d of 16, was reported done without a fault", held[i].tag, i + 1));
+      end
+    end
+    $display("cycle %0d: 16 live tiles on faulting pages reported done", env.cycle);
+
+    // Flush them all
+    env.lsu.auto_flush_faults = 1;
+    wait_quiet(4000, "faulted tiles in every descriptor");
+    for (int i = 0; i < MAX_LIVE_TILES; i++) begin
+      env.model.set_fault(FIRST_PAGE + 36'(1024 + i), 0);
+    end
   endtask
 
   // The select below the tail, with the youngest copy of a line in the same group of four entries, in a
@@ -1977,6 +2010,36 @@ module tsb_tb;
     join
     step_ring(6);
     check_registers("ring access in a core reset");
+    ring_reset_packets();
+  endtask
+
+  // Packets that arrive during a ring reset are dropped: no output rises, and a write of CTRL does not land
+  task automatic ring_reset_packets();
+    ring_packet_t packet;
+    after_ring_falling_edge();
+    ring_rst_n = 0;
+    env.ring.enter_reset();
+
+    // Send a write for this node and a packet for another once the reset has reached the node
+    step_ring(RESET_GRACE);
+    packet = '0;
+    packet.id = NODE;
+    packet.write = 1;
+    packet.addr = 4'(REG_CTRL);
+    packet.data = env.model.ctrl ^ 32'h1;
+    env.ring.reset_requests.push_back(packet);
+    packet.id = NODE + 6'd1;
+    env.ring.reset_requests.push_back(packet);
+
+    // Keep the reset for longer than the write would take to be answered
+    step_ring(12);
+    after_ring_falling_edge();
+    ring_rst_n = 1;
+    step_ring(4);
+    after_ring_falling_edge();
+    env.ring.leave_reset();
+    ring_check(REG_CTRL);
+    $display("cycle %0d: packets sent during a ring reset, CTRL read back", env.cycle);
   endtask
 
   // Random traffic of every kind, for resets to cut into

@@ -1197,6 +1197,7 @@ package tsb_tb_pkg;
     tsb_env env;
     logic [5:0] node;
     ring_packet_t requests[$];
+    ring_packet_t reset_requests[$];
     bit busy;
     ring_packet_t sent;
     int sent_cycle;
@@ -1277,6 +1278,13 @@ package tsb_tb_pkg;
       ring_packet_t packet;
       packet = '0;
       driving = 0;
+
+      // Send packets that a ring reset must drop, without waiting for a response
+      if (in_reset && reset_requests.size() > 0) begin
+        packet = reset_requests.pop_front();
+        packet.valid = 1;
+        return packet;
+      end
       if (!in_reset && !busy && requests.size() > 0) begin
         packet = requests.pop_front();
         packet.valid = 1;
