@@ -446,7 +446,7 @@ review.
        write, lines written with ``parity_inject`` read by queries and
        drains, the same with ``parity_check`` off, and accesses during a long
        core reset; a write of ``CTRL`` and a packet for another node sent
-       6 ring cycles into a ring reset of 19 cycles
+       6 ring cycles into a ring reset of 18 cycles
      - register map, counters, ``ERR_PARITY``, poison on both read paths,
        error responses, packets dropped during a ring reset with the ring
        outputs idle and ``CTRL`` unchanged
@@ -666,7 +666,9 @@ At the top the check plants faults anywhere in the RTL, banks included. The
 release draw (``signoff run signoff/tsb_top.toml --only mutants`` with the
 default seed) left three survivors, 13 and 18 of the draw over all modules and
 92 of the control draw. Two of them change what the ports show, and the bench
-now catches them.
+now catches them. With these checks the top's draw catches 29 of 30 mutants and
+20 of 20 in control logic (on commit 755b740, 945 s at ``-j 3``), against 28
+and 19 without them.
 
 .. list-table::
    :header-rows: 1
