@@ -14,6 +14,30 @@ module tsb_tb;
   localparam longint unsigned FIRST_PAGE = 36'h00001_0000;
   localparam int CONFLICT_PHASES = 16;
 
+  // Rows and lines per 1000 cycles that each stream keeps after a fill, at the two acknowledgement
+  // latencies of the refill phases (specification, section Throughput)
+  localparam int REFILL_STREAMS = 4;
+  localparam int REFILL_LATENCY [2] = '{12, 13};
+  localparam int REFILL_RATE [REFILL_STREAMS][2] = '{'{1000, 963}, '{1000, 1000}, '{1000, 1000}, '{980, 960}};
+  localparam int REFILL_TILES = 90;
+  localparam int REFILL_SETTLE = 200;
+  localparam int REFILL_WINDOW = 600;
+
+  // Lines per 1000 cycles under constant contention for streams whose lines alternate between two banks
+  localparam int CONTENDED_2K_RATE = 937;
+  localparam int STRIDE2K_CONTENDED_WINDOW = 1600;
+  localparam int STRIDE2K_QUIET_WINDOW = 600;
+  localparam int SHORT_TILES = 1200;
+  localparam int SHORT_TILE_ACK = 1;
+  localparam int SHORT_TILE_CONTENDED_WINDOW = 1600;
+
+  // Page-crossing tiles and the overdue queries that must meet them
+  localparam int CROSSING_TILES = 16;
+  localparam int CROSSING_OVERDUE_MIN = 20;
+
+  // Latency of a query with no query ahead of it that waits for a row in the first stage
+  localparam int STALLED_QUERY_LIMIT = FWD_LATENCY + FWD_REFUSAL_LIMIT;
+
   logic clk;
   logic rst_n;
   logic ring_clk;
@@ -700,6 +724,156 @@ module tsb_tb;
       env.lsu.query_older_percent = older_percent;
       env.lsu.query_percent = query_percent;
     end
+  endtask
+
+  // Queries to both banks of the running 2 KB stream at one acknowledgement latency, then none
+  task automatic stride2k_latency_phase(int latency);
+    int rows_rate;
+    int lines_rate;
+    int drained_rate;
+    string name;
+    name = $sformatf("stride2k_ack%0d", latency);
+    env.l2.ack_min = latency;
+    env.l2.ack_max = latency;
+    step(100);
+
+    // Keep a query to the stream's banks in the queue, with no older tile so that none is answered retry
+    env.lsu.query_targets = env.recent_lines;
+    env.lsu.query_target_tag = 0;
+    env.lsu.query_target_older = 0;
+    env.lsu.query_percent = 100;
+    $display("cycle %0d: 2 KB stream at acknowledgement latency %0d with a query to its banks in every cycle", env.cycle, latency);
+    measure(STRIDE2K_CONTENDED_WINDOW, rows_rate, lines_rate, drained_rate);
+    $display("FIGURE %s_contended_lines_per_kcycle %0d", name, lines_rate);
+    if (lines_rate < CONTENDED_2K_RATE) begin
+      env.fail($sformatf("2 KB stream at acknowledgement latency %0d drained %0d lines per 1000 cycles with queries to its banks, below %0d",
+               latency, lines_rate, CONTENDED_2K_RATE));
+    end
+
+    // Stop the queries and let the stream find its phase again
+    env.lsu.query_percent = 0;
+    env.lsu.query_targets.delete();
+    env.lsu.query_target_tag = -1;
+    env.lsu.query_target_older = 1;
+    step(100);
+    measure(STRIDE2K_QUIET_WINDOW, rows_rate, lines_rate, drained_rate);
+    $display("FIGURE %s_after_queries_rows_per_kcycle %0d", name, rows_rate);
+    $display("FIGURE %s_after_queries_lines_per_kcycle %0d", name, lines_rate);
+    if (rows_rate < 1000 || lines_rate < 1000) begin
+      env.fail($sformatf("2 KB stream at acknowledgement latency %0d ran %0d rows and %0d lines per 1000 cycles once the queries stopped",
+               latency, rows_rate, lines_rate));
+    end
+    if (env.lsu.backlog.size() == 0) begin
+      env.fail($sformatf("2 KB stream ended within its windows at acknowledgement latency %0d", latency));
+    end
+  endtask
+
+  // Back-to-back tiles of 2 rows at one base, whose lines alternate between two banks, then a query to one of
+  // those banks in every cycle
+  task automatic short_tile_phase();
+    int rows_rate;
+    int lines_rate;
+    int drained_rate;
+    int start_rows;
+    start_rows = env.rows_total;
+    env.l2.ack_min = SHORT_TILE_ACK;
+    env.l2.ack_max = SHORT_TILE_ACK;
+    for (int i = 0; i < SHORT_TILES; i++) begin
+      add(tile_at(page_base(40) + address_t'(64 * 2), 64, 2, 16));
+    end
+    wait_rows(start_rows + 200);
+    measure(400, rows_rate, lines_rate, drained_rate);
+    $display("FIGURE short_tiles_rows_per_kcycle %0d", rows_rate);
+    $display("FIGURE short_tiles_lines_per_kcycle %0d", lines_rate);
+    if (rows_rate < 1000 || lines_rate < 1000) begin
+      env.fail($sformatf("2-row tiles at one base ran %0d rows and %0d lines per 1000 cycles, below one per cycle", rows_rate, lines_rate));
+    end
+    env.lsu.query_targets = '{pa_line(page_base(40) + address_t'(64 * 2))};
+    env.lsu.query_target_tag = 0;
+    env.lsu.query_target_older = 0;
+    env.lsu.query_percent = 100;
+    $display("cycle %0d: 2-row tiles with a query to bank %0d in every cycle", env.cycle, bank_of(env.lsu.query_targets[0]));
+    measure(SHORT_TILE_CONTENDED_WINDOW, rows_rate, lines_rate, drained_rate);
+    $display("FIGURE short_tiles_contended_lines_per_kcycle %0d", lines_rate);
+    if (lines_rate < CONTENDED_2K_RATE) begin
+      env.fail($sformatf("2-row tiles with queries to one bank drained %0d lines per 1000 cycles, below %0d", lines_rate, CONTENDED_2K_RATE));
+    end
+    if (env.lsu.backlog.size() == 0) begin
+      env.fail("2-row tiles ended within their contended window");
+    end
+    env.lsu.query_percent = 0;
+    env.lsu.query_targets.delete();
+    env.lsu.query_target_tag = -1;
+    env.lsu.query_target_older = 1;
+    drop_program();
+    wait_quiet(4000, "2-row tiles");
+  endtask
+
+  // Tile of a refill stream: 2 KB and 512 B pitches walked as one matrix, a 64 B pitch with every tile at
+  // one base, and back-to-back tiles of one contiguous stream
+  function automatic bench_tile refill_tile(int stream, int index);
+    bench_tile tile;
+    case (stream)
+      0: tile_base = page_base(0) + address_t'(16 * 2048 * index);
+      1: tile_base = page_base(0) + address_t'(16 * 512 * index);
+      2: tile_base = page_base(60) + address_t'(64 * 3);
+      default: tile_base = page_base(0) + address_t'(1024 * index);
+    endcase
+    tile = new(tile_base, (stream == 0) ? 2048 : (stream == 1) ? 512 : 64, 16, 16);
+    return tile;
+  endfunction
+
+  // Withhold L2 credits until the rows stop, release them, and measure the stream once it has settled
+  task automatic refill_phase(int stream, int latency_index);
+    string names[REFILL_STREAMS];
+    string name;
+    int latency;
+    int rows_rate;
+    int lines_rate;
+    int drained_rate;
+    int start;
+    int last_rows;
+    int still;
+    names = '{"refill2k", "refill512", "refill64", "refill_tiles"};
+    latency = REFILL_LATENCY[latency_index];
+    name = $sformatf("%s_ack%0d", names[stream], latency);
+    env.l2.ack_min = latency;
+    env.l2.ack_max = latency;
+    env.l2.credit_hold = 1;
+    for (int i = 0; i < REFILL_TILES; i++) begin
+      add(refill_tile(stream, i));
+    end
+
+    // The buffer is full once no row has been taken for a while
+    start = env.cycle;
+    last_rows = env.rows_total;
+    still = 0;
+    while (still < 40) begin
+      step(1);
+      still++;
+      if (env.rows_total != last_rows) begin
+        last_rows = env.rows_total;
+        still = 0;
+      end
+      if (env.cycle - start > 4000) begin
+        env.fail($sformatf("%s: rows never stopped while the L2 withheld its credits", name));
+        finish_run();
+      end
+    end
+    $display("cycle %0d: %s full with %0d lines buffered, credits released", env.cycle, name, env.model.expected.size());
+    env.l2.credit_hold = 0;
+    step(REFILL_SETTLE);
+    measure(REFILL_WINDOW, rows_rate, lines_rate, drained_rate);
+    $display("FIGURE %s_rows_per_kcycle %0d", name, rows_rate);
+    $display("FIGURE %s_lines_per_kcycle %0d", name, lines_rate);
+    if (env.lsu.backlog.size() == 0) begin
+      env.fail($sformatf("%s: stream ended within its window", name));
+    end
+    if (rows_rate < REFILL_RATE[stream][latency_index] || lines_rate < REFILL_RATE[stream][latency_index]) begin
+      env.fail($sformatf("%s ran %0d rows and %0d lines per 1000 cycles after the fill, below the %0d that the released design keeps",
+               name, rows_rate, lines_rate, REFILL_RATE[stream][latency_index]));
+    end
+    drop_program();
     wait_quiet(6000, name);
   endtask
 
@@ -710,12 +884,20 @@ module tsb_tb;
     start_engine();
     traffic(10, 10);
     stride_phase(512, "stride512", 60, 400, 1000, 1000, 0, 0, 0);
+    wait_quiet(6000, "stride512");
 
     // Queries to a 2 KB stream's banks cost it slots, so its full rate is measured without them
     traffic(0, 10);
-    stride_phase(2048, "stride2k", 350, 400, 1000, 1000, 0, 4000, 937);
+    stride_phase(2048, "stride2k", 360, 400, 1000, 1000, 0, 0, 0);
+    stride2k_latency_phase(REFILL_LATENCY[0]);
+    stride2k_latency_phase(REFILL_LATENCY[1]);
+    drop_program();
+    wait_quiet(6000, "stride2k");
+    env.l2.ack_min = 8;
+    env.l2.ack_max = 20;
     traffic(10, 10);
     stride_phase(4096, "stride4k", 220, 600, 450, 520, 1, 3200, 468);
+    wait_quiet(6000, "stride4k");
     $display("FIGURE stride_forward_contended_cycles %0d", env.lsu.contended_max);
     if (env.lsu.contended_max > FWD_LATENCY_LIMIT) begin
       env.fail($sformatf("contended forwarding took %0d cycles, above the limit of %0d", env.lsu.contended_max, FWD_LATENCY_LIMIT));
@@ -736,6 +918,14 @@ module tsb_tb;
       $display("FIGURE random_base_rows_per_kcycle %0d", rows_rate);
       $display("FIGURE random_base_lines_per_kcycle %0d", lines_rate);
       wait_quiet(4000, "random bases");
+    end
+
+    // Short tiles, then every refill stream at both latencies
+    traffic(0, 0);
+    short_tile_phase();
+    for (int stream = 0; stream < REFILL_STREAMS; stream++) begin
+      refill_phase(stream, 0);
+      refill_phase(stream, 1);
     end
   endtask
 
@@ -776,6 +966,56 @@ module tsb_tb;
       env.fail($sformatf("%0d conflict phases completed, expected %0d", completed, CONFLICT_PHASES));
       finish_run();
     end
+    crossing_phase();
+  endtask
+
+  // Rows whose two parts lie in different pages, with a query to the bank of the second parts in every
+  // cycle, so that overdue queries meet every cycle of a row's two moves
+  task automatic crossing_phase();
+    bench_tile tile;
+    line_addr_t targets[$];
+    int rows_rate;
+    int lines_rate;
+    int drained_rate;
+    int overdue;
+    int start_rows;
+    int start;
+    int lines;
+    traffic(0, 0);
+    start_rows = env.rows_total;
+    for (int i = 0; i < CROSSING_TILES; i++) begin
+      tile_base = page_base(400 + 17 * i) + address_t'(4096 - 64 + 4 * (1 + i % 15));
+      tile = new(tile_base, 4096, 16, 16);
+      add(tile);
+      targets.push_back(pa_line(tile.base + address_t'(64)));
+    end
+    wait_rows(start_rows + 48);
+    env.lsu.query_targets = targets;
+    env.lsu.query_target_tag = 0;
+    env.lsu.query_target_older = 0;
+    env.lsu.query_percent = 100;
+    $display("cycle %0d: page-crossing rows with a query to bank %0d in every cycle", env.cycle, bank_of(targets[0]));
+
+    // Count the overdue queries while the stream lasts
+    overdue = 0;
+    start = env.cycle;
+    lines = env.lines_total;
+    while (env.rows_total - start_rows < 16 * CROSSING_TILES) begin
+      step(1);
+      if (env.overdue_answers.size() > 0 && env.overdue_answers[env.overdue_answers.size() - 1] == env.cycle) begin
+        overdue++;
+      end
+    end
+    $display("FIGURE conflict_crossing_overdue_queries %0d", overdue);
+    $display("FIGURE conflict_crossing_lines_per_kcycle %0d", (env.lines_total - lines) * 1000 / (env.cycle - start));
+    if (overdue < CROSSING_OVERDUE_MIN) begin
+      env.fail($sformatf("only %0d overdue queries met the page-crossing rows, expected at least %0d", overdue, CROSSING_OVERDUE_MIN));
+    end
+    env.lsu.query_percent = 0;
+    env.lsu.query_targets.delete();
+    env.lsu.query_target_tag = -1;
+    env.lsu.query_target_older = 1;
+    wait_quiet(4000, "page-crossing rows");
   endtask
 
   // Forwarding against drains, full banks, unacknowledged lines and the tag distance 16
@@ -1009,6 +1249,139 @@ module tsb_tb;
       held[i].commit_hold = 0;
     end
     wait_quiet(4000, "full bank of uncommitted lines");
+    stalled_row_phase();
+  endtask
+
+  // Send one query from a load with no older tile store and wait for its answer
+  task automatic single_query(line_addr_t line, output int latency);
+    int sampled;
+    int responses;
+    int start;
+    responses = env.lsu.responses;
+    env.lsu.query_targets = '{line};
+    env.lsu.query_target_tag = 0;
+    env.lsu.query_target_older = 0;
+    env.lsu.query_percent = 100;
+    while (env.lsu.pending.size() == 0) begin
+      step(1);
+    end
+    env.lsu.query_percent = 0;
+    sampled = env.lsu.pending[0].query.sampled;
+    start = env.cycle;
+    while (env.lsu.responses == responses) begin
+      step(1);
+      if (env.cycle - start > FWD_LATENCY_LIMIT) begin
+        env.fail($sformatf("query of line %h sampled at %0d not answered within %0d cycles", line, sampled, FWD_LATENCY_LIMIT));
+        finish_run();
+      end
+    end
+    latency = env.cycle - sampled;
+    env.lsu.query_targets.delete();
+    env.lsu.query_target_tag = -1;
+    env.lsu.query_target_older = 1;
+  endtask
+
+  // Queries one at a time to the bank of a stalled row, each of which must wait for the row and then be
+  // answered as an overdue query
+  task automatic stalled_bank_queries(line_addr_t line, int count, string label, output int worst);
+    int latency;
+    worst = 0;
+    for (int i = 0; i < count; i++) begin
+      single_query(line, latency);
+      if (latency > worst) begin
+        worst = latency;
+      end
+      if (latency <= FWD_LATENCY || latency > STALLED_QUERY_LIMIT) begin
+        env.fail($sformatf("%s: query with no query ahead answered after %0d cycles, expected %0d to %0d", label, latency,
+                 FWD_LATENCY + 1, STALLED_QUERY_LIMIT));
+      end
+    end
+    $display("cycle %0d: %s, %0d queries, largest latency %0d", env.cycle, label, count, worst);
+  endtask
+
+  // Queries to the bank of a row that stalls in the first stage while no write or drain reaches that bank:
+  // on pending page slots, on a full bank with the L2 credits held, and on a full bank with draining disabled
+  task automatic stalled_row_phase();
+    bench_tile tile;
+    bench_tile stalled;
+    bench_tile held[$];
+    line_addr_t target;
+    int worst;
+    int spare;
+    int start;
+    traffic(0, 0);
+
+    // A committed line in bank 3 that cannot drain
+    ring_write(REG_CTRL, 32'h1);
+    tile = tile_at(page_base(200) + address_t'(64 * 3), 64, 1, 16);
+    add(tile);
+    while (!tile.committed) begin
+      step(1);
+    end
+    step(SETTLE);
+    target = pa_line(tile.base);
+
+    // Eight slow pages take every slot, so the ninth row waits in the first stage with bank 3
+    env.dtlb.latency_min = 200;
+    env.dtlb.latency_max = 200;
+    stalled = tile_at(page_base(210) + address_t'(64 * 3), 4096, SLOTS + 1, 16);
+    add(stalled);
+    while (stalled.rows_sent < SLOTS + 1) begin
+      step(1);
+    end
+    step(20);
+    stalled_bank_queries(target, 5, "bank of a row stalled on pending page slots", worst);
+    $display("FIGURE forward_slot_stall_cycles %0d", worst);
+    env.dtlb.latency_min = 2;
+    env.dtlb.latency_max = 5;
+    ring_write(REG_CTRL, 32'h3);
+    wait_quiet(4000, "row stalled on page slots");
+
+    // Spend the engine's L2 credits on lines of bank 5, then fill bank 3 with committed lines that
+    // cannot drain, so that the next row to bank 3 stalls on a full bank
+    env.l2.credit_hold = 1;
+    spare = env.l2.granted - env.l2.writes;
+    while (spare > 0) begin
+      tile = tile_at(page_base(220 + 16 * held.size()) + address_t'(64 * 5), 4096, (spare > 16) ? 16 : spare, 16);
+      spare -= tile.rows;
+      held.push_back(tile);
+      add(tile);
+    end
+    held.delete();
+    for (int i = 0; i < ENTRIES / 16; i++) begin
+      tile = tile_at(page_base(260 + 16 * i) + address_t'(64 * 3), 4096, 16, 16);
+      held.push_back(tile);
+      add(tile);
+    end
+    stalled = tile_at(page_base(330) + address_t'(64 * 3), 64, 1, 16);
+    add(stalled);
+    start = env.cycle;
+    while (!held[held.size() - 1].committed || stalled.rows_sent < 1) begin
+      step(1);
+      if (env.cycle - start > 3000) begin
+        env.fail("bank 3 did not fill with committed lines");
+        finish_run();
+      end
+    end
+    step(20);
+    if (env.l2.granted != env.l2.writes) begin
+      env.fail($sformatf("engine still holds %0d L2 credits with bank 3 full", env.l2.granted - env.l2.writes));
+    end
+    target = pa_line(held[0].base);
+    stalled_bank_queries(target, 4, "bank of a row stalled on a full bank, L2 credits held", worst);
+    $display("FIGURE forward_full_bank_cycles %0d", worst);
+
+    // The same with draining disabled and the credits back
+    ring_write(REG_CTRL, 32'h1);
+    env.l2.credit_hold = 0;
+    step(20);
+    stalled_bank_queries(target, 4, "bank of a row stalled on a full bank, draining disabled", worst);
+    $display("FIGURE forward_drain_off_cycles %0d", worst);
+    if (stalled.done_seen) begin
+      env.fail("row behind the full bank was done while no line could drain");
+    end
+    ring_write(REG_CTRL, 32'h3);
+    wait_quiet(4000, "row stalled on a full bank");
   endtask
 
   // Page crossings, slow and reordered translations, faults and invalidations
@@ -1862,6 +2235,128 @@ module tsb_tb;
     env.l2.ack_max = 20;
     wait_quiet(3000, "disabled draining");
     check_registers("credit starvation");
+    flushed_row_credits();
+    matrix_reset_phase();
+  endtask
+
+  // Wait for the flush acknowledgement and the credits that the flush returns
+  task automatic wait_flush_ack(string label);
+    int start;
+    start = env.cycle;
+    while (env.lsu.flush_pending || env.lsu.flush_outstanding) begin
+      step(1);
+      if (env.cycle - start > 2000) begin
+        env.fail($sformatf("%s was never acknowledged", label));
+        finish_run();
+      end
+    end
+    step(2 * MX_CREDITS);
+  endtask
+
+  // Rows of a new tile sent ahead of its descriptor: the matrix unit must run out of credits after 6 rows
+  task automatic late_descriptor_rows(int page, string label);
+    bench_tile tile;
+    if (env.matrix.credits != MX_CREDITS) begin
+      env.fail($sformatf("%s: matrix unit holds %0d credits while idle, expected %0d", label, env.matrix.credits, MX_CREDITS));
+    end
+    env.lsu.desc_delay = 40;
+    env.matrix.rows_before_descriptor = 1;
+    tile = tile_at(page_base(page) + address_t'(64 * 6), 64, 16, 16);
+    add(tile);
+    while (!tile.desc_driven) begin
+      step(1);
+    end
+    $display("FIGURE %s_rows_before_descriptor %0d", label, tile.rows_sent);
+    if (tile.rows_sent != MX_CREDITS) begin
+      env.fail($sformatf("%s: %0d rows sent before the late descriptor, expected %0d", label, tile.rows_sent, MX_CREDITS));
+    end
+    env.lsu.desc_delay = 0;
+    env.matrix.rows_before_descriptor = 0;
+    wait_quiet(2000, $sformatf("%s, late descriptor", label));
+  endtask
+
+  // A flush of the tile whose row stalls in the first stage, and of the younger tile whose row waits in the
+  // descriptor register. Each row returns one credit, and the matrix unit is left with exactly 6.
+  task automatic flushed_row_credits();
+    bench_tile stalled;
+    bench_tile younger;
+    string labels[2];
+    labels = '{"flushed_first_stage", "flushed_descriptor"};
+    traffic(0, 0);
+    for (int target = 0; target < 2; target++) begin
+      env.dtlb.latency_min = 120;
+      env.dtlb.latency_max = 120;
+
+      // Nine pages for eight slots stall the ninth row in the first stage, with the younger tile behind it
+      stalled = tile_at(page_base(300 + 16 * target), 4096, SLOTS + 1, 16);
+      younger = tile_at(page_base(340 + target) + address_t'(64 * 5), 64, 4, 16);
+      add(stalled);
+      add(younger);
+      while (younger.rows_sent < younger.rows) begin
+        step(1);
+      end
+      step(20);
+      if (env.matrix.credits != MX_CREDITS - younger.rows) begin
+        env.fail($sformatf("%s: matrix unit holds %0d credits with %0d rows in the queue and the descriptor register, expected %0d",
+                 labels[target], env.matrix.credits, younger.rows, MX_CREDITS - younger.rows));
+      end
+      env.lsu.flush_request = (target == 0) ? stalled.tag : younger.tag;
+      wait_flush_ack(labels[target]);
+      $display("FIGURE %s_credits %0d", labels[target], env.matrix.credits);
+      if (env.matrix.credits != MX_CREDITS) begin
+        env.fail($sformatf("%s: matrix unit holds %0d credits after the flush, expected %0d", labels[target], env.matrix.credits, MX_CREDITS));
+      end
+      env.dtlb.latency_min = 2;
+      env.dtlb.latency_max = 5;
+      wait_quiet(2000, labels[target]);
+      late_descriptor_rows(360 + target, labels[target]);
+    end
+  endtask
+
+  // Core reset in mid-traffic, with the matrix unit reset with it, then a row on the first credit after it
+  task automatic matrix_reset_phase();
+    bench_tile first;
+    int first_credit;
+    int start;
+    traffic(20, 20);
+    for (int i = 0; i < 12; i++) begin
+      add(aligned_tile(8, 64));
+    end
+    step(150);
+    $display("cycle %0d: core reset with the matrix unit holding %0d credits", env.cycle, env.matrix.credits);
+    drop_program();
+
+    // Keep the first tile back until the reset, which clears the LSU's tiles, has begun
+    env.lsu.max_live = 0;
+    first = tile_at(page_base(3) + address_t'(64 * 2), 64, 4, 16);
+    add(first);
+    core_reset(CORE_RESET_CYCLES, 0, 0);
+    env.lsu.max_live = MAX_LIVE_TILES;
+    start = env.cycle;
+    while (env.matrix.credits_since_reset == 0) begin
+      step(1);
+      if (env.cycle - start > 40) begin
+        env.fail("no matrix credit after the core reset");
+        finish_run();
+      end
+    end
+    first_credit = env.cycle;
+    while (env.matrix.rows_accepted == 0) begin
+      step(1);
+      if (env.cycle - first_credit > 40) begin
+        env.fail("no row taken after the core reset");
+        finish_run();
+      end
+    end
+    $display("FIGURE reset_first_row_cycles %0d", env.cycle - env.release_cycle);
+    if (env.cycle != first_credit + 1) begin
+      env.fail($sformatf("first row after the core reset sampled %0d cycles after the first credit", env.cycle - first_credit));
+    end
+    wait_quiet(3000, "core reset with the matrix unit");
+    $display("FIGURE reset_matrix_credits %0d", env.matrix.credits);
+    if (env.matrix.credits != MX_CREDITS || !first.drained) begin
+      env.fail($sformatf("after the core reset the matrix unit holds %0d credits and the first tile drained %0d", env.matrix.credits, first.drained));
+    end
   endtask
 
   // Every register across the clock crossing, counters and parity injection

@@ -213,6 +213,7 @@ package tsb_tb_pkg;
     int credits;
     int credits_since_reset;
     int gap_percent;
+    bit rows_before_descriptor;
     int ready_delay;
     int ready_at;
     bit ready;
@@ -228,6 +229,7 @@ package tsb_tb_pkg;
     function new(tsb_env owner);
       env = owner;
       gap_percent = 0;
+      rows_before_descriptor = 0;
       ready_delay = 0;
       reset();
     endfunction
@@ -311,7 +313,7 @@ package tsb_tb_pkg;
       tile = null;
       foreach (env.lsu.tiles[i]) begin
         if (!env.lsu.tiles[i].flushed && env.lsu.tiles[i].allocated) begin
-          if (!env.lsu.tiles[i].desc_driven) begin
+          if (!env.lsu.tiles[i].desc_driven && !rows_before_descriptor) begin
             break;
           end
           if (env.lsu.tiles[i].rows_sent < env.lsu.tiles[i].rows || env.lsu.tiles[i].extra_rows_sent < env.lsu.tiles[i].extra_rows) begin
