@@ -20,7 +20,7 @@ module tsb_tb;
   localparam int REFILL_LATENCY [2] = '{12, 13};
   localparam int REFILL_RATE [REFILL_STREAMS][2] = '{'{1000, 963}, '{1000, 1000}, '{1000, 1000}, '{980, 960}};
   localparam int REFILL_TILES = 90;
-  localparam int REFILL_SETTLE = 200;
+  localparam int REFILL_SETTLE = 150;
   localparam int REFILL_WINDOW = 600;
 
   // Lines per 1000 cycles under constant contention for streams whose lines alternate between two banks
@@ -828,9 +828,9 @@ module tsb_tb;
     string names[REFILL_STREAMS];
     string name;
     int latency;
-    int rows_rate;
-    int lines_rate;
-    int drained_rate;
+    int rows;
+    int lines;
+    int bound;
     int start;
     int last_rows;
     int still;
@@ -863,15 +863,22 @@ module tsb_tb;
     $display("cycle %0d: %s full with %0d lines buffered, credits released", env.cycle, name, env.model.expected.size());
     env.l2.credit_hold = 0;
     step(REFILL_SETTLE);
-    measure(REFILL_WINDOW, rows_rate, lines_rate, drained_rate);
-    $display("FIGURE %s_rows_per_kcycle %0d", name, rows_rate);
-    $display("FIGURE %s_lines_per_kcycle %0d", name, lines_rate);
+    rows = env.rows_total;
+    lines = env.lines_total;
+    step(REFILL_WINDOW);
+    rows = env.rows_total - rows;
+    lines = env.lines_total - lines;
+    $display("FIGURE %s_rows_per_kcycle %0d", name, rows * 1000 / REFILL_WINDOW);
+    $display("FIGURE %s_lines_per_kcycle %0d", name, lines * 1000 / REFILL_WINDOW);
     if (env.lsu.backlog.size() == 0) begin
       env.fail($sformatf("%s: stream ended within its window", name));
     end
-    if (rows_rate < REFILL_RATE[stream][latency_index] || lines_rate < REFILL_RATE[stream][latency_index]) begin
-      env.fail($sformatf("%s ran %0d rows and %0d lines per 1000 cycles after the fill, below the %0d that the released design keeps",
-               name, rows_rate, lines_rate, REFILL_RATE[stream][latency_index]));
+
+    // The window's edges can take in one lost cycle more than its share, so one row or line is allowed for them
+    bound = REFILL_RATE[stream][latency_index] * REFILL_WINDOW;
+    if ((rows + 1) * 1000 < bound || (lines + 1) * 1000 < bound) begin
+      env.fail($sformatf("%s took %0d rows and drained %0d lines in %0d cycles after the fill, below the %0d per 1000 cycles that the released design keeps",
+               name, rows, lines, REFILL_WINDOW, REFILL_RATE[stream][latency_index]));
     end
     drop_program();
     wait_quiet(6000, name);
@@ -897,6 +904,7 @@ module tsb_tb;
     env.l2.ack_max = 20;
     traffic(10, 10);
     stride_phase(4096, "stride4k", 220, 600, 450, 520, 1, 3200, 468);
+    drop_program();
     wait_quiet(6000, "stride4k");
     $display("FIGURE stride_forward_contended_cycles %0d", env.lsu.contended_max);
     if (env.lsu.contended_max > FWD_LATENCY_LIMIT) begin
