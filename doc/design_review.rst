@@ -179,7 +179,7 @@ Open findings
        below): a query refused 15 times takes its bank's next slot, so every
        query is answered within 69 cycles, and the specification states the
        drain rate that this leaves under contention.
-     - ``stride`` (longest wait 15 refusals, 67 cycles; 2 KB at 939 and
+     - ``stride`` (longest wait 15 refusals, 67 cycles; 2 KB at 940 and
        4 KB at 468 lines per 1,000 cycles under contention) and
        ``forward``
 
@@ -220,8 +220,8 @@ the specification leaves free, so every value of K can occur.
        and returns to 1000 once the queries stop. Where the buffer had
        already filled for another reason it keeps 909 or more, and that
        loss is the next case.
-     - ``stride`` (2 KB with queries to both banks, then without, at two
-       acknowledgement latencies of opposite parity), to be added
+     - ``stride``, 2 KB phases at acknowledgement latencies 12 and 13 (a
+       query to both banks in every cycle, then none)
    * - The sentence kept from the present rule, that a stream settles after
        at most two lost cycles, fails once rows wait for freed entries. The
        L2 withholds credits until the buffer fills, and then writes follow
@@ -238,16 +238,12 @@ the specification leaves free, so every value of K can occur.
        waits for a free entry removes the loss for the 2 KB and 512 B
        strides, but not for every case at a 64 B pitch, so the fix needs a
        change and review of its own. Until then the throughput rule holds
-       only while the buffer has not filled.
-     - ``stride`` and ``workload`` (credits withheld until the buffer is
-       full, then released, at acknowledgement latencies of both parities),
-       to be added. Phases written for them measured 963 rows and lines per
-       1,000 cycles for the 2 KB stride at an acknowledgement latency of 13
-       (1,000 at 12), and 980 and 960 lines for back-to-back tiles at 12 and
-       13, where the rows wait for a live tag rather than an entry. Their
-       checks asked for 1,000, which the specification does not promise
-       after a fill, and a failing run stops the coverage and mutants
-       checks, so they join the bench with the fix or with a stated rate.
+       only while the buffer has not filled, and the specification states
+       the rate that each stream keeps after a fill (section Throughput).
+     - ``stride``, refill phases (credits withheld until the rows stop, then
+       released, at acknowledgement latencies 12 and 13, for the 2 KB,
+       512 B and 64 B pitches and for back-to-back tiles), each held to the
+       stated rate after a fill
    * - The rule states that aligned rows at a pitch of 64 B or 512 B write a
        bank at most once in any 7 lines, so no query becomes overdue. Back to
        back tiles of 2 rows at one base write lines in banks b, b+1, b, b+1,
@@ -263,8 +259,8 @@ the specification leaves free, so every value of K can occur.
        four times, so neither makes a query overdue. Streams of short tiles
        that alternate between two banks go with the 2 KB row of the rate
        table.
-     - ``workload`` (back-to-back 2-row tiles at one base with queries to
-       one bank), to be added
+     - ``stride``, 2-row tile phase (back-to-back 2-row tiles at one base,
+       then a query to one of their banks in every cycle)
    * - A row whose two parts lie in different pages moves one part per
        cycle. When the overdue query wants the bank of its second part, the
        first part has already left the rotator, so the row cannot be held
@@ -272,8 +268,8 @@ the specification leaves free, so every value of K can occur.
      - minor
      - Hold the part or parts that would move in the cycle of the overdue
        query. A part that has already moved keeps its slot.
-     - ``conflict`` (page-crossing rows with an overdue query to the second
-       part's bank), to be added
+     - ``conflict``, page-crossing phase (rows across page ends with a query
+       to the second part's bank in every cycle, at least 20 of them overdue)
 
 These cases were worked and found sound:
 
@@ -331,10 +327,11 @@ Row path boundary), with the query wait bound only where it meets them.
        register to the first stage, or when it is dropped from the queue or
        from the descriptor register. A row dropped from the first stage
        returns none, because its credit has already gone back.
-     - ``flush`` and ``credit`` (flush of a tile with a row stalled in the
-       first stage, and of one with a row in the descriptor register, then 7
-       rows sent while the head waits for its descriptor, with the credits
-       held by the matrix model checked against 6), to be added
+     - ``credit``, flushed-row phase (flush of a tile with a row stalled in
+       the first stage, and of one with a row in the descriptor register,
+       each followed by rows sent while the head waits for a late
+       descriptor, with the credits held by the matrix model checked against
+       6)
    * - A row of a tile younger than the load writes bank 3 and stalls in the
        first stage for 40 cycles, because every page slot is pending. No
        write or drain reaches bank 3 in that time (the L2 holds its
@@ -353,9 +350,9 @@ Row path boundary), with the query wait bound only where it meets them.
        idle bank would need a query to go ahead of a row that stalled in the
        previous cycle, with the row held, which changes the row rate and
        needs a review of its own.
-     - ``forward`` (queries to the banks of a row stalled on pending page
-       slots and on a full bank, with no write or drain to those banks),
-       to be added
+     - ``forward``, stalled-row phase (queries to the bank of a row stalled
+       on pending page slots and on a full bank, with no write or drain to
+       that bank)
    * - The L2 holds its credits until bank 3 fills, and a row that writes
        bank 3 stalls in the first stage. A query from a load older than the
        row's tile, to a committed line in bank 3, yields to the row and
@@ -371,8 +368,9 @@ Row path boundary), with the query wait bound only where it meets them.
        ``first_stage_banks`` holds, and that its bank is then in
        ``hold_wr_banks``, so the stalled row stays where it is in that
        cycle.
-     - ``forward`` (overdue query to the bank of a row stalled on a full
-       bank, with L2 credits held and with draining disabled), to be added
+     - ``forward``, stalled-row phase (overdue queries to the bank of a row
+       stalled on a full bank, with L2 credits held and with draining
+       disabled)
    * - ``rst_n`` resets the engine while the matrix unit stays out of reset,
        holding 6 unused credits, so ``mx_ready`` stays high. After the reset
        the engine returns its 6 initial credits, the matrix unit holds 12,
@@ -385,8 +383,8 @@ Row path boundary), with the query wait bound only where it meets them.
      - State that a core reset also resets the matrix unit, so that its
        credit count is cleared and ``mx_ready`` is low until the engine's
        reset has ended.
-     - ``credit`` (core reset in mid-traffic with the matrix unit reset
-       with it, and a row in the first cycle after), to be added
+     - ``credit``, matrix reset phase (core reset in mid-traffic with the
+       matrix unit reset with it, and a row on the first credit after)
 
 These cases were worked and found sound:
 
@@ -435,5 +433,5 @@ credit count cleared with every core reset (section Resets, and the
 integration notes). The RTL already behaved so: the row input returns one
 credit for each row that leaves the descriptor register or is dropped before
 it, and the scheduler grants an overdue query regardless of the first-stage
-banks and holds that bank's write. The bench runs named above are not written
-yet.
+banks and holds that bank's write. The phases of ``credit`` and ``forward``
+named above pass on that RTL.

@@ -275,12 +275,50 @@ a drain for each line, so such tiles run at half rate. The testbench measures
 both figures. Queries that wait for a bank of such a stream slow it down as the
 section Bank port scheduling states. Tiles of unaligned rows drain one line per
 cycle, and their rows run at the rate that section Rows gives, because such a
-row yields its banks to the drain. These full-rate figures hold while the
-buffer has not filled. Once it has filled (for example after the L2 held back
-its credits), a row waits for an entry that a drain frees, the writes then
-follow the drains at a fixed distance, and some streams lose one slot in every
-few cycles for as long as they last. This is an open finding of the design
-review (Query wait bound, finding 2).
+row yields its banks to the drain.
+
+These full-rate figures hold while the buffer has not filled. Once the L2 has
+withheld its credits long enough for the rows to stop, every new row waits for
+something that a drain frees: an entry of a full bank, or a live tag when 16
+tiles are live. The writes then follow the drains at a fixed distance, which
+the acknowledgement latency of the L2 sets. Because the write has priority
+over the drain, a write and a drain can meet in one bank at that distance
+again and again. Each meeting costs the stream one cycle, because the drain
+that lost its slot takes the next one ahead of the row. This release does not
+remove that loss, and a stream keeps the rates below after a fill for as long
+as it lasts. The testbench holds each stream to its rate at acknowledgement
+latencies of 12 and 13 cycles. The lowest rate measured at latencies of 1 to
+22 cycles is given beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - rows and lines per 1000 cycles after a fill, latency 12 and 13
+     - lowest, latency 1 to 22
+     - cause
+   * - stride 2 KB
+     - 1000, 963
+     - 933 (latency 1)
+     - Rows wait for entries of the stream's two full banks. A write
+       follows the drain that freed its entry by K cycles (the latency plus
+       13). When K is even, a drain meets a write in its bank once in every
+       K + 1 cycles, so the rate is 1000 K / (K + 1).
+   * - stride 512 B
+     - 1000, 1000
+     - 968 (latencies 2 and 10)
+     - Rows wait for a live tag, which the drained report of the oldest
+       tile frees. At some latencies a write of the new tile meets a drain
+       in one bank, and the lost cycle also delays the acknowledgements and
+       so the next tag.
+   * - 64 B pitch, every tile at one base
+     - 1000, 1000
+     - 968 (latencies 2 and 9)
+     - As for stride 512 B.
+   * - back-to-back tiles of 64 B rows in one contiguous stream
+     - 980, 960
+     - 940 (latency 6)
+     - As for stride 512 B.
 
 Bank port scheduling
 --------------------

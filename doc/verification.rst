@@ -353,27 +353,41 @@ review.
      - ``unaligned_rows_per_kcycle``, ``unaligned_lines_per_kcycle``,
        ``unaligned_drained_rows_per_kcycle``
    * - ``stride``
-     - 60 tiles at a row pitch of 512 B and 350 at 2 KB, each walked as one
+     - 60 tiles at a row pitch of 512 B and 360 at 2 KB, each walked as one
        matrix, then 220 tiles at 4 KB in one bank, then 80 tiles at random
        bases; queries in 10% of cycles, except at 2 KB, where the full rate is
-       measured without them; after the full-rate window of the 2 KB and the
-       4 KB stream, a query to the stream's banks in every cycle (with no
-       older tile, so none is answered retry) for 4000 and 3200 cycles
+       measured without them. After its full-rate window the 2 KB stream
+       runs at acknowledgement latencies of 12 and then 13 cycles, each with
+       a query to the stream's banks in every cycle for 1600 cycles and then
+       600 cycles without. The 4 KB stream gets a query to its bank in every
+       cycle for 3200 cycles. Every such query has no older tile, so none is
+       answered retry. Tiles that the 2 KB and 4 KB streams have not started
+       by the end of their windows are not sent. Then the short-tile and
+       refill phases (below).
      - bank index and half rate at 4 KB (review case on 4 KB pitches), drain
-       rate under constant contention, wait for the read slot
+       rate under constant contention and after it (review case on the 2 KB
+       stride at two latencies), wait for the read slot, review cases on
+       2-row tiles and on the refill loss
      - ``stride512_*``, ``stride2k_*``, ``stride4k_*`` (rows and lines per
-       1000 cycles), ``stride2k_contended_lines_per_kcycle``,
+       1000 cycles), ``stride2k_ack12_*`` and ``stride2k_ack13_*``
+       (``contended_lines_per_kcycle``, ``after_queries_rows_per_kcycle``,
+       ``after_queries_lines_per_kcycle``),
        ``stride4k_contended_lines_per_kcycle``,
-       ``stride_forward_contended_cycles``, ``random_base_*``
+       ``stride_forward_contended_cycles``, ``random_base_*``,
+       ``short_tiles_*``, ``refill*_ack12_*`` and ``refill*_ack13_*``
    * - ``conflict``
      - 16 phases of four unaligned stride-64 tiles, each phase with a
        different commit delay (0 to 15 cycles) and start bank, so that
        drains start in every phase of the writes; a phase counts once its
        four tiles have drained within 2000 cycles, and the run stops at the
-       first phase that does not
+       first phase that does not; then 16 tiles of rows that cross a page
+       end at a 4 KB pitch, each row in two parts (banks 6 and 0, one part
+       per cycle), with a query to bank 0 in every cycle
      - L2 order under bank port conflicts (review case on drains that lose
-       their slot), all 16 phases complete
-     - ``conflict_phases``
+       their slot), all 16 phases complete; review case on page-crossing
+       rows, with at least 20 overdue queries while the rows stream
+     - ``conflict_phases``, ``conflict_crossing_overdue_queries``,
+       ``conflict_crossing_lines_per_kcycle``
    * - ``forward``
      - a same-bank 4 KB stream with 2 L2 credits and queries every cycle to
        the head line and to lines being drained; a query in every cycle
@@ -381,13 +395,16 @@ review.
        committed lines while draining is disabled; queries and snoops to 16
        lines drained but not acknowledged; 16 live tiles younger than the
        query tag; bank 4 filled with the 64 lines of four done, uncommitted
-       tiles and each line queried with the youngest tag, which must hit
+       tiles and each line queried with the youngest tag, which must hit;
+       then the stalled-row phase (below)
      - review cases on the head line, on the last row with the bank full and
        not full, on the unacknowledged window and on the tag distance 16;
        the wait for the read slot beside a same-bank stream;
        the age rule for uncommitted tiles in every entry, and the select
-       among entries at or above the tail
-     - ``forward_unacked_hits``
+       among entries at or above the tail; review cases on queries to the
+       bank of a stalled row
+     - ``forward_unacked_hits``, ``forward_slot_stall_cycles``,
+       ``forward_full_bank_cycles``, ``forward_drain_off_cycles``
    * - ``translate``
      - DTLB latency 9 to 24 cycles, ready in 70% of cycles, answers out of
        order, two faulting pages; rows across page ends, pitches of 4160 and
@@ -433,10 +450,16 @@ review.
      - one L2 credit at a time; no L2 credit for 1500 cycles while 40 tiles
        arrive; a core reset with ``mx_ready`` raised 150 cycles late;
        draining disabled through ``CTRL`` with ``STATUS`` read while lines
-       wait, and again while they wait for acknowledgement
+       wait, and again while they wait for acknowledgement; then the
+       flushed-row and matrix reset phases (below)
      - credit rules on both links (review case on ``mx_ready``),
-       ``drain_enable``, ``STATUS``
-     - none
+       ``drain_enable``, ``STATUS``; review cases on the credits of flushed
+       rows and on the matrix unit across a core reset
+     - ``flushed_first_stage_credits``,
+       ``flushed_first_stage_rows_before_descriptor``,
+       ``flushed_descriptor_credits``,
+       ``flushed_descriptor_rows_before_descriptor``,
+       ``reset_first_row_cycles``, ``reset_matrix_credits``
    * - ``ring``
      - every register read after reset, ``CTRL`` written and read, packets
        for other nodes and responses passed through, counters after faults,
@@ -467,11 +490,88 @@ review.
      - all rules together
      - none
 
+Phases of the later review cases
+--------------------------------
+
+The cases that the design review found in its sections Query wait bound and
+Descriptor register and registered stalls run as phases at the end of the
+runs below, after each run's own traffic has drained. Every check of the
+other runs applies in them too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - phase (run)
+     - traffic
+     - checks
+   * - 2 KB at two latencies (``stride``)
+     - the 2 KB stream at acknowledgement latencies of 12 and 13 cycles,
+       with and then without a query to its banks in every cycle
+     - at least 937 lines per 1000 cycles with the queries (section Drain
+       rate under contention of the specification), 1000 rows and lines
+       without them
+   * - 2-row tiles (``stride``)
+     - 1200 tiles of 2 aligned rows at one base, acknowledged after one
+       cycle so that 16 live tags cover the stream; 400 cycles alone, then
+       1600 cycles with a query to the first line's bank in every cycle
+     - 1000 rows and lines alone, at least 937 lines with the queries
+   * - refill (``stride``)
+     - four streams (2 KB and 512 B pitches walked as one matrix, 64 B rows
+       with every tile at one base, and back-to-back tiles of one contiguous
+       stream) at acknowledgement latencies of 12 and 13 cycles; the L2
+       withholds its credits until no row has been taken for 40 cycles and
+       then releases them, and rows and lines are counted over 600 cycles
+       from 150 cycles after the release
+     - each stream's rate after a fill in section Throughput of the
+       specification, with one row or line allowed for the edges of the
+       window, which can take in one lost cycle more than their share. The
+       bench keeps these rates in one table, ``REFILL_RATE`` in
+       ``tb/tsb_tb.sv``.
+   * - page-crossing rows (``conflict``)
+     - 16 tiles at a 4 KB pitch whose rows start 4 to 60 bytes before a
+       page end, so that each row writes bank 6 and then bank 0 in the next
+       cycle, with a query to bank 0 in every cycle
+     - at least 20 queries with 15 refusals while the rows stream
+   * - stalled row (``forward``)
+     - one query at a time to a committed line of bank 3 while a row to bank
+       3 waits in the rotator's first stage: on eight pending page slots
+       (DTLB latency 200, draining disabled); on bank 3 full of committed
+       lines while the L2 holds its credits, after the engine has spent its
+       own on lines of bank 5; and on the same full bank with draining
+       disabled and the credits granted again
+     - every query answered in 7 to 21 cycles, so refused while the row
+       waits and then issued as overdue; no L2 credit left with the engine
+       while bank 3 is full; the stalled row's tile not done while no line
+       can drain
+   * - flushed rows (``credit``)
+     - a 9-row tile at a 4 KB pitch with DTLB latency 120, whose ninth row
+       waits in the first stage while every slot is pending, and a younger
+       4-row tile behind it, one row in the descriptor register and three in
+       the queue; a flush of the older tile, and in a second round a flush
+       of the younger one alone; after each, a 16-row tile whose descriptor
+       comes 40 cycles after the matrix unit may send its rows
+     - exactly 2 credits held by the matrix unit before the flush and 6
+       after the acknowledgement; exactly 6 rows sent before the late
+       descriptor, and the tile drains whole
+   * - matrix reset (``credit``)
+     - a core reset after 150 cycles of mixed traffic, the matrix unit reset
+       with it (credit count cleared, ``mx_ready`` low until 4 cycles after
+       ``rst_n`` rises), and a 4-row tile waiting
+     - the first row sampled in the cycle after the first credit, and
+       exactly 6 credits with the matrix unit once the tile has drained
+
+The refill rates are those that this release keeps after a fill, not the
+full rate. When the design removes the refill loss, ``REFILL_RATE`` rises
+with the specification.
+
 Results on the RTL
 ------------------
 
 These figures come from the runs on the RTL with seed 1, on commit 2915b79,
-except ``drain_lost_cycles``, which comes from commit 873e1ba.
+except ``drain_lost_cycles``, which comes from commit 873e1ba, and the figures
+of the later review case phases and ``random_base_*``, which come from release
+1.0's RTL with those phases added to the bench.
 The rates are rows accepted and lines written per 1000 core cycles over the
 measured window.
 
@@ -494,7 +594,7 @@ measured window.
      - 9
      - at most 69
    * - ``forward_wait_cycles``
-     - workload 2, unaligned 15, stride 15, conflict 3, forward 15,
+     - workload 2, unaligned 15, stride 15, conflict 15, forward 15,
        translate 15, flush 15, protocol 1, credit 2, ring 3, reset 15,
        random 12
      - at most 15 in every run
@@ -516,9 +616,14 @@ measured window.
    * - ``stride4k_rows_per_kcycle``, ``stride4k_lines_per_kcycle``
      - 488, 490
      - 450 to 520
-   * - ``stride2k_contended_lines_per_kcycle``
-     - 939
+   * - ``stride2k_ack12_contended_lines_per_kcycle``,
+       ``stride2k_ack13_contended_lines_per_kcycle``
+     - 940, 940
      - at least 937 (15/16)
+   * - ``stride2k_ack12_after_queries_*``, ``stride2k_ack13_after_queries_*``
+       (rows and lines)
+     - 1000 for each
+     - one per cycle
    * - ``stride4k_contended_lines_per_kcycle``
      - 468
      - at least 468 (15/32)
@@ -526,7 +631,7 @@ measured window.
      - 67
      - at most 69
    * - ``random_base_lines_per_kcycle``
-     - 967
+     - 977
      - not checked
    * - ``conflict_phases``
      - 16
@@ -534,9 +639,48 @@ measured window.
    * - ``forward_unacked_hits``
      - 54
      - at least 40
+   * - ``short_tiles_rows_per_kcycle``, ``short_tiles_lines_per_kcycle``
+     - 1000, 1000
+     - one per cycle
+   * - ``short_tiles_contended_lines_per_kcycle``
+     - 938
+     - at least 937
+   * - ``refill2k_ack12_*``, ``refill2k_ack13_*`` (rows and lines)
+     - 1000, 963
+     - the rates after a fill (specification, section Throughput)
+   * - ``refill512_ack12_*``, ``refill512_ack13_*``
+     - 1000, 1000
+     - the same
+   * - ``refill64_ack12_*``, ``refill64_ack13_*``
+     - 1000, 1000
+     - the same
+   * - ``refill_tiles_ack12_*``, ``refill_tiles_ack13_*``
+     - 980, 960
+     - the same
+   * - ``conflict_crossing_overdue_queries``
+     - 26
+     - at least 20
+   * - ``conflict_crossing_lines_per_kcycle``
+     - 936
+     - not checked
+   * - ``forward_slot_stall_cycles``, ``forward_full_bank_cycles``,
+       ``forward_drain_off_cycles``
+     - 21, 21, 21
+     - 7 to 21 for every query
+   * - ``flushed_first_stage_credits``, ``flushed_descriptor_credits``,
+       ``reset_matrix_credits``
+     - 6, 6, 6
+     - exactly 6
+   * - ``flushed_first_stage_rows_before_descriptor``,
+       ``flushed_descriptor_rows_before_descriptor``
+     - 6, 6
+     - exactly 6
+   * - ``reset_first_row_cycles`` (from ``rst_n`` rising)
+     - 7
+     - the first row in the cycle after the first credit
    * - ``drain_lost_cycles``
-     - workload 0 (0 runs judged), unaligned 1 (25), stride 2 (2981),
-       conflict 0 (0), forward 1 (9), translate 1 (4), flush 1 (2),
+     - workload 0 (0 runs judged), unaligned 1 (25), stride 2 (2989),
+       conflict 1 (24), forward 1 (9), translate 1 (4), flush 1 (2),
        protocol 0 (0), credit 1 (9), ring 0 (0), reset 1 (37), random 1 (28)
      - 1, plus one per overdue query beside the run
 
@@ -544,8 +688,9 @@ Note that a stream of aligned rows reaches one line per cycle only while the
 bank order of its lines stays in one phase. Each tile at a new base moves the
 drain's phase against the writes, and a drain that meets a write loses its
 cycle, once, because it then goes ahead of the write (section Bank port
-scheduling). Tiles at random bases drain 967 lines per 1000 cycles, which no
-rule bounds, against 980 before the drain-after-loss rule. An unaligned stream
+scheduling). Tiles at random bases drain 977 lines per 1000 cycles, which no
+rule bounds. They drained 967 when they started behind the whole 4 KB stream,
+against 980 before the drain-after-loss rule. An unaligned stream
 has a spare row cycle in every 17, and a row with two parts yields its banks
 to a drain that wants one of them, so it drains one line per cycle and takes
 16/17 of a row. The contended windows of ``stride`` hold a query to the
@@ -681,6 +826,13 @@ What is not checked
   an overdue query. The contended drain rates of ``stride`` bound their cost.
 - Lost drain slots in the first 16 edges after a commit, and while the L2
   has granted no credit in the last 8 edges. The drain slot check judges no
-  edge there, so it judges none in ``workload`` and ``conflict``, whose
-  drains follow their commits closely. The 2 KB and 4 KB streams of
-  ``stride`` give most of the judged runs.
+  edge there, so it judges none in ``workload`` and in the 16 phases of
+  ``conflict``, whose drains follow their commits closely. The 2 KB and 4 KB
+  streams of ``stride`` give most of the judged runs.
+- Which part of a page-crossing row an overdue query holds. The ports show
+  only that the lines, their order and every answer stay right while at least
+  20 overdue queries meet the stream.
+- Rates after a fill at acknowledgement latencies other than 12 and 13
+  cycles. The lowest rates in section Throughput of the specification were
+  measured with the refill phases at latencies of 1 to 22 cycles, which the
+  bench does not repeat.
