@@ -305,13 +305,50 @@ cycles after the read of the last line of the tile whose tag it reuses.
 If the write wins when it meets the drain in one bank, the drain slips by one
 cycle, the write that depends on it slips as well, and the next write meets the
 drain again at the same distance. Such a stream loses a slot in every K + 1
-cycles or so for as long as it lasts. From release 1.1 on, the drain goes
-ahead of the write while at least 32 committed lines wait or some bank has no
-free entry (the backlog rule, section Bank port scheduling). The row then
-takes the lost cycle once. No drain waits for it, so the distance between
-writes and drains moves by one cycle and the meeting does not come back. The
-rates after a fill at 64 entries, for every acknowledgement latency from 0 to
-40 cycles (Clatskanie-TSB protocol models, section Slot model), are:
+cycles or so for as long as it lasts.
+
+Release 1.0 gives the write its priority in every such meeting and keeps the
+rates below after a fill for as long as a stream lasts. The testbench holds
+each stream to its rate at acknowledgement latencies of 12 and 13 cycles, and
+the lowest rate measured at latencies of 1 to 22 cycles is given beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - rows and lines per 1000 cycles after a fill, latency 12 and 13
+     - lowest, latency 1 to 22
+     - cause
+   * - stride 2 KB
+     - 1000, 963
+     - 933 (latency 1)
+     - Rows wait for entries of the stream's two full banks. A write
+       follows the drain that freed its entry by K cycles (the latency plus
+       13). When K is even, a drain meets a write in its bank once in every
+       K + 1 cycles, so the rate is 1000 K / (K + 1).
+   * - stride 512 B
+     - 1000, 1000
+     - 968 (latencies 2 and 10)
+     - Rows wait for a live tag, which the drained report of the oldest
+       tile frees. At some latencies a write of the new tile meets a drain
+       in one bank, and the lost cycle also delays the acknowledgements and
+       so the next tag.
+   * - 64 B pitch, every tile at one base
+     - 1000, 1000
+     - 968 (latencies 2 and 9)
+     - As for stride 512 B.
+   * - back-to-back tiles of 64 B rows in one contiguous stream
+     - 980, 960
+     - 940 (latency 6)
+     - As for stride 512 B.
+
+From release 1.1 on, the drain goes ahead of the write while at least 32
+committed lines wait or some bank has no free entry (the backlog rule, section
+Bank port scheduling). The row then takes the lost cycle once. No drain waits
+for it, so the distance between writes and drains moves by one cycle and the
+meeting does not come back. The rates after a fill at 64 entries, for every
+acknowledgement latency from 0 to 40 cycles (Clatskanie-TSB protocol models,
+section Slot model), are:
 
 .. list-table::
    :header-rows: 1
