@@ -618,7 +618,7 @@ measured window.
      - 1000, 1000
      - one per cycle
    * - ``stride4k_rows_per_kcycle``, ``stride4k_lines_per_kcycle``
-     - 488, 490
+     - 485, 488
      - 450 to 520
    * - ``stride2k_ack12_contended_lines_per_kcycle``,
        ``stride2k_ack13_contended_lines_per_kcycle``
