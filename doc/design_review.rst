@@ -473,10 +473,10 @@ latency A from 0 to 40 at 32 and at 64 entries.
        Throughput). The backlog rule also applies while some bank has no
        free entry, taken from the full flags that the stall already
        registers (section Bank port scheduling).
-     - ``stride`` (2 KB and 4 KB at 32 entries, credits withheld until the
-       buffer fills, then released, at A = 21 and A = 35, rows and lines
-       per 1,000 cycles checked against the stated figure), to be added
-       with the ECO's bench
+     - ``make rates`` (the slot model at 32 entries, Clatskanie-TSB
+       protocol models, section Slot model). The testbench runs the engine
+       at the 64 entries that are built and takes no parameter override, so
+       the ECO's bench cannot hold a 32-entry phase.
    * - Section Throughput states one row and one line per cycle on every
        stream of back-to-back tiles of aligned rows. Tiles of 2 rows at one
        base never reach 32 committed lines, so the write keeps its priority.
@@ -493,9 +493,10 @@ latency A from 0 to 40 at 32 and at 64 entries.
        sustained workload is back-to-back tiles of 16 aligned rows at a 64 B
        pitch with A from 12 to 24 (section Throughput). The rule is not
        extended to short tiles (see below).
-     - ``workload`` (back-to-back 2-row tiles at one base after a fill at
-       A = 0 and A = 12, and without a fill at A = 0), to be added with the
-       ECO's bench
+     - ``stride`` of the ECO's bench (``refill_short_ack0`` and
+       ``refill_short_ack12``, back-to-back 2-row tiles at one base after a
+       fill, checked against 941 and 858, and ``short_tiles`` without a
+       fill at A = 0, checked against 1,000)
    * - The row path boundary gives ``hold_wr_banks`` as the banks taken by
        an overdue query or by a drain that lost its last slot. No signal
        brings the backlog register or the drain's wanted bank to the row
@@ -510,9 +511,12 @@ latency A from 0 to 40 at 32 and at 64 entries.
        wanted bank while ``drain_backlog`` is set or a bank is full. The
        paragraph after the list says that a row with one part keeps the
        write's priority unless the backlog rule applies.
-     - ``stride`` (2 KB after a fill at A = 13, with a check that a first
-       stage row never moves into a bank that the drain wants while 32 or
-       more committed lines wait), to be added with the ECO's bench
+     - ``stride`` of the ECO's bench (``refill2k_ack12`` and
+       ``refill2k_ack13``, checked against 1,000 rows and lines). The ECO's
+       bench also fails, in every run, any cycle without an L2 write while a
+       credit and 40 or more committed lines wait, unless an overdue query
+       took the slot. That check sees a write that took the drain's slot
+       at the ports.
    * - A 2 KB stride runs after a fill with the drain leading and a query to
        bank b in every cycle. The overdue query falls on a slot of bank b
        that a write would take, and the drain wants bank b in the next
@@ -528,9 +532,10 @@ latency A from 0 to 40 at 32 and at 64 entries.
        drain or, by a row held twice, from the row path, and that the 937
        after a fill is met with the rows falling back behind the drain. The
        rule is unchanged.
-     - ``stride`` (2 KB after a fill with constant queries to one bank at
-       A = 12 and A = 13, lines per 1,000 cycles checked against 937 and
-       the row holds counted), to be added with the ECO's bench
+     - ``stride`` of the ECO's bench (``refill2k_ack12_contended`` and
+       ``refill2k_ack13_contended``, a query to one bank in every cycle
+       after a fill, lines checked against 937, and the cycles without a row
+       taken printed as the row holds)
 
 These cases were worked and found sound:
 

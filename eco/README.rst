@@ -1,10 +1,15 @@
-Release 1.1 RTL change
-======================
+Release 1.1 RTL and bench change
+================================
 
-``tsb_top.patch`` is the RTL change of release 1.1 against release 1.0. It
-touches only the top. Release 1.0's ``rtl/`` and ``tb/`` stay as they are, and
-the ECO stage applies the patch to a copy of both from the repository root
-with ``patch -p1``. ``tsb_bank`` does not change.
+``tsb_top.patch`` is the RTL and testbench change of release 1.1 against
+release 1.0. It touches only the top and its bench. Release 1.0's ``rtl/`` and
+``tb/`` stay as they are, and the ECO stage applies the patch to a copy of both
+from the repository root with ``patch -p1``. ``tsb_bank`` does not change.
+
+To change the patch, edit the copy in ``build/tsb_top_eco/src`` and write a
+unified diff of every changed file of ``rtl/``, ``tb/`` and ``model/`` against
+the repository, with the labels ``a/PATH`` and ``b/PATH`` in place of
+timestamps so that the patch stays the same from one build to the next.
 
 What it changes
 ---------------
@@ -71,6 +76,47 @@ the end would change the head registers' next-state logic in states that the
 pointers never reach, and the ECO would then have to bring those cones into
 the routed top too. The assertion covers those states instead, in every bench
 run.
+
+Bench changes
+-------------
+
+The release 1.1 bench holds the rates that the specification now promises
+after a fill, and the design review's cases of the backlog rule (section Drain
+backlog priority). Every change is in the ``stride`` run except the drain gap
+check, which runs in all 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - checked against
+   * - ``REFILL_RATE`` raised for the 2 KB stride, the 512 B stride, the
+       64 B pitch at one base and back-to-back tiles, at A = 12 and 13
+     - 1,000 rows and lines per 1,000 cycles
+   * - new refill stream of back-to-back 2-row tiles at one base
+       (``refill_short``), at A = 0 and 12, measured over 3,000 cycles
+       because the tags admit its rows in bursts
+     - 941 and 858
+   * - a query to one bank of the 2 KB stride in every cycle after its
+       refill window (``refill2k_ack12_contended``, ``refill2k_ack13_contended``),
+       800 cycles, with the cycles without a row taken printed
+     - 937 lines
+   * - ``short_tiles`` at A = 0 in place of A = 1 (2-row tiles without a fill)
+     - 1,000 rows and lines
+   * - a cycle without an L2 write while a credit and 40 or more committed
+       lines wait fails unless an overdue query took the slot
+     - no such cycle
+
+The drain gap check is the port check that a first-stage row never takes a
+slot that the drain wants while the backlog rule holds. Such a write shows at
+the ports as a cycle without an L2 write while lines wait. The threshold of 40
+rather than 32 covers the drains in flight and the commits that the bench sees
+16 cycles late. The refill rates check the same thing over a window, with one
+line allowed for the window's edges.
+
+The 32-entry cases of the review cannot be bench phases, because the bench
+runs the engine at the 64 entries that are built and takes no parameter
+override. The slot model covers them at 32 entries (``make rates``).
 
 Checks on the patched copy
 --------------------------
