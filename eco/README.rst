@@ -121,26 +121,67 @@ override. The slot model covers them at 32 entries (``make rates``).
 Checks on the patched copy
 --------------------------
 
-Every one of the 12 bench runs passes on the patched RTL. The bench prints
-the same FIGURE lines as on release 1.0 except in the ``stride`` run:
+Eleven of the 12 bench runs pass on the patched copy (sign-off bench with
+``--only lock,design,bench``). The ``stride`` run fails one check, and the
+release 1.0 column below is release 1.0's bench on release 1.0's RTL.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
+   * - figure (per 1000 cycles)
      - release 1.0
      - patched
-   * - ``random_base_rows_per_kcycle``
+   * - ``refill2k_ack12`` rows, lines
+     - 1000, 1000
+     - 1000, 1000
+   * - ``refill2k_ack13`` rows, lines
+     - 963, 963
+     - 1000, 1000
+   * - ``refill512_ack12``, ``refill512_ack13``, ``refill64_ack12``,
+       ``refill64_ack13`` rows and lines
      - 1000
-     - 988
-   * - ``random_base_lines_per_kcycle``
-     - 967
-     - 968
+     - 1000
+   * - ``refill_tiles_ack12`` rows, lines
+     - 980, 980
+     - 1000, 1000
+   * - ``refill_tiles_ack13`` rows, lines
+     - 960, 960
+     - 1000, 1000
+   * - ``refill2k_ack12_contended``, ``refill2k_ack13_contended`` rows, lines
+     - not run
+     - 902, 975
+   * - ``refill_short_ack0`` rows, lines
+     - not run
+     - 941, 941
+   * - ``refill_short_ack12`` rows, lines
+     - not run
+     - 860, 858
+   * - ``short_tiles`` rows, lines (A = 1 before, A = 0 after)
+     - 1000, 1000
+     - 940, 940
+   * - ``random_base`` rows, lines
+     - 1000, 977
+     - 996, 977
+
+No run of lost drain cycles with 40 or more committed lines waiting was seen
+in any refill window of the patched copy. Under the queries to one bank, the
+2 KB stride went 78 of 800 cycles without taking a row, while its lines stayed
+above 937.
+
+The miss is ``short_tiles`` at A = 0 without a fill, at 940 rows and lines
+against the 1,000 that section Throughput of the specification states for
+2-row tiles up to A = 7. Release 1.0's RTL gives the same 940 with this
+bench, so the patch does not cause it. A likely cause, not yet traced, is that
+the 16 tags run out within the first 32 rows of the stream, so the rows then
+wait for tags as they would after a fill, which matches the 941 of the table
+after a fill. The check stays in as a listed miss.
+
+With release 1.0's RTL and the raised bounds, the drain gap check fails in
+``refill2k_ack13`` with a lost drain cycle every 27 cycles (K + 1 at A = 13)
+while 40 or more committed lines wait, and the run stops at its error limit.
 
 The sustained workload keeps 1000 rows and 1000 lines per 1000 cycles and
-6-cycle forwarding. No bench run yet holds the L2 credits until the buffer
-fills, so the rates after a fill rest on the slot model until the bench has
-such phases.
+6-cycle forwarding.
 
 Synthesis of the top with the project's settings, against release 1.0:
 
