@@ -1,10 +1,15 @@
-Release 1.1 RTL change
-======================
+Release 1.1 RTL and bench change
+================================
 
-``tsb_top.patch`` is the RTL change of release 1.1 against release 1.0. It
-touches only the top. Release 1.0's ``rtl/`` and ``tb/`` stay as they are, and
-the ECO stage applies the patch to a copy of both from the repository root
-with ``patch -p1``. ``tsb_bank`` does not change.
+``tsb_top.patch`` is the RTL and testbench change of release 1.1 against
+release 1.0. It touches only the top and its bench. Release 1.0's ``rtl/`` and
+``tb/`` stay as they are, and the ECO stage applies the patch to a copy of both
+from the repository root with ``patch -p1``. ``tsb_bank`` does not change.
+
+To change the patch, edit the copy in ``build/tsb_top_eco/src`` and write a
+unified diff of every changed file of ``rtl/``, ``tb/`` and ``model/`` against
+the repository, with the labels ``a/PATH`` and ``b/PATH`` in place of
+timestamps so that the patch stays the same from one build to the next.
 
 What it changes
 ---------------
@@ -72,29 +77,111 @@ pointers never reach, and the ECO would then have to bring those cones into
 the routed top too. The assertion covers those states instead, in every bench
 run.
 
-Checks on the patched copy
---------------------------
+Bench changes
+-------------
 
-Every one of the 12 bench runs passes on the patched RTL. The bench prints
-the same FIGURE lines as on release 1.0 except in the ``stride`` run:
+The release 1.1 bench holds the rates that the specification now promises
+after a fill, and the design review's cases of the backlog rule (section Drain
+backlog priority). Every change is in the ``stride`` run except the drain gap
+check, which runs in all 12.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
+   * - change
+     - checked against
+   * - ``REFILL_RATE`` raised for the 2 KB stride, the 512 B stride, the
+       64 B pitch at one base and back-to-back tiles, at A = 12 and 13
+     - 1,000 rows and lines per 1,000 cycles
+   * - new refill stream of back-to-back 2-row tiles at one base
+       (``refill_short``), at A = 0 and 12, measured over 3,000 cycles
+       because the tags admit its rows in bursts
+     - 941 and 858
+   * - a query to one bank of the 2 KB stride in every cycle after its
+       refill window (``refill2k_ack12_contended``, ``refill2k_ack13_contended``),
+       800 cycles, with the cycles without a row taken printed
+     - 937 lines
+   * - ``short_tiles`` at A = 0 in place of A = 1 (2-row tiles without a fill)
+     - 1,000 rows and lines
+   * - a cycle without an L2 write while a credit and 40 or more committed
+       lines wait fails unless an overdue query took the slot
+     - no such cycle
+
+The drain gap check is the port check that a first-stage row never takes a
+slot that the drain wants while the backlog rule holds. Such a write shows at
+the ports as a cycle without an L2 write while lines wait. The threshold of 40
+rather than 32 covers the drains in flight and the commits that the bench sees
+16 cycles late. The refill rates check the same thing over a window, with one
+line allowed for the window's edges.
+
+The 32-entry cases of the review cannot be bench phases, because the bench
+runs the engine at the 64 entries that are built and takes no parameter
+override. The slot model covers them at 32 entries (``make rates``).
+
+Checks on the patched copy
+--------------------------
+
+Eleven of the 12 bench runs pass on the patched copy (sign-off bench with
+``--only lock,design,bench``). The ``stride`` run fails one check, and the
+release 1.0 column below is release 1.0's bench on release 1.0's RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (per 1000 cycles)
      - release 1.0
      - patched
-   * - ``random_base_rows_per_kcycle``
+   * - ``refill2k_ack12`` rows, lines
+     - 1000, 1000
+     - 1000, 1000
+   * - ``refill2k_ack13`` rows, lines
+     - 963, 963
+     - 1000, 1000
+   * - ``refill512_ack12``, ``refill512_ack13``, ``refill64_ack12``,
+       ``refill64_ack13`` rows and lines
      - 1000
-     - 988
-   * - ``random_base_lines_per_kcycle``
-     - 967
-     - 968
+     - 1000
+   * - ``refill_tiles_ack12`` rows, lines
+     - 980, 980
+     - 1000, 1000
+   * - ``refill_tiles_ack13`` rows, lines
+     - 960, 960
+     - 1000, 1000
+   * - ``refill2k_ack12_contended``, ``refill2k_ack13_contended`` rows, lines
+     - not run
+     - 902, 975
+   * - ``refill_short_ack0`` rows, lines
+     - not run
+     - 941, 941
+   * - ``refill_short_ack12`` rows, lines
+     - not run
+     - 860, 858
+   * - ``short_tiles`` rows, lines (A = 1 before, A = 0 after)
+     - 1000, 1000
+     - 940, 940
+   * - ``random_base`` rows, lines
+     - 1000, 977
+     - 996, 977
+
+No run of lost drain cycles with 40 or more committed lines waiting was seen
+in any refill window of the patched copy. Under the queries to one bank, the
+2 KB stride went 78 of 800 cycles without taking a row, while its lines stayed
+above 937.
+
+The miss is ``short_tiles`` at A = 0 without a fill, at 940 rows and lines
+against the 1,000 that section Throughput of the specification states for
+2-row tiles up to A = 7. Release 1.0's RTL gives the same 940 with this
+bench, so the patch does not cause it. A likely cause, not yet traced, is that
+the 16 tags run out within the first 32 rows of the stream, so the rows then
+wait for tags as they would after a fill, which matches the 941 of the table
+after a fill. The check stays in as a listed miss.
+
+With release 1.0's RTL and the raised bounds, the drain gap check fails in
+``refill2k_ack13`` with a lost drain cycle every 27 cycles (K + 1 at A = 13)
+while 40 or more committed lines wait, and the run stops at its error limit.
 
 The sustained workload keeps 1000 rows and 1000 lines per 1000 cycles and
-6-cycle forwarding. No bench run yet holds the L2 credits until the buffer
-fills, so the rates after a fill rest on the slot model until the bench has
-such phases.
+6-cycle forwarding.
 
 Synthesis of the top with the project's settings, against release 1.0:
 
