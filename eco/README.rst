@@ -41,10 +41,11 @@ backlog priority.
      - carry ``drain_backlog`` from the scheduler to the rotator (section
        Row path boundary)
    * - ``tsb_row_input``
-     - an assertion checks that the read pointer stays below 6, so that no
-       indexed read of ``entry_data``, ``entry_tag`` or ``entry_index``
-       passes the end of the 6-entry arrays, which synthesis warns of
-       because a 3-bit pointer could reach 6 or 7
+     - the queue selects the head entry and the entry after it by comparing
+       the pointer with each of the 6 indexes, so that no read passes the end
+       of ``entry_data``, ``entry_tag`` or ``entry_index`` (a pointer of 6 or
+       7 selects zero), and an assertion checks that the read pointer stays
+       below 6
 
 The hold is taken from registers only. The new priority term is an OR of the
 two-part flag, ``drain_backlog`` and the eight ``bank_full`` flags, and it meets
@@ -70,12 +71,17 @@ needs a scan flop like any other:
 The next-state logic changes for ``drain_backlog`` (new), for the rotator
 registers that take the move decision (the first and second stage, the
 occupancy counts and full flags, the youngest-line copies and the order-queue
-pushes) and for the registers that the drain grant loads. The row input's
-read multiplexers are left as they are, because making them select zero past
-the end would change the head registers' next-state logic in states that the
-pointers never reach, and the ECO would then have to bring those cones into
-the routed top too. The assertion covers those states instead, in every bench
-run.
+pushes), for the registers that the drain grant loads, and for the queue head
+registers ``head_tag`` and ``head_index`` and the rotator's descriptor
+register ``s0_data``, which samples ``head_data``, because their read
+multiplexers are built anew.
+
+A patch that kept the indexed reads and only added the assertion was tried.
+Synthesis then fills the reads past the end with values of its own choice,
+which differ between release 1.0's netlist and the patched one in states that
+the pointers never reach, and the netlist patch of the ECO could not be proved
+equal to the patched netlist (18 points left after three rounds). Reads that
+select zero past the end make both sides agree.
 
 Bench changes
 -------------
