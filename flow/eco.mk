@@ -212,3 +212,10 @@ $(ECO)/changes.txt: $(ECO)/final.def $(TOP)/final.def scripts/eco_count.py
 	@$(PYTHON) scripts/eco_count.py $(TOP)/final.def $(ECO)/final.def $@ | grep -v reading
 
 eco: $(ECO)/changes.txt
+
+# Picture of the ECO'd top, drawn as the release's top
+runs/tsb_top_eco_route.png: $(ECO)/final.def $(BANK_ABSTRACT)/tsb_bank.lef flow/common/picture.tcl
+	@echo "layout: picture of tsb_top_eco routed"
+	@QT_QPA_PLATFORM=offscreen KIT=$(KIT) DEF=$< PNG=$(abspath $@) WIDTH=2400 BLOCK_LEFS=$(BANK_ABSTRACT)/tsb_bank.lef \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/common/picture.tcl > $(ECO)/picture.log 2>&1 \
+	  || { tail -20 $(ECO)/picture.log; exit 1; }
