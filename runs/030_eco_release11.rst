@@ -2,7 +2,7 @@ Functional ECO of release 1.1
 =============================
 
 Run 030 takes release 1.0's routed top through the functional ECO with the
-release 1.1 patch (``eco/tsb_top.patch`` of a58fe0c): the new register
+release 1.1 patch (the RTL part of ``eco/tsb_top.patch``, unchanged from a58fe0c to 1c87ccc, where the bench part joined it): the new register
 ``u_bank_scheduler.drain_backlog``, its path through ``tsb_row_path`` to the
 rotator's ``drain_stall``, and the row input's read multiplexers that give
 zero past the end of the 6-entry arrays. The banks are not touched. All
@@ -137,7 +137,55 @@ The scan shift was also given release 1.0's chain list, and it failed on the
 count (12,005 scan flops against 12,004 listed). A list with the lengths of
 chains 33 and 34 swapped failed the shift of both chains.
 
+Refill rates
+------------
+
+The bench part of the patch raises the refill checks of the ``stride`` run to
+the rates of the specification. Release 1.0's column is release 1.0's bench on
+release 1.0's RTL (ECO bench helper's run on b8d4703), the patched column is
+the sign-off bench of ``signoff/tsb_top_eco.toml`` on the patched copy of
+1c87ccc (``--only lock,design,bench``), in rows and lines per 1,000 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - ``refill2k_ack12``
+     - 1000, 1000
+     - 1000, 1000
+   * - ``refill2k_ack13``
+     - 963, 963
+     - 1000, 1000
+   * - ``refill512`` and ``refill64``, A = 12 and 13
+     - 1000
+     - 1000
+   * - ``refill_tiles_ack12``
+     - 980, 980
+     - 1000, 1000
+   * - ``refill_tiles_ack13``
+     - 960, 960
+     - 1000, 1000
+   * - ``refill2k_ack12_contended``, ``refill2k_ack13_contended``
+     - not run
+     - 902, 975
+   * - ``refill_short_ack0``, ``refill_short_ack12``
+     - not run
+     - 941, 941 and 860, 858
+   * - ``short_tiles`` (2-row tiles at one base, no fill, A = 0)
+     - 940, 940
+     - 940, 940 (fails the check of 1,000)
+
+The workload keeps 1,000 rows and 1,000 lines with 6-cycle forwarding (9 with
+contention). The ``stride`` run fails one check on both RTLs: 2-row tiles at
+one base without a fill at A = 0 give 940 against the 1,000 that section
+Throughput of the specification states for such tiles up to A = 7. The other
+11 runs pass. The cause is not traced yet. With release 1.0's RTL and the
+raised bounds, the drain gap check fails in ``refill2k_ack13`` with a lost
+drain cycle every 27 cycles (K + 1 at A = 13).
+
+The routed layout is in ``runs/tsb_top_eco_route.png``.
+
 What was not run: the whole sign-off, the abstract views, ``make handoff`` for
-the ECO'd top and the timing of the ECO's CI steps. The refill figures before
-and after are not measured, because the bench has no case yet that holds the
-L2's credits until the buffer fills.
+the ECO'd top and the timing of the ECO's CI steps.

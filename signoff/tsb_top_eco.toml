@@ -130,5 +130,85 @@ except = [
 ]
 reason = "the patch sweeps the gates of the changed cones that drive nothing any more, and the repair removes, resizes and moves cells on the paths through the new stall term and the rebuilt s1_line end that missed setup after the patch, which legalization then moves"
 
-# Refill rates after the buffer fills, one [[goal]] for each FIGURE line that the bench's refill
-# cases print, at the rates that the specification promises once the fix is specified
+# Rates after a fill that the specification promises for release 1.1 (section Throughput)
+[[goal]]
+figure = "bench_refill2k_ack12_rows_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill2k_ack12_lines_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill2k_ack13_rows_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill2k_ack13_lines_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill512_ack12_rows_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill512_ack12_lines_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill512_ack13_rows_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill512_ack13_lines_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill64_ack12_rows_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill64_ack12_lines_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill64_ack13_rows_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill64_ack13_lines_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill_tiles_ack12_rows_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill_tiles_ack12_lines_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill_tiles_ack13_rows_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill_tiles_ack13_lines_per_kcycle"
+min = 1000
+
+# 2-row tiles at one base after a fill, where the specification states a loss
+[[goal]]
+figure = "bench_refill_short_ack0_lines_per_kcycle"
+min = 941
+
+[[goal]]
+figure = "bench_refill_short_ack12_lines_per_kcycle"
+min = 858
+
+# A 2 KB stride after a fill under constant queries to one bank
+[[goal]]
+figure = "bench_refill2k_ack12_contended_lines_per_kcycle"
+min = 937
+
+[[goal]]
+figure = "bench_refill2k_ack13_contended_lines_per_kcycle"
+min = 937

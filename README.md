@@ -28,6 +28,14 @@ Figures come from run 029 (commit cce3e7d, the layout of a782bf0, which no
 later commit changes) unless the table names another run. Records of each run
 are in `runs/`.
 
+Release 1.1 is in progress and not signed off. It removes the refill loss of
+release 1.0 by a functional ECO on release 1.0's routed top: the drain goes
+ahead of the write while at least 32 committed lines wait or some bank is full
+(specification, section Bank port scheduling). The specification, its review,
+the slot and protocol models, the RTL and bench patch in `eco/` and the
+scripted ECO stage are on main, and the section Release 1.1 below says what
+is open.
+
 ## Release 1.0
 
 - Commit: cce3e7d3847245e3fe5804e0608d54634ae39bfb.
@@ -50,6 +58,47 @@ are in `runs/`.
   `THREADS=10` in run 029). Run 029's build from an empty folder gave every
   hand-off file byte for byte as the release run's, the GDS files but for
   their time stamps (no difference of geometry).
+
+## Release 1.1 (in progress)
+
+- The change: the backlog rule of the specification (sections Throughput and
+  Bank port scheduling), reviewed in the design review (section Drain backlog
+  priority, two moderate and two minor findings, each answered in the
+  specification), added to the pipeline model and worked by the slot model
+  (`make rates`; protocol models, section Slot model). Uncontended forwarding
+  stays at 6 cycles, the query bound at 15 refusals and 69 cycles, and the
+  sustained workload at 1,000 rows and 1,000 lines per 1,000 cycles.
+- The patch: `eco/tsb_top.patch` changes the top alone (one new register,
+  `u_bank_scheduler.drain_backlog`, and the rotator's drain yield) and raises
+  the bench's refill checks to the specification's rates (`eco/README.rst`).
+  The banks are not touched.
+- The ECO: `make eco` applies the patch to a copy, synthesizes it, proves a
+  netlist patch of release 1.0's routed top equal to it, places and routes only
+  what changed, repairs, fills and writes the views (`doc/eco.rst`). Its
+  sign-off configuration is `signoff/tsb_top_eco.toml`, and `make signoff`
+  runs it and the project's checks on the ECO'd top after the two levels of
+  release 1.0.
+- Bench on the patched RTL (sign-off bench of `signoff/tsb_top_eco.toml` on
+  the patch of commit 1c87ccc, 11 of 12 runs pass): the refill phases give
+  1,000 rows and 1,000 lines per 1,000 cycles after a fill for the 2 KB, 512 B
+  and 64 B pitches and for back-to-back tiles at acknowledgement latencies 12
+  and 13, where release 1.0 gives 963 (2 KB at 13) and 980 and 960
+  (back-to-back tiles). The `stride` run fails one check: 2-row tiles at one
+  base without a fill at latency 0 give 940 rows and lines per 1,000 cycles
+  against the 1,000 that the specification states, on release 1.0's RTL as on
+  the patched one.
+- The ECO'd top (run record 030, with the routed picture
+  `runs/tsb_top_eco_route.png`): one register added with its scan flop, clock
+  leaf and place in chain 34, 774 cells added, 53 removed, 230 resized and 103
+  moved against release 1.0, 1,079 nets whose wires the stages took off. The
+  netlist patch is proved equal to the patched netlist, and the routed netlist
+  to the patched RTL. Setup +5.5 ps and hold +9.9 ps in the flow, sign-off
+  slack +12.8 ps at SS and +11.0 ps at FF in func (`--only timing`, whose
+  constraint audits did not end in that run), flat timing with the eight banks
+  +6.4 ps and +10.0 ps, no router violation. `--only logic` passed (frozen
+  included, with 156 listed exceptions), and so did the project's checks on
+  the ECO'd top: equivalence, scan shift through all 37 chains, reset X,
+  targets, pin orders and the layout check.
 
 ## Targets and results
 
@@ -77,16 +126,28 @@ are in `runs/`.
 
 ## Open items
 
-None of these fails a sign-off check or a target of the specification; each is
-a weakness or follow-up work, with its figure.
+Of these, only the last two of the release 1.1 items fail a check (of the ECO'd
+top, which is not yet signed off). The others are weaknesses or follow-up
+work, each with its figure.
 
-- The refill loss of design review finding 2: once the L2 has withheld its
-  credits until the buffer is full, some streams lose one slot in every few
-  cycles (963 rows and lines per 1,000 cycles for a 2 KB stride, 960 to 980
-  lines for back-to-back tiles, measured by bench phases that are not yet in
-  the bench, section Query wait bound of the design review). Those phases,
-  with the other cases that the review lists as to be added, wait on the
-  branch `cases`: merged as they are, their failing checks would fail CI.
+- Release 1.0 keeps the rates of the specification's section Throughput after
+  a fill, below one line per cycle for some streams: 963 rows and lines per
+  1,000 cycles for a 2 KB stride at acknowledgement latency 13 (1,000 at 12),
+  980 and 960 for back-to-back tiles at 12 and 13, and 1,000 for 512 B and
+  for 64 B tiles at one base. Over latencies 1 to 22 the lowest measured are
+  933 (2 KB) and 940 (back-to-back tiles). The `stride` run checks these
+  rates. Release 1.1 removes the loss for those streams.
+- Release 1.1: 2-row tiles at one base give 940 rows and lines per 1,000
+  cycles without a fill at acknowledgement latency 0, against the 1,000 that
+  the specification states, with and without the patch. The check stays in
+  the ECO's bench as a miss. After a fill, the specification states 941 at
+  latency 0 and 858 at 12 for such tiles, a loss of scheduling that two tried
+  rules did not remove at an acceptable cost (design review, section Drain
+  backlog priority).
+- Release 1.1 is not signed off. The whole sign-off of the ECO'd top has not
+  been run, its abstract views and hand-off have not been built, and the ECO's
+  steps (the stage, its early sign-off and the function checks on the patched
+  RTL) are not yet in CI.
 - The rule deck reads a sample of the windows (36 of the bank's 126 and 337
   of the top's 1,682). Four more draws at the top and six at the bank found
   no marker either (run record 029), but the draws may overlap, and a window
@@ -97,13 +158,20 @@ a weakness or follow-up work, with its figure.
 - The `clk` port buffer's input slew is 79.2 ps at SS. The flow holds clock
   slew to 60 ps at TT, where the worst pin of the top's trees reads 55.8 ps.
 - The top's scan enable buffer chain is 35 deep.
-- Mutants 13 and 18 (and 92 of the control draw) survive at the top, and 6
-  (and 94 and 95 of the control draw) in the bank; the bank's three change
-  nothing at the ports (verification plan, section Mutants).
-- CI takes about an hour and forty minutes against the aim of 30 minutes,
-  most of it the top's routed repair, the function checks and the planted
-  bench cases.
-
+- Mutant 13 survives at the top (verification plan, section Mutants, argues
+  that it shows at no port, without a proof), and 6 (and 94 and 95 of the
+  control draw) in the bank, which change nothing at the ports. New checks in
+  `ring` and `translate` catch the top's mutants 18 and 92: with them the
+  top's draw catches 29 of 30 and 20 of 20 in control logic (mutants check
+  on the bench of commit 99aaf1e), against 28 and 19 in run 029.
+- The layout scripts of release 1.0 call two of the layout tool's own
+  commands (the routed repair and the route finish in `flow/common/` and
+  `flow/tsb_top/eco.tcl`) outside `tools/`. They stay, because release 1.0's
+  scripts stay as they are.
+- CI takes about an hour: 58.7 minutes in a rehearsal of `.ci/run` at commit
+  496a79b from an empty build folder with an empty HOME (17 passed, 0 failed),
+  with the function checks beside the layout. The ECO's steps are not in CI
+  yet.
 ## Building and testing
 
 You need the installed sign-off command `signoff`, the team's synthesis,
@@ -113,8 +181,9 @@ layout, simulation and equivalence tools (named, with their versions, in
     make ci
 
 which `.ci/run` calls after installing what is missing. It runs the
-function checks of `signoff` with coverage, builds the run-time kit,
-synthesizes both levels at full size, lays them out through detailed routing
+function checks of `signoff` with coverage, the unit tests and the planted
+bench cases beside the layout (their log is `build/ci/function.log`), and
+meanwhile builds the run-time kit, synthesizes both levels at full size, lays them out through detailed routing
 and the routed repair, holds the routed figures to `signoff/pending`, times the
 top flat with its banks, runs early sign-off on each level, proves the routed
 netlists equal to the RTL, and shifts every scan chain and runs the reset test
@@ -124,9 +193,12 @@ and a quarter hours: in run 029 at `THREADS=10` the bank took 24 minutes, the
 top 105 minutes and the project checks 4 minutes). `make signoff
 SIGNOFF_FLAGS=--record` also writes the figures to `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars. `make model` runs the
-protocol models (needs the Debian package `rumur`). The checks on the routed levels are listed in the verification
-plan, section Checks on the routed levels. `make handoff` writes the views
-for chip integration (GDS, database, DEF, LEF, Liberty at SS, TT and FF,
+slot model and the protocol models (needs the Debian package `rumur`). The
+checks on the routed levels are listed in the verification plan, section
+Checks on the routed levels. `make eco` builds the release 1.1 ECO of the
+routed top from the patch in `eco/` (`doc/eco.rst`), and `make signoff` then
+also signs off the ECO'd top and runs the project's checks on it. `make
+handoff` writes the views for chip integration (GDS, database, DEF, LEF, Liberty at SS, TT and FF,
 netlists, SPEF and SDC) of both routed levels to `build/handoff`, as the
 integration notes describe, and the pin orders of both levels are kept in
 `pins/`.
@@ -143,4 +215,6 @@ integration notes describe, and the pin orders of both levels are kept in
 | `doc/verification.rst` | testbench runs and what each covers |
 | `doc/protocol_models.rst` | Murphi models and what they found |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
+| `doc/eco.rst` | the functional ECO of the routed top: stages, checks and make targets |
+| `eco/README.rst` | the release 1.1 patch of the RTL and bench, and its figures |
 | `runs/runs.rst` | table of runs and a record of each run that decided something |
