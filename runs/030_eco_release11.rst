@@ -187,5 +187,11 @@ drain cycle every 27 cycles (K + 1 at A = 13).
 
 The routed layout is in ``runs/tsb_top_eco_route.png``.
 
-What was not run: the whole sign-off, the abstract views, ``make handoff`` for
-the ECO'd top and the timing of the ECO's CI steps.
+The abstract views (LEF, Liberty at SS, TT and FF, one layout session per
+corner as for the release) took 1 minute at ``THREADS=2``, and
+``make handoff-eco`` then wrote the ECO'd top's views to
+``build/handoff/tsb_top_eco`` beside release 1.0's, with a manifest that names
+commit f06a2dc and a clean tree.
+
+What was not run: the whole sign-off of the ECO'd top with its function
+checks.

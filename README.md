@@ -145,9 +145,9 @@ work, each with its figure.
   rules did not remove at an acceptable cost (design review, section Drain
   backlog priority).
 - Release 1.1 is not signed off. The whole sign-off of the ECO'd top has not
-  been run, its abstract views and hand-off have not been built, and the ECO's
-  steps (the stage, its early sign-off and the function checks on the patched
-  RTL) are not yet in CI.
+  been run, and the ECO's steps (the stage, its early sign-off and the
+  function checks on the patched RTL) are not yet in CI. `make handoff-eco`
+  writes its views beside release 1.0's (run record 030).
 - The rule deck reads a sample of the windows (36 of the bank's 126 and 337
   of the top's 1,682). Four more draws at the top and six at the bank found
   no marker either (run record 029), but the draws may overlap, and a window
