@@ -20,9 +20,9 @@ x 287.010 um) with eight copies of the bank. At that commit, run 029 ran
 `make signoff SIGNOFF_FLAGS=--release`: the whole sign-off of each level with
 the release bars gave SIGNOFF PASS at both (`tsb_bank` 29 checks passed,
 `tsb_top` 30), each figure matched `runs/signoff.csv`, and every project check
-passed (11 passed, 0 failed, run record 029). `signoff/pending` is empty, and
-nothing of the specification's targets is open. The open items below are
-weaknesses and follow-up work that no sign-off check fails.
+passed (11 passed, 0 failed, run record 029). `signoff/pending` lists
+nothing of either level, and nothing of the specification's targets is open
+for release 1.0. Its rows belong to the ECO'd top of release 1.1.
 
 Figures come from run 029 (commit cce3e7d, the layout of a782bf0, which no
 later commit changes) unless the table names another run. Records of each run
