@@ -590,8 +590,13 @@ These cases were worked and found sound:
 
 The slot working models the bank slots, entries, tags and commits as section
 Throughput gives them, and not the page slots, the DTLB or the flush
-sequence. The figures above come from it and have not been run on the
-testbench.
+sequence. The figures above come from it. The release 1.1 bench has since
+measured the streams after a fill on the patched RTL (1,000 for the 2 KB,
+512 B and 64 B pitches and back-to-back tiles at A = 12 and 13, 941 and 858
+lines for 2-row tiles at A = 0 and 12). It also gives 940 for 2-row tiles at
+one base without a fill at A = 0, on release 1.0's RTL as on the patched one,
+where section Throughput states 1,000. That check fails and stays as an open
+miss, whose cause is not yet traced.
 
 The specification answers the findings as the table says. The full-bank
 condition was taken as "some bank has no free entry", because a row that
