@@ -168,10 +168,12 @@ work, each with its figure.
   commands (the routed repair and the route finish in `flow/common/` and
   `flow/tsb_top/eco.tcl`) outside `tools/`. They stay, because release 1.0's
   scripts stay as they are.
-- CI takes about an hour: 58.7 minutes in a rehearsal of `.ci/run` at commit
-  496a79b from an empty build folder with an empty HOME (17 passed, 0 failed),
-  with the function checks beside the layout. The ECO's steps are not in CI
+- CI takes about an hour, with the function checks beside the layout:
+  rehearsals of `.ci/run` from an empty build folder with an empty HOME took
+  58.7 minutes at commit 496a79b and 55.9 minutes at ee31c8d (17 passed, 0
+  failed each), against 99.6 minutes before. The ECO's steps are not in CI
   yet.
+
 ## Building and testing
 
 You need the installed sign-off command `signoff`, the team's synthesis,
