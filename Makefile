@@ -212,11 +212,13 @@ echo "$$passed passed, $$failed failed"; \
 test $$failed -eq 0
 endef
 
-# Every CI step, counted. Layout runs at full size through detailed routing at every level.
-# The function checks share no build file with the layout, so they run beside it.
+# Every CI step, counted. Layout runs at full size through detailed routing at every level,
+# and the ECO of the routed top follows it. The function checks share no build file with the
+# layout, so they run beside it.
 CI_LAYOUT ?= final-bank final-top
 CI_FUNCTION_STEPS := function unit bench-cases
-CI_LAYOUT_STEPS := kit synth-bank synth-top $(CI_LAYOUT) layout-check flat-timing early-bank early-top equiv-bank equiv-top checks scan-check reset-x
+CI_LAYOUT_STEPS := kit synth-bank synth-top $(CI_LAYOUT) layout-check flat-timing early-bank early-top equiv-bank equiv-top checks scan-check reset-x \
+  $(ECO_CI_STEPS)
 CI_LOG := build/ci
 
 ci:

@@ -145,9 +145,10 @@ work, each with its figure.
   rules did not remove at an acceptable cost (design review, section Drain
   backlog priority).
 - Release 1.1 is not signed off. The whole sign-off of the ECO'd top has not
-  been run, and the ECO's steps (the stage, its early sign-off and the
-  function checks on the patched RTL) are not yet in CI. `make handoff-eco`
-  writes its views beside release 1.0's (run record 030).
+  been run, and CI runs the ECO stage with its early sign-off and checks but
+  not the function checks on the patched RTL, which the 2-row miss above
+  fails. `make handoff-eco` writes its views beside release 1.0's (run record
+  030).
 - The rule deck reads a sample of the windows (36 of the bank's 126 and 337
   of the top's 1,682). Four more draws at the top and six at the bank found
   no marker either (run record 029), but the draws may overlap, and a window
@@ -168,11 +169,14 @@ work, each with its figure.
   commands (the routed repair and the route finish in `flow/common/` and
   `flow/tsb_top/eco.tcl`) outside `tools/`. They stay, because release 1.0's
   scripts stay as they are.
-- CI takes about an hour, with the function checks beside the layout:
-  rehearsals of `.ci/run` from an empty build folder with an empty HOME took
-  58.7 minutes at commit 496a79b and 55.9 minutes at ee31c8d (17 passed, 0
-  failed each), against 99.6 minutes before. The ECO's steps are not in CI
-  yet.
+- CI takes a little over an hour, with the function checks beside the
+  layout: rehearsals of `.ci/run` from an empty build folder with an empty
+  HOME took 58.7 minutes at commit 496a79b and 55.9 minutes at ee31c8d (17
+  passed, 0 failed each), against 99.6 minutes before. The ECO's six steps,
+  added after those rehearsals, took 12.5 minutes more in the second
+  rehearsal's folder (`make ci-eco` at 16eb2c3, 6 passed, 0 failed), and
+  their ECO'd top was byte for byte that of run 030. The whole list has not
+  been rehearsed in one run.
 
 ## Building and testing
 
@@ -189,7 +193,9 @@ meanwhile builds the run-time kit, synthesizes both levels at full size, lays th
 and the routed repair, holds the routed figures to `signoff/pending`, times the
 top flat with its banks, runs early sign-off on each level, proves the routed
 netlists equal to the RTL, and shifts every scan chain and runs the reset test
-on the routed netlists. `make signoff` streams both GDS, runs the whole
+on the routed netlists. It then runs the ECO of the routed top with early
+sign-off, the layout check, equivalence with the patched RTL, the scan shift
+and the reset test on it. `make signoff` streams both GDS, runs the whole
 sign-off at both levels and then every project check (outside CI, about two
 and a quarter hours: in run 029 at `THREADS=10` the bank took 24 minutes, the
 top 105 minutes and the project checks 4 minutes). `make signoff
