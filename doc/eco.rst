@@ -143,5 +143,9 @@ patched RTL), ``flat-timing-eco``, ``check-targets-eco``, ``check-pins-eco``,
 ``scan-check-eco``, ``reset-x-eco`` and ``layout-check-eco``. The scan shift
 reads the chain list that the patch stage writes, so that it covers every
 register that the patch adds. ``make signoff`` runs the ECO's sign-off and checks
-after both levels of the release, and ``make ci-eco`` runs the ECO stage with
-the early sign-off and the function checks.
+after both levels of the release. ``make ci`` runs the ECO stage after the
+release's layout, with its layout check, early sign-off, equivalence, scan
+shift and reset test, and ``make ci-eco`` runs those steps alone. The
+function checks of the patched RTL (``signoff run signoff/tsb_top_eco.toml
+--only lock,design,bench,mutants,coverage``) are not in CI while the
+``stride`` run fails its 2-row tile check (``signoff/pending``).
