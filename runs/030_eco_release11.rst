@@ -193,5 +193,35 @@ corner as for the release) took 1 minute at ``THREADS=2``, and
 ``build/handoff/tsb_top_eco`` beside release 1.0's, with a manifest that names
 commit f06a2dc and a clean tree.
 
+Sign-off without the function group
+-----------------------------------
+
+``signoff run signoff/tsb_top_eco.toml -j 6 --only
+logic,timing,layout,decks,project`` on the ECO'd top of f06a2dc took 93
+minutes and passed 23 checks, among them frozen (156 listed exceptions),
+equiv, rtl, crossings, slack (36 of 36), clocks, electrical, sdc, grid, ir,
+power, routing, placement, lvs and drc::
+
+    PASS  slack        36 of 36 items passed, 2901 s
+    PASS  drc          3 of 3 items passed, 4016 s
+            note: the deck ran on 337 of the die's 1682 windows; --seed draws others
+    PASS  ir           2 of 2 items passed, 4281 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail tsb_bank: no run of its own has judged this GDS; see 'signoff help levels'
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for tsb_top_eco: run once with --record, and commit it
+    SIGNOFF FAIL tsb_top_eco (not signed off): 23 passed; failed: levels, goals, record
+
+Three checks failed for reasons of the run rather than the layout. levels
+wants the bank's own sign-off run in the same build folder, which ``make
+signoff`` runs first and this folder did not hold. goals and record want the
+bench's figures and a ``runs/signoff.csv`` row, which only a whole run with
+``--record`` gives. Setup slack was +12.8 ps at SS and hold +9.5 ps (shift at
+FF), as the timing run gave. The power figure was 55.5 mW and the static drop
+0.82%, against 206.5 mW and 1.226% for release 1.0's top in run 029. The
+cause of that difference was not looked into, so neither figure of this run
+is taken as the ECO'd top's.
+
 What was not run: the whole sign-off of the ECO'd top with its function
-checks.
+checks, which fail on the 2-row tile miss (``signoff/pending``), and the
+release 1.1 run with ``--release`` and ``--record``.

@@ -667,11 +667,11 @@ without the banks. Figures that rest on the SRAM's typical view are estimates.
      - 90,734
    * - 030
      - ``tsb_top`` ECO
-     - release 1.1 functional ECO of release 1.0's routed top, ``--only logic`` PASS, ``--only timing`` slack, electrical, parasitics and corners PASS
+     - release 1.1 functional ECO of release 1.0's routed top; sign-off without the function group: 23 checks passed, levels, goals and record failed for reasons of the run
      - +5.5 (sign-off +12.8)
      - 0
      - +9.9 (sign-off +9.5 at FF in shift)
      - not measured
-     - 0 (router)
+     - 0 (sign-off, 337 of 1,682 windows)
      - not measured
      - 91,455

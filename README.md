@@ -93,12 +93,14 @@ is open.
   moved against release 1.0, 1,079 nets whose wires the stages took off. The
   netlist patch is proved equal to the patched netlist, and the routed netlist
   to the patched RTL. Setup +5.5 ps and hold +9.9 ps in the flow, sign-off
-  slack +12.8 ps at SS and +11.0 ps at FF in func (`--only timing`, whose
-  constraint audits did not end in that run), flat timing with the eight banks
-  +6.4 ps and +10.0 ps, no router violation. `--only logic` passed (frozen
-  included, with 156 listed exceptions), and so did the project's checks on
-  the ECO'd top: equivalence, scan shift through all 37 chains, reset X,
-  targets, pin orders and the layout check.
+  slack +12.8 ps at SS and +9.5 ps at FF, flat timing with the eight banks
+  +6.4 ps and +10.0 ps. Its sign-off without the function group passed 23
+  checks (frozen with 156 listed exceptions, equiv, rtl, timing, grid, IR,
+  routing, LVS and the rule deck's sample among them); levels, goals and
+  record failed for reasons of the run (no bank run in that folder, no bench
+  figures, no `--record` row). The project's checks on the ECO'd top passed:
+  equivalence, scan shift through all 37 chains, reset X, targets, pin orders
+  and the layout check.
 
 ## Targets and results
 
@@ -144,8 +146,8 @@ work, each with its figure.
   latency 0 and 858 at 12 for such tiles, a loss of scheduling that two tried
   rules did not remove at an acceptable cost (design review, section Drain
   backlog priority).
-- Release 1.1 is not signed off. The whole sign-off of the ECO'd top has not
-  been run, and CI runs the ECO stage with its early sign-off and checks but
+- Release 1.1 is not signed off. The whole sign-off of the ECO'd top with
+  its function checks and `--release` has not been run, and CI runs the ECO stage with its early sign-off and checks but
   not the function checks on the patched RTL, which the 2-row miss above
   fails. `make handoff-eco` writes its views beside release 1.0's (run record
   030).
