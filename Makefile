@@ -69,9 +69,6 @@ $(TOP_SYNTH_STAMP): | $(KIT_STAMP)
 # Floorplan, power grid and placement of each level, and the floorplan check
 -include flow/flow.mk
 
-# Functional ECO of the routed top
--include flow/eco.mk
-
 # Placed databases for the early checks; each level falls back to its netlist until it is placed
 BANK_PLACED_DEF ?= build/tsb_bank/place.def
 TOP_PLACED_DEF ?= build/tsb_top/place.def
@@ -181,9 +178,6 @@ unit:
 # then the project's own scripts; every step runs and the failures are counted
 SIGNOFF_STEPS := gds signoff-bank signoff-top layout-check flat-timing check-targets scan-check reset-x equiv-bank equiv-top checks
 
-# The ECO's steps follow the release's, once a patch is at hand
-SIGNOFF_STEPS += $(ECO_SIGNOFF_STEPS)
-
 # Give SIGNOFF_FLAGS=--record to write the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
@@ -212,13 +206,11 @@ echo "$$passed passed, $$failed failed"; \
 test $$failed -eq 0
 endef
 
-# Every CI step, counted. Layout runs at full size through detailed routing at every level,
-# and the ECO of the routed top follows it. The function checks share no build file with the
-# layout, so they run beside it.
+# Every CI step, counted. Layout runs at full size through detailed routing at every level.
+# The function checks share no build file with the layout, so they run beside it.
 CI_LAYOUT ?= final-bank final-top
 CI_FUNCTION_STEPS := function unit bench-cases
-CI_LAYOUT_STEPS := kit synth-bank synth-top $(CI_LAYOUT) layout-check flat-timing early-bank early-top equiv-bank equiv-top checks scan-check reset-x \
-  $(ECO_CI_STEPS)
+CI_LAYOUT_STEPS := kit synth-bank synth-top $(CI_LAYOUT) layout-check flat-timing early-bank early-top equiv-bank equiv-top checks scan-check reset-x
 CI_LOG := build/ci
 
 ci:

@@ -5,7 +5,9 @@ module tsb_bank_scheduler
   // A tile holds at most two lines per row
   localparam int TILE_LINE_BITS = 6,
   // The L2 may grant up to 63 credits
-  localparam int L2_CREDIT_BITS = 6
+  localparam int L2_CREDIT_BITS = 6,
+  // Committed lines waiting that put the drain ahead of the write
+  localparam int BACKLOG_LINES = 32
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -30,6 +32,7 @@ module tsb_bank_scheduler
   output logic [BANKS-1:0] query_grant,
   output logic [BANKS-1:0] hold_wr_banks,
   output logic [BANKS-1:0] drain_wanted,
+  output logic drain_backlog,
 
   output logic [BANKS-1:0] drain_valid,
   output logic [BANKS-1:0] free_valid,
@@ -125,6 +128,7 @@ module tsb_bank_scheduler
       lines_two <= 1'b0;
       credits_one <= 1'b0;
       credits_two <= 1'b0;
+      drain_backlog <= 1'b0;
     end else begin
       drain_taken <= drain_go;
       drain_lost <= drain_ready && !drain_go;
@@ -134,6 +138,7 @@ module tsb_bank_scheduler
       lines_two <= lines_next > (OQ_BITS+1)'(1);
       credits_one <= credits_next != '0;
       credits_two <= credits_next > L2_CREDIT_BITS'(1);
+      drain_backlog <= lines_next >= (OQ_BITS+1)'(BACKLOG_LINES);
     end
   end
 

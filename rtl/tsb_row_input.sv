@@ -146,18 +146,51 @@ module tsb_row_input
   assign following_pointer = advance(read_pointer, COUNT_BITS'(1));
   assign next_read_pointer = head_pop ? following_pointer : read_pointer;
 
+  // Select the entries by comparing the pointers with each index. The
+  // pointers never pass DEPTH-1, but an indexed read of a 6-entry array with
+  // a 3-bit pointer would give X there in simulation and any value in the
+  // netlist, so a pointer past the end selects zero here.
+  logic [TILE_BITS-1:0] following_tag;
+  logic [3:0] following_index;
+
+  always_comb begin
+    following_tag = '0;
+    following_index = '0;
+    head_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (following_pointer == POINTER_BITS'(i)) begin
+        following_tag = entry_tag[i];
+        following_index = entry_index[i];
+      end
+      if (read_pointer == POINTER_BITS'(i)) begin
+        head_data = entry_data[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (write && (write_index == next_read_pointer)) begin
       head_tag <= mx_row_tag;
       head_index <= mx_row_index;
     end else if (head_pop) begin
-      head_tag <= entry_tag[following_pointer];
-      head_index <= entry_index[following_pointer];
+      head_tag <= following_tag;
+      head_index <= following_index;
     end
   end
 
   assign head_valid = count != '0;
-  assign head_data = entry_data[read_pointer];
+
+  // Check the read pointer once a reset has been seen
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  read_pointer_in_range: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    read_pointer < POINTER_BITS'(DEPTH));
 
   // Return credits one per cycle
   logic [COUNT_BITS-1:0] credits_owed;

@@ -63,6 +63,7 @@ module tsb_row_path
 
   input  logic [BANKS-1:0] hold_wr_banks,
   input  logic [BANKS-1:0] drain_wanted,
+  input  logic drain_backlog,
   output logic [BANKS-1:0] sched_wr_banks,
   output logic [BANKS-1:0] first_stage_banks,
   output logic [1:0] oq_push,
@@ -239,6 +240,7 @@ module tsb_row_path
     .bank_flush_count(bank_flush_count),
     .hold_wr_banks(hold_wr_banks),
     .drain_wanted(drain_wanted),
+    .drain_backlog(drain_backlog),
     .sched_wr_banks(sched_wr_banks),
     .first_stage_banks(first_stage_banks),
     .bank_wr_valid(bank_wr_valid),

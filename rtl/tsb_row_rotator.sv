@@ -49,6 +49,7 @@ module tsb_row_rotator
 
   input  logic [BANKS-1:0] hold_wr_banks,
   input  logic [BANKS-1:0] drain_wanted,
+  input  logic drain_backlog,
   output logic [BANKS-1:0] sched_wr_banks,
   output logic [BANKS-1:0] first_stage_banks,
   output logic [BANKS-1:0] bank_wr_valid,
@@ -302,10 +303,16 @@ module tsb_row_rotator
   // slot schedule of every bank waits for it.
   assign full_stall = |(bank_full & (bank0_select | bank1_select));
 
-  // Let the drain go ahead of a row with two parts. Such rows give 17 lines
-  // for 16 rows, so they have a spare cycle and the drain keeps one line per
-  // cycle. A row with one part has none and keeps the write's priority.
-  assign drain_stall = both_parts & (|(drain_wanted & (bank0_select | bank1_select)));
+  // Let the drain go ahead of a row with two parts, which has a spare cycle
+  // in every 17. Any row yields while 32 committed lines wait or some bank is
+  // full, because the rows then wait for what the drain frees, and a slot
+  // that the write takes would come back as a missing write K cycles later.
+  // The priority term comes from registers and meets the wanted banks in the
+  // last gate, as the two-part yield did.
+  logic drain_priority;
+
+  assign drain_priority = both_parts | drain_backlog | (|bank_full);
+  assign drain_stall = drain_priority & (|(drain_wanted & (bank0_select | bank1_select)));
   assign stall = ~oq_space_ok | full_stall | lookup_stall | drain_stall | (|(hold_wr_banks & (bank0_select | bank1_select)));
   assign flush_age = s1_tag - flush_tag;
 

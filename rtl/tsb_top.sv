@@ -142,6 +142,7 @@ module tsb_top
   logic [BANKS-1:0] sched_wr_banks;
   logic [BANKS-1:0] hold_wr_banks;
   logic [BANKS-1:0] drain_wanted;
+  logic drain_backlog;
   logic [BANKS-1:0] first_stage_banks;
   logic [1:0] oq_push;
   logic [BANK_BITS-1:0] oq_push_bank0;
@@ -217,6 +218,7 @@ module tsb_top
     .bank_flush_count(bank_flush_count),
     .hold_wr_banks(hold_wr_banks),
     .drain_wanted(drain_wanted),
+    .drain_backlog(drain_backlog),
     .sched_wr_banks(sched_wr_banks),
     .first_stage_banks(first_stage_banks),
     .oq_push(oq_push),
@@ -291,6 +293,7 @@ module tsb_top
     .query_grant(query_grant),
     .hold_wr_banks(hold_wr_banks),
     .drain_wanted(drain_wanted),
+    .drain_backlog(drain_backlog),
     .drain_valid(drain_valid),
     .free_valid(free_valid),
     .ack_valid(ack_valid),

@@ -89,3 +89,86 @@ reason = "the request, its acknowledge and the synchronized core reset each pass
 scheme = "qualified"
 from = ["u_ring_node.request_write", "u_ring_node.request_addr", "u_ring_node.request_data", "u_ring_registers.response_data", "u_ring_registers.response_error"]
 reason = "held from before the request or acknowledge rises until after it falls, and read only when the synchronized request or acknowledge is high"
+
+# Rates after a fill that the specification promises (section Throughput)
+[[goal]]
+figure = "bench_refill2k_ack12_rows_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill2k_ack12_lines_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill2k_ack13_rows_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill2k_ack13_lines_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill512_ack12_rows_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill512_ack12_lines_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill512_ack13_rows_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill512_ack13_lines_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill64_ack12_rows_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill64_ack12_lines_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill64_ack13_rows_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill64_ack13_lines_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill_tiles_ack12_rows_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill_tiles_ack12_lines_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill_tiles_ack13_rows_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_refill_tiles_ack13_lines_per_kcycle"
+min = 1000
+
+# 2-row tiles at one base after a fill, where the specification states a loss
+[[goal]]
+figure = "bench_refill_short_ack0_lines_per_kcycle"
+min = 941
+
+[[goal]]
+figure = "bench_refill_short_ack12_lines_per_kcycle"
+min = 858
+
+# A 2 KB stride after a fill under constant queries to one bank
+[[goal]]
+figure = "bench_refill2k_ack12_contended_lines_per_kcycle"
+min = 937
+
+[[goal]]
+figure = "bench_refill2k_ack13_contended_lines_per_kcycle"
+min = 937

@@ -15,20 +15,26 @@ module tsb_tb;
   localparam int CONFLICT_PHASES = 16;
 
   // Rows and lines per 1000 cycles that each stream keeps after a fill, at the two acknowledgement
-  // latencies of the refill phases (specification, section Throughput)
-  localparam int REFILL_STREAMS = 4;
-  localparam int REFILL_LATENCY [2] = '{12, 13};
-  localparam int REFILL_RATE [REFILL_STREAMS][2] = '{'{1000, 963}, '{1000, 1000}, '{1000, 1000}, '{980, 960}};
+  // latencies of its refill phases (specification, section Throughput)
+  localparam int REFILL_STREAMS = 5;
+  localparam int REFILL_LATENCY [REFILL_STREAMS][2] = '{'{12, 13}, '{12, 13}, '{12, 13}, '{12, 13}, '{0, 12}};
+  localparam int REFILL_RATE [REFILL_STREAMS][2] = '{'{1000, 1000}, '{1000, 1000}, '{1000, 1000}, '{1000, 1000}, '{941, 858}};
   localparam int REFILL_TILES = 90;
+  localparam int REFILL_SHORT_TILES = 1700;
   localparam int REFILL_SETTLE = 150;
   localparam int REFILL_WINDOW = 600;
+
+  // The tags admit 2-row tiles in bursts, so a window's edges can cut several rows or lines from a burst.
+  // Measure that stream over a longer window to keep the edges within the one row or line allowed.
+  localparam int REFILL_SHORT_WINDOW = 3000;
+  localparam int REFILL_CONTENDED_WINDOW = 800;
 
   // Lines per 1000 cycles under constant contention for streams whose lines alternate between two banks
   localparam int CONTENDED_2K_RATE = 937;
   localparam int STRIDE2K_CONTENDED_WINDOW = 1600;
   localparam int STRIDE2K_QUIET_WINDOW = 600;
   localparam int SHORT_TILES = 1200;
-  localparam int SHORT_TILE_ACK = 1;
+  localparam int SHORT_TILE_ACK = 0;
   localparam int SHORT_TILE_CONTENDED_WINDOW = 1600;
 
   // Page-crossing tiles and the overdue queries that must meet them
@@ -810,16 +816,17 @@ module tsb_tb;
   endtask
 
   // Tile of a refill stream: 2 KB and 512 B pitches walked as one matrix, a 64 B pitch with every tile at
-  // one base, and back-to-back tiles of one contiguous stream
+  // one base, back-to-back tiles of one contiguous stream, and 2-row tiles at one base
   function automatic bench_tile refill_tile(int stream, int index);
     bench_tile tile;
     case (stream)
       0: tile_base = page_base(0) + address_t'(16 * 2048 * index);
       1: tile_base = page_base(0) + address_t'(16 * 512 * index);
       2: tile_base = page_base(60) + address_t'(64 * 3);
-      default: tile_base = page_base(0) + address_t'(1024 * index);
+      3: tile_base = page_base(0) + address_t'(1024 * index);
+      default: tile_base = page_base(40) + address_t'(64 * 2);
     endcase
-    tile = new(tile_base, (stream == 0) ? 2048 : (stream == 1) ? 512 : 64, 16, 16);
+    tile = new(tile_base, (stream == 0) ? 2048 : (stream == 1) ? 512 : 64, (stream == 4) ? 2 : 16, 16);
     return tile;
   endfunction
 
@@ -834,13 +841,24 @@ module tsb_tb;
     int start;
     int last_rows;
     int still;
-    names = '{"refill2k", "refill512", "refill64", "refill_tiles"};
-    latency = REFILL_LATENCY[latency_index];
+    int tiles;
+    int window;
+    int backlog_gaps;
+    names = '{"refill2k", "refill512", "refill64", "refill_tiles", "refill_short"};
+    latency = REFILL_LATENCY[stream][latency_index];
     name = $sformatf("%s_ack%0d", names[stream], latency);
     env.l2.ack_min = latency;
     env.l2.ack_max = latency;
     env.l2.credit_hold = 1;
-    for (int i = 0; i < REFILL_TILES; i++) begin
+
+    // Queue enough tiles to outlast the windows
+    tiles = REFILL_TILES;
+    if (stream == 0) begin
+      tiles = REFILL_TILES + REFILL_CONTENDED_WINDOW / 16;
+    end else if (stream == 4) begin
+      tiles = REFILL_SHORT_TILES;
+    end
+    for (int i = 0; i < tiles; i++) begin
       add(refill_tile(stream, i));
     end
 
@@ -865,20 +883,53 @@ module tsb_tb;
     step(REFILL_SETTLE);
     rows = env.rows_total;
     lines = env.lines_total;
-    step(REFILL_WINDOW);
+    backlog_gaps = env.backlog_gaps;
+    window = (stream == 4) ? REFILL_SHORT_WINDOW : REFILL_WINDOW;
+    step(window);
     rows = env.rows_total - rows;
     lines = env.lines_total - lines;
-    $display("FIGURE %s_rows_per_kcycle %0d", name, rows * 1000 / REFILL_WINDOW);
-    $display("FIGURE %s_lines_per_kcycle %0d", name, lines * 1000 / REFILL_WINDOW);
+    $display("FIGURE %s_rows_per_kcycle %0d", name, rows * 1000 / window);
+    $display("FIGURE %s_lines_per_kcycle %0d", name, lines * 1000 / window);
+    $display("%s: %0d runs of lost drain cycles with a backlog", name, env.backlog_gaps - backlog_gaps);
     if (env.lsu.backlog.size() == 0) begin
       env.fail($sformatf("%s: stream ended within its window", name));
     end
 
     // The window's edges can take in one lost cycle more than its share, so one row or line is allowed for them
-    bound = REFILL_RATE[stream][latency_index] * REFILL_WINDOW;
+    bound = REFILL_RATE[stream][latency_index] * window;
     if ((rows + 1) * 1000 < bound || (lines + 1) * 1000 < bound) begin
-      env.fail($sformatf("%s took %0d rows and drained %0d lines in %0d cycles after the fill, below the %0d per 1000 cycles that the released design keeps",
-               name, rows, lines, REFILL_WINDOW, REFILL_RATE[stream][latency_index]));
+      env.fail($sformatf("%s took %0d rows and drained %0d lines in %0d cycles after the fill, below the %0d per 1000 cycles that the specification states",
+               name, rows, lines, window, REFILL_RATE[stream][latency_index]));
+    end
+
+    // Keep a query to one bank of the 2 KB stream in the queue, with no older tile so that none is answered
+    // retry. The overdue queries take one slot in 16, and the rows, which wait behind the drain, absorb them.
+    if (stream == 0) begin
+      env.lsu.query_targets = '{env.recent_lines[env.recent_lines.size() - 1]};
+      env.lsu.query_target_tag = 0;
+      env.lsu.query_target_older = 0;
+      env.lsu.query_percent = 100;
+      $display("cycle %0d: %s with a query to bank %0d in every cycle", env.cycle, name, bank_of(env.lsu.query_targets[0]));
+      rows = env.rows_total;
+      lines = env.lines_total;
+      step(REFILL_CONTENDED_WINDOW);
+      rows = env.rows_total - rows;
+      lines = env.lines_total - lines;
+      $display("FIGURE %s_contended_rows_per_kcycle %0d", name, rows * 1000 / REFILL_CONTENDED_WINDOW);
+      $display("FIGURE %s_contended_lines_per_kcycle %0d", name, lines * 1000 / REFILL_CONTENDED_WINDOW);
+      $display("%s: %0d cycles without a row taken under queries", name, REFILL_CONTENDED_WINDOW - rows);
+      if (env.lsu.backlog.size() == 0) begin
+        env.fail($sformatf("%s: stream ended within its contended window", name));
+      end
+      bound = CONTENDED_2K_RATE * REFILL_CONTENDED_WINDOW;
+      if ((lines + 1) * 1000 < bound) begin
+        env.fail($sformatf("%s with queries to one bank drained %0d lines in %0d cycles after the fill, below %0d per 1000 cycles",
+                 name, lines, REFILL_CONTENDED_WINDOW, CONTENDED_2K_RATE));
+      end
+      env.lsu.query_percent = 0;
+      env.lsu.query_targets.delete();
+      env.lsu.query_target_tag = -1;
+      env.lsu.query_target_older = 1;
     end
     drop_program();
     wait_quiet(6000, name);
@@ -896,8 +947,8 @@ module tsb_tb;
     // Queries to a 2 KB stream's banks cost it slots, so its full rate is measured without them
     traffic(0, 10);
     stride_phase(2048, "stride2k", 360, 400, 1000, 1000, 0, 0, 0);
-    stride2k_latency_phase(REFILL_LATENCY[0]);
-    stride2k_latency_phase(REFILL_LATENCY[1]);
+    stride2k_latency_phase(REFILL_LATENCY[0][0]);
+    stride2k_latency_phase(REFILL_LATENCY[0][1]);
     drop_program();
     wait_quiet(6000, "stride2k");
     env.l2.ack_min = 8;

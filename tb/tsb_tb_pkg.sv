@@ -19,6 +19,10 @@ package tsb_tb_pkg;
   localparam int DRAIN_CREDIT_MARGIN = 8;
   localparam int DRAIN_SETTLE_MARGIN = 64;
 
+  // Committed lines waiting above which the drain loses no slot to a write. The engine's own threshold
+  // is 32, and the margin covers the drains in flight and the commits that the bench sees late.
+  localparam int BACKLOG_CHECK_LINES = 40;
+
   // Random numbers that depend only on the run's seed
   class tsb_random;
     longint unsigned state;
@@ -1355,6 +1359,9 @@ package tsb_tb_pkg;
     int gap_length;
     int gap_firsts[$];
     int gap_lengths[$];
+    bit gap_backlog;
+    bit gap_backlogs[$];
+    int backlog_gaps;
     int drain_gap_max;
     int drain_gaps_judged;
 
@@ -1392,6 +1399,7 @@ package tsb_tb_pkg;
       gap_length = 0;
       drain_gap_max = 0;
       drain_gaps_judged = 0;
+      backlog_gaps = 0;
     endfunction
 
     function void fail(string message);
@@ -1563,11 +1571,13 @@ package tsb_tb_pkg;
         if (gap_length > 0) begin
           gap_firsts.push_back(gap_first);
           gap_lengths.push_back(gap_length);
+          gap_backlogs.push_back(gap_backlog);
         end
         gap_length = 0;
       end else if (drain_due()) begin
         if (gap_length == 0) begin
           gap_first = cycle;
+          gap_backlog = committed_waiting() >= BACKLOG_CHECK_LINES;
         end
         gap_length++;
       end else begin
@@ -1576,16 +1586,35 @@ package tsb_tb_pkg;
       judge_drain_gaps(0);
     endfunction
 
-    // A drain loses at most one slot in a row to writes and one more to each overdue query. An overdue
-    // query answers at about the edge at which the drain it displaced would have written, so the gap is
-    // judged once answers up to 3 edges past its end are in.
+    // Count the lines of committed tiles still waiting for their L2 write
+    function int committed_waiting();
+      bit committed[int];
+      int count;
+      foreach (model.tiles[i]) begin
+        committed[model.tiles[i].serial] = model.tiles[i].committed && model.tiles[i].commit_time <= cycle - DRAIN_COMMIT_MARGIN;
+      end
+      count = 0;
+      foreach (model.expected[i]) begin
+        if (committed.exists(model.expected[i].tile) && committed[model.expected[i].tile] && !model.expected[i].flushed) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // A drain loses at most one slot in a row to writes and one more to each overdue query. With a backlog
+    // of committed lines it loses none to writes. An overdue query answers at about the edge at which the
+    // drain it displaced would have written, so the gap is judged once answers up to 3 edges past its end
+    // are in.
     function void judge_drain_gaps(bit all);
       int first;
       int last;
       int overdue;
+      bit backlog;
       while (gap_firsts.size() > 0 && (all || gap_firsts[0] + gap_lengths[0] + 3 < cycle)) begin
         first = gap_firsts.pop_front();
         last = first + gap_lengths.pop_front() - 1;
+        backlog = gap_backlogs.pop_front();
         overdue = 0;
         foreach (overdue_answers[i]) begin
           if (overdue_answers[i] >= first - 3 && overdue_answers[i] <= last + 3) begin
@@ -1596,9 +1625,15 @@ package tsb_tb_pkg;
         if (last - first + 1 > drain_gap_max) begin
           drain_gap_max = last - first + 1;
         end
+        if (backlog) begin
+          backlog_gaps++;
+        end
         if (last - first + 1 > 1 + overdue) begin
           fail($sformatf("no L2 write in edges %0d to %0d while a committed line (bank %0d) and a credit waited, %0d cycles in a row with %0d overdue queries",
                          first, last, model.expected.size() > 0 ? model.expected[0].bank : -1, last - first + 1, overdue));
+        end else if (backlog && last - first + 1 > overdue) begin
+          fail($sformatf("no L2 write in edges %0d to %0d with %0d or more committed lines waiting, %0d cycles in a row with %0d overdue queries",
+                         first, last, BACKLOG_CHECK_LINES, last - first + 1, overdue));
         end
       end
       while (overdue_answers.size() > 0 && overdue_answers[0] < cycle - 256) begin
