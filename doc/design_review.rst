@@ -468,9 +468,10 @@ latency A from 0 to 40 at 32 and at 64 entries.
        for every A from 0 to 40 without naming ENTRIES.
      - moderate
      - The table after a fill is stated for 64 entries, with the capacity
-       condition 2 x ENTRIES >= A + 36 of a 2 KB stride for smaller builds
-       and 500 up to A = 19 for a 4 KB stride at 32 entries (section
-       Throughput). The backlog rule also applies while some bank has no
+       condition of a 2 KB stride for smaller builds, which adds the DTLB
+       latency T to the line's life (2 x ENTRIES >= A + max(T, 2) + 38), and
+       the slot model's 500 up to A = 19 for a 4 KB stride at 32 entries
+       (section Throughput). The backlog rule also applies while some bank has no
        free entry, taken from the full flags that the stall already
        registers (section Bank port scheduling).
      - ``make rates`` (the slot model at 32 entries, Clatskanie-TSB

@@ -468,15 +468,20 @@ Rules for the blocks around the engine
        commit it.
    * - LSU
      - Send no flush before the previous one is acknowledged, and reuse a
-       flushed tag only after the acknowledgement.
+       flushed tag only after the acknowledgement. Send no descriptor in the
+       cycle of a flush. A descriptor in a later cycle before the
+       acknowledgement is taken normally.
    * - LSU
      - Hold younger scalar stores and fences until ``lsu_drained_*`` has
        reported every older committed tile store. Only then are its lines
        visible to other cores.
    * - LSU
      - Query with the tag of the youngest older tile store and
-       ``lsu_query_older`` set, or with it clear when every live uncommitted
-       tile store is younger than the load. Query again after a retry.
+       ``lsu_query_older`` set while that tile is live, committed or not.
+       Clear the bit only while no live tile is committed. The engine marks
+       a commit in its banks a few edges after it samples it, so a query with
+       the bit clear just after a commit can miss the committed line, where one
+       that names the committed tile hits. Query again after a retry.
    * - LSU
      - A hit with ``lsu_fwd_multi`` set carries only the youngest matching
        line. Take the older words from a later query, or from the cache once
@@ -495,9 +500,10 @@ Rules for the blocks around the engine
        cores is invalidated. Until then the engine keeps the line for
        forwarding and snoops.
    * - L2
-     - The engine writes one line per credit and never has more writes
-       outstanding than granted. It takes one snoop per cycle and answers
-       each exactly 4 cycles later.
+     - Never have more than 63 credits granted and unused, because the
+       engine holds no more. The engine writes one line per credit and never
+       has more writes outstanding than granted. It takes one snoop per
+       cycle and answers each exactly 4 cycles later.
    * - ring master
      - Keep at most one packet on the ring. An access in flight at a ring
        reset gets no response, so do not wait for it.

@@ -229,7 +229,9 @@ DTLB, south edge
    * - ``tlb_req_ready``
      - in
      - 1
-     - the DTLB takes the request in this cycle
+     - the DTLB takes the request in this cycle. Until then
+       ``tlb_req_valid``, ``tlb_req_slot`` and ``tlb_req_vpn`` stay
+       unchanged, across flushes and ``tlb_inval``.
    * - ``tlb_req_slot``
      - out
      - 3
@@ -300,7 +302,8 @@ L2, east edge
    * - ``l2_credit``
      - in
      - 1
-     - pulse: one write credit granted
+     - pulse: one write credit granted. The engine holds at most 63 unused
+       credits, so the L2 never has more than 63 granted and unused.
    * - ``l2_ack``
      - in
      - 1
@@ -325,7 +328,10 @@ L2, east edge
 Register ring, north edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-All on ``ring_clk``. The output fields have the same meaning as the inputs.
+All on ``ring_clk``. The output fields have the same meaning as the inputs. A
+response carries this node's number, the write bit and register number of its
+request, and for a read the register's value. The data of a write's response
+is undefined.
 
 .. list-table::
    :header-rows: 1
@@ -376,8 +382,10 @@ Registers
 
 The core domain holds the registers. Configuration and counters take their
 reset values on ``rst_n`` and are unchanged by ``ring_rst_n``. Counters
-saturate at their maximum, and a write of any value clears a counter. A read
-of a register number not listed returns an error response.
+saturate at their maximum, and a write of any value clears a counter. A write
+to ``ID`` or ``STATUS`` changes nothing and gets a normal response. An access
+of a register number not listed, a write included, gets an error response.
+Bits outside the listed fields read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +416,8 @@ of a register number not listed returns an error response.
      - ``ERR_PARITY``
      - RW
      - 0
-     - [15:0] lines that failed the parity check on a read
+     - [15:0] lines that failed the parity check on a drain or a forwarding
+       hit (a miss reads no line)
    * - 4
      - ``ERR_FAULT``
      - RW

@@ -423,8 +423,10 @@ is full, which is the rule of release 1.1) and ``drain`` (the drain always
 first). It exits with 1 when the checked rule (``--check``, ``new`` by
 default) gives a stream less than the specification promises (section
 Throughput and section Drain rate under contention). ``--entries`` sets the
-entries per bank (64). Below 64 it promises the 2 KB stride only while
-2 x ENTRIES >= A + 36 and the 4 KB stride not at all.
+entries per bank (64). Below 64 the model checks the 2 KB stride only while
+2 x ENTRIES >= A + 36 and the 4 KB stride not at all. That bound is the life
+of a line in the model, which leaves translation out. The engine's own limit
+adds the DTLB latency and is stricter (specification, section Throughput).
 
 ``make rates`` runs the model at 64 entries against ``today`` and at 32
 entries against ``backlog``. Both pass. At 64 entries ``new`` and ``backlog``

@@ -69,7 +69,8 @@ Descriptors
 The LSU sends a descriptor when a tile store issues: its tag, base VA, stride
 (a signed 32-bit byte count), the number of rows (1 to 16) and the row width in
 words (1 to 16). Base and stride are multiples of 4 bytes. Row ``i`` starts at
-VA = base + i x stride and covers ``width`` words. The descriptor table keeps
+VA = (base + i x stride) mod 2^48 and covers ``width`` words, so row addresses
+wrap at the top of the VA space. The descriptor table keeps
 one entry per tag. A descriptor for a tag that is still live is a protocol
 error: it is dropped and counted in ``ERR_PROTOCOL``.
 
@@ -109,7 +110,9 @@ line per row, and unaligned tiles give 17 lines for 16 rows, so they run at
 16/17 of a row per cycle. Merge decisions use a copy of each bank's youngest
 line (line VA and tag) kept in the top. That copy is cleared by a flush and by
 ``tlb_inval``, and a commit clears every copy that names the committed tile,
-after which the next part to the bank allocates. Without the commit rule a
+after which the next part to the bank allocates. A flush that removes no tile
+may clear the copies or leave them, because a cleared copy only makes the next
+part allocate. Without the commit rule a
 copy could outlive its freed entry, and a later tile that reuses the tag would
 merge into it. Two entries of
 one tile can then hold the same line. They drain in order, and a forwarding
@@ -190,10 +193,15 @@ pending slots that they requested are removed. A pending slot whose requesting
 tile survives is kept, because that tile is the oldest user of the slot. A
 cancelled slot turns stale and is freed when its response returns, and that
 response is not broadcast. Once nothing of a flushed tile remains, the engine
-pulses ``lsu_flush_ack``. The matrix unit must stop sending rows of flushed
+pulses ``lsu_flush_ack``. The acknowledgement waits neither for the DTLB's
+response to a cancelled slot nor for a request of that slot still on the DTLB
+port. A tile that the flush removes can still be reported done at the edge
+after the flush is sampled, never later, and the LSU ignores that report. The
+matrix unit must stop sending rows of flushed
 tiles before the flush, and the core reuses a flushed tag only after the
 acknowledgement. The LSU sends no flush while another is unacknowledged. A
-flush that names no live uncommitted tile is acknowledged with no effect.
+flush that names no live uncommitted tile removes nothing and is
+acknowledged.
 
 Drain and acknowledgement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -277,18 +285,22 @@ section Bank port scheduling states. Tiles of unaligned rows drain one line per
 cycle, and their rows run at the rate that section Rows gives, because such a
 row yields its banks to the drain.
 
+The rates in this section depend on the L2's acknowledgement latency A. A
+write that the L2 samples at edge W has latency A when the engine samples its
+``l2_ack`` at edge W + A + 1.
+
 The sustained workload of the requirements is back-to-back tiles of 16
-aligned rows at a 64 B pitch, with the L2 acknowledging each write 12 to 24
-cycles after it samples it. The testbench checks 1,000 rows and 1,000 lines
-per 1,000 cycles on it, with 6-cycle forwarding for queries that meet no
-contention.
+aligned rows at a 64 B pitch, with A from 12 to 24 cycles. The testbench
+checks 1,000 rows and 1,000 lines per 1,000 cycles on it, with 6-cycle
+forwarding for queries that meet no contention.
 
 Short tiles are limited by the live tags. A tag stays live from the
 descriptor to the drained report, so with the LSU answering every report at
-once a tag serves one tile of R aligned rows every A + 2R + 21 cycles, where A
-is the number of cycles from the L2 sampling a write to its ``l2_ack``. The
+once a tag serves one tile of R aligned rows every A + 2R + 21 cycles. The
 parts are A + 15 cycles to the first row, R - 1 more rows, 8 cycles from the
-last row to its first drain, and R - 1 more drains. Sixteen tags give at most
+last row leaving the rotator's first stage to the drain decision of the
+tile's first line (with the LSU committing in the cycle after the done
+report), and R - 1 more drains. Sixteen tags give at most
 16R / (A + 2R + 21) lines per cycle, so back-to-back tiles of R aligned rows
 keep one row and one line per cycle only while 14R >= A + 21. This holds for
 16-row tiles up to A = 203 and for 2-row tiles up to A = 7.
@@ -379,11 +391,16 @@ section Slot model), are:
      - as rows
 
 The table holds at 64 entries, the size that is built. A smaller build keeps
-it only while its banks can hold every line for as long as the line lives.
-The two banks of a 2 KB stride hold each line for about A + 36 cycles (23 from
-write to drain, then K), so that stride keeps its rate while
-2 x ENTRIES >= A + 36, which at 32 entries is up to A = 28. At 32 entries the
-4 KB stride keeps 500 up to A = 19. The full-bank half of the backlog rule is
+it only while its banks can hold every line for as long as the line lives. A
+tile is done only when every line holds its PA, so the DTLB's latency is part
+of that life. With T the number of cycles from the DTLB taking a request to
+the engine sampling its response, a 2 KB stride keeps its rate after a fill
+while 2 x ENTRIES >= A + max(T, 2) + 38. A 32-entry build with T = 4 keeps
+1,000 lines per 1,000 cycles up to A = 22 and gives 969 at A = 23 and 24, 941
+at 25 and 26 and 914 at 27 and 28. With T = 1 or 2 it keeps 1,000 up to
+A = 24, and with T = 8 up to A = 18. At 64 entries and T = 4 the rate holds up
+to A = 86. The slot model, which leaves translation out, gives 500 for the
+4 KB stride at 32 entries up to A = 19. The full-bank half of the backlog rule is
 needed there, because at 32 entries a 2 KB stride keeps fewer than 32
 committed lines waiting from A = 21 on.
 
@@ -616,9 +633,12 @@ Forwarding, 6 cycles:
      - LSU samples the data
      - LSU output delay of 420 ps
 
-Drain: head select with slot and credit check (0), bank drain register (1),
-macro access (2), bank read register (3), L2 output register after the drain mux
-(4). Row write: input queue head (0), descriptor lookup (1), VA and bank (2),
+Drain, from the credit that allows it: credit register, which samples
+``l2_credit`` (0), credit count (1), head select with slot and credit check
+(2), bank drain register (3), macro access (4), bank read register (5), L2
+output register after the drain mux (6), sampled by the L2 at 7. These edges
+hold when a committed line waits at the head of the order queue and its bank's
+slot is free. Row write: input queue head (0), descriptor lookup (1), VA and bank (2),
 page lookup, rotation, merge decision and slot allocation (3), bank input
 register (4), merge, parity and macro write (5). Snoop: input register (0), bank snoop register (1), CAM
 compare to hit register (2), output register (3), sampled by the L2 at 4.
@@ -664,7 +684,9 @@ are forced on during reset.
      - empties the buffer, the queues, the slots and the descriptor table,
        clears the L2 credit count to 0, sets configuration registers and
        counters to their reset values. The ring node answers every access
-       with an error until the reset ends.
+       with an error until the reset ends. It sees that end through its
+       synchronizer, so an access that it takes up to 3 ``ring_clk`` cycles
+       later may still get an error.
    * - ``ring_rst_n`` alone
      - 4 cycles of ``ring_clk`` and 8 cycles of ``clk``
      - clears the ring node. Configuration and counters are unchanged. An
@@ -677,7 +699,11 @@ are forced on during reset.
 Each bank registers its reset once more at its boundary, so a bank enters and
 leaves reset one edge after the top. The top's outputs to the banks are idle
 during reset, so nothing is lost. The core-domain reset ends at the third rising edge of ``clk`` after ``rst_n``
-rises, give or take one edge of synchronizer uncertainty. No port accepts a
+rises, give or take one edge of synchronizer uncertainty. The ring domain's
+reset ends at the third rising edge of ``ring_clk`` after ``ring_rst_n``
+rises. The ring node ignores packets sampled at the first and second of these
+edges, so a packet for another node is lost there, and takes them from the
+third. The ring master sends nothing before that edge. No port accepts a
 transfer while the logic behind it is in reset. ``l2_ready``, ``lsu_ready`` and
 ``lsu_query_ready`` are low during a core reset and rise when it ends. The L2
 grants credits, sends snoops and sends acknowledgements only while ``l2_ready``
