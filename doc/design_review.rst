@@ -233,17 +233,19 @@ the specification leaves free, so every value of K can occur.
        (941 at K = 16), and aligned rows at a 64 B pitch lose one cycle in 9
        at K = 15.
      - moderate
-     - Not fixed by this change, because the fault lies in the present
+     - Not fixed by the query wait bound, because the fault lies in the
        priority of write over drain. Giving the drain priority while the row
        waits for a free entry removes the loss for the 2 KB and 512 B
-       strides, but not for every case at a 64 B pitch, so the fix needs a
-       change and review of its own. Until then the throughput rule holds
-       only while the buffer has not filled, and the specification states
-       the rate that each stream keeps after a fill (section Throughput).
+       strides, but not for every case at a 64 B pitch, so the fix needed a
+       change and review of its own. It is fixed by the backlog rule
+       (section Bank port scheduling, reviewed in section Drain backlog
+       priority below), and the specification states the rate that each
+       stream keeps after a fill (section Throughput).
      - ``stride``, refill phases (credits withheld until the rows stop, then
-       released, at acknowledgement latencies 12 and 13, for the 2 KB,
-       512 B and 64 B pitches and for back-to-back tiles), each held to the
-       stated rate after a fill
+       released, at acknowledgement latencies 12 and 13 for the 2 KB,
+       512 B and 64 B pitches and for back-to-back tiles, each held to
+       1,000 rows and lines, and at 0 and 12 for 2-row tiles at one base,
+       held to 941 and 858)
    * - The rule states that aligned rows at a pitch of 64 B or 512 B write a
        bank at most once in any 7 lines, so no query becomes overdue. Back to
        back tiles of 2 rows at one base write lines in banks b, b+1, b, b+1,
@@ -477,7 +479,7 @@ latency A from 0 to 40 at 32 and at 64 entries.
      - ``make rates`` (the slot model at 32 entries, Clatskanie-TSB
        protocol models, section Slot model). The testbench runs the engine
        at the 64 entries that are built and takes no parameter override, so
-       the ECO's bench cannot hold a 32-entry phase.
+       the bench cannot hold a 32-entry phase.
    * - Section Throughput states one row and one line per cycle on every
        stream of back-to-back tiles of aligned rows. Tiles of 2 rows at one
        base never reach 32 committed lines, so the write keeps its priority.
@@ -494,7 +496,7 @@ latency A from 0 to 40 at 32 and at 64 entries.
        sustained workload is back-to-back tiles of 16 aligned rows at a 64 B
        pitch with A from 12 to 24 (section Throughput). The rule is not
        extended to short tiles (see below).
-     - ``stride`` of the ECO's bench (``refill_short_ack0`` and
+     - ``stride`` (``refill_short_ack0`` and
        ``refill_short_ack12``, back-to-back 2-row tiles at one base after a
        fill, checked against 941 and 858, and ``short_tiles`` without a
        fill at A = 0, checked against 1,000)
@@ -512,9 +514,9 @@ latency A from 0 to 40 at 32 and at 64 entries.
        wanted bank while ``drain_backlog`` is set or a bank is full. The
        paragraph after the list says that a row with one part keeps the
        write's priority unless the backlog rule applies.
-     - ``stride`` of the ECO's bench (``refill2k_ack12`` and
-       ``refill2k_ack13``, checked against 1,000 rows and lines). The ECO's
-       bench also fails, in every run, any cycle without an L2 write while a
+     - ``stride`` (``refill2k_ack12`` and
+       ``refill2k_ack13``, checked against 1,000 rows and lines). The bench
+       also fails, in every run, any cycle without an L2 write while a
        credit and 40 or more committed lines wait, unless an overdue query
        took the slot. That check sees a write that took the drain's slot
        at the ports.
@@ -533,7 +535,7 @@ latency A from 0 to 40 at 32 and at 64 entries.
        drain or, by a row held twice, from the row path, and that the 937
        after a fill is met with the rows falling back behind the drain. The
        rule is unchanged.
-     - ``stride`` of the ECO's bench (``refill2k_ack12_contended`` and
+     - ``stride`` (``refill2k_ack12_contended`` and
        ``refill2k_ack13_contended``, a query to one bank in every cycle
        after a fill, lines checked against 937, and the cycles without a row
        taken printed as the row holds)
@@ -591,13 +593,13 @@ These cases were worked and found sound:
 
 The slot working models the bank slots, entries, tags and commits as section
 Throughput gives them, and not the page slots, the DTLB or the flush
-sequence. The figures above come from it. The release 1.1 bench has since
-measured the streams after a fill on the patched RTL (1,000 for the 2 KB,
-512 B and 64 B pitches and back-to-back tiles at A = 12 and 13, 941 and 858
-lines for 2-row tiles at A = 0 and 12). It also gives 940 for 2-row tiles at
-one base without a fill at A = 0, on release 1.0's RTL as on the patched one,
-where section Throughput states 1,000. That check fails and stays as an open
-miss, whose cause is not yet traced.
+sequence. The figures above come from it. The bench measures the streams
+after a fill on the RTL (1,000 for the 2 KB, 512 B and 64 B pitches and
+back-to-back tiles at A = 12 and 13, 941 and 858 lines for 2-row tiles at
+A = 0 and 12). It also gives 940 for 2-row tiles at one base without a fill
+at A = 0, with the backlog rule and without it, where section Throughput
+states 1,000. That check fails and stays as an open miss, whose cause is not
+yet traced.
 
 The specification answers the findings as the table says. The full-bank
 condition was taken as "some bank has no free entry", because a row that

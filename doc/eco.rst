@@ -1,6 +1,9 @@
 Functional ECO of the top
 =========================
 
+The stage described here runs at commit 2d95994, and the current RTL, which
+holds the patch, is laid out by the ordinary flow.
+
 A functional ECO changes release 1.0's routed top in place. Release 1.0's RTL,
 scripts and databases stay as they are, so that make still rebuilds the
 release, and the banks are not touched. The RTL and bench change is a unified

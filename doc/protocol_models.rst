@@ -414,12 +414,12 @@ Run it with ``make rates`` or ``python3 model/slot_rates.py``. For each stream
 and each L2 acknowledgement latency A from 0 to 40 cycles it holds back the L2
 credits until no row has moved for 64 cycles, grants them, lets the loops
 settle for 1000 cycles and counts the rows and lines of the next 4000. It
-prints one table for the rule that ``--compare`` names (``today``, the rule of
-release 1.0, by default) and one for the checked rule, the lowest rates of
-both without a fill, and the lowest drain rates of the 2 KB and 4 KB strides
-under constant query contention. The rules are ``today``, ``backlog`` (the
+prints one table for the rule that ``--compare`` names (``today``, the write
+first in every meeting, by default) and one for the checked rule, the lowest
+rates of both without a fill, and the lowest drain rates of the 2 KB and 4 KB
+strides under constant query contention. The rules are ``today``, ``backlog`` (the
 drain first from 32 committed lines), ``new`` (the same, or while some bank
-is full, which is the rule of release 1.1) and ``drain`` (the drain always
+is full, which is the design's rule) and ``drain`` (the drain always
 first). It exits with 1 when the checked rule (``--check``, ``new`` by
 default) gives a stream less than the specification promises (section
 Throughput and section Drain rate under contention). ``--entries`` sets the
@@ -445,9 +445,12 @@ the RTL and the testbench: a freed entry can be written K = A + 13 cycles
 after the drain's macro read, a tile's tag is taken again by the first row of
 the tile 16 later A + 13 edges after the drain decision of its last line, and
 the lines of a tile can drain 8 edges after its last row moves. With these
-delays it gives 963 lines per 1000 cycles for the 2 KB stride at A = 13, 1000
-at A = 12, and 980 and 960 for back-to-back tiles at A = 12 and 13, the figures
-measured on release 1.0.
+delays it gives, under ``today``, 963 lines per 1000 cycles for the 2 KB stride
+at A = 13, 1000 at A = 12, and 980 and 960 for back-to-back tiles at A = 12
+and 13, the figures that the testbench measured on the RTL of commit cce3e7d,
+which gives the write its priority. Under ``new`` it gives the 1000 of these
+streams and the 941 and 858 of 2-row tiles at A = 0 and 12 that the testbench
+measures on the RTL.
 
 The model leaves out translation (every page is translated when its row
 arrives), the order queue limit, L2 credits after the fill (32 credits return

@@ -23,7 +23,11 @@ assertions of the bank and its entries start at the first reset. A third was
 called for by the top's failing setup paths at the larger bank partition
 (run record 023): the rotator takes each row into a descriptor register
 first, its stall decision comes from registers alone, and the forwarding
-done check reads one registered bit per tag.
+done check reads one registered bit per tag. A fourth adds the backlog rule
+(section Bank port scheduling), called for by the rates after a fill (the
+Clatskanie-TSB design review, section Drain backlog priority), and makes the
+row input's queue reads select zero for a pointer past its 6 entries, so that
+the simulator and the netlists agree on them (run record 030).
 
 Terms and widths
 ----------------
@@ -314,53 +318,16 @@ fixed distance. A row can write an entry K = A + 13 cycles after the macro
 read of the line that held it, and the first row of a tile can write A + 15
 cycles after the read of the last line of the tile whose tag it reuses.
 
-If the write wins when it meets the drain in one bank, the drain slips by one
-cycle, the write that depends on it slips as well, and the next write meets the
-drain again at the same distance. Such a stream loses a slot in every K + 1
-cycles or so for as long as it lasts.
-
-Release 1.0 gives the write its priority in every such meeting and keeps the
-rates below after a fill for as long as a stream lasts. The testbench holds
-each stream to its rate at acknowledgement latencies of 12 and 13 cycles, and
-the lowest rate measured at latencies of 1 to 22 cycles is given beside it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - stream
-     - rows and lines per 1000 cycles after a fill, latency 12 and 13
-     - lowest, latency 1 to 22
-     - cause
-   * - stride 2 KB
-     - 1000, 963
-     - 933 (latency 1)
-     - Rows wait for entries of the stream's two full banks. A write
-       follows the drain that freed its entry by K cycles (the latency plus
-       13). When K is even, a drain meets a write in its bank once in every
-       K + 1 cycles, so the rate is 1000 K / (K + 1).
-   * - stride 512 B
-     - 1000, 1000
-     - 968 (latencies 2 and 10)
-     - Rows wait for a live tag, which the drained report of the oldest
-       tile frees. At some latencies a write of the new tile meets a drain
-       in one bank, and the lost cycle also delays the acknowledgements and
-       so the next tag.
-   * - 64 B pitch, every tile at one base
-     - 1000, 1000
-     - 968 (latencies 2 and 9)
-     - As for stride 512 B.
-   * - back-to-back tiles of 64 B rows in one contiguous stream
-     - 980, 960
-     - 940 (latency 6)
-     - As for stride 512 B.
-
-From release 1.1 on, the drain goes ahead of the write while at least 32
-committed lines wait or some bank has no free entry (the backlog rule, section
-Bank port scheduling). The row then takes the lost cycle once. No drain waits
-for it, so the distance between writes and drains moves by one cycle and the
-meeting does not come back. The rates after a fill at 64 entries, for every
-acknowledgement latency from 0 to 40 cycles (Clatskanie-TSB protocol models,
-section Slot model), are:
+If the write won every meeting with the drain in one bank, the drain would
+slip by one cycle, the write that depends on it would slip as well, and the
+next write would meet the drain again at the same distance. The stream would
+then lose a slot in every K + 1 cycles or so for as long as it lasts. The drain therefore
+goes ahead of the write while at least 32 committed lines wait or some bank
+has no free entry (the backlog rule, section Bank port scheduling). The row
+then takes the lost cycle once. No drain waits for it, so the distance between
+writes and drains moves by one cycle and the meeting does not come back. The
+rates after a fill at 64 entries, for every acknowledgement latency from 0 to
+40 cycles (Clatskanie-TSB protocol models, section Slot model), are:
 
 .. list-table::
    :header-rows: 1
@@ -390,6 +357,10 @@ section Slot model), are:
      - limited by the tags, 960 (A = 8), 858 (A = 12), 842 (A = 13)
      - as rows
 
+The testbench holds the engine to these rates at the acknowledgement
+latencies that the Clatskanie-TSB verification plan gives (section Phases of
+the later review cases).
+
 The table holds at 64 entries, the size that is built. A smaller build keeps
 it only while its banks can hold every line for as long as the line lives. A
 tile is done only when every line holds its PA, so the DTLB's latency is part
@@ -400,8 +371,8 @@ while 2 x ENTRIES >= A + max(T, 2) + 38. A 32-entry build with T = 4 keeps
 at 25 and 26 and 914 at 27 and 28. With T = 1 or 2 it keeps 1,000 up to
 A = 24, and with T = 8 up to A = 18. At 64 entries and T = 4 the rate holds up
 to A = 86. The slot model, which leaves translation out, gives 500 for the
-4 KB stride at 32 entries up to A = 19. The full-bank half of the backlog rule is
-needed there, because at 32 entries a 2 KB stride keeps fewer than 32
+4 KB stride at 32 entries up to A = 19. The full-bank half of the backlog rule
+is needed there, because at 32 entries a 2 KB stride keeps fewer than 32
 committed lines waiting from A = 21 on.
 
 Tiles of 2 aligned rows lose rate after a fill at an even A below 8, although
@@ -433,7 +404,7 @@ cases, and the row then holds in the first stage for the cycle:
   lets a drain that wants either of its banks go first.
 - While at least 32 committed lines wait to drain, or while some bank has no
   free entry, every row lets a drain that wants one of its banks go first
-  (the backlog rule, from release 1.1 on).
+  (the backlog rule).
 
 A held row keeps both of its parts in the first stage, so its other bank is
 not written either, and like any stalled row it reserves nothing. A tile of
@@ -827,8 +798,7 @@ has these signals. Timing is given for the cycle that ends at edge E.
    * - ``drain_backlog``
      - in
      - 1
-     - registered: at least 32 committed lines wait to drain (from release
-       1.1 on)
+     - registered: at least 32 committed lines wait to drain
    * - ``oq_push``, ``oq_push_bank0``, ``oq_push_bank1``
      - out
      - 2, 3, 3
@@ -898,6 +868,6 @@ register at E. Both returns follow their requests through shift registers of
 from registers. The order queue keeps three pointers: acknowledgement, drain
 and tail. An ``l2_ack`` reads the bank at the acknowledgement pointer, sends
 ``free_valid`` to it and ``ack_valid`` to the row path. The drainable line
-count grows by ``commit_lines`` and falls by one for each drain. From release
-1.1 on, the scheduler also registers whether that count is at least 32 after
-the edge (``drain_backlog``).
+count grows by ``commit_lines`` and falls by one for each drain. The scheduler
+also registers whether that count is at least 32 after the edge
+(``drain_backlog``).

@@ -214,8 +214,13 @@ long, plus one edge for each overdue query (a query with 15 refusals) whose
 response falls within 3 edges of the run. A drain that an overdue query
 displaces would have reached the port at about the edge of that query's
 response, because both reads leave 3 edges before their port edge. A longer
-run fails. Every run prints its longest run as ``drain_lost_cycles`` and the
-number of runs that it judged. A run that ends with the line no longer due
+run fails. When 40 or more lines of tiles committed at least 16 edges before
+wait as a run starts, the drain loses no slot to writes (the backlog rule), so
+such a run may be no longer than one edge for each overdue query beside it.
+The margin over the engine's 32 covers the drains in flight and the commits
+that the bench sees late. Each refill phase prints how many runs with such a
+backlog it saw. Every run prints its longest run as ``drain_lost_cycles`` and
+the number of runs that it judged. A run that ends with the line no longer due
 is not judged.
 
 End of run
@@ -374,7 +379,7 @@ review.
        ``after_queries_lines_per_kcycle``),
        ``stride4k_contended_lines_per_kcycle``,
        ``stride_forward_contended_cycles``, ``random_base_*``,
-       ``short_tiles_*``, ``refill*_ack12_*`` and ``refill*_ack13_*``
+       ``short_tiles_*``, ``refill*_ack*_*`` (refill phases, below)
    * - ``conflict``
      - 16 phases of four unaligned stride-64 tiles, each phase with a
        different commit delay (0 to 15 cycles) and start bank, so that
@@ -497,10 +502,10 @@ review.
 Phases of the later review cases
 --------------------------------
 
-The cases that the design review found in its sections Query wait bound and
-Descriptor register and registered stalls run as phases at the end of the
-runs below, after each run's own traffic has drained. Every check of the
-other runs applies in them too.
+The cases that the design review found in its sections Query wait bound,
+Descriptor register and registered stalls, and Drain backlog priority run as
+phases at the end of the runs below, after each run's own traffic has
+drained. Every check of the other runs applies in them too.
 
 .. list-table::
    :header-rows: 1
@@ -516,21 +521,26 @@ other runs applies in them too.
        rate under contention of the specification), 1000 rows and lines
        without them
    * - 2-row tiles (``stride``)
-     - 1200 tiles of 2 aligned rows at one base, acknowledged after one
-       cycle so that 16 live tags cover the stream; 400 cycles alone, then
+     - 1200 tiles of 2 aligned rows at one base at acknowledgement latency
+       0, so that 16 live tags cover the stream; 400 cycles alone, then
        1600 cycles with a query to the first line's bank in every cycle
      - 1000 rows and lines alone, at least 937 lines with the queries
    * - refill (``stride``)
-     - four streams (2 KB and 512 B pitches walked as one matrix, 64 B rows
-       with every tile at one base, and back-to-back tiles of one contiguous
-       stream) at acknowledgement latencies of 12 and 13 cycles; the L2
+     - four streams of 16-row tiles (2 KB and 512 B pitches walked as one
+       matrix, 64 B rows with every tile at one base, and back-to-back tiles
+       of one contiguous stream) at acknowledgement latencies of 12 and 13
+       cycles, and back-to-back 2-row tiles at one base at 0 and 12; the L2
        withholds its credits until no row has been taken for 40 cycles and
        then releases them, and rows and lines are counted over 600 cycles
-       from 150 cycles after the release
-     - each stream's rate after a fill in section Throughput of the
-       specification, with one row or line allowed for the edges of the
+       (3000 for 2-row tiles, whose rows the tags admit in bursts) from 150
+       cycles after the release; the 2 KB stream then runs 800 cycles more
+       with a query to one of its banks in every cycle
+     - 1000 rows and lines for the 16-row streams, 941 and 858 for 2-row
+       tiles (section Throughput of the specification), and at least 937
+       lines for the 2 KB stream with the queries (section Drain rate under
+       contention), with one row or line allowed for the edges of the
        window, which can take in one lost cycle more than their share. The
-       bench keeps these rates in one table, ``REFILL_RATE`` in
+       bench keeps the rates in one table, ``REFILL_RATE`` in
        ``tb/tsb_tb.sv``.
    * - page-crossing rows (``conflict``)
      - 16 tiles at a 4 KB pitch whose rows start 4 to 60 bytes before a
@@ -565,19 +575,14 @@ other runs applies in them too.
      - the first row sampled in the cycle after the first credit, and
        exactly 6 credits with the matrix unit once the tile has drained
 
-The refill rates are those that this release keeps after a fill, not the
-full rate. When the design removes the refill loss, ``REFILL_RATE`` rises
-with the specification.
-
 Results on the RTL
 ------------------
 
-These figures come from the runs on the RTL with seed 1, on commit 2915b79,
-except ``drain_lost_cycles``, which comes from commit 873e1ba, and the figures
-of the later review case phases and ``random_base_*``, which come from release
-1.0's RTL with those phases added to the bench.
-The rates are rows accepted and lines written per 1000 core cycles over the
-measured window.
+These figures come from ``make bench`` on the RTL with seed 1, on commit
+50d34ca. Eleven runs pass. ``stride`` fails one check, the 2-row tiles
+without a fill (``short_tiles_*``), and its other figures come from the same
+run. The rates are rows accepted and lines written per 1000 core cycles over
+the measured window.
 
 .. list-table::
    :header-rows: 1
@@ -634,8 +639,8 @@ measured window.
    * - ``stride_forward_contended_cycles``
      - 67
      - at most 69
-   * - ``random_base_lines_per_kcycle``
-     - 977
+   * - ``random_base_rows_per_kcycle``, ``random_base_lines_per_kcycle``
+     - 996, 977
      - not checked
    * - ``conflict_phases``
      - 16
@@ -644,28 +649,28 @@ measured window.
      - 54
      - at least 40
    * - ``short_tiles_rows_per_kcycle``, ``short_tiles_lines_per_kcycle``
-     - 1000, 1000
+     - 940, 940 (fails)
      - one per cycle
    * - ``short_tiles_contended_lines_per_kcycle``
-     - 938
+     - 937
      - at least 937
-   * - ``refill2k_ack12_*``, ``refill2k_ack13_*`` (rows and lines)
-     - 1000, 963
-     - the rates after a fill (specification, section Throughput)
-   * - ``refill512_ack12_*``, ``refill512_ack13_*``
-     - 1000, 1000
-     - the same
-   * - ``refill64_ack12_*``, ``refill64_ack13_*``
-     - 1000, 1000
-     - the same
-   * - ``refill_tiles_ack12_*``, ``refill_tiles_ack13_*``
-     - 980, 960
-     - the same
+   * - ``refill2k_ack12_*``, ``refill2k_ack13_*``, ``refill512_ack12_*``,
+       ``refill512_ack13_*``, ``refill64_ack12_*``, ``refill64_ack13_*``,
+       ``refill_tiles_ack12_*``, ``refill_tiles_ack13_*`` (rows and lines)
+     - 1000 for each
+     - 1000
+   * - ``refill_short_ack0_*``, ``refill_short_ack12_*`` (rows and lines)
+     - 941, 941 and 860, 858
+     - 941 and 858
+   * - ``refill2k_ack12_contended_*``, ``refill2k_ack13_contended_*`` (rows
+       and lines)
+     - 902, 975 for each
+     - at least 937 lines
    * - ``conflict_crossing_overdue_queries``
-     - 26
+     - 25
      - at least 20
    * - ``conflict_crossing_lines_per_kcycle``
-     - 936
+     - 928
      - not checked
    * - ``forward_slot_stall_cycles``, ``forward_full_bank_cycles``,
        ``forward_drain_off_cycles``
@@ -683,9 +688,9 @@ measured window.
      - 7
      - the first row in the cycle after the first credit
    * - ``drain_lost_cycles``
-     - workload 0 (0 runs judged), unaligned 1 (25), stride 2 (2989),
-       conflict 1 (24), forward 1 (9), translate 1 (4), flush 1 (2),
-       protocol 0 (0), credit 1 (9), ring 0 (0), reset 1 (37), random 1 (28)
+     - workload 0 (0 runs judged), unaligned 1 (25), stride 2 (2377),
+       conflict 1 (23), forward 1 (2), translate 1 (4), flush 1 (5),
+       protocol 0 (0), credit 1 (5), ring 0 (0), reset 1 (37), random 1 (28)
      - 1, plus one per overdue query beside the run
 
 Note that a stream of aligned rows reaches one line per cycle only while the
@@ -900,7 +905,8 @@ What is not checked
 - Which part of a page-crossing row an overdue query holds. The ports show
   only that the lines, their order and every answer stay right while at least
   20 overdue queries meet the stream.
-- Rates after a fill at acknowledgement latencies other than 12 and 13
-  cycles. The lowest rates in section Throughput of the specification were
-  measured with the refill phases at latencies of 1 to 22 cycles, which the
-  bench does not repeat.
+- Rates after a fill at acknowledgement latencies other than those of the
+  refill phases. The table of section Throughput of the specification for
+  latencies of 0 to 40 cycles comes from the slot model.
+- Rates of a build with fewer than 64 entries, because the bench runs the
+  engine as it is built and takes no parameter override.
