@@ -7,7 +7,9 @@ module tsb_bank_scheduler
   // The L2 may grant up to 63 credits
   localparam int L2_CREDIT_BITS = 6,
   // Committed lines waiting that put the drain ahead of the write
-  localparam int BACKLOG_LINES = 32
+  localparam int BACKLOG_LINES = 32,
+  // Committed lines waiting that put the drain ahead of a row after a gap
+  localparam int LEAD_LINES = 8
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -33,6 +35,7 @@ module tsb_bank_scheduler
   output logic [BANKS-1:0] hold_wr_banks,
   output logic [BANKS-1:0] drain_wanted,
   output logic drain_backlog,
+  output logic drain_lead,
 
   output logic [BANKS-1:0] drain_valid,
   output logic [BANKS-1:0] free_valid,
@@ -129,6 +132,7 @@ module tsb_bank_scheduler
       credits_one <= 1'b0;
       credits_two <= 1'b0;
       drain_backlog <= 1'b0;
+      drain_lead <= 1'b0;
     end else begin
       drain_taken <= drain_go;
       drain_lost <= drain_ready && !drain_go;
@@ -139,6 +143,7 @@ module tsb_bank_scheduler
       credits_one <= credits_next != '0;
       credits_two <= credits_next > L2_CREDIT_BITS'(1);
       drain_backlog <= lines_next >= (OQ_BITS+1)'(BACKLOG_LINES);
+      drain_lead <= lines_next >= (OQ_BITS+1)'(LEAD_LINES);
     end
   end
 

@@ -50,6 +50,7 @@ module tsb_row_rotator
   input  logic [BANKS-1:0] hold_wr_banks,
   input  logic [BANKS-1:0] drain_wanted,
   input  logic drain_backlog,
+  input  logic drain_lead,
   output logic [BANKS-1:0] sched_wr_banks,
   output logic [BANKS-1:0] first_stage_banks,
   output logic [BANKS-1:0] bank_wr_valid,
@@ -99,6 +100,7 @@ module tsb_row_rotator
   logic s1_wraps;
   logic s1_split;
   logic s1_second;
+  logic s1_after_gap;
   logic [LINE_BITS-1:0] s1_data;
 
   // Take the head into the descriptor stage
@@ -195,10 +197,12 @@ module tsb_row_rotator
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_second <= 1'b0;
+      s1_after_gap <= 1'b0;
     end else begin
       if (s0_move) begin
         s1_valid <= 1'b1;
         s1_second <= 1'b0;
+        s1_after_gap <= ~s1_valid;
       end else if ((move & last_part) | drop) begin
         s1_valid <= 1'b0;
       end else if (move) begin
@@ -309,9 +313,14 @@ module tsb_row_rotator
   // that the write takes would come back as a missing write K cycles later.
   // The priority term comes from registers and meets the wanted banks in the
   // last gate, as the two-part yield did.
+  //
+  // A row that enters an empty first stage also yields while 8 committed
+  // lines wait. The rows then wait for the tags that those lines free, and
+  // a slot that the write takes would delay every later drain and so come
+  // back as the next gap, once per tag loop.
   logic drain_priority;
 
-  assign drain_priority = both_parts | drain_backlog | (|bank_full);
+  assign drain_priority = both_parts | drain_backlog | (|bank_full) | (s1_after_gap & drain_lead);
   assign drain_stall = drain_priority & (|(drain_wanted & (bank0_select | bank1_select)));
   assign stall = ~oq_space_ok | full_stall | lookup_stall | drain_stall | (|(hold_wr_banks & (bank0_select | bank1_select)));
   assign flush_age = s1_tag - flush_tag;

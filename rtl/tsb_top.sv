@@ -143,6 +143,7 @@ module tsb_top
   logic [BANKS-1:0] hold_wr_banks;
   logic [BANKS-1:0] drain_wanted;
   logic drain_backlog;
+  logic drain_lead;
   logic [BANKS-1:0] first_stage_banks;
   logic [1:0] oq_push;
   logic [BANK_BITS-1:0] oq_push_bank0;
@@ -219,6 +220,7 @@ module tsb_top
     .hold_wr_banks(hold_wr_banks),
     .drain_wanted(drain_wanted),
     .drain_backlog(drain_backlog),
+    .drain_lead(drain_lead),
     .sched_wr_banks(sched_wr_banks),
     .first_stage_banks(first_stage_banks),
     .oq_push(oq_push),
@@ -294,6 +296,7 @@ module tsb_top
     .hold_wr_banks(hold_wr_banks),
     .drain_wanted(drain_wanted),
     .drain_backlog(drain_backlog),
+    .drain_lead(drain_lead),
     .drain_valid(drain_valid),
     .free_valid(free_valid),
     .ack_valid(ack_valid),
