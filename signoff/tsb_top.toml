@@ -155,10 +155,10 @@ min = 1000
 figure = "bench_refill_tiles_ack13_lines_per_kcycle"
 min = 1000
 
-# 2-row tiles at one base after a fill, where the specification states a loss
+# 2-row tiles at one base after a fill, which the tags pace from a latency of 8 on
 [[goal]]
 figure = "bench_refill_short_ack0_lines_per_kcycle"
-min = 941
+min = 1000
 
 [[goal]]
 figure = "bench_refill_short_ack12_lines_per_kcycle"

@@ -18,7 +18,7 @@ module tsb_tb;
   // latencies of its refill phases (specification, section Throughput)
   localparam int REFILL_STREAMS = 5;
   localparam int REFILL_LATENCY [REFILL_STREAMS][2] = '{'{12, 13}, '{12, 13}, '{12, 13}, '{12, 13}, '{0, 12}};
-  localparam int REFILL_RATE [REFILL_STREAMS][2] = '{'{1000, 1000}, '{1000, 1000}, '{1000, 1000}, '{1000, 1000}, '{941, 858}};
+  localparam int REFILL_RATE [REFILL_STREAMS][2] = '{'{1000, 1000}, '{1000, 1000}, '{1000, 1000}, '{1000, 1000}, '{1000, 858}};
   localparam int REFILL_TILES = 90;
   localparam int REFILL_SHORT_TILES = 1700;
   localparam int REFILL_SETTLE = 150;
