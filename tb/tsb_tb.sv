@@ -2030,6 +2030,8 @@ module tsb_tb;
     // Flushes that name no live uncommitted tile
     env.lsu.flush_request = env.lsu.next_tag + 5'd20;
     wait_quiet(500, "empty flush");
+    flush_of_drained_tag();
+    flush_of_committed_tag();
 
     // Protocol errors: a descriptor for a live tag, a row past the count, a commit of a free tag
     tile_base = page_base(34);
@@ -2076,6 +2078,113 @@ module tsb_tb;
       env.fail($sformatf("tag reuse check used tags %0d and %0d", tile.tag, younger.tag));
     end
     check_registers("flushes");
+  endtask
+
+  // Wait for the acknowledgement of the flush just requested, and give its latency
+  task automatic flush_latency(string label, int limit, output int latency);
+    int start;
+
+    // The edge at which the loop first finds the flush sent is the edge that samples it
+    while (env.lsu.flush_request >= 0 || env.lsu.flush_pending) begin
+      step(1);
+    end
+    start = env.cycle;
+    while (env.lsu.flush_pending || env.lsu.flush_outstanding) begin
+      step(1);
+      if (env.cycle - start > limit) begin
+        env.fail($sformatf("%s was not acknowledged within %0d cycles", label, limit));
+        env.describe();
+        finish_run();
+      end
+    end
+    latency = env.cycle - start;
+    $display("cycle %0d: %s acknowledged after %0d cycles", env.cycle, label, latency);
+  endtask
+
+  // Young tiles that wait on slow translations, flushed by a tag that drained earlier. The flush names no live
+  // tile, so it must leave them, and queries for their lines are answered retry until they are done.
+  task automatic flush_of_drained_tag();
+    bench_tile tile;
+    bench_tile waiting[$];
+    tag_t drained_tag;
+    int latency;
+    traffic(0, 0);
+    for (int i = 0; i < 3; i++) begin
+      tile = tile_at(page_base(900) + address_t'(64 * i), 64, 1, 16);
+      if (i == 0) begin
+        drained_tag = env.lsu.next_tag;
+      end
+      add(tile);
+    end
+    wait_quiet(1000, "tiles before the flush of a drained tag");
+
+    // Six tiles on new pages answered after 150 cycles
+    env.dtlb.latency_min = 150;
+    env.dtlb.latency_max = 150;
+    for (int i = 0; i < 6; i++) begin
+      tile = tile_at(page_base(901 + i) + address_t'(64 * i), 64, 2, 16);
+      waiting.push_back(tile);
+      add(tile);
+    end
+    while (waiting[5].rows_sent < waiting[5].rows) begin
+      step(1);
+    end
+    step(10);
+    $display("cycle %0d: flush of tag %0d, which drained earlier, with tiles %0d to %0d waiting for their pages", env.cycle,
+             drained_tag, waiting[0].tag, waiting[5].tag);
+    env.lsu.flush_request = drained_tag;
+    flush_latency($sformatf("flush of drained tag %0d", drained_tag), 500, latency);
+
+    // Ask four times for the first tile's line from a load behind all six
+    env.lsu.query_targets = '{pa_line(waiting[0].base)};
+    env.lsu.query_target_tag = waiting[5].tag;
+    env.lsu.query_target_older = 1;
+    env.lsu.query_percent = 100;
+    step(4);
+    env.lsu.query_percent = 0;
+    env.lsu.query_targets.delete();
+    env.lsu.query_target_tag = -1;
+    wait_tiles(waiting, 0, $sformatf("tiles left live by the flush of drained tag %0d", drained_tag));
+    env.dtlb.latency_min = 3;
+    env.dtlb.latency_max = 8;
+    wait_quiet(2000, "flush of a drained tag");
+  endtask
+
+  // Four uncommitted tiles behind a committed tile that cannot drain, and a flush that names the committed
+  // tile. A flush never reaches a committed tile, so it removes nothing.
+  task automatic flush_of_committed_tag();
+    bench_tile kept;
+    bench_tile tile;
+    bench_tile younger[$];
+    int latency;
+    traffic(0, 0);
+    ring_write(REG_CTRL, 32'h1);
+    kept = tile_at(page_base(910) + address_t'(64 * 2), 64, 1, 16);
+    add(kept);
+    while (!kept.committed) begin
+      step(1);
+    end
+    step(SETTLE);
+    env.dtlb.latency_min = 150;
+    env.dtlb.latency_max = 150;
+    for (int i = 0; i < 4; i++) begin
+      tile = tile_at(page_base(911 + i) + address_t'(64 * (i + 3)), 64, 2, 16);
+      younger.push_back(tile);
+      add(tile);
+    end
+    while (younger[3].rows_sent < younger[3].rows) begin
+      step(1);
+    end
+    step(10);
+    $display("cycle %0d: flush of committed tag %0d, with tiles %0d to %0d live behind it", env.cycle, kept.tag, younger[0].tag,
+             younger[3].tag);
+    env.lsu.flush_request = kept.tag;
+    flush_latency($sformatf("flush of committed tag %0d", kept.tag), 500, latency);
+    wait_tiles(younger, 0, $sformatf("tiles younger than committed tag %0d", kept.tag));
+    env.dtlb.latency_min = 3;
+    env.dtlb.latency_max = 8;
+    ring_write(REG_CTRL, 32'h3);
+    wait_quiet(2000, "flush of a committed tag");
   endtask
 
   // Protocol errors counted since a mark, in the model and in ERR_PROTOCOL
