@@ -2032,6 +2032,7 @@ module tsb_tb;
     wait_quiet(500, "empty flush");
     flush_of_drained_tag();
     flush_of_committed_tag();
+    flush_past_stalled_row();
 
     // Protocol errors: a descriptor for a live tag, a row past the count, a commit of a free tag
     tile_base = page_base(34);
@@ -2185,6 +2186,49 @@ module tsb_tb;
     env.dtlb.latency_max = 8;
     ring_write(REG_CTRL, 32'h3);
     wait_quiet(2000, "flush of a committed tag");
+  endtask
+
+  // A flush of a tile whose rows wait behind a row that stalls in the first stage on a full bank. The bank
+  // holds the lines of four tiles, and the first of them waits for a page that faults, so none can commit
+  // and the stalled row can move only once that tile is flushed. The LSU sends that flush only after the
+  // first one is acknowledged, so the first acknowledgement must not wait for the stalled row.
+  task automatic flush_past_stalled_row();
+    bench_tile held[$];
+    bench_tile stalled;
+    bench_tile flushed;
+    page_t faulting;
+    int latency;
+    traffic(0, 0);
+    faulting = FIRST_PAGE + 36'(920);
+    env.model.set_fault(faulting, 1);
+    env.dtlb.page_latency[faulting] = 300;
+    for (int i = 0; i < ENTRIES / 16; i++) begin
+      held.push_back(tile_at(page_base(920 + 16 * i) + address_t'(64 * 6), 4096, 16, 16));
+      add(held[i]);
+    end
+    stalled = tile_at(page_base(990) + address_t'(64 * 6), 4096, 2, 16);
+    add(stalled);
+    flushed = tile_at(page_base(995) + address_t'(64), 64, 3, 16);
+    add(flushed);
+    while (flushed.rows_sent < flushed.rows) begin
+      step(1);
+    end
+    step(20);
+    if (held[0].done_seen || stalled.done_seen) begin
+      env.fail("bench: the faulting tile or the stalled row's tile was done before the flush");
+    end
+    $display("cycle %0d: flush of tile %0d behind tile %0d, whose row waits on bank 6 full of tiles %0d to %0d", env.cycle,
+             flushed.tag, stalled.tag, held[0].tag, held[held.size() - 1].tag);
+    env.lsu.flush_request = flushed.tag;
+    flush_latency($sformatf("flush of tile %0d past a row stalled on a full bank", flushed.tag), 2000, latency);
+
+    // The faulting tile reports, and the LSU flushes it with every younger tile
+    wait_quiet(3000, "flush past a row stalled on a full bank");
+    if (!held[0].fault) begin
+      env.fail($sformatf("tile %0d on a faulting page was not reported with its fault", held[0].tag));
+    end
+    env.model.set_fault(faulting, 0);
+    env.dtlb.page_latency.delete(faulting);
   endtask
 
   // Protocol errors counted since a mark, in the model and in ERR_PROTOCOL
@@ -2482,6 +2526,8 @@ module tsb_tb;
     bench_tile stalled;
     bench_tile younger;
     string labels[2];
+    int responses;
+    int latency;
     labels = '{"flushed_first_stage", "flushed_descriptor"};
     traffic(0, 0);
     for (int target = 0; target < 2; target++) begin
@@ -2502,6 +2548,20 @@ module tsb_tb;
                  labels[target], env.matrix.credits, younger.rows, MX_CREDITS - younger.rows));
       end
       env.lsu.flush_request = (target == 0) ? stalled.tag : younger.tag;
+
+      // The older tile's ninth row survives a flush of the younger tile and waits on its page slots, which no
+      // response frees before the acknowledgement unless the flush waited for that row
+      if (target == 1) begin
+        if (env.dtlb.outstanding.size() < SLOTS) begin
+          env.fail($sformatf("bench: only %0d page slots pending when the younger tile was flushed", env.dtlb.outstanding.size()));
+        end
+        responses = env.dtlb.responses;
+        flush_latency(labels[target], 2000, latency);
+        if (env.dtlb.responses != responses) begin
+          env.fail($sformatf("%s: flush acknowledged %0d cycles after it was sampled, only once %0d page responses had let the surviving row move",
+                   labels[target], latency, env.dtlb.responses - responses));
+        end
+      end
       wait_flush_ack(labels[target]);
       $display("FIGURE %s_credits %0d", labels[target], env.matrix.credits);
       if (env.matrix.credits != MX_CREDITS) begin
