@@ -1034,7 +1034,7 @@ package tsb_ref_model;
           if (state < 2) begin
             retry_possible = 1;
           end
-          if (state == 0 && tile.desc_time < check && !(tile.flushed && tile.flush_time <= check + 1)) begin
+          if (state == 0 && tile.desc_time <= check && !(tile.flushed && tile.flush_time <= check + 1)) begin
             retry_required = 1;
             retry_reason = reason;
           end

@@ -1309,6 +1309,49 @@ module tsb_tb;
     end
     wait_quiet(4000, "full bank of uncommitted lines");
     stalled_row_phase();
+    descriptor_query_phase();
+  endtask
+
+  // A query sampled with a tile's descriptor, from a load that follows the tile, for a line that the tile
+  // writes. The tile is live from its descriptor, so the query is answered retry. Half of the tiles send
+  // their first row with the descriptor, and half hold their rows until the answer.
+  task automatic descriptor_query_phase();
+    bench_tile tile;
+    int responses;
+    int start;
+    string status;
+    traffic(0, 0);
+    for (int i = 0; i < 4; i++) begin
+      tile = tile_at(page_base(340 + i) + address_t'(64 * (2 * i + 1)), 64, 4, 16);
+      if (i % 2 == 1) begin
+        tile.row_limit = 0;
+      end
+      env.lsu.desc_query_tile = tile;
+      env.lsu.desc_query_line = pa_line(tile.base);
+      responses = env.lsu.responses;
+      add(tile);
+      start = env.cycle;
+      while (env.lsu.responses == responses) begin
+        step(1);
+        if (env.cycle - start > 200) begin
+          env.fail("query sent with a descriptor was never answered");
+          finish_run();
+        end
+      end
+      status = (env.lsu.last_response.status == FWD_RETRY) ? "retry" : (env.lsu.last_response.status == FWD_HIT) ? "hit" : "miss";
+      $display("cycle %0d: query sampled with the descriptor of tile %0d at %0d, rows %s, answered %s", env.cycle, tile.tag,
+               env.lsu.last_response.sampled, (i % 2 == 1) ? "held" : "sent", status);
+      if (env.lsu.last_response.sampled != tile.desc_time) begin
+        env.fail($sformatf("bench: query sampled at %0d, not with the descriptor of tile %0d at %0d", env.lsu.last_response.sampled,
+                 tile.tag, tile.desc_time));
+      end
+      if (env.lsu.last_response.status != FWD_RETRY) begin
+        env.fail($sformatf("query with tag %0d sampled with the descriptor of tile %0d answered %s, expected retry", tile.tag,
+                 tile.tag, status));
+      end
+      tile.row_limit = 16;
+      wait_quiet(2000, $sformatf("query with the descriptor of tile %0d", tile.tag));
+    end
   endtask
 
   // Send one query from a load with no older tile store and wait for its answer

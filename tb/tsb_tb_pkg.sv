@@ -389,6 +389,9 @@ package tsb_tb_pkg;
     bit query_valid;
     forward_t query;
     int query_bank;
+    bench_tile desc_query_tile;
+    line_addr_t desc_query_line;
+    forward_t last_response;
     query_record_t pending[$];
     tag_t last_drained_tag;
     bit any_drained;
@@ -428,6 +431,7 @@ package tsb_tb_pkg;
       wait_max = 0;
       query_target_tag = -1;
       query_target_older = 1;
+      desc_query_tile = null;
       responses = 0;
       reset();
     endfunction
@@ -613,6 +617,7 @@ package tsb_tb_pkg;
         end
       end
       responses++;
+      last_response = record.query;
       env.model.forward(record.query);
     endfunction
 
@@ -768,6 +773,16 @@ package tsb_tb_pkg;
         driven_desc_tile = null;
         inject_duplicate--;
         env.protocol_injected++;
+      end
+
+      // Query from a load that follows the tile whose descriptor goes out in this cycle
+      if (driven_desc && driven_desc_tile != null && driven_desc_tile == desc_query_tile && !query_valid && ready.lsu_query_ready) begin
+        query.line = desc_query_line;
+        query.older = 1;
+        query.tag = driven_desc_tile.tag;
+        query_bank = bank_of(query.line);
+        query_valid = 1;
+        desc_query_tile = null;
       end
 
       // Descriptor for a free tag while 16 tiles are live
