@@ -2920,6 +2920,7 @@ module tsb_tb;
       end
     end
     check_registers("resets in ring transfers");
+    ring_read_across_reset();
 
     // Core reset with scan_mode high, where rst_n bypasses the synchronizer
     wait_quiet(3000, "before the scan-mode reset");
@@ -2958,6 +2959,47 @@ module tsb_tb;
     wait_quiet(4000, "scan-mode reset");
     check_registers("scan-mode reset");
     $display("core resets %0d, first ring accesses answered with an error %0d", env.reset_count, env.ring_errors_after_reset);
+  endtask
+
+  // A read of ID with rst_n falling 0 to 79 core cycles after the packet is sent, so that the core reset meets
+  // every step of the transfer. The response is an error or the ID, never other data.
+  task automatic ring_read_across_reset();
+    ring_packet_t packet;
+    int errors;
+    int values;
+    int start;
+    wait_quiet(3000, "before the ID reads across a core reset");
+    errors = 0;
+    values = 0;
+    for (int delay = 0; delay < 80; delay++) begin
+      packet = '0;
+      packet.id = NODE;
+      packet.addr = 4'(REG_ID);
+      env.ring.done = 0;
+      env.ring.requests.push_back(packet);
+      while (!env.ring.busy) begin
+        step(1);
+      end
+      step(delay);
+      core_reset(CORE_RESET_CYCLES, 0, 0);
+      start = env.cycle;
+      while (!env.ring.done) begin
+        step(1);
+        if (env.cycle - start > 2000) begin
+          env.fail($sformatf("read of ID with rst_n falling %0d cycles after it was sent got no response", delay));
+          finish_run();
+        end
+      end
+      if (env.ring.result.error) begin
+        errors++;
+      end else if (env.ring.result.data === ID_VALUE) begin
+        values++;
+      end else begin
+        env.fail($sformatf("read of ID with rst_n falling %0d cycles after it was sent returned %h without an error", delay,
+                 env.ring.result.data));
+      end
+    end
+    $display("cycle %0d: 80 reads of ID across a core reset, %0d errors and %0d reads of the ID", env.cycle, errors, values);
   endtask
 
   // Random mix of every traffic kind
