@@ -2525,6 +2525,64 @@ module tsb_tb;
     check_registers("credit starvation");
     flushed_row_credits();
     matrix_reset_phase();
+    credit_loop_phase();
+  endtask
+
+  // The credit for a row that an idle engine takes at edge r is sampled at r + 3, because the row moves to the
+  // first stage at r + 2. The loop is then 5 cycles, and a matrix unit with a register more than the two that
+  // the loop counts still sends one row per cycle on the spare credit.
+  task automatic credit_loop_phase();
+    bench_tile tile;
+    int rows_rate;
+    int lines_rate;
+    int drained_rate;
+    int start_rows;
+    int start;
+    traffic(0, 0);
+    tile = tile_at(page_base(380) + address_t'(64 * 2), 64, 1, 16);
+    tile.row_limit = 0;
+    add(tile);
+    while (!tile.desc_sent) begin
+      step(1);
+    end
+    step(8);
+    if (env.matrix.credits != MX_CREDITS) begin
+      env.fail($sformatf("matrix unit holds %0d credits before the credit loop check, expected %0d", env.matrix.credits, MX_CREDITS));
+    end
+    tile.row_limit = 1;
+    start = env.cycle;
+    while (env.matrix.row_edge == NEVER || env.matrix.row_edge < start || env.matrix.credit_edge <= env.matrix.row_edge) begin
+      step(1);
+      if (env.cycle - start > 40) begin
+        env.fail("no credit for a row taken by an idle engine");
+        finish_run();
+      end
+    end
+    $display("cycle %0d: row taken by an idle engine at edge %0d, its credit sampled at edge %0d", env.cycle, env.matrix.row_edge,
+             env.matrix.credit_edge);
+    if (env.matrix.credit_edge - env.matrix.row_edge != 3) begin
+      env.fail($sformatf("credit for a row that an idle engine took at edge %0d sampled at edge %0d, expected %0d for a 5-cycle loop",
+               env.matrix.row_edge, env.matrix.credit_edge, env.matrix.row_edge + 3));
+    end
+    wait_quiet(2000, "row into an idle engine");
+
+    // Aligned rows from a matrix unit that passes each credit through two more registers
+    env.matrix.credit_delay = 2;
+    start_rows = env.rows_total;
+    for (int i = 0; i < 60; i++) begin
+      add(tile_at(page_base(384) + address_t'(1024 * i), 64, 16, 16));
+    end
+    wait_rows(start_rows + 200);
+    measure(600, rows_rate, lines_rate, drained_rate);
+    $display("cycle %0d: matrix unit with a register more than the loop counts, %0d rows and %0d lines per 1000 cycles", env.cycle,
+             rows_rate, lines_rate);
+    if (rows_rate < 1000) begin
+      env.fail($sformatf("matrix unit with a register more than the 5-cycle loop counts got %0d rows per 1000 cycles, expected 1000 from the spare credit",
+               rows_rate));
+    end
+    drop_program();
+    wait_quiet(4000, "matrix unit with a register more");
+    env.matrix.credit_delay = 0;
   endtask
 
   // Wait for the flush acknowledgement and the credits that the flush returns

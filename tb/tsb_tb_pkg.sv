@@ -218,6 +218,10 @@ package tsb_tb_pkg;
     int credits_since_reset;
     int gap_percent;
     bit rows_before_descriptor;
+    int credit_delay;
+    int credits_arriving[$];
+    int row_edge;
+    int credit_edge;
     int ready_delay;
     int ready_at;
     bit ready;
@@ -234,6 +238,7 @@ package tsb_tb_pkg;
       env = owner;
       gap_percent = 0;
       rows_before_descriptor = 0;
+      credit_delay = 0;
       ready_delay = 0;
       reset();
     endfunction
@@ -245,6 +250,9 @@ package tsb_tb_pkg;
       ready_at = NEVER;
       driving = 0;
       rows_accepted = 0;
+      credits_arriving.delete();
+      row_edge = NEVER;
+      credit_edge = NEVER;
       uncredited_banks.delete();
       uncredited_parts.delete();
       uncredited_times.delete();
@@ -254,6 +262,7 @@ package tsb_tb_pkg;
       if (driving) begin
         env.model.row(driven_tile.tag, driven_index, driven_data, env.cycle);
         rows_accepted++;
+        row_edge = env.cycle;
         env.rows_total++;
         remember_banks(driven_tile, driven_index);
       end
@@ -262,10 +271,15 @@ package tsb_tb_pkg;
         if (!ready) begin
           env.fail("mx_credit returned while mx_ready is low");
         end
-        credits++;
+        credit_edge = env.cycle;
+        if (credit_delay > 0) begin
+          credits_arriving.push_back(env.cycle + credit_delay);
+        end else begin
+          credits++;
+        end
         credits_since_reset++;
-        if (credits > MX_CREDITS) begin
-          env.fail($sformatf("matrix credits reached %0d, above the queue's %0d", credits, MX_CREDITS));
+        if (credits + credits_arriving.size() > MX_CREDITS) begin
+          env.fail($sformatf("matrix credits reached %0d, above the queue's %0d", credits + credits_arriving.size(), MX_CREDITS));
         end
         if (credits_since_reset <= 2 * MX_CREDITS) begin
           env.credit_unplaced();
@@ -307,6 +321,12 @@ package tsb_tb_pkg;
         end
         ready = 1;
         next.mx_ready = 1;
+      end
+
+      // A slower matrix unit passes each credit through registers of its own before it sends a row on it
+      while (credits_arriving.size() > 0 && credits_arriving[0] <= env.cycle) begin
+        void'(credits_arriving.pop_front());
+        credits++;
       end
       gap = env.rng.chance(gap_percent);
       if (credits == 0 || !env.core_running() || gap) begin
