@@ -78,10 +78,10 @@ early_input = $(if $(wildcard $(1)),$(1),$(2))
 BANK_LAST_NETLIST ?= build/tsb_bank/final.v
 TOP_LAST_NETLIST ?= build/tsb_top/final.v
 
-.PHONY: unit help kit synth-bank synth-top bench bench-cases model rates early early-bank early-top equiv equiv-bank equiv-top checks signoff signoff-bank signoff-top function ci versions
+.PHONY: unit help kit synth-bank synth-top bench bench-entries32 bench-cases model rates early early-bank early-top equiv equiv-bank equiv-top checks signoff signoff-bank signoff-top function ci versions
 
 help:
-	@echo "targets: kit synth-bank synth-top place-bank place-top bench bench-cases model rates early equiv checks function signoff ci versions handoff pin-orders"
+	@echo "targets: kit synth-bank synth-top place-bank place-top bench bench-entries32 bench-cases model rates early equiv checks function signoff ci versions handoff pin-orders"
 
 kit: $(KIT_STAMP)
 
@@ -123,6 +123,10 @@ bench:
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# Bench on a copy of the RTL with 32 entries per bank, the smallest size allowed
+bench-entries32:
+	tests/entries32/run.sh credit
 
 # Bench checks against planted faults
 bench-cases:
@@ -209,7 +213,7 @@ endef
 # Every CI step, counted. Layout runs at full size through detailed routing at every level.
 # The function checks share no build file with the layout, so they run beside it.
 CI_LAYOUT ?= final-bank final-top
-CI_FUNCTION_STEPS := function unit bench-cases
+CI_FUNCTION_STEPS := function unit bench-entries32 bench-cases
 CI_LAYOUT_STEPS := kit synth-bank synth-top $(CI_LAYOUT) layout-check flat-timing early-bank early-top equiv-bank equiv-top checks scan-check reset-x
 CI_LOG := build/ci
 

@@ -2526,6 +2526,7 @@ module tsb_tb;
     flushed_row_credits();
     matrix_reset_phase();
     credit_loop_phase();
+    order_queue_phase();
   endtask
 
   // The credit for a row that an idle engine takes at edge r is sampled at r + 3, because the row moves to the
@@ -2583,6 +2584,141 @@ module tsb_tb;
     drop_program();
     wait_quiet(4000, "matrix unit with a register more");
     env.matrix.credit_delay = 0;
+  endtask
+
+  // Read STATUS and hold it to the model, and to a value where the caller gives one
+  task automatic status_check(string label, bit exact, logic [31:0] expected);
+    ring_packet_t result;
+    ring_access(0, REG_STATUS, 0, result);
+    $display("cycle %0d: STATUS reads %h with %s", env.cycle, result.data, label);
+    env.model.check_register(REG_STATUS, result.error, result.data);
+    if (exact && result.data !== expected) begin
+      env.fail($sformatf("STATUS with %s reads %h, expected %h", label, result.data, expected));
+    end
+  endtask
+
+  // Order-queue slots and bank entries near the end of the buffer. The row path stalls on the order queue only
+  // while fewer than two slots are free, so a one-line row to a bank with a free entry is written whenever two
+  // or more are free.
+  task automatic order_queue_phase();
+    bench_tile tile;
+    bench_tile filled[$];
+    bench_tile last;
+    bench_tile single;
+    int fill_tiles;
+    int fill_rows;
+    int lines;
+    int start;
+    line_addr_t free_line;
+    int bank;
+    int previous_edge;
+    traffic(0, 0);
+
+    // One live tile of one line, with draining disabled
+    ring_write(REG_CTRL, 32'h1);
+    tile = tile_at(page_base(400) + address_t'(64 * 3), 64, 1, 16);
+    add(tile);
+    while (!tile.committed) begin
+      step(1);
+    end
+    step(SETTLE);
+    status_check("one live tile of one line", 1, 32'h0020_0001);
+    ring_write(REG_CTRL, 32'h3);
+    wait_quiet(2000, "one live tile of one line");
+
+    // Tiles of 16 rows that each cover two lines, at a 128 B pitch from word 15, so that each tile takes four
+    // entries of every bank. The last tile's pitch of 124 B makes its last row one aligned line.
+    env.l2.ack_hold = 1;
+    fill_tiles = OQ_SLOTS / 32 - 1;
+    for (int i = 0; i < fill_tiles; i++) begin
+      tile_base = page_base(410 + i / 2) + address_t'(2048 * (i % 2) + 60);
+      tile = tile_at(tile_base, 128, 16, 16);
+      filled.push_back(tile);
+      add(tile);
+    end
+    tile_base = page_base(410 + fill_tiles / 2) + address_t'(2048 * (fill_tiles % 2) + 60);
+    last = tile_at(tile_base, 124, 16, 16);
+    last.row_limit = 15;
+    add(last);
+    start = env.cycle;
+    while (last.rows_sent < 15 || env.model.unacknowledged.size() < 32 * fill_tiles || env.model.expected.size() != 30) begin
+      step(1);
+      if (env.cycle - start > 4000) begin
+        env.fail($sformatf("order queue fill stopped with %0d lines drained and %0d waiting", env.model.unacknowledged.size(),
+                 env.model.expected.size()));
+        finish_run();
+      end
+    end
+    step(SETTLE);
+    free_line = pa_line(last.row_address(15));
+    $display("cycle %0d: %0d of %0d order-queue slots taken, %0d lines wait for their acknowledgements, one-line row of tile %0d to bank %0d",
+             env.cycle, OQ_SLOTS - 2, OQ_SLOTS, env.model.unacknowledged.size(), last.tag, bank_of(free_line));
+    previous_edge = env.matrix.row_edge;
+    last.row_limit = 16;
+    while (last.rows_sent < 16) begin
+      step(1);
+    end
+    start = env.cycle;
+    $display("cycle %0d: last row sampled %0d cycles after the row before it", env.cycle, env.matrix.row_edge - previous_edge);
+    while (!last.done_seen) begin
+      step(1);
+      if (env.cycle - start > 40) begin
+        env.fail($sformatf("one-line row of tile %0d to bank %0d, which has a free entry, not written with %0d of %0d order-queue slots taken",
+                 last.tag, bank_of(free_line), OQ_SLOTS - 2, OQ_SLOTS));
+        break;
+      end
+    end
+    step(SETTLE);
+    status_check($sformatf("%0d tiles live and the L2 holding its acknowledgements", fill_tiles + 1), 0, '0);
+    env.l2.ack_hold = 0;
+    wait_quiet(6000, "order queue with two slots free");
+
+    // With draining disabled, all but six slots taken and one free entry in each of six banks, send one-line
+    // tiles to those banks one at a time. The fifth finds exactly two slots free.
+    lines = OQ_SLOTS - 6;
+    fill_tiles = lines / 32;
+    fill_rows = (lines % 32) / 2;
+    if (fill_tiles + 6 > MAX_LIVE_TILES) begin
+      $display("cycle %0d: one-line tiles beside a full order queue need %0d live tiles at %0d entries, not run", env.cycle,
+               fill_tiles + 6, ENTRIES);
+      return;
+    end
+    ring_write(REG_CTRL, 32'h1);
+    filled.delete();
+    for (int i = 0; i <= fill_tiles; i++) begin
+      tile_base = page_base(430 + i / 2) + address_t'(2048 * (i % 2) + 60);
+      tile = tile_at(tile_base, 128, (i < fill_tiles) ? 16 : fill_rows, 16);
+      filled.push_back(tile);
+      add(tile);
+    end
+    wait_tiles(filled, 0, "tiles that fill the order queue");
+    step(SETTLE);
+    status_check($sformatf("%0d lines buffered and draining disabled", lines), 0, '0);
+    last = filled[fill_tiles];
+    for (int k = 0; k < 5; k++) begin
+      free_line = last.base[47:6] + line_addr_t'(2 * fill_rows + k);
+      bank = bank_of(free_line);
+      single = tile_at(page_base(450 + k) + address_t'(64 * bank), 64, 1, 16);
+      add(single);
+      while (single.rows_sent < 1) begin
+        step(1);
+      end
+      start = env.cycle;
+      while (!single.done_seen) begin
+        step(1);
+        if (env.cycle - start > 40) begin
+          env.fail($sformatf("one-line tile %0d to bank %0d, which has a free entry, not written with %0d of %0d order-queue slots taken",
+                   single.tag, bank, lines + k, OQ_SLOTS));
+          break;
+        end
+      end
+      $display("cycle %0d: one-line tile %0d to bank %0d with %0d of %0d slots taken, done %0d", env.cycle, single.tag, bank, lines + k,
+               OQ_SLOTS, single.done_seen);
+    end
+    step(SETTLE);
+    status_check($sformatf("%0d lines buffered and draining disabled", lines + 5), 0, '0);
+    ring_write(REG_CTRL, 32'h3);
+    wait_quiet(6000, "one-line tiles beside a full order queue");
   endtask
 
   // Wait for the flush acknowledgement and the credits that the flush returns

@@ -1046,6 +1046,7 @@ package tsb_tb_pkg;
     int ack_max;
     int snoop_percent;
     bit credit_hold;
+    bit ack_hold;
     bit ready_seen;
     int granted;
     int writes;
@@ -1072,6 +1073,7 @@ package tsb_tb_pkg;
       ack_max = 20;
       snoop_percent = 0;
       credit_hold = 0;
+      ack_hold = 0;
       writes_total = 0;
       snoop_responses = 0;
       max_outstanding = 0;
@@ -1198,7 +1200,7 @@ package tsb_tb_pkg;
         next.l2_credit = 1;
         credit_driven = 1;
       end
-      if (ack_due.size() > 0 && ack_due[0] <= env.cycle) begin
+      if (!ack_hold && ack_due.size() > 0 && ack_due[0] <= env.cycle) begin
         void'(ack_due.pop_front());
         next.l2_ack = 1;
         ack_driven = 1;

@@ -189,8 +189,8 @@ layout, simulation and equivalence tools (named, with their versions, in
     make ci
 
 which `.ci/run` calls after installing what is missing. It runs the
-function checks of `signoff` with coverage, the unit tests and the planted
-bench cases beside the layout (their log is `build/ci/function.log`), and
+function checks of `signoff` with coverage, the unit tests, the bench on a
+32-entry build and the planted bench cases beside the layout (their log is `build/ci/function.log`), and
 meanwhile builds the run-time kit, synthesizes both levels at full size, lays them out through detailed routing
 and the routed repair, holds the routed figures to `signoff/pending`, times the
 top flat with its banks, runs early sign-off on each level, proves the routed
