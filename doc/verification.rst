@@ -33,6 +33,12 @@ core cycles unless ``+watchdog=N`` is given) and prints the state of every
 agent. ``+seed=N`` changes all random traffic, and ``+trace`` prints one line
 for every transfer, which you can compare between two simulators.
 
+``make bench-entries32``, which CI runs, builds the bench on a copy of the RTL
+with ``ENTRIES`` set to 32 in ``tsb_pkg`` and runs ``credit`` on it. The bench
+takes ``ENTRIES`` and the order-queue size from the package, so that run
+checks ``STATUS`` and the order-queue stall at the smallest size that the
+specification allows. Its logs are in ``build/entries32``.
+
 ``make bench-cases``, which CI runs, shows that the bench's own checks can fail. It builds the
 bench on planted copies of the RTL and passes only when each run fails
 as listed below.
@@ -402,7 +408,7 @@ review.
        the wait for the read slot beside a same-bank stream;
        the age rule for uncommitted tiles in every entry, and the select
        among entries at or above the tail; review cases on queries to the
-       bank of a stalled row
+       bank of a stalled row; a tile live from its descriptor
      - ``forward_unacked_hits``, ``forward_slot_stall_cycles``,
        ``forward_full_bank_cycles``, ``forward_drain_off_cycles``
    * - ``translate``
@@ -433,7 +439,8 @@ review.
        cycles; a flush of a tile that waits on a slot an older tile
        requested; a flush of the requesting tile and a later use of its
        page; a commit of a surviving tile in the cycle of a flush; flushes
-       of no live tile; a descriptor for a live tag, a row past the row
+       of no live tile, then the three flush phases (section Phases of
+       single rules); a descriptor for a live tag, a row past the row
        count and a commit of a free tag; a tag used again 32 tiles later on
        the same line of an untouched bank
      - flush rules, review case on a shared pending slot, tag reuse,
@@ -453,7 +460,8 @@ review.
        arrive; a core reset with ``mx_ready`` raised 150 cycles late;
        draining disabled through ``CTRL`` with ``STATUS`` read while lines
        wait, and again while they wait for acknowledgement; then the
-       flushed-row and matrix reset phases (below)
+       flushed-row and matrix reset phases (below) and the credit loop,
+       ``STATUS`` and order-queue phases (section Phases of single rules)
      - credit rules on both links (review case on ``mx_ready``),
        ``drain_enable``, ``STATUS``; review cases on the credits of flushed
        rows and on the matrix unit across a core reset
@@ -481,8 +489,9 @@ review.
        in the first cycle after it; a ring reset in mid-traffic with an
        access in flight, then an access in its first cycle; both resets
        together; each reset (core, ring, both) started in each of ring
-       cycles 0 to 11 of a ring transfer; a core reset of the minimum length
-       with ``scan_mode`` high, then traffic with ``scan_mode`` low
+       cycles 0 to 11 of a ring transfer; reads of ``ID`` cut by a core
+       reset (section Phases of single rules); a core reset of the minimum
+       length with ``scan_mode`` high, then traffic with ``scan_mode`` low
      - reset rules of the Clatskanie-TSB specification, section Resets;
        review case on the L2 across a core reset; ``scan_mode`` passes
        ``rst_n`` straight through
@@ -557,7 +566,10 @@ other runs applies in them too.
        comes 40 cycles after the matrix unit may send its rows
      - exactly 2 credits held by the matrix unit before the flush and 6
        after the acknowledgement; exactly 6 rows sent before the late
-       descriptor, and the tile drains whole
+       descriptor, and the tile drains whole. In the second round the flush
+       is acknowledged before any page response, because the older tile's
+       row survives it and stays in the first stage until its slots are
+       answered.
    * - matrix reset (``credit``)
      - a core reset after 150 cycles of mixed traffic, the matrix unit reset
        with it (credit count cleared, ``mx_ready`` low until 4 cycles after
@@ -568,6 +580,87 @@ other runs applies in them too.
 The refill rates are those that this release keeps after a fill, not the
 full rate. When the design removes the refill loss, ``REFILL_RATE`` rises
 with the specification.
+
+Phases of single rules
+----------------------
+
+Each of these phases puts the engine where one rule of the Clatskanie-TSB
+specification is easy to break and checks that rule at the ports. They run
+after their run's own traffic has drained, and every check of the other runs
+applies in them too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - phase (run)
+     - traffic
+     - checks
+   * - flush of a drained tag (``flush``)
+     - three one-row tiles drain, then six 2-row tiles wait for pages that
+       the DTLB answers after 150 cycles, and the LSU flushes the first of
+       the drained tags; four queries follow the acknowledgement, with the
+       youngest tag, for a line of the oldest waiting tile
+     - the queries are answered retry and the six tiles are reported done,
+       because a flush that names no live uncommitted tile has no effect
+       (section Done, commit and flush)
+   * - flush of a committed tag (``flush``)
+     - a one-row tile committed with draining disabled, four 2-row tiles
+       behind it on slow pages, and a flush that names the committed tile
+     - the four tiles are reported done and drain once draining is enabled
+   * - flush past a stalled row (``flush``)
+     - four 16-row tiles at a 4 KB pitch fill bank 6, and the page of their
+       first row faults and is answered 300 cycles after its request; a
+       2-row tile to bank 6 stalls in the first stage, a 3-row tile to banks
+       1 to 3 follows, and the LSU flushes that tile
+     - the flush is acknowledged within 2000 cycles. The stalled row can
+       move only once the faulted tile is flushed, which the LSU may do only
+       after this acknowledgement, so an acknowledgement that waits for the
+       row never comes.
+   * - query with a descriptor (``forward``)
+     - four 4-row tiles, each with a query sampled at the edge of its
+       descriptor, with ``lsu_query_older`` set, the tile's tag and the
+       tile's first line; two tiles send their first row with the
+       descriptor, and two hold their rows until the answer
+     - every such query is answered retry, because a tile is live from its
+       descriptor (section Terms and widths). The reference model requires
+       retry for any tile whose descriptor is sampled at or before the
+       query's edge.
+   * - ``ID`` across a core reset (``reset``)
+     - 80 reads of ``ID``, with ``rst_n`` falling for 64 cycles 0 to 79
+       core cycles after the ring master sends each one, so that the reset
+       meets every step of the transfer
+     - every response is an error or reads 0x54534201 (section Resets)
+   * - credit loop (``credit``)
+     - one row into an idle engine whose descriptor is present, then 60
+       tiles of 16 aligned rows from a matrix unit that passes each credit
+       through two registers more than the bench's own, one more than the
+       loop counts
+     - the single row's credit sampled exactly 3 edges after the row, and
+       1000 rows per 1000 cycles from the slower matrix unit, which the
+       5-cycle loop and 6 credits allow with 1 row to spare (section Rows)
+   * - ``STATUS`` with one tile (``credit``)
+     - one committed one-row tile with draining disabled
+     - ``STATUS`` reads 0x00200001
+   * - two order-queue slots free (``credit``)
+     - the L2 holds its acknowledgements while 16-row tiles fill all but two
+       order-queue slots. Each tile covers 32 lines, four in every bank,
+       with 2-line rows at a 128 B pitch from word 15. The last tile has a
+       124 B pitch, so its last row is one aligned line to one of the two
+       banks with a free entry, and that row is held until the others have
+       drained.
+     - the last row is written and its tile reported done within 40 cycles,
+       because the row path stalls on the order queue only while fewer than
+       two slots are free (section Rows); ``STATUS`` read with the
+       acknowledgements still held
+   * - one-line tiles beside a full order queue (``credit`` at 32 entries)
+     - with draining disabled, tiles as above fill all but six slots, which
+       leaves one free entry in each of six banks; then five one-line tiles
+       to five of those banks, one at a time
+     - each tile reported done within 40 cycles, the fifth with exactly two
+       slots free; ``STATUS`` read before and after. At 64 entries 16 live
+       tags cannot hold enough lines with draining disabled, so the phase
+       runs only in ``make bench-entries32``.
 
 Results on the RTL
 ------------------
@@ -881,6 +974,8 @@ What is not checked
   fill holds at most 16 tiles and so 15 tile boundaries. The select among
   entries at or above the tail is checked by the ``forward`` run alone.
 - The write bit and data field of the response to a ring write.
+- That a row stalls while fewer than two order-queue slots are free. The
+  order-queue phases stop at two free slots.
 - The exact count in ``ERR_FAULT`` and ``FLUSHES`` when a flush meets an
   outstanding translation or names no live tile. The bench accepts any count
   between the events that certainly count and all events.
