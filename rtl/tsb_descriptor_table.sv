@@ -44,6 +44,7 @@ module tsb_descriptor_table
 
   input  logic flush_start,
   input  logic [TILE_BITS-1:0] flush_tag,
+  output logic flush_tag_live,
   input  logic ack_valid,
 
   output logic commit_valid,
@@ -105,6 +106,9 @@ module tsb_descriptor_table
   end
 
   assign head_found = |head_match;
+
+  // Check that the named tile is live and not committed
+  assign flush_tag_live = tile_live[flush_tag] & ~tile_committed[flush_tag];
 
   // Mark the tiles that a flush removes
   logic [DESCRIPTORS-1:0] flushing;

@@ -9,6 +9,7 @@ module tsb_flush_control
   input  logic [TILE_BITS-1:0] lsu_flush_tag,
   output logic lsu_flush_ack,
 
+  input  logic flush_tag_live,
   input  logic pipeline_empty,
   input  logic [BANKS-1:0] bank_flush_done,
   input  logic [BANKS-1:0][ENTRY_BITS:0] bank_flush_count,
@@ -24,8 +25,9 @@ module tsb_flush_control
   output logic ev_flush
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    CHECK,
     START,
     SETTLE,
     BANKS_WAIT
@@ -86,13 +88,24 @@ module tsb_flush_control
       case (state)
         IDLE: begin
           if (lsu_flush_valid) begin
-            state <= START;
+            state <= CHECK;
             flush_busy <= 1'b1;
+          end
+        end
+        CHECK: begin
+          // Acknowledge at once a flush that names no live uncommitted tile.
+          // The age tests of the units would otherwise take the tiles after it.
+          ev_flush <= 1'b1;
+          if (flush_tag_live) begin
+            state <= START;
+          end else begin
+            state <= IDLE;
+            flush_busy <= 1'b0;
+            lsu_flush_ack <= 1'b1;
           end
         end
         START: begin
           state <= SETTLE;
-          ev_flush <= 1'b1;
         end
         SETTLE: begin
           // Broadcast only once the rows in the rotator have left its

@@ -127,6 +127,7 @@ module tsb_row_path
   // Flush sequence
   logic flush_start;
   logic [TILE_BITS-1:0] flush_tag;
+  logic flush_tag_live;
   logic copies_clear;
   logic pipeline_empty;
 
@@ -188,6 +189,7 @@ module tsb_row_path
     .wait_clear_fault(wait_clear_fault),
     .flush_start(flush_start),
     .flush_tag(flush_tag),
+    .flush_tag_live(flush_tag_live),
     .ack_valid(ack_valid),
     .commit_valid(commit_valid),
     .commit_tile(commit_tile),
@@ -302,6 +304,7 @@ module tsb_row_path
     .lsu_flush_valid(lsu_flush_valid),
     .lsu_flush_tag(lsu_flush_tag),
     .lsu_flush_ack(lsu_flush_ack),
+    .flush_tag_live(flush_tag_live),
     .pipeline_empty(pipeline_empty),
     .bank_flush_done(bank_flush_done),
     .bank_flush_count(bank_flush_count),
