@@ -86,6 +86,7 @@ module tb_row_path;
   logic [BANKS-1:0] first_stage_banks;
   logic [BANKS-1:0] hold_wr_banks = '0;
   logic [BANKS-1:0] drain_wanted = '0;
+  logic drain_backlog = 1'b0;
   logic [TILE_BITS-1:0] live_count;
   logic ev_fault;
   logic [1:0] ev_protocol;
