@@ -10,7 +10,6 @@ module tsb_flush_control
   output logic lsu_flush_ack,
 
   input  logic flush_tag_live,
-  input  logic pipeline_empty,
   input  logic [BANKS-1:0] bank_flush_done,
   input  logic [BANKS-1:0][ENTRY_BITS:0] bank_flush_count,
 
@@ -25,11 +24,10 @@ module tsb_flush_control
   output logic ev_flush
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
     CHECK,
     START,
-    SETTLE,
     BANKS_WAIT
   } state_t;
 
@@ -105,17 +103,12 @@ module tsb_flush_control
           end
         end
         START: begin
-          state <= SETTLE;
-        end
-        SETTLE: begin
-          // Broadcast only once the rows in the rotator have left its
-          // second stage, so the banks hold every entry of the tiles.
-          if (pipeline_empty) begin
-            state <= BANKS_WAIT;
-            flush_valid <= 1'b1;
-            banks_seen <= '0;
-            removed_count <= '0;
-          end
+          // The rotator holds its first-stage row from the check on, so the
+          // last row write has reached its bank before this broadcast.
+          state <= BANKS_WAIT;
+          flush_valid <= 1'b1;
+          banks_seen <= '0;
+          removed_count <= '0;
         end
         BANKS_WAIT: begin
           banks_seen <= banks_seen | flush_done;

@@ -129,7 +129,6 @@ module tsb_row_path
   logic [TILE_BITS-1:0] flush_tag;
   logic flush_tag_live;
   logic copies_clear;
-  logic pipeline_empty;
 
   tsb_row_input u_row_input (
     .clk(clk),
@@ -232,7 +231,6 @@ module tsb_row_path
     .copies_clear(copies_clear),
     .commit_valid(commit_valid),
     .commit_tile(commit_tile),
-    .pipeline_empty(pipeline_empty),
     .oq_space_ok(oq_space_ok),
     .oq_push(oq_push),
     .oq_push_bank0(oq_push_bank0),
@@ -305,7 +303,6 @@ module tsb_row_path
     .lsu_flush_tag(lsu_flush_tag),
     .lsu_flush_ack(lsu_flush_ack),
     .flush_tag_live(flush_tag_live),
-    .pipeline_empty(pipeline_empty),
     .bank_flush_done(bank_flush_done),
     .bank_flush_count(bank_flush_count),
     .flush_busy(flush_busy),

@@ -37,7 +37,6 @@ module tsb_row_rotator
   input  logic copies_clear,
   input  logic commit_valid,
   input  logic [TILE_BITS-1:0] commit_tile,
-  output logic pipeline_empty,
 
   input  logic oq_space_ok,
   output logic [1:0] oq_push,
@@ -320,7 +319,12 @@ module tsb_row_rotator
   // entry, because a bank full of the flushed tiles' own lines frees none
   // until the flush is done.
   assign drop = s1_valid & flush_start & ~flush_age[TILE_BITS-1];
-  assign move = s1_valid & ~drop & ~stall;
+
+  // Hold the first-stage row while a flush is busy, so that no write or
+  // order-queue push falls between the broadcast and the roll-back. The flush
+  // then never waits for a surviving row, which may itself wait for entries
+  // that only the flush frees.
+  assign move = s1_valid & ~flush_busy & ~stall;
   assign sched_wr_banks = move ? (bank0_select | bank1_select) : '0;
 
   assign lookup_vpn = s1_line[LINE_ADDR_BITS-1:6];
@@ -453,8 +457,6 @@ module tsb_row_rotator
     book_fault <= lookup_translated & lookup_fault;
     book_row_done <= last_part;
   end
-
-  assign pipeline_empty = ~s0_valid & ~s1_valid & ~(|bank_wr_valid);
 
   // Check that the registered banks are those of the first-stage row once a reset has
   // lasted three cycles. From a random start state the synchronizer can pass a reset of
