@@ -455,11 +455,34 @@ module tsb_descriptor_table
     end
   end
 
+  // Block the tags at or after a descriptor from the edge that samples it,
+  // because a query sampled at that edge is checked before the tile reaches
+  // the tag vectors. A flush that starts before the edge is left out of the
+  // acceptance terms, since every query of the next cycle then gets retry.
+  logic accept_without_flush;
+  logic [TILES-1:0] live_without_flush;
+  logic full_without_flush;
+  logic arriving_accept;
+  logic [TILES-1:0] arriving_blocked;
+
+  assign accept_without_flush = desc_request & ~tile_live[desc_tag] & (count != COUNT_BITS'(DESCRIPTORS));
+  assign live_without_flush = (tile_live & ~drained_decode) | (accept_without_flush ? (TILES'(1) << desc_tag) : '0);
+  assign full_without_flush = ~drained & ((count == COUNT_BITS'(DESCRIPTORS)) | ((count == COUNT_BITS'(DESCRIPTORS - 1)) & accept_without_flush));
+  assign arriving_accept = lsu_desc_valid & ~live_without_flush[lsu_desc_tag] & ~full_without_flush;
+
+  always_comb begin
+    for (int q = 0; q < TILES; q++) begin
+      logic [TILE_BITS-1:0] distance;
+      distance = TILE_BITS'(q) - lsu_desc_tag;
+      arriving_blocked[q] = arriving_accept & ~distance[TILE_BITS-1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_blocked <= '0;
     end else begin
-      tile_blocked <= blocked_next;
+      tile_blocked <= blocked_next | arriving_blocked;
     end
   end
 
