@@ -152,14 +152,21 @@ module tsb_ring_registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
-      response_data <= '0;
-      response_error <= 1'b0;
     end else if (access) begin
       acknowledge <= 1'b1;
-      response_data <= read_value;
-      response_error <= request_addr[ADDR_BITS-1];
     end else if (!request_synced) begin
       acknowledge <= 1'b0;
+    end
+  end
+
+  // Keep the answer words out of the core reset, and load them only on an
+  // access outside it. The ring node can still see the acknowledge of an
+  // access high for two ring cycles after a core reset clears it, and it
+  // then reads these words.
+  always_ff @(posedge clk) begin
+    if (rst_n && access) begin
+      response_data <= read_value;
+      response_error <= request_addr[ADDR_BITS-1];
     end
   end
 

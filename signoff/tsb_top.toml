@@ -88,7 +88,7 @@ reason = "the request, its acknowledge and the synchronized core reset each pass
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_write", "u_ring_node.request_addr", "u_ring_node.request_data", "u_ring_registers.response_data", "u_ring_registers.response_error"]
-reason = "held from before the request or acknowledge rises until after it falls, and read only when the synchronized request or acknowledge is high"
+reason = "loaded at or before the edge that raises the request or acknowledge and held until after it falls, a core reset included, and read only when the synchronized request or acknowledge is high"
 
 # Rates after a fill that the specification promises (section Throughput)
 [[goal]]
