@@ -129,7 +129,7 @@ module tsb_ring_registers
 
   assign any_live = live_count != '0;
   assign live_minus_one = any_live ? 4'(live_count - 1'b1) : '0;
-  assign status = {10'd0, any_live, live_minus_one, flush_busy, 6'd0, buffered_lines};
+  assign status = {10'd0, any_live, live_minus_one, flush_busy, 6'd0, 10'(buffered_lines)};
 
   // Read the addressed register
   logic [DATA_BITS-1:0] read_value;
