@@ -192,11 +192,13 @@ module tsb_row_input
   read_pointer_in_range: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     read_pointer < POINTER_BITS'(DEPTH));
 
-  // Return credits one per cycle
+  // Return credits one per cycle. A released row's credit goes out in its own
+  // cycle when none is owed, because a credit taken from the owed count would
+  // add a register to the 5-cycle loop.
   logic [COUNT_BITS-1:0] credits_owed;
   logic credit_issue;
 
-  assign credit_issue = (credits_owed != '0) & mx_ready;
+  assign credit_issue = ((credits_owed != '0) | (rows_released != '0)) & mx_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
