@@ -17,7 +17,7 @@ module tsb_order_queue
   output logic [BANK_BITS-1:0] ack_bank,
 
   output logic [OQ_BITS:0] occupancy,
-  output logic space_ok
+  output logic [2:0] space
 );
 
   localparam int HALF_SLOTS = OQ_SLOTS / 2;
@@ -138,15 +138,17 @@ module tsb_order_queue
       drain_pointer <= '0;
       ack_pointer <= '0;
       occupancy <= '0;
-      space_ok <= 1'b0;
+      space <= '0;
     end else begin
       tail <= tail + OQ_BITS'(push_count) - (flush_valid ? flush_count[OQ_BITS-1:0] : '0);
       drain_pointer <= drain_pointer + OQ_BITS'(drain_advance);
       ack_pointer <= ack_pointer + OQ_BITS'(ack_advance);
       occupancy <= occupancy_next;
-      // Keep four slots in hand, because the row path decides on this flag
-      // a cycle before its pushes arrive and two rows can be on their way.
-      space_ok <= occupancy_next <= (OQ_BITS+1)'(OQ_SLOTS - 4);
+      // Flag two, three and four free slots. The row path decides a cycle
+      // before its pushes arrive, so it takes off the pushes still on their way.
+      space[0] <= occupancy_next <= (OQ_BITS+1)'(OQ_SLOTS - 2);
+      space[1] <= occupancy_next <= (OQ_BITS+1)'(OQ_SLOTS - 3);
+      space[2] <= occupancy_next <= (OQ_BITS+1)'(OQ_SLOTS - 4);
     end
   end
 

@@ -38,7 +38,7 @@ module tsb_row_rotator
   input  logic commit_valid,
   input  logic [TILE_BITS-1:0] commit_tile,
 
-  input  logic oq_space_ok,
+  input  logic [2:0] oq_space,
   output logic [1:0] oq_push,
   output logic [BANK_BITS-1:0] oq_push_bank0,
   output logic [BANK_BITS-1:0] oq_push_bank1,
@@ -289,6 +289,18 @@ module tsb_row_rotator
   assign merge1 = |(copy_part1 & bank1_select);
   assign allocate0 = ~merge0;
   assign allocate1 = both_parts & ~merge1;
+
+  // Count the second-stage row's pushes as taken, because the order queue
+  // adds them only at the next edge
+  logic oq_space_ok;
+
+  always_comb begin
+    case (oq_push)
+      2'b00: oq_space_ok = oq_space[0];
+      2'b11: oq_space_ok = oq_space[2];
+      default: oq_space_ok = oq_space[1];
+    endcase
+  end
 
   // Decide whether the row moves to the second stage
   logic [BANKS-1:0] bank_full;

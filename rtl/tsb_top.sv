@@ -147,7 +147,7 @@ module tsb_top
   logic [1:0] oq_push;
   logic [BANK_BITS-1:0] oq_push_bank0;
   logic [BANK_BITS-1:0] oq_push_bank1;
-  logic oq_space_ok;
+  logic [2:0] oq_space;
   logic [BANKS-1:0] bank_freed;
   logic ack_valid;
   logic commit_lines_valid;
@@ -224,7 +224,7 @@ module tsb_top
     .oq_push(oq_push),
     .oq_push_bank0(oq_push_bank0),
     .oq_push_bank1(oq_push_bank1),
-    .oq_space_ok(oq_space_ok),
+    .oq_space(oq_space),
     .bank_freed(bank_freed),
     .ack_valid(ack_valid),
     .commit_lines_valid(commit_lines_valid),
@@ -269,7 +269,7 @@ module tsb_top
     .drain_bank(drain_bank),
     .ack_bank(ack_bank),
     .occupancy(buffered_lines),
-    .space_ok(oq_space_ok)
+    .space(oq_space)
   );
 
   tsb_bank_scheduler u_bank_scheduler (

@@ -111,7 +111,7 @@ module tb_return_path;
   logic drain_advance;
   logic ack_advance;
   logic [OQ_BITS:0] buffered_lines;
-  logic oq_space_ok;
+  logic [2:0] oq_space;
   logic query_request;
   logic [BANK_BITS-1:0] query_bank;
   logic [BANKS-1:0] query_grant;
@@ -160,7 +160,7 @@ module tb_return_path;
     .drain_bank(drain_bank),
     .ack_bank(ack_bank),
     .occupancy(buffered_lines),
-    .space_ok(oq_space_ok)
+    .space(oq_space)
   );
 
   tsb_bank_scheduler u_bank_scheduler (
