@@ -9,7 +9,7 @@ module tsb_flush_control
   input  logic [TILE_BITS-1:0] lsu_flush_tag,
   output logic lsu_flush_ack,
 
-  input  logic pipeline_empty,
+  input  logic flush_tag_live,
   input  logic [BANKS-1:0] bank_flush_done,
   input  logic [BANKS-1:0][ENTRY_BITS:0] bank_flush_count,
 
@@ -26,8 +26,8 @@ module tsb_flush_control
 
   typedef enum logic [1:0] {
     IDLE,
+    CHECK,
     START,
-    SETTLE,
     BANKS_WAIT
   } state_t;
 
@@ -86,23 +86,29 @@ module tsb_flush_control
       case (state)
         IDLE: begin
           if (lsu_flush_valid) begin
-            state <= START;
+            state <= CHECK;
             flush_busy <= 1'b1;
           end
         end
-        START: begin
-          state <= SETTLE;
+        CHECK: begin
+          // Acknowledge at once a flush that names no live uncommitted tile.
+          // The age tests of the units would otherwise take the tiles after it.
           ev_flush <= 1'b1;
-        end
-        SETTLE: begin
-          // Broadcast only once the rows in the rotator have left its
-          // second stage, so the banks hold every entry of the tiles.
-          if (pipeline_empty) begin
-            state <= BANKS_WAIT;
-            flush_valid <= 1'b1;
-            banks_seen <= '0;
-            removed_count <= '0;
+          if (flush_tag_live) begin
+            state <= START;
+          end else begin
+            state <= IDLE;
+            flush_busy <= 1'b0;
+            lsu_flush_ack <= 1'b1;
           end
+        end
+        START: begin
+          // The rotator holds its first-stage row from the check on, so the
+          // last row write has reached its bank before this broadcast.
+          state <= BANKS_WAIT;
+          flush_valid <= 1'b1;
+          banks_seen <= '0;
+          removed_count <= '0;
         end
         BANKS_WAIT: begin
           banks_seen <= banks_seen | flush_done;

@@ -70,7 +70,7 @@ module tsb_row_path
   output logic [1:0] oq_push,
   output logic [BANK_BITS-1:0] oq_push_bank0,
   output logic [BANK_BITS-1:0] oq_push_bank1,
-  input  logic oq_space_ok,
+  input  logic [2:0] oq_space,
   input  logic [BANKS-1:0] bank_freed,
   input  logic ack_valid,
   output logic commit_lines_valid,
@@ -128,8 +128,8 @@ module tsb_row_path
   // Flush sequence
   logic flush_start;
   logic [TILE_BITS-1:0] flush_tag;
+  logic flush_tag_live;
   logic copies_clear;
-  logic pipeline_empty;
 
   tsb_row_input u_row_input (
     .clk(clk),
@@ -189,6 +189,7 @@ module tsb_row_path
     .wait_clear_fault(wait_clear_fault),
     .flush_start(flush_start),
     .flush_tag(flush_tag),
+    .flush_tag_live(flush_tag_live),
     .ack_valid(ack_valid),
     .commit_valid(commit_valid),
     .commit_tile(commit_tile),
@@ -231,8 +232,7 @@ module tsb_row_path
     .copies_clear(copies_clear),
     .commit_valid(commit_valid),
     .commit_tile(commit_tile),
-    .pipeline_empty(pipeline_empty),
-    .oq_space_ok(oq_space_ok),
+    .oq_space(oq_space),
     .oq_push(oq_push),
     .oq_push_bank0(oq_push_bank0),
     .oq_push_bank1(oq_push_bank1),
@@ -304,7 +304,7 @@ module tsb_row_path
     .lsu_flush_valid(lsu_flush_valid),
     .lsu_flush_tag(lsu_flush_tag),
     .lsu_flush_ack(lsu_flush_ack),
-    .pipeline_empty(pipeline_empty),
+    .flush_tag_live(flush_tag_live),
     .bank_flush_done(bank_flush_done),
     .bank_flush_count(bank_flush_count),
     .flush_busy(flush_busy),

@@ -1309,6 +1309,49 @@ module tsb_tb;
     end
     wait_quiet(4000, "full bank of uncommitted lines");
     stalled_row_phase();
+    descriptor_query_phase();
+  endtask
+
+  // A query sampled with a tile's descriptor, from a load that follows the tile, for a line that the tile
+  // writes. The tile is live from its descriptor, so the query is answered retry. Half of the tiles send
+  // their first row with the descriptor, and half hold their rows until the answer.
+  task automatic descriptor_query_phase();
+    bench_tile tile;
+    int responses;
+    int start;
+    string status;
+    traffic(0, 0);
+    for (int i = 0; i < 4; i++) begin
+      tile = tile_at(page_base(340 + i) + address_t'(64 * (2 * i + 1)), 64, 4, 16);
+      if (i % 2 == 1) begin
+        tile.row_limit = 0;
+      end
+      env.lsu.desc_query_tile = tile;
+      env.lsu.desc_query_line = pa_line(tile.base);
+      responses = env.lsu.responses;
+      add(tile);
+      start = env.cycle;
+      while (env.lsu.responses == responses) begin
+        step(1);
+        if (env.cycle - start > 200) begin
+          env.fail("query sent with a descriptor was never answered");
+          finish_run();
+        end
+      end
+      status = (env.lsu.last_response.status == FWD_RETRY) ? "retry" : (env.lsu.last_response.status == FWD_HIT) ? "hit" : "miss";
+      $display("cycle %0d: query sampled with the descriptor of tile %0d at %0d, rows %s, answered %s", env.cycle, tile.tag,
+               env.lsu.last_response.sampled, (i % 2 == 1) ? "held" : "sent", status);
+      if (env.lsu.last_response.sampled != tile.desc_time) begin
+        env.fail($sformatf("bench: query sampled at %0d, not with the descriptor of tile %0d at %0d", env.lsu.last_response.sampled,
+                 tile.tag, tile.desc_time));
+      end
+      if (env.lsu.last_response.status != FWD_RETRY) begin
+        env.fail($sformatf("query with tag %0d sampled with the descriptor of tile %0d answered %s, expected retry", tile.tag,
+                 tile.tag, status));
+      end
+      tile.row_limit = 16;
+      wait_quiet(2000, $sformatf("query with the descriptor of tile %0d", tile.tag));
+    end
   endtask
 
   // Send one query from a load with no older tile store and wait for its answer
@@ -2030,6 +2073,9 @@ module tsb_tb;
     // Flushes that name no live uncommitted tile
     env.lsu.flush_request = env.lsu.next_tag + 5'd20;
     wait_quiet(500, "empty flush");
+    flush_of_drained_tag();
+    flush_of_committed_tag();
+    flush_past_stalled_row();
 
     // Protocol errors: a descriptor for a live tag, a row past the count, a commit of a free tag
     tile_base = page_base(34);
@@ -2076,6 +2122,156 @@ module tsb_tb;
       env.fail($sformatf("tag reuse check used tags %0d and %0d", tile.tag, younger.tag));
     end
     check_registers("flushes");
+  endtask
+
+  // Wait for the acknowledgement of the flush just requested, and give its latency
+  task automatic flush_latency(string label, int limit, output int latency);
+    int start;
+
+    // The edge at which the loop first finds the flush sent is the edge that samples it
+    while (env.lsu.flush_request >= 0 || env.lsu.flush_pending) begin
+      step(1);
+    end
+    start = env.cycle;
+    while (env.lsu.flush_pending || env.lsu.flush_outstanding) begin
+      step(1);
+      if (env.cycle - start > limit) begin
+        env.fail($sformatf("%s was not acknowledged within %0d cycles", label, limit));
+        env.describe();
+        finish_run();
+      end
+    end
+    latency = env.cycle - start;
+    $display("cycle %0d: %s acknowledged after %0d cycles", env.cycle, label, latency);
+  endtask
+
+  // Young tiles that wait on slow translations, flushed by a tag that drained earlier. The flush names no live
+  // tile, so it must leave them, and queries for their lines are answered retry until they are done.
+  task automatic flush_of_drained_tag();
+    bench_tile tile;
+    bench_tile waiting[$];
+    tag_t drained_tag;
+    int latency;
+    traffic(0, 0);
+    for (int i = 0; i < 3; i++) begin
+      tile = tile_at(page_base(900) + address_t'(64 * i), 64, 1, 16);
+      if (i == 0) begin
+        drained_tag = env.lsu.next_tag;
+      end
+      add(tile);
+    end
+    wait_quiet(1000, "tiles before the flush of a drained tag");
+
+    // Six tiles on new pages answered after 150 cycles
+    env.dtlb.latency_min = 150;
+    env.dtlb.latency_max = 150;
+    for (int i = 0; i < 6; i++) begin
+      tile = tile_at(page_base(901 + i) + address_t'(64 * i), 64, 2, 16);
+      waiting.push_back(tile);
+      add(tile);
+    end
+    while (waiting[5].rows_sent < waiting[5].rows) begin
+      step(1);
+    end
+    step(10);
+    $display("cycle %0d: flush of tag %0d, which drained earlier, with tiles %0d to %0d waiting for their pages", env.cycle,
+             drained_tag, waiting[0].tag, waiting[5].tag);
+    env.lsu.flush_request = drained_tag;
+    flush_latency($sformatf("flush of drained tag %0d", drained_tag), 500, latency);
+
+    // Ask four times for the first tile's line from a load behind all six
+    env.lsu.query_targets = '{pa_line(waiting[0].base)};
+    env.lsu.query_target_tag = waiting[5].tag;
+    env.lsu.query_target_older = 1;
+    env.lsu.query_percent = 100;
+    step(4);
+    env.lsu.query_percent = 0;
+    env.lsu.query_targets.delete();
+    env.lsu.query_target_tag = -1;
+    wait_tiles(waiting, 0, $sformatf("tiles left live by the flush of drained tag %0d", drained_tag));
+    env.dtlb.latency_min = 3;
+    env.dtlb.latency_max = 8;
+    wait_quiet(2000, "flush of a drained tag");
+  endtask
+
+  // Four uncommitted tiles behind a committed tile that cannot drain, and a flush that names the committed
+  // tile. A flush never reaches a committed tile, so it removes nothing.
+  task automatic flush_of_committed_tag();
+    bench_tile kept;
+    bench_tile tile;
+    bench_tile younger[$];
+    int latency;
+    traffic(0, 0);
+    ring_write(REG_CTRL, 32'h1);
+    kept = tile_at(page_base(910) + address_t'(64 * 2), 64, 1, 16);
+    add(kept);
+    while (!kept.committed) begin
+      step(1);
+    end
+    step(SETTLE);
+    env.dtlb.latency_min = 150;
+    env.dtlb.latency_max = 150;
+    for (int i = 0; i < 4; i++) begin
+      tile = tile_at(page_base(911 + i) + address_t'(64 * (i + 3)), 64, 2, 16);
+      younger.push_back(tile);
+      add(tile);
+    end
+    while (younger[3].rows_sent < younger[3].rows) begin
+      step(1);
+    end
+    step(10);
+    $display("cycle %0d: flush of committed tag %0d, with tiles %0d to %0d live behind it", env.cycle, kept.tag, younger[0].tag,
+             younger[3].tag);
+    env.lsu.flush_request = kept.tag;
+    flush_latency($sformatf("flush of committed tag %0d", kept.tag), 500, latency);
+    wait_tiles(younger, 0, $sformatf("tiles younger than committed tag %0d", kept.tag));
+    env.dtlb.latency_min = 3;
+    env.dtlb.latency_max = 8;
+    ring_write(REG_CTRL, 32'h3);
+    wait_quiet(2000, "flush of a committed tag");
+  endtask
+
+  // A flush of a tile whose rows wait behind a row that stalls in the first stage on a full bank. The bank
+  // holds the lines of four tiles, and the first of them waits for a page that faults, so none can commit
+  // and the stalled row can move only once that tile is flushed. The LSU sends that flush only after the
+  // first one is acknowledged, so the first acknowledgement must not wait for the stalled row.
+  task automatic flush_past_stalled_row();
+    bench_tile held[$];
+    bench_tile stalled;
+    bench_tile flushed;
+    page_t faulting;
+    int latency;
+    traffic(0, 0);
+    faulting = FIRST_PAGE + 36'(920);
+    env.model.set_fault(faulting, 1);
+    env.dtlb.page_latency[faulting] = 300;
+    for (int i = 0; i < ENTRIES / 16; i++) begin
+      held.push_back(tile_at(page_base(920 + 16 * i) + address_t'(64 * 6), 4096, 16, 16));
+      add(held[i]);
+    end
+    stalled = tile_at(page_base(990) + address_t'(64 * 6), 4096, 2, 16);
+    add(stalled);
+    flushed = tile_at(page_base(995) + address_t'(64), 64, 3, 16);
+    add(flushed);
+    while (flushed.rows_sent < flushed.rows) begin
+      step(1);
+    end
+    step(20);
+    if (held[0].done_seen || stalled.done_seen) begin
+      env.fail("bench: the faulting tile or the stalled row's tile was done before the flush");
+    end
+    $display("cycle %0d: flush of tile %0d behind tile %0d, whose row waits on bank 6 full of tiles %0d to %0d", env.cycle,
+             flushed.tag, stalled.tag, held[0].tag, held[held.size() - 1].tag);
+    env.lsu.flush_request = flushed.tag;
+    flush_latency($sformatf("flush of tile %0d past a row stalled on a full bank", flushed.tag), 2000, latency);
+
+    // The faulting tile reports, and the LSU flushes it with every younger tile
+    wait_quiet(3000, "flush past a row stalled on a full bank");
+    if (!held[0].fault) begin
+      env.fail($sformatf("tile %0d on a faulting page was not reported with its fault", held[0].tag));
+    end
+    env.model.set_fault(faulting, 0);
+    env.dtlb.page_latency.delete(faulting);
   endtask
 
   // Protocol errors counted since a mark, in the model and in ERR_PROTOCOL
@@ -2329,6 +2525,200 @@ module tsb_tb;
     check_registers("credit starvation");
     flushed_row_credits();
     matrix_reset_phase();
+    credit_loop_phase();
+    order_queue_phase();
+  endtask
+
+  // The credit for a row that an idle engine takes at edge r is sampled at r + 3, because the row moves to the
+  // first stage at r + 2. The loop is then 5 cycles, and a matrix unit with a register more than the two that
+  // the loop counts still sends one row per cycle on the spare credit.
+  task automatic credit_loop_phase();
+    bench_tile tile;
+    int rows_rate;
+    int lines_rate;
+    int drained_rate;
+    int start_rows;
+    int start;
+    traffic(0, 0);
+    tile = tile_at(page_base(380) + address_t'(64 * 2), 64, 1, 16);
+    tile.row_limit = 0;
+    add(tile);
+    while (!tile.desc_sent) begin
+      step(1);
+    end
+    step(8);
+    if (env.matrix.credits != MX_CREDITS) begin
+      env.fail($sformatf("matrix unit holds %0d credits before the credit loop check, expected %0d", env.matrix.credits, MX_CREDITS));
+    end
+    tile.row_limit = 1;
+    start = env.cycle;
+    while (env.matrix.row_edge == NEVER || env.matrix.row_edge < start || env.matrix.credit_edge <= env.matrix.row_edge) begin
+      step(1);
+      if (env.cycle - start > 40) begin
+        env.fail("no credit for a row taken by an idle engine");
+        finish_run();
+      end
+    end
+    $display("cycle %0d: row taken by an idle engine at edge %0d, its credit sampled at edge %0d", env.cycle, env.matrix.row_edge,
+             env.matrix.credit_edge);
+    if (env.matrix.credit_edge - env.matrix.row_edge != 3) begin
+      env.fail($sformatf("credit for a row that an idle engine took at edge %0d sampled at edge %0d, expected %0d for a 5-cycle loop",
+               env.matrix.row_edge, env.matrix.credit_edge, env.matrix.row_edge + 3));
+    end
+    wait_quiet(2000, "row into an idle engine");
+
+    // Aligned rows from a matrix unit that passes each credit through two more registers
+    env.matrix.credit_delay = 2;
+    start_rows = env.rows_total;
+    for (int i = 0; i < 60; i++) begin
+      add(tile_at(page_base(384) + address_t'(1024 * i), 64, 16, 16));
+    end
+    wait_rows(start_rows + 200);
+    measure(600, rows_rate, lines_rate, drained_rate);
+    $display("cycle %0d: matrix unit with a register more than the loop counts, %0d rows and %0d lines per 1000 cycles", env.cycle,
+             rows_rate, lines_rate);
+    if (rows_rate < 1000) begin
+      env.fail($sformatf("matrix unit with a register more than the 5-cycle loop counts got %0d rows per 1000 cycles, expected 1000 from the spare credit",
+               rows_rate));
+    end
+    drop_program();
+    wait_quiet(4000, "matrix unit with a register more");
+    env.matrix.credit_delay = 0;
+  endtask
+
+  // Read STATUS and hold it to the model, and to a value where the caller gives one
+  task automatic status_check(string label, bit exact, logic [31:0] expected);
+    ring_packet_t result;
+    ring_access(0, REG_STATUS, 0, result);
+    $display("cycle %0d: STATUS reads %h with %s", env.cycle, result.data, label);
+    env.model.check_register(REG_STATUS, result.error, result.data);
+    if (exact && result.data !== expected) begin
+      env.fail($sformatf("STATUS with %s reads %h, expected %h", label, result.data, expected));
+    end
+  endtask
+
+  // Order-queue slots and bank entries near the end of the buffer. The row path stalls on the order queue only
+  // while fewer than two slots are free, so a one-line row to a bank with a free entry is written whenever two
+  // or more are free.
+  task automatic order_queue_phase();
+    bench_tile tile;
+    bench_tile filled[$];
+    bench_tile last;
+    bench_tile single;
+    int fill_tiles;
+    int fill_rows;
+    int lines;
+    int start;
+    line_addr_t free_line;
+    int bank;
+    int previous_edge;
+    traffic(0, 0);
+
+    // One live tile of one line, with draining disabled
+    ring_write(REG_CTRL, 32'h1);
+    tile = tile_at(page_base(400) + address_t'(64 * 3), 64, 1, 16);
+    add(tile);
+    while (!tile.committed) begin
+      step(1);
+    end
+    step(SETTLE);
+    status_check("one live tile of one line", 1, 32'h0020_0001);
+    ring_write(REG_CTRL, 32'h3);
+    wait_quiet(2000, "one live tile of one line");
+
+    // Tiles of 16 rows that each cover two lines, at a 128 B pitch from word 15, so that each tile takes four
+    // entries of every bank. The last tile's pitch of 124 B makes its last row one aligned line.
+    env.l2.ack_hold = 1;
+    fill_tiles = OQ_SLOTS / 32 - 1;
+    for (int i = 0; i < fill_tiles; i++) begin
+      tile_base = page_base(410 + i / 2) + address_t'(2048 * (i % 2) + 60);
+      tile = tile_at(tile_base, 128, 16, 16);
+      filled.push_back(tile);
+      add(tile);
+    end
+    tile_base = page_base(410 + fill_tiles / 2) + address_t'(2048 * (fill_tiles % 2) + 60);
+    last = tile_at(tile_base, 124, 16, 16);
+    last.row_limit = 15;
+    add(last);
+    start = env.cycle;
+    while (last.rows_sent < 15 || env.model.unacknowledged.size() < 32 * fill_tiles || env.model.expected.size() != 30) begin
+      step(1);
+      if (env.cycle - start > 4000) begin
+        env.fail($sformatf("order queue fill stopped with %0d lines drained and %0d waiting", env.model.unacknowledged.size(),
+                 env.model.expected.size()));
+        finish_run();
+      end
+    end
+    step(SETTLE);
+    free_line = pa_line(last.row_address(15));
+    $display("cycle %0d: %0d of %0d order-queue slots taken, %0d lines wait for their acknowledgements, one-line row of tile %0d to bank %0d",
+             env.cycle, OQ_SLOTS - 2, OQ_SLOTS, env.model.unacknowledged.size(), last.tag, bank_of(free_line));
+    previous_edge = env.matrix.row_edge;
+    last.row_limit = 16;
+    while (last.rows_sent < 16) begin
+      step(1);
+    end
+    start = env.cycle;
+    $display("cycle %0d: last row sampled %0d cycles after the row before it", env.cycle, env.matrix.row_edge - previous_edge);
+    while (!last.done_seen) begin
+      step(1);
+      if (env.cycle - start > 40) begin
+        env.fail($sformatf("one-line row of tile %0d to bank %0d, which has a free entry, not written with %0d of %0d order-queue slots taken",
+                 last.tag, bank_of(free_line), OQ_SLOTS - 2, OQ_SLOTS));
+        break;
+      end
+    end
+    step(SETTLE);
+    status_check($sformatf("%0d tiles live and the L2 holding its acknowledgements", fill_tiles + 1), 0, '0);
+    env.l2.ack_hold = 0;
+    wait_quiet(6000, "order queue with two slots free");
+
+    // With draining disabled, all but six slots taken and one free entry in each of six banks, send one-line
+    // tiles to those banks one at a time. The fifth finds exactly two slots free.
+    lines = OQ_SLOTS - 6;
+    fill_tiles = lines / 32;
+    fill_rows = (lines % 32) / 2;
+    if (fill_tiles + 6 > MAX_LIVE_TILES) begin
+      $display("cycle %0d: one-line tiles beside a full order queue need %0d live tiles at %0d entries, not run", env.cycle,
+               fill_tiles + 6, ENTRIES);
+      return;
+    end
+    ring_write(REG_CTRL, 32'h1);
+    filled.delete();
+    for (int i = 0; i <= fill_tiles; i++) begin
+      tile_base = page_base(430 + i / 2) + address_t'(2048 * (i % 2) + 60);
+      tile = tile_at(tile_base, 128, (i < fill_tiles) ? 16 : fill_rows, 16);
+      filled.push_back(tile);
+      add(tile);
+    end
+    wait_tiles(filled, 0, "tiles that fill the order queue");
+    step(SETTLE);
+    status_check($sformatf("%0d lines buffered and draining disabled", lines), 0, '0);
+    last = filled[fill_tiles];
+    for (int k = 0; k < 5; k++) begin
+      free_line = last.base[47:6] + line_addr_t'(2 * fill_rows + k);
+      bank = bank_of(free_line);
+      single = tile_at(page_base(450 + k) + address_t'(64 * bank), 64, 1, 16);
+      add(single);
+      while (single.rows_sent < 1) begin
+        step(1);
+      end
+      start = env.cycle;
+      while (!single.done_seen) begin
+        step(1);
+        if (env.cycle - start > 40) begin
+          env.fail($sformatf("one-line tile %0d to bank %0d, which has a free entry, not written with %0d of %0d order-queue slots taken",
+                   single.tag, bank, lines + k, OQ_SLOTS));
+          break;
+        end
+      end
+      $display("cycle %0d: one-line tile %0d to bank %0d with %0d of %0d slots taken, done %0d", env.cycle, single.tag, bank, lines + k,
+               OQ_SLOTS, single.done_seen);
+    end
+    step(SETTLE);
+    status_check($sformatf("%0d lines buffered and draining disabled", lines + 5), 0, '0);
+    ring_write(REG_CTRL, 32'h3);
+    wait_quiet(6000, "one-line tiles beside a full order queue");
   endtask
 
   // Wait for the flush acknowledgement and the credits that the flush returns
@@ -2373,6 +2763,8 @@ module tsb_tb;
     bench_tile stalled;
     bench_tile younger;
     string labels[2];
+    int responses;
+    int latency;
     labels = '{"flushed_first_stage", "flushed_descriptor"};
     traffic(0, 0);
     for (int target = 0; target < 2; target++) begin
@@ -2393,6 +2785,20 @@ module tsb_tb;
                  labels[target], env.matrix.credits, younger.rows, MX_CREDITS - younger.rows));
       end
       env.lsu.flush_request = (target == 0) ? stalled.tag : younger.tag;
+
+      // The older tile's ninth row survives a flush of the younger tile and waits on its page slots, which no
+      // response frees before the acknowledgement unless the flush waited for that row
+      if (target == 1) begin
+        if (env.dtlb.outstanding.size() < SLOTS) begin
+          env.fail($sformatf("bench: only %0d page slots pending when the younger tile was flushed", env.dtlb.outstanding.size()));
+        end
+        responses = env.dtlb.responses;
+        flush_latency(labels[target], 2000, latency);
+        if (env.dtlb.responses != responses) begin
+          env.fail($sformatf("%s: flush acknowledged %0d cycles after it was sampled, only once %0d page responses had let the surviving row move",
+                   labels[target], latency, env.dtlb.responses - responses));
+        end
+      end
       wait_flush_ack(labels[target]);
       $display("FIGURE %s_credits %0d", labels[target], env.matrix.credits);
       if (env.matrix.credits != MX_CREDITS) begin
@@ -2708,6 +3114,7 @@ module tsb_tb;
       end
     end
     check_registers("resets in ring transfers");
+    ring_read_across_reset();
 
     // Core reset with scan_mode high, where rst_n bypasses the synchronizer
     wait_quiet(3000, "before the scan-mode reset");
@@ -2746,6 +3153,47 @@ module tsb_tb;
     wait_quiet(4000, "scan-mode reset");
     check_registers("scan-mode reset");
     $display("core resets %0d, first ring accesses answered with an error %0d", env.reset_count, env.ring_errors_after_reset);
+  endtask
+
+  // A read of ID with rst_n falling 0 to 79 core cycles after the packet is sent, so that the core reset meets
+  // every step of the transfer. The response is an error or the ID, never other data.
+  task automatic ring_read_across_reset();
+    ring_packet_t packet;
+    int errors;
+    int values;
+    int start;
+    wait_quiet(3000, "before the ID reads across a core reset");
+    errors = 0;
+    values = 0;
+    for (int delay = 0; delay < 80; delay++) begin
+      packet = '0;
+      packet.id = NODE;
+      packet.addr = 4'(REG_ID);
+      env.ring.done = 0;
+      env.ring.requests.push_back(packet);
+      while (!env.ring.busy) begin
+        step(1);
+      end
+      step(delay);
+      core_reset(CORE_RESET_CYCLES, 0, 0);
+      start = env.cycle;
+      while (!env.ring.done) begin
+        step(1);
+        if (env.cycle - start > 2000) begin
+          env.fail($sformatf("read of ID with rst_n falling %0d cycles after it was sent got no response", delay));
+          finish_run();
+        end
+      end
+      if (env.ring.result.error) begin
+        errors++;
+      end else if (env.ring.result.data === ID_VALUE) begin
+        values++;
+      end else begin
+        env.fail($sformatf("read of ID with rst_n falling %0d cycles after it was sent returned %h without an error", delay,
+                 env.ring.result.data));
+      end
+    end
+    $display("cycle %0d: 80 reads of ID across a core reset, %0d errors and %0d reads of the ID", env.cycle, errors, values);
   endtask
 
   // Random mix of every traffic kind

@@ -218,6 +218,10 @@ package tsb_tb_pkg;
     int credits_since_reset;
     int gap_percent;
     bit rows_before_descriptor;
+    int credit_delay;
+    int credits_arriving[$];
+    int row_edge;
+    int credit_edge;
     int ready_delay;
     int ready_at;
     bit ready;
@@ -234,6 +238,7 @@ package tsb_tb_pkg;
       env = owner;
       gap_percent = 0;
       rows_before_descriptor = 0;
+      credit_delay = 0;
       ready_delay = 0;
       reset();
     endfunction
@@ -245,6 +250,9 @@ package tsb_tb_pkg;
       ready_at = NEVER;
       driving = 0;
       rows_accepted = 0;
+      credits_arriving.delete();
+      row_edge = NEVER;
+      credit_edge = NEVER;
       uncredited_banks.delete();
       uncredited_parts.delete();
       uncredited_times.delete();
@@ -254,6 +262,7 @@ package tsb_tb_pkg;
       if (driving) begin
         env.model.row(driven_tile.tag, driven_index, driven_data, env.cycle);
         rows_accepted++;
+        row_edge = env.cycle;
         env.rows_total++;
         remember_banks(driven_tile, driven_index);
       end
@@ -262,10 +271,15 @@ package tsb_tb_pkg;
         if (!ready) begin
           env.fail("mx_credit returned while mx_ready is low");
         end
-        credits++;
+        credit_edge = env.cycle;
+        if (credit_delay > 0) begin
+          credits_arriving.push_back(env.cycle + credit_delay);
+        end else begin
+          credits++;
+        end
         credits_since_reset++;
-        if (credits > MX_CREDITS) begin
-          env.fail($sformatf("matrix credits reached %0d, above the queue's %0d", credits, MX_CREDITS));
+        if (credits + credits_arriving.size() > MX_CREDITS) begin
+          env.fail($sformatf("matrix credits reached %0d, above the queue's %0d", credits + credits_arriving.size(), MX_CREDITS));
         end
         if (credits_since_reset <= 2 * MX_CREDITS) begin
           env.credit_unplaced();
@@ -307,6 +321,12 @@ package tsb_tb_pkg;
         end
         ready = 1;
         next.mx_ready = 1;
+      end
+
+      // A slower matrix unit passes each credit through registers of its own before it sends a row on it
+      while (credits_arriving.size() > 0 && credits_arriving[0] <= env.cycle) begin
+        void'(credits_arriving.pop_front());
+        credits++;
       end
       gap = env.rng.chance(gap_percent);
       if (credits == 0 || !env.core_running() || gap) begin
@@ -389,6 +409,9 @@ package tsb_tb_pkg;
     bit query_valid;
     forward_t query;
     int query_bank;
+    bench_tile desc_query_tile;
+    line_addr_t desc_query_line;
+    forward_t last_response;
     query_record_t pending[$];
     tag_t last_drained_tag;
     bit any_drained;
@@ -428,6 +451,7 @@ package tsb_tb_pkg;
       wait_max = 0;
       query_target_tag = -1;
       query_target_older = 1;
+      desc_query_tile = null;
       responses = 0;
       reset();
     endfunction
@@ -613,6 +637,7 @@ package tsb_tb_pkg;
         end
       end
       responses++;
+      last_response = record.query;
       env.model.forward(record.query);
     endfunction
 
@@ -768,6 +793,16 @@ package tsb_tb_pkg;
         driven_desc_tile = null;
         inject_duplicate--;
         env.protocol_injected++;
+      end
+
+      // Query from a load that follows the tile whose descriptor goes out in this cycle
+      if (driven_desc && driven_desc_tile != null && driven_desc_tile == desc_query_tile && !query_valid && ready.lsu_query_ready) begin
+        query.line = desc_query_line;
+        query.older = 1;
+        query.tag = driven_desc_tile.tag;
+        query_bank = bank_of(query.line);
+        query_valid = 1;
+        desc_query_tile = null;
       end
 
       // Descriptor for a free tag while 16 tiles are live
@@ -1011,6 +1046,7 @@ package tsb_tb_pkg;
     int ack_max;
     int snoop_percent;
     bit credit_hold;
+    bit ack_hold;
     bit ready_seen;
     int granted;
     int writes;
@@ -1037,6 +1073,7 @@ package tsb_tb_pkg;
       ack_max = 20;
       snoop_percent = 0;
       credit_hold = 0;
+      ack_hold = 0;
       writes_total = 0;
       snoop_responses = 0;
       max_outstanding = 0;
@@ -1163,7 +1200,7 @@ package tsb_tb_pkg;
         next.l2_credit = 1;
         credit_driven = 1;
       end
-      if (ack_due.size() > 0 && ack_due[0] <= env.cycle) begin
+      if (!ack_hold && ack_due.size() > 0 && ack_due[0] <= env.cycle) begin
         void'(ack_due.pop_front());
         next.l2_ack = 1;
         ack_driven = 1;
