@@ -135,7 +135,7 @@ model: rates
 	bash model/run_models.sh
 
 rates:
-	python3 model/slot_rates.py
+	python3 model/slot_rates.py --compare full
 	python3 model/slot_rates.py --entries 32 --compare backlog
 
 # Constraints and taps at every level, on the placed DEF or else the netlist

@@ -9,8 +9,13 @@ LIVE_TILES = 16
 REFUSAL_LIMIT = 15
 
 # The drain goes ahead of the write while this many committed lines wait, or
-# while some bank has no free entry (rule new)
+# while some bank has no free entry (rules full and lead)
 BACKLOG_LINES = 32
+
+# The drain also goes ahead of a row that entered an empty first stage while
+# this many committed lines wait (rules lead and nobacklog, the second without
+# the backlog count)
+LEAD_LINES = 8
 
 # Edges from the drain decision of a line (edge E, macro read at E+2) to the
 # effects of its acknowledgement, for an L2 that acknowledges A cycles after
@@ -25,7 +30,7 @@ TAG_TAKE_EDGE = 13
 # (done, done report, commit, commit register, drainable count).
 COMMIT_EDGE = 8
 
-RULES = ("today", "backlog", "new", "drain")
+RULES = ("today", "backlog", "full", "lead", "nobacklog", "drain")
 
 
 def bank_of(line):
@@ -72,7 +77,7 @@ def unaligned_rows():
 
 
 # Name, description, rows and lines per 1000 cycles that the specification
-# promises (None for a rate that the live tags limit)
+# promises
 STREAMS = [
     ("stride2k", "16-row tiles, stride 2 KB", lambda: aligned_rows(lambda t, i: 32 * (16 * t + i), 16), (1000, 1000)),
     ("stride512", "16-row tiles, stride 512 B", lambda: aligned_rows(lambda t, i: 8 * (16 * t + i), 16), (1000, 1000)),
@@ -80,8 +85,12 @@ STREAMS = [
     ("base16", "16-row tiles at one base", lambda: aligned_rows(lambda t, i: i, 16), (1000, 1000)),
     ("unaligned", "16 unaligned rows per tile, 64 B pitch", unaligned_rows, (941, 1000)),
     ("stride4k", "16-row tiles, stride 4 KB", lambda: aligned_rows(lambda t, i: 64 * (16 * t + i) + 5, 16), (500, 500)),
-    ("base2", "2-row tiles at one base", lambda: aligned_rows(lambda t, i: i, 2), None),
+    ("base2", "2-row tiles at one base", lambda: aligned_rows(lambda t, i: i, 2), (1000, 1000)),
 ]
+
+# Rows per tile of the short-tile streams. Sixteen tags keep one row per
+# cycle only while 14R >= A + 21, and above that the tags set the rate.
+SHORT_TILE_ROWS = {"base2": 2}
 
 CONTENDED = {"stride2k": 937, "stride4k": 468}
 
@@ -92,6 +101,8 @@ FULL_ENTRIES = 64
 
 
 def promised(name, rate, entries, latency):
+    if name in SHORT_TILE_ROWS and 14 * SHORT_TILE_ROWS[name] < latency + 21:
+        return None
     if entries < FULL_ENTRIES and name == "stride4k":
         return None
     if name == "stride2k" and 2 * entries < latency + 36:
@@ -118,6 +129,7 @@ class Engine:
         self.descriptor = None
         self.first = None
         self.first_step = 0
+        self.after_gap = False
 
         self.order = []
         self.drain_pointer = 0
@@ -125,6 +137,7 @@ class Engine:
         self.drainable_from = {}
         self.drain_lost = False
         self.backlog = False
+        self.lead = False
 
         self.refusals = 0
         self.query_bank = 0
@@ -165,12 +178,15 @@ class Engine:
             hold.add(drain_bank)
 
         # Decide whether the first-stage row moves
+        occupied = self.first is not None
         parts = self.first.steps[self.first_step] if self.first else []
         first_banks = {part.bank for part in parts}
         yields = len(parts) == 2
-        if self.rule == "drain" or (self.rule in ("backlog", "new") and self.backlog):
+        if self.rule == "drain" or (self.rule in ("backlog", "full", "lead") and self.backlog):
             yields = True
-        if self.rule == "new" and self.any_full:
+        if self.rule in ("full", "lead", "nobacklog") and self.any_full:
+            yields = True
+        if self.rule in ("lead", "nobacklog") and self.after_gap and self.lead:
             yields = True
         stall = any(self.bank_full[bank] for bank in first_banks)
         stall = stall or (yields and drain_bank in first_banks) or bool(first_banks & hold)
@@ -218,13 +234,15 @@ class Engine:
         elif self.queries:
             self.refusals += 1
 
-        # Register the backlog of committed lines
+        # Register the backlog and the lead of committed lines
         self.backlog = self.committed_lines(edge + 1, BACKLOG_LINES) >= BACKLOG_LINES
+        self.lead = self.committed_lines(edge + 1, LEAD_LINES) >= LEAD_LINES
 
         # Advance the descriptor register and the queue head
         if self.first is None and self.descriptor is not None:
             self.first = self.descriptor
             self.first_step = 0
+            self.after_gap = not occupied
             self.descriptor = None
         if self.descriptor is None and self.row_ready(self.next_row, edge):
             self.descriptor = self.next_row
@@ -267,7 +285,7 @@ def cell(rows, lines):
 
 def main():
     parser = argparse.ArgumentParser(description="Rows and lines per 1000 cycles under a bank port priority")
-    parser.add_argument("--check", choices=RULES, default="new", help="rule held to the promised rates (new)")
+    parser.add_argument("--check", choices=RULES, default="lead", help="rule held to the promised rates (lead)")
     parser.add_argument("--compare", choices=RULES, default="today", help="rule printed beside it (today)")
     parser.add_argument("--entries", type=int, default=64)
     parser.add_argument("--latency", default="0-40", help="L2 acknowledgement latencies, low-high (0-40)")
@@ -279,9 +297,12 @@ def main():
     misses = []
 
     print(f"slot model: {args.entries} entries per bank, {LIVE_TILES} live tiles, drain ahead of the write "
-          f"from {BACKLOG_LINES} committed lines (rules backlog and new) or with a full bank (rule new)")
+          f"from {BACKLOG_LINES} committed lines (rules backlog, full and lead), with a full bank (rules full, "
+          f"lead and nobacklog), or from {LEAD_LINES} for a row after a gap (rules lead and nobacklog)")
     if args.entries < FULL_ENTRIES:
         print(f"  2 KB stride promised while 2 x {args.entries} >= A + 36, 4 KB stride not promised")
+    for name, rows in SHORT_TILE_ROWS.items():
+        print(f"  {name} promised while 14 x {rows} >= A + 21, limited by the tags above")
     print(f"acknowledgement latency A = {low} to {high} cycles (K = A + 13), rows/lines per 1000 cycles, "
           f"one figure where both agree")
     for name, description, _, _ in STREAMS:
