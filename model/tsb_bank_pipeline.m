@@ -29,6 +29,12 @@ const
   -- priority both occur at this size.
   BACKLOG_LINES: 2;
 
+  -- Committed lines waiting from which the drain also goes ahead of a row
+  -- that entered an empty first stage. The engine uses 8. With 1 a row
+  -- after a gap yields to every drain, and a row behind another row keeps
+  -- the write's priority below the backlog.
+  LEAD_LINES: 1;
+
   -- Cycles in a row that the scheduler may hold the first-stage row: one
   -- for each committed line of its bank that drains ahead of it, one for
   -- an overdue query and one for the drain that it displaced
@@ -51,6 +57,7 @@ const
   PLANT_WRITE_AHEAD_OF_BACKLOG: false;
   PLANT_BACKLOG_ROW_NOT_HELD: false;
   PLANT_WRITE_AHEAD_OF_FULL_BANK: false;
+  PLANT_WRITE_AHEAD_OF_LEAD: false;
 
 type
   tag_t: 0..TAGS-1;
@@ -145,6 +152,7 @@ var
   -- rotator, bank input registers and youngest-line copies
   descriptor: row_reg_t;
   stage1: row_reg_t;
+  stage1_after_gap: boolean;
   stage2: row_reg_t;
   bank_input: array [bank_id_t] of row_reg_t;
   copy_valid: array [bank_id_t] of boolean;
@@ -174,6 +182,7 @@ var
   drain_request: array [bank_id_t] of boolean;
   drainable: 0..ORDER_SLOTS;
   drain_backlog: boolean;
+  drain_lead: boolean;
   drain_wait: 0..DRAIN_WAIT_LIMIT;
   hold_count: 0..HOLD_LIMIT;
   l2_pending_count: 0..ORDER_SLOTS;
@@ -386,13 +395,15 @@ begin
 end;
 
 -- With a backlog of committed lines, or while some bank is full, the drain
--- goes ahead of the write
+-- goes ahead of the write, and with a lead it goes ahead of a row that
+-- entered an empty first stage
 function drain_ahead(b: bank_id_t): boolean;
 begin
   if drainable = 0 then
     return false;
   end;
-  if !(drain_backlog & !PLANT_WRITE_AHEAD_OF_BACKLOG) & !(bank_full_any() & !PLANT_WRITE_AHEAD_OF_FULL_BANK) then
+  if !(drain_backlog & !PLANT_WRITE_AHEAD_OF_BACKLOG) & !(bank_full_any() & !PLANT_WRITE_AHEAD_OF_FULL_BANK)
+     & !(drain_lead & stage1_after_gap & !PLANT_WRITE_AHEAD_OF_LEAD) then
     return false;
   end;
   return order[order_drained] = b;
@@ -476,6 +487,7 @@ begin
 
   clear_row(descriptor);
   clear_row(stage1);
+  stage1_after_gap := false;
   clear_row(stage2);
   undefine copy_tile;
   for b: bank_id_t do
@@ -516,6 +528,7 @@ begin
   order_drained := 0;
   drainable := 0;
   drain_backlog := false;
+  drain_lead := false;
   drain_wait := 0;
   hold_count := 0;
   undefine order;
@@ -569,6 +582,7 @@ ruleset row_input: 0..4; query_input: 0..3; respond: boolean; commit: boolean; a
     drain_bank: array [bank_id_t] of boolean;
     v: value_t;
     old_stage2: row_reg_t;
+    old_stage1_valid: boolean;
     old_broadcast: xlate_reg_t;
     old_response: xlate_reg_t;
     old_bank_query: query_reg_t;
@@ -867,6 +881,7 @@ ruleset row_input: 0..4; query_input: 0..3; respond: boolean; commit: boolean; a
         drain_wait := 0;
       else
         assert !drain_backlog "drain lost its slot to a write with a backlog";
+        assert !(drain_lead & stage1_after_gap) "drain lost its slot to a row after a gap with a lead";
         assert !bank_full_any() "drain lost its slot to a write while a bank is full";
         assert drain_wait = 0 "drain lost a second slot in a row to a write";
         drain_wait := drain_wait + 1;
@@ -880,6 +895,7 @@ ruleset row_input: 0..4; query_input: 0..3; respond: boolean; commit: boolean; a
     -- macro read falls after the bank has marked the lines committed.
     drainable := drainable + commit_lines;
     drain_backlog := drainable >= BACKLOG_LINES;
+    drain_lead := drainable >= LEAD_LINES;
 
     -- Forwarding issue. The query yields to the first-stage row's banks
     -- whether the row moves or stalls, and each such cycle is a refusal.
@@ -904,6 +920,7 @@ ruleset row_input: 0..4; query_input: 0..3; respond: boolean; commit: boolean; a
 
     -- Rotator and bank input registers
     old_stage2 := stage2;
+    old_stage1_valid := stage1.valid;
     old_broadcast := broadcast;
     for b2: bank_id_t do
       clear_row(bank_input[b2]);
@@ -933,11 +950,13 @@ ruleset row_input: 0..4; query_input: 0..3; respond: boolean; commit: boolean; a
         copy_tile[stage2.bank] := stage2.tile;
       end;
       clear_row(stage1);
+      stage1_after_gap := false;
     end;
 
-    -- Descriptor register into stage 1
+    -- Descriptor register into stage 1, marked when the stage was empty
     if descriptor.valid & !stage1.valid then
       stage1 := descriptor;
+      stage1_after_gap := !old_stage1_valid;
       clear_row(descriptor);
     end;
 
