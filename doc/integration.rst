@@ -19,9 +19,9 @@ names the report that gives each one. Release 1.0 (commit cce3e7d, run 029)
 hands off the same bank and the top with the access stage of run 028, which
 moved one via; run 029's sign-off and project checks gave the same figures
 for every one that they report here (timing, IR drop, power, skew, outline and
-scan). The top's RTL now also holds the backlog rule of the drain
-(Clatskanie-TSB specification, section Bank port scheduling), which release
-1.0's layout lacks. The top is laid out with it by the ordinary flow in a new
+scan). The top's RTL now also holds the backlog rule and the lead rule of
+the drain (Clatskanie-TSB specification, section Bank port scheduling), which
+release 1.0's layout lacks. The top is laid out with it by the ordinary flow in a new
 run, and until then the figures and hand-off views here are those of release
 1.0. The bank partition does not change.
 

@@ -27,7 +27,10 @@ done check reads one registered bit per tag. A fourth adds the backlog rule
 (section Bank port scheduling), called for by the rates after a fill (the
 Clatskanie-TSB design review, section Drain backlog priority), and makes the
 row input's queue reads select zero for a pointer past its 6 entries, so that
-the simulator and the netlists agree on them (run record 030).
+the simulator and the netlists agree on them (run record 030). A fifth adds
+the lead rule (section Bank port scheduling), called for by the rates of 2-row
+tiles at one base (the Clatskanie-TSB design review, section Drain backlog
+priority).
 
 Terms and widths
 ----------------
@@ -307,7 +310,9 @@ tile's first line (with the LSU committing in the cycle after the done
 report), and R - 1 more drains. Sixteen tags give at most
 16R / (A + 2R + 21) lines per cycle, so back-to-back tiles of R aligned rows
 keep one row and one line per cycle only while 14R >= A + 21. This holds for
-16-row tiles up to A = 203 and for 2-row tiles up to A = 7.
+16-row tiles up to A = 203 and for 2-row tiles up to A = 7. The loop is this
+short only while no older committed line delays the drains of the tile, and
+at low latency the lead rule (section Bank port scheduling) keeps it so.
 
 After a fill, for example when the L2 has held back its credits until no row
 can enter, the rows wait for what the drain frees. A 2 KB stride waits for
@@ -351,8 +356,8 @@ rates after a fill at 64 entries, for every acknowledgement latency from 0 to
      - 500
      - 500
    * - back-to-back tiles of 2 aligned rows at one base, A from 0 to 7
-     - 941 (A = 0), 947 (A = 2), 952 (A = 4), 956 (A = 6), 1000 at odd A
-     - as rows
+     - 1000
+     - 1000
    * - the same, A from 8 on
      - limited by the tags, 960 (A = 8), 858 (A = 12), 842 (A = 13)
      - as rows
@@ -375,16 +380,22 @@ to A = 86. The slot model, which leaves translation out, gives 500 for the
 is needed there, because at 32 entries a 2 KB stride keeps fewer than 32
 committed lines waiting from A = 21 on.
 
-Tiles of 2 aligned rows lose rate after a fill at an even A below 8, although
-the tags alone would allow one row per cycle. Such a stream never keeps 32
-committed lines waiting or a bank full, so the write keeps its priority. The
-first row of each tile waits for its tag, and after a fill it reaches the
-first stage at a distance from the drains at which it meets one of them once
-per tag loop, for as long as the stream lasts. Without a fill the same stream
-runs at 1000 up to A = 7. From A = 8 on the tags limit the stream with or
-without a fill, and at an even A a write and a drain can also meet once per
-tag loop, which is why 2-row tiles give 858 rather than the 865 of the tag
-limit at A = 12.
+Tiles of 2 aligned rows at one base keep their rate below A = 8 because of
+the lead rule. Such a stream never keeps 32 committed lines waiting or a bank
+full, and once the drain lags, its rows wait for tags. The first row of each
+tile then enters an empty first stage, and at an even A below 8 it meets the
+drain of a committed line in its bank once per tag loop. If the write took
+that slot, every later drain would slip by one cycle, the next tag would be
+freed one cycle later, and the next first row would meet the drain again at
+the same distance. The stream would lose one cycle in every A + 17 for as long
+as it lasts (941 at A = 0, 947 at A = 2, 952 at A = 4), with or without a
+fill. While at least 8 committed lines wait, such a row lets the drain go
+first, so the row takes the lost cycle once and the drains keep their
+distance from the tags. With the rule the stream gives 1,000 up to A = 7 with
+and without a fill. From A = 8 on the tags limit the stream, and at an even A
+a write and a drain can also meet once per tag loop, which is why 2-row tiles
+give 858 rather than the 865 of the tag limit at A = 12. The lead rule does
+not change the figures from A = 8 on.
 
 Bank port scheduling
 --------------------
@@ -395,7 +406,7 @@ macro edge M in the cycle that ends at edge M-2. For each bank the
 priority is write, then drain read, then forwarding read. A write is known
 from the rotator's first stage. The drain wants a bank in a cycle in which it
 has a committed line and an L2 credit while ``CTRL.drain_enable`` is set, and
-the line at the head of the order queue lies in that bank. The write yields its slot in four
+the line at the head of the order queue lies in that bank. The write yields its slot in five
 cases, and the row then holds in the first stage for the cycle:
 
 - An overdue query (below) takes the slot ahead of the write and the drain.
@@ -405,6 +416,12 @@ cases, and the row then holds in the first stage for the cycle:
 - While at least 32 committed lines wait to drain, or while some bank has no
   free entry, every row lets a drain that wants one of its banks go first
   (the backlog rule).
+- While at least 8 committed lines wait to drain, a row that entered an empty
+  first stage lets a drain that wants one of its banks go first (the lead
+  rule). A row entered an empty first stage when the stage held no row in the
+  cycle before it moved in from the descriptor register. The row keeps this
+  mark for as long as it stays in the first stage, both parts of a row that
+  crosses a page included.
 
 A held row keeps both of its parts in the first stage, so its other bank is
 not written either, and like any stalled row it reserves nothing. A tile of
@@ -412,7 +429,7 @@ not written either, and like any stalled row it reserves nothing. A tile of
 of every 17 cycles, and yielding to the drain keeps the drain at one line per
 cycle. A row with one part (an aligned row, or either part of a row that
 crosses a page) has no spare cycle and keeps the write's priority unless the
-backlog rule applies. Rows whose two parts merge into lines that are already allocated (a pitch below 64 bytes)
+backlog rule or the lead rule applies. Rows whose two parts merge into lines that are already allocated (a pitch below 64 bytes)
 yield too, and run slower while the drain reads their banks. Every hold is
 decided from registers, because the write schedule of every bank waits for it.
 
@@ -435,11 +452,25 @@ two parts. A row that the backlog rule holds waits while the drain takes consecu
 are committed and so older than the row, which therefore waits for at most
 2 x ENTRIES of them and for the overdue queries between them.
 
+The lead rule covers streams that the tags pace before 32 lines can wait,
+such as short tiles whose drain lags. Such a stream leaves the first stage
+empty before the first row of each tile, because that row waits for the tag
+that the drains free. A slot that the write of that row takes from the drain
+delays every later drain and the tag that the last of them frees, and it
+comes back as the next gap, once per tag loop (section Throughput). A row
+that directly follows another row keeps the write's priority, so the rule
+holds no row of an unbroken stream. The scheduler registers the comparison with 8 next to the one with
+32 (``drain_lead``), and the rotator registers the mark of the first-stage
+row as the row moves in, so this hold also comes from registers and meets the
+want in the same gate. A row that the lead rule holds waits for committed
+lines only, as under the backlog rule, and its wait has the same bound.
+
 A drain whose slot is taken by a write or by an overdue query is not issued
 that cycle, and the next line waits behind it, so two drains never meet at the
 drain mux. A drain therefore loses at most one cycle in a row to writes, and
 one more for each overdue query. While the backlog rule holds it loses none to
-writes. The backlog rule only chooses which of the two accesses takes the
+writes, and while the lead rule holds it loses none to the row that it
+applies to. Both rules only choose which of the two accesses takes the
 slot, so a drain that is not issued still holds the next line behind it.
 
 The order allows the drain to go ahead of a held row. The drain reads a
@@ -447,8 +478,8 @@ committed line, and the held row belongs to a tile that is not done, so the
 row merges only into its own tile's youngest line or allocates a free entry.
 A drained entry is freed only on its acknowledgement, so the row never writes
 the entry that is being drained. The argument is the same for a row held by
-the backlog rule, and a row held one cycle longer writes its freed entry later,
-never earlier.
+the backlog rule or the lead rule, and a row held one cycle longer writes its
+freed entry later, never earlier.
 
 Overdue queries
 ~~~~~~~~~~~~~~~
@@ -468,10 +499,10 @@ ahead of both the write and the drain:
   slot. Like any other stalled row it reserves nothing. A part to the other
   bank that would move in the same cycle moves one cycle later too.
 
-The overdue query also goes ahead of a drain that the backlog rule places
-ahead of the write. That drain keeps its place and credit and takes the next
-slot of its bank, by the backlog rule and as a drain that lost its slot. In
-every case the query costs the stream one slot of its bank. The slot is taken
+The overdue query also goes ahead of a drain that the backlog rule or the lead
+rule places ahead of the write. That drain keeps its place and credit and
+takes the next slot of its bank, by that rule and as a drain that lost its
+slot. In every case the query costs the stream one slot of its bank. The slot is taken
 from the drain when the drain wanted it, and otherwise from the row that
 would write the bank. Such a row can then be held twice, once by the query and
 once by the backlog rule for the drain that wants the bank in the next cycle,
@@ -793,12 +824,17 @@ has these signals. Timing is given for the cycle that ends at edge E.
      - 8
      - from registers: the bank of the line at the head of the order queue,
        while that line is committed, a credit is held and draining is
-       enabled. A first-stage row with two parts, or any row while
-       ``drain_backlog`` is set or some bank is full, does not move into it
+       enabled. A first-stage row with two parts, any row while
+       ``drain_backlog`` is set or some bank is full, and a row that entered
+       an empty first stage while ``drain_lead`` is set do not move into it
    * - ``drain_backlog``
      - in
      - 1
      - registered: at least 32 committed lines wait to drain
+   * - ``drain_lead``
+     - in
+     - 1
+     - registered: at least 8 committed lines wait to drain
    * - ``oq_push``, ``oq_push_bank0``, ``oq_push_bank1``
      - out
      - 2, 3, 3
@@ -870,4 +906,4 @@ and tail. An ``l2_ack`` reads the bank at the acknowledgement pointer, sends
 ``free_valid`` to it and ``ack_valid`` to the row path. The drainable line
 count grows by ``commit_lines`` and falls by one for each drain. The scheduler
 also registers whether that count is at least 32 after the edge
-(``drain_backlog``).
+(``drain_backlog``) and whether it is at least 8 (``drain_lead``).
