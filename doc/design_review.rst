@@ -498,7 +498,7 @@ latency A from 0 to 40 at 32 and at 64 entries.
        extended to short tiles (see below).
      - ``stride`` (``refill_short_ack0`` and
        ``refill_short_ack12``, back-to-back 2-row tiles at one base after a
-       fill, checked against 941 and 858, and ``short_tiles`` without a
+       fill, checked against 1,000 and 858, and ``short_tiles`` without a
        fill at A = 0, checked against 1,000)
    * - The row path boundary gives ``hold_wr_banks`` as the banks taken by
        an overdue query or by a drain that lost its last slot. No signal
@@ -539,6 +539,23 @@ latency A from 0 to 40 at 32 and at 64 entries.
        ``refill2k_ack13_contended``, a query to one bank in every cycle
        after a fill, lines checked against 937, and the cycles without a row
        taken printed as the row holds)
+   * - Back-to-back 2-row tiles at one base at A = 0 give 940 rows and lines
+       per 1,000 cycles without a fill and 941 after one, where section
+       Throughput states 1,000 without a fill. Once the drain lags, the 16
+       tags pace the rows. At an even A below 8 the row after each tag gap
+       writes the bank that the drain wants, every later drain slips by one
+       cycle and so does the next tag, and the rate locks at
+       (A + 16)/(A + 17) (947 at A = 2, 952 at A = 4).
+     - moderate
+     - The lead rule: a row that entered an empty first stage lets a drain
+       that wants its bank go first while at least 8 committed lines wait,
+       from a register next to the backlog comparison (section Bank port
+       scheduling). Section Throughput states 1,000 for such tiles up to
+       A = 7 with and without a fill. The rates at A = 12 and 13 are
+       unchanged.
+     - ``stride`` (``short_tiles`` and ``refill_short_ack0``, checked against
+       1,000), ``make rates`` and ``make model`` (Clatskanie-TSB protocol
+       models, sections Slot model and Pipeline model)
 
 These cases were worked and found sound:
 
@@ -596,10 +613,10 @@ Throughput gives them, and not the page slots, the DTLB or the flush
 sequence. The figures above come from it. The bench measures the streams
 after a fill on the RTL (1,000 for the 2 KB, 512 B and 64 B pitches and
 back-to-back tiles at A = 12 and 13, 941 and 858 lines for 2-row tiles at
-A = 0 and 12). It also gives 940 for 2-row tiles at one base without a fill
+A = 0 and 12). It also gave 940 for 2-row tiles at one base without a fill
 at A = 0, with the backlog rule and without it, where section Throughput
-states 1,000. That check fails and stays as an open miss, whose cause is not
-yet traced.
+states 1,000. The last finding of the table traces that loss, and with the
+lead rule the bench gives 1,000 for both 2-row phases at A = 0.
 
 The specification answers the findings as the table says. The full-bank
 condition was taken as "some bank has no free entry", because a row that
@@ -618,5 +635,9 @@ unit's rows, and a 2 KB stride with one such gap in 16 rows falls from 941 to
 their descriptor avoids that cost, but it needs a flag at the queue head, in
 the descriptor register and in the first stage, and still leaves back-to-back
 2-row tiles at a 64 B pitch at 960 after a fill at A = 1 and 4-row tiles at a
-64 B pitch at 970 at A = 10. Neither was taken, and the rates stand in
-section Throughput with their cause.
+64 B pitch at 970 at A = 10. Neither was taken at first. The first was taken
+later with a threshold of 8 committed lines as the lead rule, after the bench
+showed the same loss without a fill. With 8 lines, a run of the slot model
+with a one-cycle gap added before every tile gives the same rates with and
+without the rule for a 2 KB stride and for back-to-back 16-row tiles at a
+64 B pitch, at 64 entries, with and without a fill, at every A from 0 to 40.

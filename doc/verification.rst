@@ -535,7 +535,7 @@ drained. Every check of the other runs applies in them too.
        (3000 for 2-row tiles, whose rows the tags admit in bursts) from 150
        cycles after the release; the 2 KB stream then runs 800 cycles more
        with a query to one of its banks in every cycle
-     - 1000 rows and lines for the 16-row streams, 941 and 858 for 2-row
+     - 1000 rows and lines for the 16-row streams, 1000 and 858 for 2-row
        tiles (section Throughput of the specification), and at least 937
        lines for the 2 KB stream with the queries (section Drain rate under
        contention), with one row or line allowed for the edges of the
@@ -579,9 +579,7 @@ Results on the RTL
 ------------------
 
 These figures come from ``make bench`` on the RTL with seed 1, on commit
-50d34ca. Eleven runs pass. ``stride`` fails one check, the 2-row tiles
-without a fill (``short_tiles_*``), and its other figures come from the same
-run. The rates are rows accepted and lines written per 1000 core cycles over
+bd793fb. All twelve runs pass. The rates are rows accepted and lines written per 1000 core cycles over
 the measured window.
 
 .. list-table::
@@ -605,7 +603,7 @@ the measured window.
    * - ``forward_wait_cycles``
      - workload 2, unaligned 15, stride 15, conflict 15, forward 15,
        translate 15, flush 15, protocol 1, credit 2, ring 3, reset 15,
-       random 12
+       random 14
      - at most 15 in every run
    * - ``unaligned_lines_per_kcycle``
      - 1000
@@ -649,10 +647,10 @@ the measured window.
      - 54
      - at least 40
    * - ``short_tiles_rows_per_kcycle``, ``short_tiles_lines_per_kcycle``
-     - 940, 940 (fails)
+     - 1000, 1000
      - one per cycle
    * - ``short_tiles_contended_lines_per_kcycle``
-     - 937
+     - 938
      - at least 937
    * - ``refill2k_ack12_*``, ``refill2k_ack13_*``, ``refill512_ack12_*``,
        ``refill512_ack13_*``, ``refill64_ack12_*``, ``refill64_ack13_*``,
@@ -660,11 +658,11 @@ the measured window.
      - 1000 for each
      - 1000
    * - ``refill_short_ack0_*``, ``refill_short_ack12_*`` (rows and lines)
-     - 941, 941 and 860, 858
-     - 941 and 858
+     - 1000, 1000 and 860, 858
+     - 1000 and 858
    * - ``refill2k_ack12_contended_*``, ``refill2k_ack13_contended_*`` (rows
        and lines)
-     - 902, 975 for each
+     - 901, 976 and 902, 975
      - at least 937 lines
    * - ``conflict_crossing_overdue_queries``
      - 25
@@ -688,9 +686,9 @@ the measured window.
      - 7
      - the first row in the cycle after the first credit
    * - ``drain_lost_cycles``
-     - workload 0 (0 runs judged), unaligned 1 (25), stride 2 (2377),
-       conflict 1 (23), forward 1 (2), translate 1 (4), flush 1 (5),
-       protocol 0 (0), credit 1 (5), ring 0 (0), reset 1 (37), random 1 (28)
+     - workload 0 (0 runs judged), unaligned 1 (25), stride 2 (2058),
+       conflict 1 (23), forward 1 (1), translate 1 (4), flush 1 (1),
+       protocol 0 (0), credit 1 (5), ring 0 (0), reset 1 (37), random 1 (9)
      - 1, plus one per overdue query beside the run
 
 Note that a stream of aligned rows reaches one line per cycle only while the
