@@ -98,6 +98,10 @@ caught only with it.
      - pipeline
      - the full-bank half of the backlog rule is ignored, so the write keeps
        the slot that a drain wants while some bank is full
+   * - ``write_ahead_of_lead``
+     - pipeline
+     - the lead rule is ignored, so a row that entered an empty first stage
+       keeps the slot that a drain with a lead wants
 
 Results
 -------
@@ -116,25 +120,31 @@ Measured with ``model/run_models.sh`` on the 15-core build machine, 2 threads:
      - pass, with the three liveness properties
      - 2,859,694
      - 28,732,070
-     - 134 s
-   * - ``tsb_bank_pipeline``, with both halves of the backlog rule
+     - 148 s
+   * - ``tsb_bank_pipeline``, with both halves of the backlog rule and the
+       lead rule
      - pass
-     - 2,643,145
-     - 15,627,192
-     - 164 s
-   * - ``tsb_bank_pipeline`` with ``--liveness``, before the backlog rule
+     - 2,903,305
+     - 16,685,808
+     - 187 s
+   * - ``tsb_bank_pipeline`` with ``--liveness``, with the lead rule
      - pass, with the liveness property
-     - 2,639,917
-     - 15,630,636
-     - 257 s
+     - 2,903,305
+     - 16,685,808
+     - 302 s
 
 The pipeline model had 2,715,757 states (119 s) before the descriptor
 register, the new stalls and the overdue query rule, 2,639,917 states
-(171 s) before the backlog rule, and 2,639,461 states (169 s) before the
-full-bank half of that rule. The model found no fault in any of these rules.
-The run with ``--liveness`` has not been repeated with the backlog rule.
+(171 s) before the backlog rule, 2,639,461 states (169 s) before the
+full-bank half of that rule, and 2,643,145 states (164 s) before the lead
+rule. The model found no fault in any of these rules. With ``--liveness``
+it took 257 s before the backlog rule and takes 302 s with the lead rule,
+which is past the script's limit of 300 s. That run was made with
+``MODEL_TIME_LIMIT=900`` in the environment, and ``make model`` leaves it
+out.
 
-Every planted fault but two was caught:
+Every planted fault but three was caught. The planted faults were last run
+on the model with the lead rule:
 
 .. list-table::
    :header-rows: 1
@@ -144,50 +154,55 @@ Every planted fault but two was caught:
      - states to the failure
    * - ``flush_cancels_all``
      - cancelled slot dropped a surviving tile's translation
-     - 863
+     - 674
    * - ``copy_kept_at_commit``
      - merge into an empty bank
-     - 758,301
+     - 880,723
    * - ``drained_stops_matching``
      - miss while the L2 holds an older value
-     - 16,393
+     - 5,552
    * - ``early_done``
      - miss while the L2 holds an older value
-     - 2,137
+     - 798
    * - ``drain_ignores_write``
      - two SRAM accesses on one edge
-     - 12,309
+     - 17,988
    * - ``stage_one_misses_broadcast``
-     - not caught (2,639,917 states, no error), see Pipeline model
+     - not caught (2,903,305 states, no error), see Pipeline model
      - none
    * - ``slot_table_at_response``
      - row captured another page's translation
-     - 2,607
+     - 3,886
    * - ``overdue_query_waits``
      - query refused more times in a row than the bound
-     - 1,115
+     - 1,464
    * - ``drain_loses_twice``
      - drain lost a second slot in a row to a write
-     - 15,446
+     - 57,735
    * - ``row_not_held``
      - overdue query shares its slot
-     - 2,311
+     - 4,019
    * - ``done_check_from_old_state``
      - miss while the L2 holds an older value
-     - 313
+     - 341
    * - ``stall_on_one_free``, with ``--liveness``
-     - liveness property "the first-stage row moves"
+     - liveness property "the first-stage row moves" (model before the
+       backlog rule)
      - 513,961
    * - ``write_ahead_of_backlog``
-     - drain lost its slot to a write with a backlog
-     - 12,809
-   * - ``backlog_row_not_held``
-     - two SRAM accesses on one edge
-     - 80,466
-   * - ``write_ahead_of_full_bank``
-     - not caught (2,639,461 states, no error), see Pipeline model; the slot
+     - not caught (2,903,305 states, no error), see Pipeline model; the slot
        model catches it
      - none
+   * - ``backlog_row_not_held``
+     - slot taken while pending
+     - 7,162
+   * - ``write_ahead_of_full_bank``
+     - not caught (2,903,305 states, no error), see Pipeline model; the slot
+       model catches it
+     - none
+   * - ``write_ahead_of_lead``
+     - drain lost its slot to a row after a gap with a lead
+     - 6,470
 
 Message model
 -------------
@@ -293,10 +308,13 @@ merge, on fewer than two free order queue slots, and while the page slot is
 pending, also on a hit. The page lookup and the merge decision are made as the
 row leaves the first stage. The scheduler decides in this order: an overdue
 query, a drain that lost its slot in the previous cycle, or that has a backlog
-or finds some bank full, the write of the first-stage row, the drain, and a
-query. The backlog is a register loaded at every edge with the comparison of
-the drainable line count after the edge with its threshold, and a bank is full
-when the top's free-entry count of that bank is zero. A query yields to the banks of the
+or finds some bank full, or that has a lead while the first-stage row entered
+an empty stage, the write of the first-stage row, the drain, and a query. The
+backlog and the lead are registers loaded at every edge with the comparisons
+of the drainable line count after the edge with their thresholds, and a bank
+is full when the top's free-entry count of that bank is zero. The first stage
+keeps a flag, set as a row moves in from the descriptor register when the
+stage held no row before the edge, for as long as the row stays. A query yields to the banks of the
 first-stage row whether the row moves or stalls, and every cycle in which the
 head query is not retried and not issued counts as a refusal. An overdue
 query, or a drain that lost its last slot, holds the first-stage row for that
@@ -335,12 +353,20 @@ load retires first.
    * - committed lines that make a backlog
      - 2
      - 32
+   * - committed lines that make a lead
+     - 1
+     - 8
 
 The refusal count is shrunk from 15 to 2 to keep the state count small. With
 a count of one, every refused query would be overdue in the next cycle, so 2
 is the smallest count at which a refused query can be refused again before it
 is overdue. The bounds that the model checks are those for a count of 2, and
 the latency figures for 15 are not checked.
+
+The lead threshold is shrunk from 8 to 1 so that it lies below the backlog
+threshold of 2. With one committed line waiting, a row that entered an empty
+first stage then yields to the drain while a row behind another row keeps
+the write's priority, so both cases occur at this size.
 
 The model checks that:
 
@@ -359,7 +385,8 @@ The model checks that:
 - a drainable line loses at most one slot in a row to writes, and at most two
   in a row in all (one to a write and one to an overdue query);
 - a drainable line loses no slot to a write while the backlog register is set
-  or some bank is full;
+  or some bank is full, nor to the write of a row that entered an empty first
+  stage while the lead register is set;
 - the first-stage row is held by the scheduler at most ENTRIES + 2 cycles in a
   row (one for each committed line of its bank, one for an overdue query and
   one for the drain that it displaced).
@@ -369,9 +396,9 @@ and then to an overdue query, a row is held twice in a row, a row is held by
 a drain with a backlog, and a row that would merge waits in the first stage on
 a full bank (each seen as a failing probe invariant, which the committed model
 does not contain). A probe that the row is held less than three cycles in a
-row passed over the whole space (2,639,461 states), so at this size the
-backlog rule does not lengthen a hold beyond the two cycles of the earlier
-rules.
+row passed over the whole space (2,639,461 states, and 2,903,305 with the
+lead rule), so at this size neither the backlog rule nor the lead rule
+lengthens a hold beyond the two cycles of the earlier rules.
 
 The full-bank half of the rule adds 3,684 states, which differ only in the
 count of cycles that a row has been held. At this size it never changes which
@@ -381,6 +408,16 @@ many slots as both banks have entries, and the first stage stalls with fewer
 than two of them free, which leaves almost no state in which a row can move
 while a bank is full. The ``write_ahead_of_full_bank`` fault is therefore not
 caught here. The slot model catches it at 32 entries (section Slot model).
+
+The lead rule adds 260,160 states. A row that entered an empty first stage is
+held by a drain with a lead while no backlog is set and no bank is full, and
+a row behind another row takes the slot of a drain with one committed line
+waiting (each seen as a failing probe invariant). At this size the lead rule
+covers every meeting that the count half of the backlog rule decides: a probe
+for a row behind another row that could take the slot of a drain with a
+backlog, with no bank full, passed over the whole space (2,903,305 states).
+The ``write_ahead_of_backlog`` fault is therefore no longer caught here. The
+slot model catches it with the rule ``nobacklog`` (section Slot model).
 
 The pipeline model leaves out flushes, ``tlb_inval``, faults, snoops, parity,
 the register ring and L2 credits. Queries go to bank 0 only and the query
@@ -417,30 +454,61 @@ settle for 1000 cycles and counts the rows and lines of the next 4000. It
 prints one table for the rule that ``--compare`` names (``today``, the write
 first in every meeting, by default) and one for the checked rule, the lowest
 rates of both without a fill, and the lowest drain rates of the 2 KB and 4 KB
-strides under constant query contention. The rules are ``today``, ``backlog`` (the
-drain first from 32 committed lines), ``new`` (the same, or while some bank
-is full, which is the design's rule) and ``drain`` (the drain always
-first). It exits with 1 when the checked rule (``--check``, ``new`` by
+strides under constant query contention. The rules are:
+
+- ``today``: the write first in every meeting;
+- ``backlog``: the drain first from 32 committed lines;
+- ``full``: the same, or while some bank is full;
+- ``lead``: the same, or for a row that entered an empty first stage while
+  8 committed lines wait, which is the design's rule;
+- ``nobacklog``: ``lead`` without the count of 32;
+- ``drain``: the drain always first.
+
+The model exits with 1 when the checked rule (``--check``, ``lead`` by
 default) gives a stream less than the specification promises (section
-Throughput and section Drain rate under contention). ``--entries`` sets the
-entries per bank (64). Below 64 the model checks the 2 KB stride only while
-2 x ENTRIES >= A + 36 and the 4 KB stride not at all. That bound is the life
-of a line in the model, which leaves translation out. The engine's own limit
-adds the DTLB latency and is stricter (specification, section Throughput).
+Throughput and section Drain rate under contention). It holds 2-row tiles at
+one base to 1,000 only up to A = 7, while 14R >= A + 21, because above that
+the tags set their rate. ``--entries`` sets the entries per bank (64). Below
+64 the model checks the 2 KB stride only while 2 x ENTRIES >= A + 36 and the
+4 KB stride not at all. That bound is the life of a line in the model, which
+leaves translation out. The engine's own limit adds the DTLB latency and is
+stricter (specification, section Throughput).
 
-``make rates`` runs the model at 64 entries against ``today`` and at 32
-entries against ``backlog``. Both pass. At 64 entries ``new`` and ``backlog``
-give the same figure for every stream and latency, with and without a fill
-and under contention. ``--check today`` fails with 47 misses, the lowest
-being 933 lines for the 2 KB stride at A = 1 and 903 for it under contention
-after a fill. ``--entries 32 --check backlog``, the rule without its
-full-bank half, fails with 4 misses (972 to 976 lines for the 2 KB stride
-after a fill at A = 21, 23, 25 and 27). Each run takes about 45 s.
+``make rates`` runs the model at 64 entries against ``full``, which shows the
+figures before the lead rule, and at 32 entries against ``backlog``. Both
+pass. At 64 and at 32 entries ``lead`` differs from ``full`` only for 2-row
+tiles after a fill at an even A below 8 (1,000 against 941, 947, 952 and 956
+at A = 0, 2, 4 and 6). At 64 entries ``full`` and ``backlog`` give the same
+figure for every stream and latency, with and without a fill and under
+contention. These runs fail:
 
-The model keeps the descriptor register and the first stage of the rotator,
-the occupancy count and full flag of every bank, the order of the lines, the
-drain with its lost-slot register and the backlog register, and the head of
-the query queue with its refusal count. It takes the delays of the loops from
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - misses
+   * - ``--check full``, the design's rule without the lead rule
+     - 4, the 2-row tiles above
+   * - ``--check nobacklog``
+     - 16, all after a fill: 16-row tiles at one base at 13 latencies (941
+       at A = 1 to 3, 17 to 19 and 33 to 35, 970 to 984 at the others) and
+       back-to-back 16-row tiles at a 64 B pitch at A = 5, 12 and 19 (970
+       and 980)
+   * - ``--check today``
+     - 51, the lowest being 933 lines for the 2 KB stride at A = 1 and 903
+       for it under contention after a fill
+   * - ``--entries 32 --check backlog``, the rule without its full-bank half
+       and the lead rule
+     - 8, the 2-row tiles above and 972 to 976 lines for the 2 KB stride
+       after a fill at A = 21, 23, 25 and 27
+
+Each run takes about 40 s.
+
+The model keeps the descriptor register and the first stage of the rotator
+with the mark of a row that entered it empty, the occupancy count and full
+flag of every bank, the order of the lines, the drain with its lost-slot
+register and the backlog and lead registers, and the head of the query queue
+with its refusal count. It takes the delays of the loops from
 the RTL and the testbench: a freed entry can be written K = A + 13 cycles
 after the drain's macro read, a tile's tag is taken again by the first row of
 the tile 16 later A + 13 edges after the drain decision of its last line, and
@@ -448,9 +516,14 @@ the lines of a tile can drain 8 edges after its last row moves. With these
 delays it gives, under ``today``, 963 lines per 1000 cycles for the 2 KB stride
 at A = 13, 1000 at A = 12, and 980 and 960 for back-to-back tiles at A = 12
 and 13, the figures that the testbench measured on the RTL of commit cce3e7d,
-which gives the write its priority. Under ``new`` it gives the 1000 of these
-streams and the 941 and 858 of 2-row tiles at A = 0 and 12 that the testbench
-measures on the RTL.
+which gives the write its priority. Under ``full`` it gives the 1000 of these
+streams and the 941 and 858 of 2-row tiles after a fill at A = 0 and 12 that
+the testbench measured on the RTL before the lead rule. Under ``lead`` it
+gives the 1,000 and 858 that the testbench measures on the RTL of commit
+bd793fb. The model does not show the loss of 2-row tiles without a fill that
+the testbench measured before the lead rule (940 at A = 0). Without a fill
+the model's stream gives 1,000 up to A = 7 under ``full`` as well, because
+its drain never lags there.
 
 The model leaves out translation (every page is translated when its row
 arrives), the order queue limit, L2 credits after the fill (32 credits return
