@@ -218,11 +218,11 @@ paths or clock groups that remove a bound.
        ``ring_clk`` in both directions, with ``set_false_path -hold``
      - ``func``
      - the ring node crosses by a request and acknowledge handshake through
-       two-flop synchronizers, and holds its request and response words until
-       the other side has seen the synchronized handshake. A bound of one core
-       period makes the words settle before the synchronized request or
-       acknowledge that qualifies them. Hold between unrelated clocks means
-       nothing.
+       two-flop synchronizers. The request and response words are held until
+       the other side has seen the synchronized handshake, through a core
+       reset too. A bound of one core period makes the words settle before
+       the synchronized request or acknowledge that qualifies them. Hold
+       between unrelated clocks means nothing.
    * - ``set_false_path -hold`` between ``clk`` and ``ring_clk`` in both
        directions
      - ``shift``

@@ -415,9 +415,11 @@ These cases were worked and found sound:
 - Done is set at the edge after the macro write and ``tile_blocked`` is
   taken from the next state, so a query that passes the check compares after
   the entry and line are in place. A tile that becomes done, is committed or
-  is flushed in the cycle of a query, and a tag reused after its drained
-  report or flush acknowledgement, give either retry or the state before the
-  edge, and both are correct.
+  is flushed in the cycle of a query gives either retry or the state before
+  the edge, and both are correct. A descriptor sampled at the edge of a query,
+  for a new tag or one reused after its drained report or flush
+  acknowledgement, must give retry when its tag is at or before the query
+  tag, so ``tile_blocked`` also takes the accepted descriptor at that edge.
 - A row that arrives during a flush waits in the queue, is taken after the
   roll-back and allocates the first flushed entry's slot at least five edges
   later, after every read that selected the flushed entry.

@@ -30,7 +30,11 @@ row input's queue reads select zero for a pointer past its 6 entries, so that
 the simulator and the netlists agree on them (run record 030). A fifth adds
 the lead rule (section Bank port scheduling), called for by the rates of 2-row
 tiles at one base (the Clatskanie-TSB design review, section Drain backlog
-priority).
+priority). A sixth mends seven faults, each shown by a failing case of the
+testbench (Clatskanie-TSB verification plan, section Phases of single rules),
+in the flush check, the flush sequence, the done check at a descriptor, the
+ring answer at a core reset, the ``STATUS`` fields of a 32-entry build, the
+credit loop and the order-queue stall.
 
 Terms and widths
 ----------------
@@ -93,7 +97,10 @@ credit for each row: when the row moves from the rotator's descriptor register
 to the first stage, or when it is dropped before that, at the head of the
 queue, in the queue by a flush or in the descriptor register by a flush. A row
 that a flush drops from the first stage has already returned its credit and
-returns none. The
+returns none. A row's credit is loaded into the credit register in the cycle
+in which the row leaves the descriptor register. A credit that cannot go out
+at once (a second one in the same cycle, one while others are owed, or any
+while ``mx_ready`` is low) is owed, and owed credits go out one per cycle. The
 credit loop is 5 cycles (credit register, the matrix unit's register, its row
 register, the engine's queue write, the descriptor register), so 6 credits
 give one row per cycle with 1 row to spare.
@@ -127,7 +134,8 @@ query reports the younger one with ``multi`` set.
 
 The row path stalls at the rotator's first stage when a bank that the row
 writes has no free entry, even for a part that would merge, when the order
-queue has fewer than two free slots, while every page slot is pending, or when
+queue has fewer than two free slots after the pushes of the row ahead of it,
+while every page slot is pending, or when
 it yields a bank's slot to a drain or a query (section Bank port scheduling).
 These conditions are taken from registers alone, because the bank port
 schedule of every bank waits for them (section Bank port scheduling), and the
@@ -194,21 +202,27 @@ in ``ERR_PROTOCOL``. So is a descriptor that arrives while 16 tiles are live.
 The core commits tiles in program order.
 
 A flush names a tag and discards that tile and every younger live tile that is
-not committed. Their rows in the input queue and the rotator, their entries (a
-suffix of every bank buffer and of the order queue), their descriptors and the
-pending slots that they requested are removed. A pending slot whose requesting
-tile survives is kept, because that tile is the oldest user of the slot. A
-cancelled slot turns stale and is freed when its response returns, and that
-response is not broadcast. Once nothing of a flushed tile remains, the engine
-pulses ``lsu_flush_ack``. The acknowledgement waits neither for the DTLB's
-response to a cancelled slot nor for a request of that slot still on the DTLB
-port. A tile that the flush removes can still be reported done at the edge
-after the flush is sampled, never later, and the LSU ignores that report. The
-matrix unit must stop sending rows of flushed
+not committed. The engine checks the named tag in the cycle after it samples
+the flush. A flush that names no live uncommitted tile removes nothing, is not
+broadcast to the banks, and is acknowledged two edges after it was sampled.
+Otherwise the flushed tiles' rows in the input queue and the rotator, their
+entries (a suffix of every bank buffer and of the order queue), their
+descriptors and the pending slots that they requested are removed. A pending
+slot whose requesting tile survives is kept, because that tile is the oldest
+user of the slot. A cancelled slot turns stale and is freed when its response
+returns, and that response is not broadcast. Once nothing of a flushed tile
+remains, the engine pulses ``lsu_flush_ack``.
+
+From the check to the acknowledgement the rotator takes no row from the queue
+and holds the row in its first stage. The acknowledgement therefore never
+waits for a surviving row, which may itself wait for entries that only a flush
+frees, and that row moves on after the acknowledgement. Nor does the
+acknowledgement wait for the DTLB's response to a cancelled slot or for a
+request of that slot still on the DTLB port. A tile that the flush removes can still be reported
+done at the first or second edge after the flush is sampled, never later, and
+the LSU ignores that report. The matrix unit must stop sending rows of flushed
 tiles before the flush, and the core reuses a flushed tag only after the
-acknowledgement. The LSU sends no flush while another is unacknowledged. A
-flush that names no live uncommitted tile removes nothing and is
-acknowledged.
+acknowledgement. The LSU sends no flush while another is unacknowledged.
 
 Drain and acknowledgement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -653,9 +667,13 @@ the row's entry and line are in place. The done check reads one bit of a
 per-tag vector that the descriptor table registers from the next state of its
 tiles: bit q is set when some live uncommitted tile at or before tag q is not
 done. The check therefore sees the same tile state as a compare of the tags
-would, and only one bit crosses to the forwarding return. A query that arrives in any cycle after
-the last row of a tile is accepted, with the bank full or not, either gets
-retry or sees the row.
+would, and only one bit crosses to the forwarding return. The table takes a
+descriptor in the cycle after the port samples it, so at the edge that samples
+a descriptor it also sets the bits of every tag at or after the descriptor's
+tag, unless the descriptor is refused. A query sampled at the same edge as its
+tile's descriptor therefore gets retry. A query that arrives in any cycle
+after the last row of a tile is accepted, with the bank full or not, either
+gets retry or sees the row.
 
 Budgets at the slow corner with 5% OCV: 937.5 ps less 28 ps of uncertainty
 leaves 909.5 ps, about 865 ps after the derate. The CAM cycle holds
@@ -688,7 +706,10 @@ are forced on during reset.
        counters to their reset values. The ring node answers every access
        with an error until the reset ends. It sees that end through its
        synchronizer, so an access that it takes up to 3 ``ring_clk`` cycles
-       later may still get an error.
+       later may still get an error. An access that the core domain
+       performed just before the reset began may instead be answered as it
+       would be without the reset, because the answer words are kept through
+       the reset.
    * - ``ring_rst_n`` alone
      - 4 cycles of ``ring_clk`` and 8 cycles of ``clk``
      - clears the ring node. Configuration and counters are unchanged. An
@@ -839,10 +860,13 @@ has these signals. Timing is given for the cycle that ends at edge E.
      - out
      - 2, 3, 3
      - order-queue pushes of new lines, in line order, registered
-   * - ``oq_space_ok``
+   * - ``oq_space``
      - in
-     - 1
-     - the order queue has at least two free slots
+     - 3
+     - registered: bits 0, 1 and 2 are set when the order queue has at least
+       2, 3 and 4 free slots after the edge. The rotator reads the bit that
+       its own pushes in ``oq_push`` select (none, one or two), because the
+       queue counts them only at the next edge
    * - ``bank_freed``
      - in
      - 8
@@ -881,12 +905,20 @@ has these signals. Timing is given for the cycle that ends at edge E.
      - 2
      - protocol errors in the cycle, 0 to 3
 
-The flush sequence is: stop taking rows from the queue, drop a row of a
-flushed tile in the descriptor register or the first stage (it could wait for
-ever on a bank full of flushed entries), let the other rows in the rotator
-reach their banks, broadcast the flush, take each bank's count, roll
-back the occupancy counters and the order queue, drop the flushed descriptors,
-rows and slots, clear the youngest-line copies, and acknowledge.
+The flush control steps through a flush as follows:
+
+1. In the cycle after the flush is sampled, stop taking rows from the queue,
+   hold the first-stage row, and read the live and committed bits of the named
+   tag. If the tag is not a live uncommitted tile, acknowledge and stop. A
+   row that left the first stage before the flush reaches its bank in this
+   cycle.
+2. Drop the flushed tiles' rows in the queue, the descriptor register and the
+   first stage (a first-stage row could wait for ever on a bank full of
+   flushed entries), their descriptors and their pending slots, and load the
+   flush broadcast.
+3. Clear the youngest-line copies, take each bank's count, roll back the
+   occupancy counters and the order queue, and acknowledge. The first-stage
+   row of a surviving tile moves again from the next cycle.
 
 Return path
 ~~~~~~~~~~~
