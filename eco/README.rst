@@ -1,6 +1,10 @@
 Release 1.1 RTL and bench change
 ================================
 
+The patch runs at commit 2d95994, and the current RTL, which holds its change,
+the drain lead rule and the mends of seven later faults, is laid out by the
+ordinary flow.
+
 ``tsb_top.patch`` is the RTL and testbench change of release 1.1 against
 release 1.0. It touches only the top and its bench. Release 1.0's ``rtl/`` and
 ``tb/`` stay as they are, and the ECO stage applies the patch to a copy of both
