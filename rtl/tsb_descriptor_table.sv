@@ -110,6 +110,27 @@ module tsb_descriptor_table
   // Check that the named tile is live and not committed
   assign flush_tag_live = tile_live[flush_tag] & ~tile_committed[flush_tag];
 
+  // Register the tags at or after the named one. The flush tag holds from the
+  // check state on, so the register is current by the start of the flush, and
+  // the compare stays off the path into the tag vectors.
+  logic [TILES-1:0] range_now;
+  logic [TILES-1:0] flush_range;
+
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      logic [TILE_BITS-1:0] age;
+      age = TILE_BITS'(t) - flush_tag;
+      range_now[t] = ~age[TILE_BITS-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_range <= range_now;
+  end
+
+  flush_range_current: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    flush_start |-> flush_range == range_now);
+
   // Mark the tiles that a flush removes
   logic [DESCRIPTORS-1:0] flushing;
   logic [COUNT_BITS-1:0] flushed_count;
@@ -124,9 +145,7 @@ module tsb_descriptor_table
       flushed_count = flushed_count + COUNT_BITS'(flushing[e]);
     end
     for (int t = 0; t < TILES; t++) begin
-      logic [TILE_BITS-1:0] age;
-      age = TILE_BITS'(t) - flush_tag;
-      flushed_tags[t] = flush_start & tile_live[t] & ~tile_committed[t] & ~age[TILE_BITS-1];
+      flushed_tags[t] = flush_start & tile_live[t] & ~tile_committed[t] & flush_range[t];
     end
   end
 
