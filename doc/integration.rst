@@ -19,11 +19,13 @@ names the report that gives each one. Release 1.0 (commit cce3e7d, run 029)
 hands off the same bank and the top with the access stage of run 028, which
 moved one via; run 029's sign-off and project checks gave the same figures
 for every one that they report here (timing, IR drop, power, skew, outline and
-scan). The top's RTL now also holds the backlog rule and the lead rule of
-the drain (Clatskanie-TSB specification, section Bank port scheduling), which
-release 1.0's layout lacks. The top is laid out with it by the ordinary flow in a new
-run, and until then the figures and hand-off views here are those of release
-1.0. The bank partition does not change.
+scan). Release 1.1 keeps that bank and lays out the top again from RTL
+that also holds the backlog and lead rules of the drain (Clatskanie-TSB
+specification, section Bank port scheduling) and the mends of seven faults
+(Clatskanie-TSB runs, run 032, signed off in run 033). Outline, pins, supply,
+clocks, port budgets and the scan scheme are unchanged. The top's timing, IR
+drop and power figures below are release 1.0's; the project overview
+(Clatskanie-TSB, section Targets and results) gives release 1.1's.
 
 Outline and pins
 ----------------

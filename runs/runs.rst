@@ -675,3 +675,43 @@ without the banks. Figures that rest on the SRAM's typical view are estimates.
      - 0 (sign-off, 337 of 1,682 windows)
      - not measured
      - 91,455
+   * - 031
+     - ``tsb_top``
+     - release 1.1 RTL at c37b5a4, routed; routed repair stopped, not converging
+     - -30.2 (route)
+     - -84.7 (route)
+     - +9.3 (route)
+     - 10.5% of the die above 100% at global route
+     - 0 (router)
+     - not measured
+     - 75,537 (route)
+   * - 032
+     - ``tsb_top``
+     - release 1.1 at dba908a, final with the flush range registered
+     - +19.9
+     - 0
+     - +6.8 (func), +1.4 (shift)
+     - 8.9% of the die above 100% at global route
+     - 0 (router)
+     - 12,336 of the top's own cells (sign-off)
+     - 86,266
+   * - 033
+     - ``tsb_bank``
+     - release 1.1 at dba908a, whole sign-off with ``--record``, PASS
+     - sign-off +69.9
+     - 0
+     - sign-off +0.6 at FF
+     - as run 027
+     - 0 (sign-off, 36 of 126 windows)
+     - 7,200 (61.6% routed, 62.0% with the taps)
+     - 36,693
+   * - 033
+     - ``tsb_top``
+     - release 1.1 at dba908a (layout of run 032), whole sign-off with ``--record``, PASS
+     - sign-off +20.1
+     - 0
+     - sign-off +0.9 at FF
+     - as run 032
+     - 0 (sign-off, 337 of 1,682 windows)
+     - 12,336 of the top's own cells
+     - 86,266
