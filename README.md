@@ -14,10 +14,12 @@ partition (`tsb_bank`) and a top level (`tsb_top`), 152 SRAMs in all.
 ## Status
 
 Release 1.0 is commit cce3e7d, signed off at both levels (run 029). Release
-1.1 is the current main: release 1.0's bank partition, unchanged, and a top
+1.1 is commit dba908a: release 1.0's bank partition, unchanged, and a top
 level laid out again in a new run from RTL that adds three rules of the
-specification and mends seven faults of the engine. Its sign-off is run
-033 (see the section Release 1.1 below for what passed and what is open).
+specification and mends seven faults of the engine. Both levels are signed
+off (run 033, SIGNOFF PASS at each). Later commits change only documents,
+records and the figures file. The section Release 1.1 below says what passed
+and what is open.
 Figures in the table below come from run 033 unless the table names another
 run. Records of each run are in `runs/`.
 
@@ -80,9 +82,11 @@ run. Records of each run are in `runs/`.
 - Sign-off (run 033, `make signoff THREADS=10 SIGNOFF_FLAGS=--record` at
   commit dba908a, with the layout of run 032): SIGNOFF PASS at `tsb_bank`
   (28 checks passed) and at `tsb_top` (29 passed), with record not applicable
-  because the run wrote `runs/signoff.csv`. Every project check passed (flat timing, targets, scan shift of 37 chains, reset X test, equivalence of both routed netlists, pin orders and the other checks: 11 passed, 0 failed). A run with
-  `--release`, which compares every figure with that file, has not been made
-  for release 1.1.
+  because the run wrote `runs/signoff.csv`. Every project check passed
+  (flat timing, targets, scan shift of 37 chains, reset X test, equivalence
+  of both routed netlists, pin orders and the other checks: 11 passed, 0
+  failed). A run with `--release`, which compares every figure with that
+  file, has not been made for release 1.1.
 
 ## Targets and results
 
