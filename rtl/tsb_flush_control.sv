@@ -14,6 +14,7 @@ module tsb_flush_control
   input  logic [BANKS-1:0][ENTRY_BITS:0] bank_flush_count,
 
   output logic flush_busy,
+  output logic flush_rows,
   output logic flush_start,
   output logic [TILE_BITS-1:0] flush_tag,
   output logic flush_valid,
@@ -134,6 +135,10 @@ module tsb_flush_control
     flush_oq_count <= removed_count + arriving_count;
   end
 
+  // The input queue drops its rows of the flushed tiles in the check cycle,
+  // before it writes the row sampled at the edge after the flush, which
+  // belongs to a surviving or a new tile.
+  assign flush_rows = (state == CHECK) & flush_tag_live;
   assign flush_start = state == START;
   assign flush_tile = flush_tag;
   assign copies_clear = flush_valid;

@@ -20,7 +20,7 @@ module tsb_row_input
   input  logic head_pop,
   input  logic [1:0] rows_released,
 
-  input  logic flush_start,
+  input  logic flush_rows,
   input  logic [TILE_BITS-1:0] flush_tag
 );
 
@@ -50,6 +50,7 @@ module tsb_row_input
   // Find the rows of flushed tiles
   logic [DEPTH-1:0] occupied;
   logic [DEPTH-1:0] flushed;
+  logic [COUNT_BITS-1:0] entry_distance [DEPTH];
   logic [COUNT_BITS-1:0] flushed_count;
   logic [COUNT_BITS-1:0] kept_count;
 
@@ -63,9 +64,10 @@ module tsb_row_input
       end else begin
         distance = COUNT_BITS'(i + DEPTH) - COUNT_BITS'(read_pointer);
       end
+      entry_distance[i] = distance;
       occupied[i] = distance < count;
       age = entry_tag[i] - flush_tag;
-      flushed[i] = flush_start & occupied[i] & ~age[TILE_BITS-1];
+      flushed[i] = flush_rows & occupied[i] & ~age[TILE_BITS-1];
       flushed_count = flushed_count + COUNT_BITS'(flushed[i]);
     end
   end
@@ -79,9 +81,9 @@ module tsb_row_input
   logic [POINTER_BITS-1:0] write_index;
   logic [COUNT_BITS-1:0] base_count;
 
-  assign base_count = flush_start ? kept_count : count;
+  assign base_count = flush_rows ? kept_count : count;
   assign write = mx_row_valid & (base_count < COUNT_BITS'(DEPTH));
-  assign write_index = flush_start ? advance(read_pointer, kept_count) : write_pointer;
+  assign write_index = flush_rows ? advance(read_pointer, kept_count) : write_pointer;
 
   // Find the entry of the incoming row without counting the flushed rows,
   // because the entry clock gates close early in the cycle. The flushed rows
@@ -191,6 +193,19 @@ module tsb_row_input
 
   read_pointer_in_range: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     read_pointer < POINTER_BITS'(DEPTH));
+
+  // The kept rows stay where they are only if the dropped rows are the
+  // youngest in the queue
+  logic [DEPTH-1:0] youngest;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      youngest[i] = occupied[i] & (entry_distance[i] >= kept_count);
+    end
+  end
+
+  flushed_rows_youngest: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    flush_rows |-> flushed == youngest);
 
   // Return credits one per cycle. A released row's credit goes out in its own
   // cycle when none is owed, because a credit taken from the owed count would

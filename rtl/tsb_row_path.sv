@@ -126,6 +126,7 @@ module tsb_row_path
   logic wait_clear_fault;
 
   // Flush sequence
+  logic flush_rows;
   logic flush_start;
   logic [TILE_BITS-1:0] flush_tag;
   logic flush_tag_live;
@@ -147,7 +148,7 @@ module tsb_row_path
     .head_data(head_data),
     .head_pop(head_pop),
     .rows_released(rows_released),
-    .flush_start(flush_start),
+    .flush_rows(flush_rows),
     .flush_tag(flush_tag)
   );
 
@@ -308,6 +309,7 @@ module tsb_row_path
     .bank_flush_done(bank_flush_done),
     .bank_flush_count(bank_flush_count),
     .flush_busy(flush_busy),
+    .flush_rows(flush_rows),
     .flush_start(flush_start),
     .flush_tag(flush_tag),
     .flush_valid(flush_valid),
