@@ -222,7 +222,9 @@ request of that slot still on the DTLB port. A tile that the flush removes can s
 done at the first or second edge after the flush is sampled, never later, and
 the LSU ignores that report. The matrix unit must stop sending rows of flushed
 tiles before the flush, and the core reuses a flushed tag only after the
-acknowledgement. The LSU sends no flush while another is unacknowledged.
+acknowledgement. The LSU sends no flush while another is unacknowledged. A
+descriptor and rows that the engine samples after the flush are taken
+normally, whatever their tags.
 
 Drain and acknowledgement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -909,13 +911,14 @@ The flush control steps through a flush as follows:
 
 1. In the cycle after the flush is sampled, stop taking rows from the queue,
    hold the first-stage row, and read the live and committed bits of the named
-   tag. If the tag is not a live uncommitted tile, acknowledge and stop. A
-   row that left the first stage before the flush reaches its bank in this
-   cycle.
-2. Drop the flushed tiles' rows in the queue, the descriptor register and the
-   first stage (a first-stage row could wait for ever on a bank full of
-   flushed entries), their descriptors and their pending slots, and load the
-   flush broadcast.
+   tag. If the tag is not a live uncommitted tile, acknowledge and stop.
+   Otherwise drop the flushed tiles' rows in the queue, so that a row sampled
+   at the next edge is written after them and kept. A row that left the first
+   stage before the flush reaches its bank in this cycle.
+2. Drop the flushed tiles' rows in the descriptor register and the first
+   stage (a first-stage row could wait for ever on a bank full of flushed
+   entries), their descriptors and their pending slots, and load the flush
+   broadcast.
 3. Clear the youngest-line copies, take each bank's count, roll back the
    occupancy counters and the order queue, and acknowledge. The first-stage
    row of a surviving tile moves again from the next cycle.
