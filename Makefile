@@ -126,7 +126,7 @@ bench:
 
 # Bench on a copy of the RTL with 32 entries per bank, the smallest size allowed
 bench-entries32:
-	tests/entries32/run.sh credit
+	tests/entries32/run.sh credit flush
 
 # Bench checks against planted faults
 bench-cases:

@@ -34,10 +34,11 @@ agent. ``+seed=N`` changes all random traffic, and ``+trace`` prints one line
 for every transfer, which you can compare between two simulators.
 
 ``make bench-entries32``, which CI runs, builds the bench on a copy of the RTL
-with ``ENTRIES`` set to 32 in ``tsb_pkg`` and runs ``credit`` on it. The bench
-takes ``ENTRIES`` and the order-queue size from the package, so that run
-checks ``STATUS`` and the order-queue stall at the smallest size that the
-specification allows. Its logs are in ``build/entries32``.
+with ``ENTRIES`` set to 32 in ``tsb_pkg`` and runs ``credit`` and ``flush`` on
+it. The bench takes ``ENTRIES`` and the order-queue size from the package, so
+these runs check ``STATUS``, the order-queue stall and the flush phases at the
+smallest size that the specification allows. Its logs are in
+``build/entries32``.
 
 ``make bench-cases``, which CI runs, shows that the bench's own checks can fail. It builds the
 bench on planted copies of the RTL and passes only when each run fails
@@ -100,8 +101,9 @@ Agents
      - allocates tags in increasing order modulo 32 with at most 16 live,
        sends descriptors, commits in program order after the done report,
        flushes at chosen or random points after stopping the matrix unit,
-       rolls its tag back to the flushed tag after the acknowledgement, and
-       sends queries that hold until ``lsu_query_ready``
+       rolls its tag back to the flushed tag after the acknowledgement
+       unless it sent a descriptor during the flush, and sends queries that
+       hold until ``lsu_query_ready``
      - done, drained and flush acknowledgement reports, every forwarding
        response, forwarding latency
    * - DTLB
@@ -447,7 +449,8 @@ review.
        of no live tile, then the three flush phases (section Phases of
        single rules); a descriptor for a live tag, a row past the row
        count and a commit of a free tag; a tag used again 32 tiles later on
-       the same line of an untouched bank
+       the same line of an untouched bank; last the phase of a descriptor
+       after a flush
      - flush rules, review case on a shared pending slot, tag reuse,
        ``ERR_PROTOCOL`` and ``FLUSHES``
      - none
@@ -623,6 +626,18 @@ applies in them too.
        move only once the faulted tile is flushed, which the LSU may do only
        after this acknowledgement, so an acknowledgement that waits for the
        row never comes.
+   * - descriptor after a flush (``flush``)
+     - tiles t and t+1 of 4 rows at a 64 B pitch wait for pages answered
+       after 40 cycles, and the LSU flushes t+1 at edge f. The descriptor
+       and first row of a 2-row tile t+2 on the page of t+1 are sampled
+       together at f+1, and in three more rounds at f+2, f+3 and f+4, and
+       its second row 3 cycles later.
+     - the flush is acknowledged, and t+2 is reported done within 3 edges
+       of the later of its page's entry update and its last row write,
+       counted from the edge after the acknowledgement (section Pipelines
+       of the specification, with one edge per row for a drain that goes
+       first). Tiles t and t+2 drain whole, and the matrix unit ends with
+       6 credits.
    * - query with a descriptor (``forward``)
      - four 4-row tiles, each with a query sampled at the edge of its
        descriptor, with ``lsu_query_older`` set, the tile's tag and the

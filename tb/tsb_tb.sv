@@ -44,6 +44,14 @@ module tsb_tb;
   // Latency of a query with no query ahead of it that waits for a row in the first stage
   localparam int STALLED_QUERY_LIMIT = FWD_LATENCY + FWD_REFUSAL_LIMIT;
 
+  // Latest done report of a tile whose rows wait out a flush. Its rows leave the input queue one per cycle
+  // from the edge after the acknowledgement and reach their macro writes 5 edges after the queue head,
+  // each one edge later where a drain that lost its slot goes first. A page response reaches the entries
+  // 3 edges after it is sampled. Done is set at the next edge, the report register takes one more, and
+  // the report of another tile that became done at the same edge may go first.
+  localparam int QUEUE_TO_WRITE = 5;
+  localparam int WRITE_TO_REPORT = 3;
+
   logic clk;
   logic rst_n;
   logic ring_clk;
@@ -2122,6 +2130,9 @@ module tsb_tb;
       env.fail($sformatf("tag reuse check used tags %0d and %0d", tile.tag, younger.tag));
     end
     check_registers("flushes");
+    for (int offset = 1; offset <= 4; offset++) begin
+      descriptor_after_flush(offset);
+    end
   endtask
 
   // Wait for the acknowledgement of the flush just requested, and give its latency
@@ -2272,6 +2283,124 @@ module tsb_tb;
     end
     env.model.set_fault(faulting, 0);
     env.dtlb.page_latency.delete(faulting);
+  endtask
+
+  // Tiles t and t+1 wait for their pages, the LSU flushes t+1 at edge f, and tile t+2 sends its descriptor
+  // and first row at edge f + offset, before the acknowledgement. Tile t+2 uses the page whose slot the
+  // flush cancels, so its rows need a request of their own.
+  task automatic descriptor_after_flush(int offset);
+    bench_tile older;
+    bench_tile flushed;
+    bench_tile newer;
+    tile_record record;
+    tlb_request_t answer;
+    page_t page;
+    string label;
+    int flush_edge;
+    int desc_edge;
+    int ack_edge;
+    int limit;
+    int start;
+    traffic(0, 0);
+    env.dtlb.latency_min = 40;
+    env.dtlb.latency_max = 40;
+    older = tile_at(page_base(1000 + 2 * offset) + address_t'(64 * 2), 64, 4, 16);
+    flushed = tile_at(page_base(1001 + 2 * offset) + address_t'(64 * 2), 64, 4, 16);
+    newer = tile_at(page_base(1001 + 2 * offset) + address_t'(64 * 6), 64, 2, 16);
+    page = newer.base[47:12];
+    add(older);
+    add(flushed);
+
+    // Wait until every row is in and every credit is back
+    start = env.cycle;
+    while (flushed.rows_sent < flushed.rows || env.matrix.credits < MX_CREDITS) begin
+      step(1);
+      if (env.cycle - start > 200) begin
+        env.fail($sformatf("bench: rows of tiles %0d and %0d not all taken within 200 cycles", older.tag, flushed.tag));
+        finish_run();
+      end
+    end
+    if (older.done_seen || flushed.done_seen) begin
+      env.fail($sformatf("bench: tile %0d or %0d done before the flush", older.tag, flushed.tag));
+    end
+
+    // Flush t+1 at f, and send t+2 with row 0 alone at f + offset
+    newer.row_limit = 1;
+    env.lsu.flush_request = flushed.tag;
+    flush_edge = env.cycle + 2;
+    desc_edge = flush_edge + offset;
+    env.lsu.timed_tile = newer;
+    env.lsu.timed_edge = desc_edge;
+    label = $sformatf("descriptor at flush + %0d", offset);
+    step(desc_edge - env.cycle);
+    record = env.model.live_tile(newer.tag);
+    if (env.flush_times.size() == 0 || env.flush_times[env.flush_times.size() - 1] != flush_edge || newer.desc_time != desc_edge ||
+        record == null || record.rows_seen != 1 || record.last_row_time != desc_edge) begin
+      env.fail($sformatf("bench: %s: flush or descriptor and row 0 of tile %0d not sampled at edges %0d and %0d", label, newer.tag,
+               flush_edge, desc_edge));
+      finish_run();
+    end
+    $display("cycle %0d: flush of tile %0d at edge %0d, descriptor and row 0 of tile %0d at edge %0d", env.cycle, flushed.tag,
+             flush_edge, newer.tag, desc_edge);
+
+    // Row 1 follows 3 cycles later
+    step(3);
+    newer.row_limit = 16;
+    start = env.cycle;
+    while (env.model.flushes[env.model.flushes.size() - 1].acknowledged == NEVER || record.rows_seen < newer.rows) begin
+      step(1);
+      if (env.cycle - start > 500) begin
+        env.fail($sformatf("%s: flush of tile %0d not acknowledged or row 1 of tile %0d not taken within 500 cycles", label,
+                 flushed.tag, newer.tag));
+        env.describe();
+        finish_run();
+      end
+    end
+    ack_edge = env.model.flushes[env.model.flushes.size() - 1].acknowledged;
+    $display("cycle %0d: %s acknowledged %0d edges after it was sampled", env.cycle, label, ack_edge - flush_edge);
+
+    // Hold the done report to its limit once the page of t+2 is answered on a request of its own
+    start = env.cycle;
+    limit = NEVER;
+    while (!newer.done_seen) begin
+      if (env.dtlb.last_answer.exists(page) && env.dtlb.last_answer[page].taken > desc_edge) begin
+        answer = env.dtlb.last_answer[page];
+        limit = max2(max2(ack_edge + 1, record.last_row_time) + QUEUE_TO_WRITE + newer.rows, answer.answered + XLATE_TO_ENTRY) +
+                WRITE_TO_REPORT;
+      end
+      if (env.cycle >= limit) begin
+        env.fail($sformatf("%s: tile %0d not reported done by edge %0d (flush acknowledged at %0d, last row at %0d, page answered at %0d)",
+                 label, newer.tag, limit, ack_edge, record.last_row_time, answer.answered));
+        env.describe();
+        finish_run();
+      end
+      if (env.cycle - start > 4000) begin
+        env.fail($sformatf("%s: tile %0d not reported done, and no request for its page %h answered", label, newer.tag, page));
+        env.describe();
+        finish_run();
+      end
+      step(1);
+    end
+    $display("cycle %0d: tile %0d reported done at edge %0d, limit %0d", env.cycle, newer.tag, newer.done_time, limit);
+
+    // Both tiles drain, with every line of t+2 written and acknowledged
+    wait_quiet(2000, label);
+    if (!older.drained || !newer.drained) begin
+      env.fail($sformatf("%s: tile %0d drained %0d, tile %0d drained %0d", label, older.tag, older.drained, newer.tag, newer.drained));
+    end
+    if (record.lines.size() != newer.rows) begin
+      env.fail($sformatf("%s: tile %0d has %0d lines in the model, expected %0d", label, newer.tag, record.lines.size(), newer.rows));
+    end
+    foreach (record.lines[i]) begin
+      if (record.lines[i].drain_time == NEVER || record.lines[i].ack_time == NEVER) begin
+        env.fail($sformatf("%s: line %h of tile %0d never written to the L2", label, record.lines[i].pa_line, newer.tag));
+      end
+    end
+    if (env.matrix.credits != MX_CREDITS) begin
+      env.fail($sformatf("%s: matrix unit holds %0d credits, expected %0d", label, env.matrix.credits, MX_CREDITS));
+    end
+    env.dtlb.latency_min = 3;
+    env.dtlb.latency_max = 8;
   endtask
 
   // Protocol errors counted since a mark, in the model and in ERR_PROTOCOL

@@ -418,6 +418,8 @@ package tsb_tb_pkg;
     line_addr_t query_targets[$];
     int query_target_tag;
     bit query_target_older;
+    bench_tile timed_tile;
+    int timed_edge;
     int contended_max;
     int uncontended_max;
     int uncontended_count;
@@ -474,6 +476,7 @@ package tsb_tb_pkg;
       any_drained = 0;
       last_answer_time = 0;
       query_targets.delete();
+      timed_tile = null;
     endfunction
 
     function int live_count();
@@ -758,15 +761,24 @@ package tsb_tb_pkg;
         next.lsu_commit_tag = tag_t'(idle_commit_tags[env.cycle % idle_commit_tags.size()]);
       end
 
+      // Allocate a tile whose descriptor is sampled at a chosen edge, even during a flush. Such a tile is
+      // younger than the flushed tags, so the acknowledgement no longer rolls the tag back.
+      if (timed_tile != null && env.cycle + 1 >= timed_edge) begin
+        if (ready.lsu_ready && !tag_live[next_tag] && live_count() < max_live) begin
+          allocate(timed_tile);
+          if (flush_outstanding) begin
+            flush_rollback = 0;
+          end
+        end else begin
+          env.fail($sformatf("bench: no tag free for the descriptor due at edge %0d", timed_edge));
+        end
+        timed_tile = null;
+      end
+
       // Allocate the next tile and send its descriptor
       if (!flush_outstanding && backlog.size() > 0 && live_count() < max_live && !tag_live[next_tag] && ready.lsu_ready) begin
         tile = backlog.pop_front();
-        tile.tag = next_tag;
-        tile.allocated = 1;
-        tile.allocate_time = env.cycle;
-        tag_live[next_tag] = 1;
-        next_tag++;
-        tiles.push_back(tile);
+        allocate(tile);
       end
       foreach (tiles[i]) begin
         if (tiles[i].allocated && !tiles[i].desc_sent && !tiles[i].flushed && env.cycle >= tiles[i].allocate_time + desc_delay && ready.lsu_ready) begin
@@ -828,6 +840,16 @@ package tsb_tb_pkg;
       next.lsu_query_line = query.line;
       next.lsu_query_older = query.older;
       next.lsu_query_tag = query.tag;
+    endfunction
+
+    // Give a tile the next tag
+    function void allocate(bench_tile tile);
+      tile.tag = next_tag;
+      tile.allocated = 1;
+      tile.allocate_time = env.cycle;
+      tag_live[next_tag] = 1;
+      next_tag++;
+      tiles.push_back(tile);
     endfunction
 
     function void make_query();
@@ -897,6 +919,7 @@ package tsb_tb_pkg;
     int taken;
     int due;
     int flush_seen;
+    int answered;
   } tlb_request_t;
 
   // DTLB: translate-and-check requests answered out of order
@@ -918,6 +941,7 @@ package tsb_tb_pkg;
     int max_outstanding;
     int page_latency[page_t];
     int page_slot[page_t];
+    tlb_request_t last_answer[page_t];
 
     function new(tsb_env owner);
       env = owner;
@@ -945,6 +969,8 @@ package tsb_tb_pkg;
         bit certain;
         certain = (response.flush_seen == 0) && !env.flush_near(response.taken);
         env.model.tlb_response(response.vpn, env.model.faults(response.vpn), certain, env.cycle);
+        response.answered = env.cycle;
+        last_answer[response.vpn] = response;
         responses++;
       end
       responding = 0;
