@@ -462,9 +462,12 @@ Rules for the blocks around the engine
        high. A query is taken in a cycle in which ``lsu_query_ready`` is
        high.
    * - LSU
-     - Allocate tags in increasing order modulo 32, with at most 16 live. A
-       tag is live from its descriptor until its drained report, or until
-       the flush acknowledgement that removes it.
+     - Allocate tags in increasing order modulo 32, each at most 15 tags
+       after the oldest live tag, so at most 16 are live. After a flush
+       acknowledgement, continue from the flushed tag, or after the tag of a
+       descriptor sent during the flush. A tag is live from its descriptor
+       until its drained report, or until the flush acknowledgement that
+       removes it.
    * - LSU
      - Send a tile's descriptor before or with its first row. A row waits in
        the engine's queue until its descriptor arrives.

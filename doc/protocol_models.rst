@@ -542,9 +542,11 @@ should go into the specification.
 1. A commit clears every youngest-line copy that names the committed tile.
    The specification clears the copies only on a flush and ``tlb_inval``,
    which is a fault (see below).
-2. The core allocates each tag after the youngest live tag, and after a flush
-   acknowledgement it continues from the flushed tag. The live tags then lie
-   within 16 consecutive tags, which the age rule needs. The specification's
+2. The core allocates each tag after the youngest live tag and at most 15
+   tags after the oldest. After a flush acknowledgement it continues from the
+   flushed tag, or after the tag of a descriptor that it sent during the
+   flush. The live tags then lie within 16 consecutive tags, which the age
+   rule needs. The specification's
    statement that two live tags exactly 16 apart are ordered by the rule is
    wrong, because (q - t) mod 32 is then 16 both ways and neither tag is at or
    before the other.

@@ -57,8 +57,10 @@ Terms and widths
      - PA[47:9] (39 bits); with the bank index it identifies the line, because
        PA[8:6] = (bank - PA[11:9]) mod 8
    * - tile tag
-     - 5 bits; the core allocates tags in increasing order modulo 32 and holds
-       at most 16 live at once
+     - 5 bits; the core allocates tags in increasing order modulo 32, each at
+       most 15 tags after the oldest live tag, so at most 16 are live at once.
+       After a flush acknowledgement it continues from the flushed tag, or
+       after the tag of a descriptor that it sent during the flush
    * - ENTRIES
      - line entries per bank, set in ``tsb_pkg`` (64; 32 to 64 allowed)
    * - live tile
@@ -68,8 +70,8 @@ Terms and widths
 Tile age uses the modular difference of tags. An uncommitted tile ``t`` is at
 or before tag ``q`` exactly when (q - t) mod 32 is below 16. A committed tile
 counts as older than every query. Because the core allocates each tag after the
-youngest live one and at most 16 are live, two live tags lie at most 15
-apart, and every pair is ordered by this rule.
+youngest live one and at most 15 tags after the oldest, two live tags lie at
+most 15 apart, and every pair is ordered by this rule.
 
 Normal operation
 ----------------
