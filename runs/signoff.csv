@@ -143,16 +143,16 @@ tsb_top,bench_stride_forward_contended_cycles,67
 tsb_top,bench_unaligned_drained_rows_per_kcycle,933
 tsb_top,bench_unaligned_lines_per_kcycle,1000
 tsb_top,bench_unaligned_rows_per_kcycle,941
-tsb_top,cell_area_um2,12335.5
+tsb_top,cell_area_um2,14299.8
 tsb_top,core_area_um2,57253.2
 tsb_top,die_area_um2,164904
 tsb_top,excepted_endpoints,446
 tsb_top,exceptions,14
-tsb_top,hold_slack_ns,0.000868
+tsb_top,hold_slack_ns,0.00935
 tsb_top,max_delays_ns,0.9375
 tsb_top,period_ns,0.9375
-tsb_top,power_mw,203.729
-tsb_top,setup_slack_ns,0.020091
-tsb_top,synth_cells,40697
+tsb_top,power_mw,208.502
+tsb_top,setup_slack_ns,0.013442
+tsb_top,synth_cells,40576
 tsb_top,timed_endpoints,62382
-tsb_top,wire_length_um,2.19882e+06
+tsb_top,wire_length_um,2.27043e+06
