@@ -200,7 +200,7 @@ passed=0; failed=0; \
 for step in $(2); do \
   echo "$(1): $$step"; \
   start=$$SECONDS; \
-  if $(MAKE) --no-print-directory $$step; then \
+  if $(MAKE) --no-print-directory $(3) $$step; then \
     passed=$$((passed + 1)); echo "$(1): $$step passed in $$((SECONDS - start)) s"; \
   else \
     failed=$$((failed + 1)); echo "$(1): $$step FAILED in $$((SECONDS - start)) s"; \
@@ -211,8 +211,10 @@ test $$failed -eq 0
 endef
 
 # Every CI step, counted. Layout runs at full size through detailed routing at every level.
-# The function checks share no build file with the layout, so they run beside it.
+# The function checks share no build file with the layout, so they run beside it. The layout
+# takes 8 threads, as the signed-off top was built, since its routed repair runs 47 rounds.
 CI_LAYOUT ?= final-bank final-top
+CI_LAYOUT_THREADS := 8
 CI_FUNCTION_STEPS := function unit bench-entries32 bench-cases
 CI_LAYOUT_STEPS := kit synth-bank synth-top $(CI_LAYOUT) layout-check flat-timing early-bank early-top equiv-bank equiv-top checks scan-check reset-x
 CI_LOG := build/ci
@@ -222,7 +224,7 @@ ci:
 	echo "ci: function checks beside the layout, logged in $(CI_LOG)/function.log"; \
 	{ $(call count_steps,ci,$(CI_FUNCTION_STEPS)); } > $(CI_LOG)/function.log 2>&1 & \
 	function_pid=$$!; \
-	{ $(call count_steps,ci,$(CI_LAYOUT_STEPS)); } 2>&1 | tee $(CI_LOG)/layout.log; \
+	{ $(call count_steps,ci,$(CI_LAYOUT_STEPS),THREADS=$(CI_LAYOUT_THREADS)); } 2>&1 | tee $(CI_LOG)/layout.log; \
 	wait $$function_pid; \
 	echo "ci: function checks"; cat $(CI_LOG)/function.log; \
 	total_passed=0; total_failed=0; \
