@@ -715,3 +715,43 @@ without the banks. Figures that rest on the SRAM's typical view are estimates.
      - 0 (sign-off, 337 of 1,682 windows)
      - 12,336 of the top's own cells
      - 86,266
+   * - 034
+     - ``tsb_top``
+     - release 1.2 RTL (mend of the flush of a new tile's first row) at e64eb0a, final
+     - +15.6
+     - 0
+     - +9.3 (func), +9.3 (shift)
+     - 9% of the die above 100% at global route
+     - 0 (router)
+     - not measured
+     - 95,967
+   * - 035
+     - ``tsb_bank``
+     - release 1.2 at e64eb0a, whole sign-off with ``--record``, PASS
+     - sign-off +69.9
+     - 0
+     - sign-off +0.6 at FF
+     - as run 027
+     - 0 (sign-off, 36 of 126 windows)
+     - 7,200 (61.6% routed, 62.0% with the taps)
+     - 36,693
+   * - 035
+     - ``tsb_top``
+     - release 1.2 at e64eb0a (layout of run 034), whole sign-off, FAIL on two V0.M1.AUX.3 markers; stopped after the rule check
+     - not reached
+     - not reached
+     - not reached
+     - as run 034
+     - 2 (sign-off, 337 of 1,682 windows)
+     - not reached
+     - 95,967
+   * - 036
+     - ``tsb_top``
+     - release 1.2 at 0c5d89c (run 034 with two pins routed again in the access stage), sign-off with ``--record`` and every project check, PASS
+     - sign-off +13.4 (flow +15.6)
+     - 0
+     - sign-off +9.35 at FF (flow +9.3)
+     - as run 034
+     - 0 (sign-off, 337 of 1,682 windows)
+     - 14,300 of the top's own cells
+     - 95,967

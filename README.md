@@ -13,15 +13,61 @@ partition (`tsb_bank`) and a top level (`tsb_top`), 152 SRAMs in all.
 
 ## Status
 
-Release 1.0 is commit cce3e7d, signed off at both levels (run 029). Release
-1.1 is commit dba908a: release 1.0's bank partition, unchanged, and a top
-level laid out again in a new run from RTL that adds three rules of the
-specification and mends seven faults of the engine. Both levels are signed
-off (run 033, SIGNOFF PASS at each). Later commits change only documents,
-records and the figures file. The section Release 1.1 below says what passed
-and what is open.
-Figures in the table below come from run 033 unless the table names another
-run. Records of each run are in `runs/`.
+Release 1.2 is commit 0c5d89c: the bank partition of releases 1.0 and 1.1,
+unchanged, and a top level laid out again (run 034) from RTL that mends a
+flush fault of release 1.1, with two pins routed again in the top's access
+stage (run 036). Both levels are signed off: the bank in run 035 at commit
+e64eb0a, whose bank inputs equal release 1.2's, and the top with every
+project check in run 036 at commit 0c5d89c (SIGNOFF PASS at each). Later
+commits change only documents, records, the figures file and the number of
+threads of CI's layout steps. The section Release 1.2 below says what passed
+and what is open. Release 1.1 (commit dba908a) has the fault that release 1.2
+mends: use release 1.2 in its place. Release 1.0 does not have it.
+Figures in the table below come from runs 035 (bank) and 036 (top) unless the
+table names another run. Records of each run are in `runs/`.
+
+## Release 1.2
+
+- The mend: in release 1.1 a new tile's first row that the engine
+  sampled with its descriptor at the edge after a flush was dropped with the
+  flushed tiles' rows. Its credit came back, the row was never written and
+  the tile was never reported done, so the engine stopped draining. The input
+  queue now drops the flushed rows in the flush's check cycle (specification,
+  sections Done, commit and flush and Row path boundary), before any row
+  sampled after the flush is written. A new assertion checks that the rows
+  it drops are its youngest. A bench phase sends a descriptor and first row 1
+  to 4 edges after a flush; it failed on release 1.1's RTL at 64 and 32
+  entries and passes now (verification plan, section Phases of single rules),
+  and `make bench-entries32` runs the flush test too.
+- The tag rule now says what keeps the live tags within 16 consecutive tags
+  when a descriptor comes during a flush: a new tag lies at most 15 tags after
+  the oldest live tag, and after a flush acknowledgement the core continues
+  from the flushed tag, or after the tag of a descriptor that it sent during
+  the flush (specification, section Terms and widths; integration notes,
+  section Rules for the blocks around the engine).
+- The layout: the top was laid out again by release 1.1's flow (run record
+  034). It closed at +15.6 ps setup and +9.3 ps hold in the flow, after a
+  routed repair of 47 rounds that added 11,661 cells, mostly buffers for the
+  slew and load limits of routed nets (95,967 cells, against 86,266 in
+  release 1.1). The sign-off's rule check then found two V0.M1.AUX.3 markers
+  (run 035), which the access stage clears by routing the two pins' nets again
+  with M1 kept beside their cuts (run 036, `flow/tsb_top/access_keepouts.txt`).
+- Sign-off: run 035 (`make signoff THREADS=14 SIGNOFF_FLAGS=--record` at
+  commit e64eb0a) passed at `tsb_bank` (28 checks) and failed the top's rule
+  check on the two markers; it was stopped there. Run 036 (the same command
+  at commit 0c5d89c, every step but the bank's sign-off, with run 035's bank
+  run) passed at `tsb_top` (SIGNOFF PASS, 29 checks) and every project check
+  (flat timing, targets, scan shift, reset X test, equivalence of both routed
+  netlists, pin orders and the other checks: 10 passed, 0 failed). Sign-off
+  setup at SS is +13.4 ps at the top, hold at FF +9.35 ps. No run with
+  `--release` was made.
+- The functional ECO of release 1.0's routed top (run 030) is not part of the
+  build, CI or sign-off. Its patch `eco/`, make include `flow/eco.mk`, stage
+  scripts `flow/tsb_top_eco/`, sign-off configuration
+  `signoff/tsb_top_eco.toml`, scripts `scripts/eco_*.py` and tool commands
+  `tools/eco*` stay in the tree and run at commit 2d95994 (`make eco`,
+  `doc/eco.rst`). The current RTL holds the patch's change and more, so the
+  patch does not apply to it.
 
 ## Release 1.0
 
@@ -45,6 +91,9 @@ run. Records of each run are in `runs/`.
   `THREADS=10` in run 029).
 
 ## Release 1.1
+
+Release 1.1 drops a new tile's first row sampled at the edge after a flush,
+which release 1.2 mends.
 
 - The RTL of the top (the bank partition's RTL and layout are release
   1.0's):
@@ -72,13 +121,6 @@ run. Records of each run are in `runs/`.
   its routed repair did not converge; the flush's tag range was then
   registered a cycle ahead of the flush start, and the second layout closed
   (+19.9 ps setup and +6.8 ps hold in the flow).
-- The functional ECO of release 1.0's routed top (run 030) is no longer part
-  of the build, CI or sign-off. Its patch `eco/`, make include
-  `flow/eco.mk`, stage scripts `flow/tsb_top_eco/`, sign-off configuration
-  `signoff/tsb_top_eco.toml`, scripts `scripts/eco_*.py` and tool commands
-  `tools/eco*` stay in the tree and run at commit 2d95994 (`make eco`,
-  `doc/eco.rst`). The current RTL holds the patch's change and more, so the
-  patch does not apply to it.
 - Sign-off (run 033, `make signoff THREADS=10 SIGNOFF_FLAGS=--record` at
   commit dba908a, with the layout of run 032): SIGNOFF PASS at `tsb_bank`
   (28 checks passed) and at `tsb_top` (29 passed), with record not applicable
@@ -92,26 +134,26 @@ run. Records of each run are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 0.9375 ns | sign-off: bank +69.9 ps, top +20.1 ps (flow: bank +59.8 ps, top +19.9 ps) | 033 |
-| hold at FF | no negative slack | sign-off: bank +0.6 ps, top +0.9 ps (flow: bank +4.2 ps in func and +1.1 ps in shift, top +6.8 ps in func and +1.4 ps in shift) | 033, 032 |
-| flat timing, both levels together | no negative slack | every path met in func and shift at SS and FF, port paths included: setup +8.9 ps, hold +0.6 ps | 033 |
-| ring clock | 10 ns, asynchronous | crossings bounded to one core period and passed by the crossing check; ring tree skew 4.1 ps (check-targets) | 033 |
-| scan shift | 100 MHz | 37 chains shift on the routed netlists; shift setup +4.06 ns at the top and +4.34 ns in the bank (sign-off) | 033 |
-| sustained tile stores | 1 row and 1 line per cycle | 1,000 rows and 1,000 lines per 1,000 cycles (sign-off goal) | 033, bench `workload` |
-| rates after a fill | 1 row and 1 line per cycle (specification, section Throughput) | 1,000 rows and lines per 1,000 cycles for the 2 KB, 512 B and 64 B pitches and back-to-back tiles at acknowledgement latencies 12 and 13, and for 2-row tiles at one base at latency 0; 860 rows and 858 lines for those at 12, which the tags pace; 975 lines under queries to one bank (sign-off goals) | 033, bench `stride` |
-| store-to-load forwarding | at most 6 cycles without contention | 6 cycles; 9 with contention; every query within 15 refusals (67 cycles in `stride`) | 033, bench `workload`, `stride` |
-| utilization in partitions | 62% | 61.6% routed (62.0% with the taps) | 033 |
-| channels between partitions | at most 10 um | 6.048 um (floorplan unchanged) | 029 |
-| SLVT share | at most 32% of cells | bank 1.6% (029), top 12.8% (flow) | 029, 032 |
-| reserved M7 | one third of the tracks | 3,060 of 8,978 tracks (34.1%), no top shape inside (floorplan unchanged; sign-off routing check passed) | 029, 033 |
-| static IR drop | 3% per rail (1.0% bank, 2.0% top) | bank 0.550%, top 1.235% (worse rail; estimates, typical-only SRAM view) | 033 |
-| power at TT on the workload | no limit | 203.7 mW for the engine, 18.93 mW for each bank (estimates) | 033 |
+| core clock, setup at SS with 5% OCV | 0.9375 ns | sign-off: bank +69.9 ps, top +13.4 ps (flow: bank +59.8 ps, top +15.6 ps) | 035, 036 |
+| hold at FF | no negative slack | sign-off: bank +0.6 ps, top +9.35 ps (flow: bank +4.2 ps in func and +1.1 ps in shift, top +9.3 ps in func and in shift) | 035, 036, 034 |
+| flat timing, both levels together | no negative slack | every path met in func and shift at SS and FF, port paths included: setup +15.0 ps, hold +9.3 ps | 036 |
+| ring clock | 10 ns, asynchronous | crossings bounded to one core period and passed by the crossing check; ring tree skew 2.5 ps (check-targets) | 036 |
+| scan shift | 100 MHz | 37 chains at the top and 4 in the bank shift on the routed netlists; shift setup +3.99 ns at the top and +4.34 ns in the bank (sign-off) | 035, 036 |
+| sustained tile stores | 1 row and 1 line per cycle | 1,000 rows and 1,000 lines per 1,000 cycles (sign-off goal) | 036, bench `workload` |
+| rates after a fill | 1 row and 1 line per cycle (specification, section Throughput) | 1,000 rows and lines per 1,000 cycles for the 2 KB, 512 B and 64 B pitches and back-to-back tiles at acknowledgement latencies 12 and 13, and for 2-row tiles at one base at latency 0; 860 rows and 858 lines for those at 12, which the tags pace; 975 lines under queries to one bank (sign-off goals) | 036, bench `stride` |
+| store-to-load forwarding | at most 6 cycles without contention | 6 cycles; 9 with contention; every query within 15 refusals (67 cycles in `stride`) | 036, bench `workload`, `stride` |
+| utilization in partitions | 62% | 61.6% routed (62.0% with the taps) | 036 (check-targets) |
+| channels between partitions | at most 10 um | 6.048 um (floorplan unchanged) | 036 (check-targets) |
+| SLVT share | at most 32% of cells | bank 1.6%, top 17.4% | 036 (check-targets) |
+| reserved M7 | one third of the tracks | 3,060 of 8,978 tracks (34.1%), no top shape inside (sign-off routing check passed) | 036 |
+| static IR drop | 3% per rail (1.0% bank, 2.0% top) | bank 0.550%, top 1.235% (worse rail; estimates, typical-only SRAM view) | 035, 036 |
+| power at TT on the workload | no limit | 208.5 mW for the engine, 18.93 mW for each bank (estimates) | 036, 035 |
 | 64x256 SRAM | none anywhere | none (checked in CI) | `make checks` |
-| layout rules | no violation | no marker of a judged rule: bank on 36 of 126 windows, top on 337 of 1,682 windows (the deck's sample) | 033 |
-| outline | bank at most 11,700 um2, top at most 166,000 um2 | bank 11,684 um2, top 164,904 um2 | 033 |
-| bank size | about 36,000 cells | 36,693 placed (31,570 synthesized) | 033 |
-| top size | about 28,000 cells | 40,697 synthesized, 86,266 placed | 033 |
-| coverage of the RTL over the bench | 90% lines and branches | top 100% lines and 99.51% branches; bank 100% and 100%; mutants 28 of 30 at the top (95% of control) and 29 of 30 in the bank (18 of 20 control) | 033 |
+| layout rules | no violation | no marker of a judged rule: bank on 36 of 126 windows, top on 337 of 1,682 windows (the deck's sample) | 035, 036 |
+| outline | bank at most 11,700 um2, top at most 166,000 um2 | bank 11,684 um2, top 164,904 um2 | 035, 036 |
+| bank size | about 36,000 cells | 36,693 placed (31,570 synthesized) | 035 |
+| top size | about 28,000 cells | 40,576 synthesized, 95,967 placed | 036 |
+| coverage of the RTL over the bench | 90% lines and branches | top 100% lines and 99.51% branches; bank 100% and 100%; mutants 28 of 30 at the top (95% of control) and 29 of 30 in the bank (18 of 20 control) | 035, 036 |
 
 ## Open items
 
@@ -121,16 +163,21 @@ figure.
 - The rule deck reads a sample of the windows (36 of the bank's 126 and
   337 of the top's 1,682). A window that no draw read may hold a marker like that of run
   027.
-- Hold at FF is thin: +0.6 ps in the bank at sign-off, and at the top +0.9 ps
-  at sign-off and +0.6 ps in flat timing, on the input port path from
-  `lsu_query_line[8]` to `u_forward_return.queue_tag[2][5]` (run record 031).
-- The top has 40,697 synthesized cells against the plan's 28,000.
+- Hold at FF is thin in the bank: +0.6 ps at sign-off. At the top it is
+  +9.35 ps at sign-off and +9.3 ps in flat timing (release 1.1: +0.9 and
+  +0.6 ps).
+- The top has 40,576 synthesized cells against the plan's 28,000, and
+  95,967 after the routed repair of run 034, 11% more than release 1.1's
+  86,266. Global routing of run 034 left 1,271 failing endpoints (564 in run
+  032), its repair inserted 7,083 buffers, and the routed repair then spent 47
+  rounds and 50 minutes on the slew and load limits of routed nets. Why this
+  placement needs so much more buffering was not found (run record 034).
 - The `clk` port buffer's input slew is 79.7 ps at SS in the flow's report.
   The flow holds clock slew to 60 ps at TT, where the worst pin reads 56.1 ps.
-- Release 1.0's scan enable buffer chain was 35 deep; the depth was not
-  measured on release 1.1's layout.
-- Mutants that survive (run 033's draws, which differ from release 1.0's
-  because the RTL changed): at the top, 12 (`response_broadcast[5]` stuck at
+- The scan enable buffer chain is 32 deep at the top and 11 in the bank
+  (`make checks`, run 036).
+- Mutants that survive (the draws of runs 033 and 036, the same survivors,
+  which differ from release 1.0's because the RTL changed): at the top, 12 (`response_broadcast[5]` stuck at
   0 in the translation sequencer's hit capture, the mutant that the
   verification plan argues shows at no port), 14 (`drain_lost && drain_enable`
   stuck at 0 in the bank scheduler's hold of the write) and 103 of the
@@ -159,12 +206,19 @@ figure.
   repair and the route finish in `flow/common/` and `flow/tsb_top/eco.tcl`)
   outside `tools/`. They were kept as release 1.0 had them, so that release
   1.1's layout comes from the same scripts.
-- CI was not rehearsed whole for release 1.1. Its layout steps ran one by one
-  on a second build of the top at `THREADS=4` (every step passed, and the
-  routed and final DEF were byte for byte those of run 032, built at
-  `THREADS=6`), and the unit tests, the 32-entry bench and the planted bench
-  cases passed on its RTL. Earlier rehearsals of the whole list took 55.9 to
-  58.7 minutes.
+- CI was not rehearsed whole for release 1.2. Its layout steps now run at
+  8 threads, the count at which run 034 built the top, because the top's
+  routed repair takes 47 rounds; from synthesis to the final database the top
+  took 71 minutes in run 034, and CI's whole time with this layout is not
+  measured. CI passed in 84 minutes on release 1.1 at the last landing.
+- The protocol models send no descriptor during a flush, so they do not cover
+  the case that release 1.2 mends; the bench phase does.
+- The verification plan's figures of the runs on the RTL come from an earlier
+  commit, and some no longer match the current runs (for example the flush
+  run's forwarding wait, 10 cycles now against the 15 listed).
+- The new bench phase bounds the done report by the page response in every
+  round; a round whose page is already translated, which would test the
+  row-write part of the bound, was not added.
 
 ## Building and testing
 
@@ -177,7 +231,7 @@ layout, simulation and equivalence tools (named, with their versions, in
 which `.ci/run` calls after installing what is missing. It runs the
 function checks of `signoff` with coverage, the unit tests, the bench on a
 32-entry build and the planted bench cases beside the layout (their log is
-`build/ci/function.log`), and meanwhile builds the run-time kit, synthesizes
+`build/ci/function.log`), and meanwhile, at 8 threads, builds the run-time kit, synthesizes
 both levels at full size, lays them out through detailed routing and the
 routed repair, holds the routed figures to `signoff/pending`, times the top
 flat with its banks, runs early sign-off on each level, proves the routed
