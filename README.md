@@ -22,7 +22,9 @@ project check in run 036 at commit 0c5d89c (SIGNOFF PASS at each). Later
 commits change only documents, records, the figures file and the number of
 threads of CI's layout steps. The section Release 1.2 below says what passed
 and what is open. Release 1.1 (commit dba908a) has the fault that release 1.2
-mends: use release 1.2 in its place. Release 1.0 does not have it.
+mends: use release 1.2 in its place. Release 1.0's RTL drops the flushed rows
+in the cycle after the flush, before such a row is written (read from its RTL;
+the new bench phase was not run on it).
 Figures in the table below come from runs 035 (bank) and 036 (top) unless the
 table names another run. Records of each run are in `runs/`.
 
